@@ -1,0 +1,328 @@
+Mawlamyine-EMS plan
+===================
+
+Mawlamyine-EMS is the tagged-word memory-semantics controller for one DDR5-6400
+channel of the graph processor. Every 64-bit word of memory carries a 4-bit tag
+(full, forward, trap, waiters), so that threads can synchronize on single words
+without locks. The block takes word operations from the mesh stop, settles each
+against its word's tag, moves whole lines to and from the channel scheduler, and
+answers every operation with exactly one response. It is one flat block, ``ems``,
+with 14 SRAM macros, closed in ASAP7 on a seven-metal stack (M1 to M7) at
+800 MHz. The behaviour seen at the ports is specified in the interface document
+(*Mawlamyine-EMS interface*); this document is the implementation plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - function
+     - storage
+   * - ``u_ingress``
+     - mesh request pin register, two-entry skid buffer, request decode,
+       ``mreq_ready``
+     - flops
+   * - ``u_tag_pipe``
+     - issue arbiter, T0 issue, T1 tag read and way compare, T2 decide,
+       T3 dispatch, next-state table
+     - flops
+   * - ``u_tag_cache``
+     - 4 ways of 256 sets: line tags and word tags, post-reset sweep
+     - 4 x fakeram7_256x34, 4 x fakeregfile_128x64
+   * - ``u_tracker``
+     - ``TRACKER_ENTRIES`` in-flight lines, claims, eviction, command port
+     - flops
+   * - ``u_retry_queue``
+     - parked data actions and re-decisions, in arrival order per line
+     - 2 x fakeregfile_128x64
+   * - ``u_data_pipe``
+     - dispatch queue, D0 read, D1 merge, fetch-add or extract, D2 write and
+       respond
+     - flops
+   * - ``u_line_buffer``
+     - 128 line slots in two banks, port arbitration, codeword write buffer
+     - 4 x fakeram7_64x256
+   * - ``u_fill_path``
+     - read beat register, SEC-DED decode in two stages, tag extraction, poison
+     - flops
+   * - ``u_writeback_path``
+     - write order FIFO, slot read, SEC-DED encode, write beat register
+     - flops
+   * - ``u_chain_walker``
+     - forwarding, waiter append and wake, waiter pool, scrub injection
+     - flops
+   * - ``u_response_queue``
+     - merges responses from T3 and D2, response credits, ``mrsp`` register
+     - flops
+   * - ``u_registers``
+     - register port on ``rclk``, request/acknowledge crossing, configuration,
+       error log, counters
+     - flops
+
+SRAMs sit behind wrappers (``ems_sram_linetag``, ``ems_regfile``,
+``ems_sram_line``) that hold every macro enable off while ``scan_en`` is high.
+Synchronizers are ``ems_sync`` and ``ems_reset_sync``. Clock gates are inserted
+by synthesis on every register enable, as ICG cells whose test enable is
+``scan_en``.
+
+Geometry
+--------
+
+A word address has 34 bits. The line address is bits 33:3, the word in its line
+bits 2:0, and the codeword bit 2. The tag-cache set is line address bits 7:0 and
+the address tag bits 30:8 (23 bits). A line-tag entry holds the address tag in
+bits 22:0, valid in bit 23 and poison in bit 24; the other bits are written as
+zero. The word tags of a line take 32 bits, word *w* in bits 4\ *w* + 3 : 4\ *w*,
+and one word-tag regfile row holds the two lines of sets 2\ *r* and
+2\ *r* + 1.
+
+A line-buffer slot has 7 bits. Its bank is bit 0 and its macro row bits 6:1.
+Codeword *c* of slot *s* is stored in macro 2\ *b* + (*c* XOR *s*\ [1]) of bank
+*b*, so the two codewords swap macros on alternate slots of a bank and traffic on
+word 0 is spread over both macros.
+
+Pipeline
+--------
+
+The issue arbiter sends one operation per cycle into T0, preferring
+re-decisions from the retry queue, then the chain walker, then the mesh. A mesh
+operation issues only when a tracker entry can be claimed for it after the
+claims of operations already in T1 to T3 and the chain walker's reserve of one
+entry.
+
+- T0 presents the set to the four line-tag and four word-tag macros.
+- T1 compares the four ways, selects the line's word tags, and computes the
+  next-state table of the operation for all 16 values of the addressed word's
+  tag.
+- T2 is the hazard stage and closes in one cycle. The line address is compared
+  with every tracker entry. A hit selects that entry's word tags over the tag
+  cache's. The tag then selects the outcome and the new tag from the table. T2
+  writes the new tags into the tracker and into the word-tag macro in the same
+  cycle, so the next operation on the same word sees them one cycle later.
+  Outcomes are decided in T2 order.
+- T3 sends refusals and tag-only answers to the response queue, and data
+  actions to the data pipe or to the retry queue.
+
+An operation whose tags are known (a tag-cache hit, or a tracker entry whose
+tags are valid) commits its outcome and new tag in its first pass through T2
+and is never decided again. An operation that needs data or changes a tag, on a
+line with no tracker entry, claims one and issues the read, whether or not the
+tag cache hit. An entry claimed on a tag-cache hit is loaded with the cached
+tags and the operation's change, and its tags are valid at once; a fill writes
+tags only into an entry whose tags are not yet valid. An operation whose tags
+are not known parks for a re-decision through T0 after the fill. An operation
+on a line with parked re-decisions parks behind them, so mesh operations on one
+line take effect in acceptance order.
+
+A data action goes to the data pipe when its line is resident, nothing is parked
+for the line and the dispatch queue has room. Otherwise it parks in the retry
+queue, and is released to the data pipe in per-line order once the line is
+resident, without passing the tag pipe again.
+
+- D0 reads one codeword from the line buffer.
+- D1 merges a store, adds for fetch-add, or extracts the old word. The D1 result
+  and the D2 register forward into the D1 operand when the codeword matches, so
+  back-to-back fetch-adds on one word see each other.
+- D2 writes the codeword into the write buffer and sends the response, or the
+  old value to the chain walker.
+
+Tag cache and sweep
+-------------------
+
+The tag cache holds tags only and is written through: every tag change also
+changes the line, which is marked dirty and written back with new check bits. A
+line with a tracker entry is pinned in its way, and a fill whose set has four
+pinned ways is not cached. The macros are not cleared by reset, so after every
+``mrst_n`` the block writes zero into all 256 sets of the four line-tag macros,
+with ``mreq_ready`` low, before it takes the first request. A fill allocation
+writes its line tag in the T1 slot of the line's first re-decision, and that
+re-decision writes the line's word tags, merged with its own change, in T2. A
+fill with no re-decision waiting writes its line tag in a T1 bubble and its
+word tags one cycle later, so the word-tag write port is claimed at most once a
+cycle.
+
+Tracker, ownership and eviction
+-------------------------------
+
+Each entry holds the line address, its slot, the current word tags, and the
+bits tags-valid, resident, dirty, evicting and write-pending, with counts of
+parked items and of data actions in flight. One entry owns a line from its read
+command until the line's final write beat has been read from its slot, or until
+it is dropped clean. No second read of an owned line is issued.
+
+Entries stay resident after their last operation and are evicted least recently
+used, so hot synchronization lines stay in the block. The tracker keeps two
+entries free beyond the chain walker's reserve by evicting the least recently
+used idle entry (resident, tags valid, nothing parked, no data action in
+flight). A clean entry is freed at once. A dirty one is marked evicting and
+takes no further operations: those that hit it park as re-decisions. Its write
+command is issued, and at acceptance the write order FIFO receives the entry,
+its slot and its 32 tag bits. The entry is freed when the writeback path has
+read the slot for the beat, unless operations parked on it meanwhile; it is
+then reused in place, with its address and slot, and a new read command that
+the scheduler performs after the write.
+
+When the command port is idle, a dirty idle entry that has not been used for 64
+cycles is written back early and stays resident. From its write command until
+its slot has been read for the beat, it is write-pending: operations that would
+change its data or tags park as re-decisions, and loads pass. The line becomes
+clean when the beat has been read, unless it was changed in the meantime. A beat
+is therefore always a snapshot of the line between two operations. A slot is
+freed only when no tracker entry and no pending write beat use it, and a fill
+invalidates any write-buffer codeword of its slot.
+
+Line buffer ports
+-----------------
+
+Each macro serves one access a cycle. A fill writes both macros of its slot's
+bank and always wins. Slots are allocated in alternate banks. The data pipe
+reads one codeword per operation. Its writes go through a write buffer of four
+codewords that drains into idle macro cycles and forwards to every later read,
+so a run of operations on one codeword costs one read. A writeback read takes
+both macros of a bank and yields to a fill in that bank.
+
+ECC and poison
+--------------
+
+Each codeword protects 256 data bits, 16 tag bits and 38 reserved bits with the
+10-bit Hsiao code given in the interface document. The fill path computes the
+syndrome in its first stage, and corrects and classifies in its second. A
+single-bit error is corrected and counted. A double-bit error poisons the line:
+its line-tag entry is written valid with poison set, every later operation on it
+is answered with poison from T3, and the data actions already parked for it are
+drained from the retry queue, each answered with poison. Only then are the
+tracker entry and slot freed. The line is never written back. A write to
+``SCRUB`` makes the line eight zero words with zero tags through the chain
+walker's scrub operation, clears the poison, and marks the line dirty.
+
+Chain walker
+------------
+
+The chain walker takes the results of data actions whose destination is the
+walker and issues operations back into T0. It follows forwarding pointers,
+counting hops against ``HOP_LIMIT`` (an operation that has used all its hops is
+answered with hop limit from T3). It appends waiters: T2 takes the lowest free
+pool record and swaps the word's data for the record number, and the walker
+writes the record, linked to the old head, into the pool word. It wakes
+waiters: a store-when-empty on a word with waiters swaps in its data, and the
+walker reads each record of the old chain, frees it and performs the waiting
+load-when-full again. One tracker entry and 8 retry-queue entries are reserved
+for the walker's operations.
+
+Responses and credits
+---------------------
+
+The response queue holds 48 responses. A credit is taken for every accepted mesh
+operation and every woken load, and returned when the response leaves or when
+the operation becomes a waiter, so every response has room when it arrives.
+``mreq_ready`` falls when fewer than four credits remain, when the retry queue
+lacks room for the operations that may still park, or during reset and the
+sweep. ``mrsp_ready`` feeds only the enable of the response pin register.
+
+Clocks, resets and test
+-----------------------
+
+``mclk`` (1.25 ns) drives everything except the register port's ``rclk`` side
+(10 ns). The two clocks are asynchronous. The register port's inputs are
+captured in ``rclk`` flops at the pins, and only the registered request is
+synchronized into ``mclk``, by two flops. The registered address, write flag and
+data are held stable by the four-phase protocol, and are captured in ``mclk``
+when the synchronized request rises. Their path is bounded by a
+``set_max_delay`` below one ``mclk`` period, so that they have settled two
+``mclk`` edges before they are sampled. The acknowledge returns through two
+``rclk`` flops, and the read data, held while the acknowledge is high, is
+captured the same way. The ``rclk`` side also holds a synchronized copy of the
+``mclk`` reset and does not acknowledge while it is set.
+
+Both resets assert asynchronously into a two-flop synchronizer and release
+through it. Its output then passes two plain flops, which drive the functional
+flops as a synchronous reset. So both edges of every functional reset are timed
+paths, and no flop can see the reset a cycle before its neighbour. ASAP7 has no
+scan flop with an asynchronous reset, which is a second reason for the
+synchronous reset. The minimum reset lengths in the interface document cover
+these stages and the crossing of the ``mclk`` reset into ``rclk``.
+
+Scan is full scan with 16 chains, 15 on ``mclk`` and one on ``rclk``. No chain
+crosses a clock domain or ends on a synchronizer's first stage. The
+synchronizer flops of the resets are left out of the chains and are bypassed by
+``scan_mode``. SRAM enables are held off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The core is a 2.2:1 rectangle with the long edge south, sized at 50% starting
+utilization from the trial synthesis. Macros sit in one row along the north
+edge, flush with the core edge. From west to east: the tag cache (the line-tag
+and word-tag macro of each way mirrored to face a shared pin channel), the
+retry queue pair, then the line buffer as two facing pairs, bank 0 then bank 1.
+ASAP7 macros have their pins on the left edge, so the west member of each pair
+is mirrored (MY). Channels between macros hold only pin access and hold
+buffers. Below the macros the logic follows the data flow from west to east:
+ingress, response queue, registers and chain walker at the west, tag pipe and
+tracker under the tag cache, data pipe under the retry queue and bank 0, and the
+fill and writeback paths in a band along the south edge above the beat pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins (west to east or south to north)
+     - count
+     - layers
+   * - south
+     - ``mreq_*`` (146), ``mrsp_*`` (98), ``swb_*`` (642), ``scmd_*`` (40),
+       ``srb_*`` (647), least significant bit first
+     - 1,573
+     - M5 and M7 between straps
+   * - west
+     - register port (79), scan (34), clocks and resets (4)
+     - 117
+     - M4 and M6
+   * - north, east
+     - none
+     - 0
+     -
+
+At a 280 um south edge, M5 (pitch 48 nm) offers about 5,800 tracks and M7
+(pitch 64 nm) about 4,400, so the 1,573 south pins fit on every fourth free
+track of either layer after the straps.
+
+Power grid
+----------
+
+M1 and M2 carry the rails along the rows. Straps run on M5 (vertical), M6
+(horizontal) and M7 (vertical), and the M7 straps are the block's power pins.
+M3 and M4 carry no straps. A macro grid joins each macro's M4 supply pins from
+M5. The pitch of the M7 straps is chosen for the 2.5% static drop limit at the
+typical corner, with 2.0 mW for each 64x256 macro and 1.0 mW for each other
+macro. The share of M5, M6 and M7 tracks taken by the grid is measured on every
+routed run.
+
+Sizes and margins
+-----------------
+
+Tracker round trip. Counted from the claim in T2, a load's entry is busy for
+about 31 cycles at the bench's 24-cycle scheduler latency: 2 cycles to the
+command pin, 24 in the scheduler, 3 to decode and write the slot, and 2 to
+release the parked load to D0. With one entry reserved for the chain walker and
+two kept free for claims, a line rate of one per cycle needs at least 34
+entries; 32 entries give about 900 lines per 1,000 cycles.
+
+T2 budget. At SS, 0.63 V and 100 C, a cycle of 1,250 ps less 25 ps of
+uncertainty and the 5% derate leaves about 1,160 ps for clock-to-output, logic
+and setup. T2 is about 16 logic levels: a 31-bit compare against every entry,
+a priority select over the entries, a 32-entry select of the word tags, and the
+final 16-way select of the precomputed outcome.
+
+Refusal latency. A refused operation that hits the tag cache passes the
+request pin register, the skid buffer, T0, T1, T2, T3, the response queue and
+the response pin register, 7 cycles from acceptance to the response transfer
+with the response port free, within the limit of 8.
+
+Open items
+----------
+
+The trial synthesis, the choice of ``TRACKER_ENTRIES``, the outline and the
+placed timing are recorded in ``runs/``.
