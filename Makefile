@@ -1,0 +1,109 @@
+THREADS ?= 4
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := build/platform/asap7_7m
+RESULTS := build/flow/ems
+FLOW_DIR := flow
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/ems_pkg.sv $(filter-out rtl/ems_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+export KIT_DIR PLATFORM_DIR RESULTS FLOW_DIR THREADS RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit
+
+# A stage runs again only when the content of its inputs has changed: the
+# hash of the inputs is kept beside the output.
+#   $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(RESULTS) $(dir $(3))
+	@hash=$$({ cat $(2); echo "$(2)"; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(3).inputs 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running, log in $(RESULTS)/$(1).log"; \
+	  rm -f $(3).inputs; \
+	  if ! ( $(4) ) > $(RESULTS)/$(1).log 2>&1; then tail -30 $(RESULTS)/$(1).log; exit 1; fi; \
+	  echo "$$hash" > $(3).inputs; \
+	fi
+endef
+
+PLATFORM_INPUTS := flow/platform/build.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl \
+  $(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/KLayout/asap7.lyt \
+  $(KIT_DIR)/KLayout/asap7.lyp
+PLATFORM_VIEWS := $(addprefix $(PLATFORM_DIR)/,tech.lef setRC.tcl make_tracks.tcl \
+  rcx_patterns.rules asap7.lyt asap7.lyp)
+LIBERTY := flow/platform/liberty.tcl
+
+.PHONY: all platform check-platform synth floorplan pdn place repair flow-ci \
+  check-floorplan check-floorplan-bad grid-share slvt-share pin-order clean-flow
+
+all: repair
+
+# technology
+
+platform:
+	$(call stage,platform,$(PLATFORM_INPUTS),$(PLATFORM_DIR)/tech.lef,\
+	  $(PYTHON) flow/platform/build.py $(KIT_DIR) $(PLATFORM_DIR) && $(PYTHON) flow/platform/check.py $(PLATFORM_DIR))
+
+check-platform: platform
+	$(PYTHON) flow/platform/check.py $(PLATFORM_VIEWS)
+
+# implementation
+
+synth: platform
+	$(call stage,synth,flow/synth.tcl $(RTL_FILES),$(RESULTS)/synth.v,yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl flow/platform/lef.tcl $(RESULTS)/synth.v \
+	  $(PLATFORM_DIR)/tech.lef $(PLATFORM_DIR)/make_tracks.tcl,$(RESULTS)/floorplan.odb,\
+	  $(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,flow/pdn.tcl $(RESULTS)/floorplan.odb,$(RESULTS)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,flow/place.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/pdn.odb,\
+	  $(RESULTS)/place.odb,$(OPENROAD) flow/place.tcl)
+
+repair: place
+	$(call stage,repair,flow/repair.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/place.odb,\
+	  $(RESULTS)/repair.odb,$(OPENROAD) flow/repair.tcl)
+
+# checks
+
+flow-ci: place
+	PLACED_DB=$(RESULTS)/place.odb $(OPENROAD) flow/scripts/placed_check.tcl
+
+check-floorplan: repair
+	FLOORPLAN_DB=$(RESULTS)/floorplan.odb PLACED_DB=$(RESULTS)/repair.odb \
+	  $(OPENROAD) flow/scripts/floorplan_check.tcl
+
+# Expected to fail: a copy of the placed database with the west line-buffer
+# macro of bank 0 unmirrored and mreq_valid moved east of mreq_ready.
+check-floorplan-bad: repair
+	$(OPENROAD) flow/scripts/damage.tcl
+	FLOORPLAN_DB=$(RESULTS)/floorplan.odb PLACED_DB=$(RESULTS)/bad/repair.odb \
+	  $(OPENROAD) flow/scripts/floorplan_check.tcl
+
+grid-share: repair
+	PLACED_DB=$(RESULTS)/repair.odb $(OPENROAD) flow/scripts/grid_share.tcl
+
+slvt-share: repair
+	PLACED_DB=$(RESULTS)/repair.odb $(OPENROAD) flow/scripts/slvt_share.tcl
+
+pin-order: repair
+	PLACED_DB=$(RESULTS)/repair.odb $(OPENROAD) flow/scripts/pin_order.tcl
+
+clean-flow:
+	rm -rf $(RESULTS) $(PLATFORM_DIR)
+
+# simulation
+
+# model checking
+
+# sign-off

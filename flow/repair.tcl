@@ -1,0 +1,38 @@
+read_db $::env(RESULTS)/place.odb
+source $::env(FLOW_DIR)/platform/liberty.tcl
+set_thread_count $::env(THREADS)
+read_sdc $::env(FLOW_DIR)/ems.sdc
+
+# Scan ports stay free in the flow, so that their nets are buffered and the
+# shift paths repaired too; the modes hold them at sign-off.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree will run on M5.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+estimate_parasitics -placement
+
+# electrical rules, then setup; hold waits for the clock tree
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+report_design_area
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS)/repair.odb
