@@ -124,4 +124,61 @@ package ems_pkg;
     logic [63:0] old_value;
   } walker_event_t;
 
+  // tag pipe outcomes, bit 3 set for a data action
+  typedef enum logic [3:0] {
+    OUT_RETRY        = 4'b0000,
+    OUT_TRAP         = 4'b0001,
+    OUT_HOP_LIMIT    = 4'b0010,
+    OUT_ILLEGAL      = 4'b0011,
+    OUT_TAG          = 4'b0100,
+    OUT_LOAD         = 4'b1000,
+    OUT_STORE        = 4'b1001,
+    OUT_ADD          = 4'b1010,
+    OUT_FORWARD      = 4'b1011,
+    OUT_APPEND       = 4'b1100,
+    OUT_WAKE         = 4'b1101,
+    OUT_RECORD_READ  = 4'b1110,
+    OUT_RECORD_WRITE = 4'b1111
+  } outcome_t;
+
+  // retry queue entry: one 128-bit word over two regfiles
+  localparam int PARK_W = 128;
+
+  // hsiao sec-ded code of one codeword: weight-3 columns in increasing
+  // order, then weight-5 columns in increasing order; check bit j is 2**j
+  function automatic logic [CW_PROT_W-1:0][CW_CHECK_W-1:0] ecc_column_table();
+    logic [CW_PROT_W-1:0][CW_CHECK_W-1:0] columns;
+    int weight3;
+    int weight5;
+    int ones;
+    columns = '0;
+    weight3 = 0;
+    weight5 = 120;
+    for (int value = 0; value < 1024; value++) begin
+      ones = 0;
+      for (int position = 0; position < CW_CHECK_W; position++)
+        ones += (value >> position) & 1;
+      if (ones == 3) begin
+        columns[weight3] = CW_CHECK_W'(value);
+        weight3++;
+      end else if (ones == 5 && weight5 < CW_PROT_W) begin
+        columns[weight5] = CW_CHECK_W'(value);
+        weight5++;
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [CW_PROT_W-1:0][CW_CHECK_W-1:0] ECC_COLUMN = ecc_column_table();
+
+  function automatic logic [CW_CHECK_W-1:0][CW_PROT_W-1:0] ecc_row_table();
+    logic [CW_CHECK_W-1:0][CW_PROT_W-1:0] rows;
+    for (int row = 0; row < CW_CHECK_W; row++)
+      for (int index = 0; index < CW_PROT_W; index++)
+        rows[row][index] = ECC_COLUMN[index][row];
+    return rows;
+  endfunction
+
+  localparam logic [CW_CHECK_W-1:0][CW_PROT_W-1:0] ECC_ROW = ecc_row_table();
+
 endpackage

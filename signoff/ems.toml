@@ -44,8 +44,8 @@ reason = "scan_mode bypasses the reset synchronizers, so the pins drive the rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.rclk_req_q"]
-reason = "the registered register-port request is the only rclk signal that is synchronized into mclk"
+from = ["u_registers.rclk_pending_q"]
+reason = "the registered register-port request, held until acknowledged, is the only rclk signal that is synchronized into mclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -54,7 +54,7 @@ reason = "the mclk acknowledge returns to rclk through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.mclk_reset_q"]
+from = ["u_mreset.hold2"]
 reason = "the rclk side holds a synchronized copy of the mclk reset and withholds reg_ack while it is set"
 
 [[crossing]]

@@ -1,0 +1,397 @@
+module ems_chain_walker
+  import ems_pkg::*;
+#(
+  parameter int EVENT_DEPTH = 16,
+  parameter int WAKE_DEPTH = 16,
+  parameter int IN_FLIGHT = 12
+) (
+  input  logic          clk,
+  input  logic          reset,
+
+  input  logic          walker_event_valid,
+  input  walker_event_t walker_event,
+
+  input  logic [33:0]   pool_base,
+  input  logic [8:0]    pool_size,
+  input  logic          pool_take,
+  output logic          pool_available,
+  output logic [7:0]    pool_index,
+  output logic [8:0]    pool_free,
+
+  input  logic          scrub_valid,
+  input  logic [30:0]   scrub_line,
+  output logic          scrub_ready,
+
+  output logic          walker_op_valid,
+  output op_t           walker_op,
+  input  logic          walker_op_ready,
+
+  input  logic          walker_credit_ok,
+  output logic          walker_credit_take,
+
+  output logic          walker_busy
+);
+
+  localparam int EVENT_COUNT_W = $clog2(EVENT_DEPTH + 1);
+  localparam int WAKE_COUNT_W = $clog2(WAKE_DEPTH + 1);
+  localparam int SUM_W = $clog2(EVENT_DEPTH + WAKE_DEPTH + 1);
+
+  // Every operation between the busy check and the event output, plus the
+  // one in the output register here, can still bring one event after
+  // walker_busy rises. The limits leave room for all of them.
+  localparam int EVENT_LIMIT = EVENT_DEPTH - IN_FLIGHT - 2;
+  localparam int WAKE_LIMIT = WAKE_DEPTH - IN_FLIGHT - 2;
+
+  typedef enum logic [1:0] {
+    KIND_FORWARD = 2'd0,
+    KIND_APPEND  = 2'd1,
+    KIND_WAKE    = 2'd2
+  } event_kind_t;
+
+  // An append holds its record write, a wake its word and chain head.
+  // Privileged opcodes are never forwarded, so the privileged flag and the
+  // tag operand are not kept.
+  typedef struct packed {
+    event_kind_t kind;
+    logic [63:0] data;
+    logic [33:0] addr;
+    logic [3:0]  opcode;
+    logic [21:0] thread;
+    logic [5:0]  request;
+    logic        wait_flag;
+    logic        consume;
+    logic [3:0]  hops;
+  } pending_t;
+
+  typedef struct packed {
+    logic [33:0] addr;
+    logic [7:0]  head;
+  } wake_t;
+
+  typedef struct packed {
+    logic        consume;
+    logic [5:0]  request;
+    logic [21:0] thread;
+    logic        link_valid;
+    logic [7:0]  link;
+  } record_t;
+
+  typedef enum logic [1:0] {
+    CHAIN_IDLE    = 2'd0,
+    CHAIN_READ    = 2'd1,
+    CHAIN_WAIT    = 2'd2,
+    CHAIN_REISSUE = 2'd3
+  } chain_state_t;
+
+  pending_t                 event_in;
+  pending_t                 event_head;
+  logic                     event_push;
+  logic                     event_pop;
+  logic [EVENT_COUNT_W-1:0] event_count;
+  logic                     event_busy;
+
+  wake_t                    wake_head;
+  logic                     wake_push;
+  logic                     wake_pop;
+  logic [WAKE_COUNT_W-1:0]  wake_count;
+  logic [EVENT_COUNT_W-1:0] event_bound;
+  logic [SUM_W-1:0]         queued_bound;
+
+  record_t                  record_in;
+  record_t                  new_record;
+  logic                     record_valid;
+
+  chain_state_t             chain_state;
+  logic [33:0]              chain_word;
+  logic [7:0]               chain_index;
+  logic [33:0]              chain_record_addr;
+  logic [21:0]              chain_thread;
+  logic [5:0]               chain_request;
+  logic                     chain_consume;
+  logic                     chain_link_valid;
+
+  logic                     scrub_pending;
+  logic [30:0]              scrub_line_held;
+
+  logic                     output_load;
+  logic                     request_scrub;
+  logic                     request_event;
+  logic                     request_chain;
+  logic                     grant_scrub;
+  logic                     grant_event;
+  logic                     grant_chain;
+  logic                     prefer_chain;
+  op_t                      event_op;
+  op_t                      chain_op;
+  op_t                      scrub_op;
+  op_t                      next_op;
+
+  // event decode
+  assign new_record.consume = walker_event.op.consume;
+  assign new_record.request = walker_event.op.request;
+  assign new_record.thread = walker_event.op.thread;
+  assign new_record.link_valid = walker_event.op.tag_operand[TAG_WAITERS];
+  assign new_record.link = walker_event.old_value[7:0];
+
+  always_comb begin
+    event_in.kind = KIND_FORWARD;
+    event_in.data = walker_event.op.data;
+    event_in.addr = walker_event.old_value[33:0];
+    event_in.opcode = walker_event.op.opcode;
+    event_in.thread = walker_event.op.thread;
+    event_in.request = walker_event.op.request;
+    event_in.wait_flag = walker_event.op.wait_flag;
+    event_in.consume = walker_event.op.consume;
+    event_in.hops = walker_event.op.hops + 4'd1;
+    if (walker_event.dest == DEST_APPEND) begin
+      event_in.kind = KIND_APPEND;
+      event_in.data = 64'(new_record);
+      event_in.addr = pool_base + 34'(walker_event.op.data[7:0]);
+    end else if (walker_event.dest == DEST_WAKE) begin
+      event_in.kind = KIND_WAKE;
+      event_in.data = 64'(walker_event.old_value[7:0]);
+      event_in.addr = walker_event.op.addr;
+    end
+  end
+
+  assign event_push = walker_event_valid
+                    & ((walker_event.dest == DEST_FORWARD)
+                     | (walker_event.dest == DEST_APPEND)
+                     | (walker_event.dest == DEST_WAKE));
+  assign record_valid = walker_event_valid & (walker_event.dest == DEST_RECORD);
+  assign record_in = walker_event.old_value[$bits(record_t)-1:0];
+
+  // event queue
+  ems_cw_fifo #(
+    .WIDTH ($bits(pending_t)),
+    .DEPTH (EVENT_DEPTH)
+  ) u_event_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (event_push),
+    .push_data  (event_in),
+    .pop        (event_pop),
+    .head       (event_head),
+    .count      (event_count)
+  );
+
+  // A wake leaves the event queue for the wake queue once it reaches the
+  // head, so forwards and appends behind it never wait for a chain walk.
+  // Every append ahead of it has its record write issued by then.
+  assign wake_push = (event_count != '0)
+                   & (event_head.kind == KIND_WAKE)
+                   & (wake_count != WAKE_COUNT_W'(WAKE_DEPTH));
+  assign wake_pop = (chain_state == CHAIN_IDLE) & (wake_count != '0);
+  assign event_pop = wake_push | (output_load & grant_event);
+
+  ems_cw_fifo #(
+    .WIDTH ($bits(wake_t)),
+    .DEPTH (WAKE_DEPTH)
+  ) u_wake_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (wake_push),
+    .push_data  ({event_head.addr, event_head.data[7:0]}),
+    .pop        (wake_pop),
+    .head       (wake_head),
+    .count      (wake_count)
+  );
+
+  // busy flags
+  // Pops are left out of the bounds, so walker_op_ready does not reach the
+  // flags. The flags are then at worst set one cycle early.
+  assign event_bound = event_count + EVENT_COUNT_W'(event_push);
+  assign queued_bound = SUM_W'(event_count) + SUM_W'(wake_count) + SUM_W'(event_push);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_busy <= 1'b0;
+      walker_busy <= 1'b0;
+    end else begin
+      event_busy <= event_bound > EVENT_COUNT_W'(EVENT_LIMIT);
+      walker_busy <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
+                   | (queued_bound > SUM_W'(WAKE_LIMIT));
+    end
+  end
+
+  // chain walk
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chain_state <= CHAIN_IDLE;
+    end else begin
+      case (chain_state)
+        CHAIN_IDLE: begin
+          if (wake_pop) begin
+            chain_state <= CHAIN_READ;
+          end
+        end
+        CHAIN_READ: begin
+          if (output_load & grant_chain) begin
+            chain_state <= CHAIN_WAIT;
+          end
+        end
+        CHAIN_WAIT: begin
+          if (record_valid) begin
+            chain_state <= CHAIN_REISSUE;
+          end
+        end
+        default: begin
+          if (output_load & grant_chain & chain_link_valid) begin
+            chain_state <= CHAIN_READ;
+          end else if (output_load & grant_chain) begin
+            chain_state <= CHAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake_pop) begin
+      chain_word <= wake_head.addr;
+      chain_index <= wake_head.head;
+      chain_record_addr <= pool_base + 34'(wake_head.head);
+    end else if (record_valid) begin
+      chain_index <= record_in.link;
+      chain_record_addr <= pool_base + 34'(record_in.link);
+    end
+    if (record_valid) begin
+      chain_thread <= record_in.thread;
+      chain_request <= record_in.request;
+      chain_consume <= record_in.consume;
+      chain_link_valid <= record_in.link_valid;
+    end
+  end
+
+  // waiter pool
+  ems_cw_pool u_pool (
+    .clk        (clk),
+    .reset      (reset),
+    .pool_size  (pool_size),
+    .take       (pool_take),
+    .free       (record_valid),
+    .free_index (chain_index),
+    .available  (pool_available),
+    .index      (pool_index),
+    .free_count (pool_free)
+  );
+
+  // scrub request
+  assign scrub_ready = ~scrub_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scrub_pending <= 1'b0;
+    end else if (scrub_valid & ~scrub_pending) begin
+      scrub_pending <= 1'b1;
+    end else if (output_load & grant_scrub) begin
+      scrub_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_valid & ~scrub_pending) begin
+      scrub_line_held <= scrub_line;
+    end
+  end
+
+  // candidate operations
+  always_comb begin
+    event_op = '0;
+    event_op.data = event_head.data;
+    event_op.addr = event_head.addr;
+    event_op.thread = event_head.thread;
+    event_op.request = event_head.request;
+    if (event_head.kind == KIND_APPEND) begin
+      event_op.opcode = OP_PRIV_WRITE;
+      event_op.privileged = 1'b1;
+      event_op.source = SRC_RECORD_WRITE;
+    end else begin
+      event_op.opcode = event_head.opcode;
+      event_op.wait_flag = event_head.wait_flag;
+      event_op.consume = event_head.consume;
+      event_op.hops = event_head.hops;
+      event_op.source = SRC_REISSUE;
+    end
+  end
+
+  always_comb begin
+    chain_op = '0;
+    if (chain_state == CHAIN_READ) begin
+      chain_op.addr = chain_record_addr;
+      chain_op.opcode = OP_PRIV_READ;
+      chain_op.privileged = 1'b1;
+      chain_op.source = SRC_RECORD_READ;
+    end else begin
+      chain_op.addr = chain_word;
+      chain_op.opcode = OP_LOAD_FULL;
+      chain_op.thread = chain_thread;
+      chain_op.request = chain_request;
+      chain_op.wait_flag = 1'b1;
+      chain_op.consume = chain_consume;
+      chain_op.source = SRC_REISSUE;
+    end
+  end
+
+  always_comb begin
+    scrub_op = '0;
+    scrub_op.addr = {scrub_line_held, 3'b000};
+    scrub_op.opcode = OP_PRIV_WRITE;
+    scrub_op.privileged = 1'b1;
+    scrub_op.source = SRC_SCRUB;
+  end
+
+  // output arbitration
+  // A woken load takes a response credit, and may come back as an append,
+  // so it waits for both a credit and room in the event queue.
+  assign request_scrub = scrub_pending;
+  assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE);
+  assign request_chain = (chain_state == CHAIN_READ)
+                       | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy);
+
+  assign grant_scrub = request_scrub;
+  assign grant_event = ~request_scrub & request_event & (~request_chain | ~prefer_chain);
+  assign grant_chain = ~request_scrub & request_chain & (~request_event | prefer_chain);
+
+  assign output_load = ~walker_op_valid | walker_op_ready;
+
+  always_comb begin
+    next_op = chain_op;
+    if (grant_scrub) begin
+      next_op = scrub_op;
+    end else if (grant_event) begin
+      next_op = event_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walker_op_valid <= 1'b0;
+      walker_credit_take <= 1'b0;
+      prefer_chain <= 1'b0;
+    end else begin
+      walker_credit_take <= output_load & grant_chain & (chain_state == CHAIN_REISSUE);
+      if (output_load) begin
+        walker_op_valid <= grant_scrub | grant_event | grant_chain;
+        if (grant_event | grant_chain) begin
+          prefer_chain <= grant_event;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      walker_op <= next_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      record_expected : assert (~record_valid | (chain_state == CHAIN_WAIT));
+      scrub_kept : assert (~scrub_valid | ~scrub_pending);
+      hops_in_range : assert (~event_push | (walker_event.dest != DEST_FORWARD) | (walker_event.op.hops != 4'hf));
+    end
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+module ems_cw_pool (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic [8:0] pool_size,
+  input  logic       take,
+  input  logic       free,
+  input  logic [7:0] free_index,
+  output logic       available,
+  output logic [7:0] index,
+  output logic [8:0] free_count
+);
+
+  logic [255:0] allocated;
+  logic [8:0]   allocated_count;
+  logic         taken;
+  logic [7:0]   taken_index;
+  logic [255:0] taken_record;
+  logic [255:0] usable;
+  logic [255:0] candidates;
+  logic [255:0] candidates_after_take;
+  logic         lowest_found;
+  logic [7:0]   lowest_index;
+  logic         next_found;
+  logic [7:0]   next_index;
+  logic [255:0] allocated_next;
+
+  // records at or above pool_size do not exist
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      usable[i] = 9'(i) < pool_size;
+    end
+  end
+
+  // The take arrives late from T2, so it is registered before it reaches
+  // the allocation map. Until then the taken record is kept out of the
+  // candidates here.
+  assign taken_record = taken ? (256'(1) << taken_index) : '0;
+  assign candidates = usable & ~allocated & ~taken_record;
+  assign candidates_after_take = candidates & ~(256'(1) << index);
+
+  ems_cw_find_first #(
+    .WIDTH (256)
+  ) u_lowest (
+    .bits  (candidates),
+    .found (lowest_found),
+    .index (lowest_index)
+  );
+
+  ems_cw_find_first #(
+    .WIDTH (256)
+  ) u_next (
+    .bits  (candidates_after_take),
+    .found (next_found),
+    .index (next_index)
+  );
+
+  // allocation map
+  always_comb begin
+    allocated_next = allocated | taken_record;
+    if (free) begin
+      allocated_next[free_index] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+      allocated <= '0;
+      allocated_count <= '0;
+      available <= 1'b0;
+      free_count <= '0;
+    end else begin
+      taken <= take;
+      allocated <= allocated_next;
+      allocated_count <= allocated_count + 9'(taken) - 9'(free);
+      available <= take ? next_found : lowest_found;
+      free_count <= pool_size - allocated_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_index <= index;
+    index <= take ? next_index : lowest_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      take_offered : assert (~take | available);
+      free_allocated : assert (~free | allocated[free_index]);
+    end
+  end
+
+endmodule

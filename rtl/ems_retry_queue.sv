@@ -1,0 +1,350 @@
+module ems_retry_queue
+  import ems_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       scan_en,
+
+  // park from T3
+  input  logic                       park_valid,
+  input  action_t                    park_action,
+  input  logic [ENTRY_W-1:0]         park_entry,
+  input  logic                       park_redecide,
+  output logic                       retry_room_ok,
+
+  // line state from the tracker
+  input  logic [TRACKER_ENTRIES-1:0] redecide_allowed,
+  input  logic [TRACKER_ENTRIES-1:0] release_allowed,
+  input  logic [TRACKER_ENTRIES-1:0] scrub_allowed,
+  input  logic [TRACKER_ENTRIES-1:0] drain_allowed,
+  output logic [TRACKER_ENTRIES-1:0] entry_parked,
+  output logic [ENTRY_W-1:0]         query_entry,
+  input  logic [LADDR_W-1:0]         query_line,
+  input  logic [SLOT_W-1:0]          query_slot,
+
+  // re-decisions to T0
+  output logic                       redecide_valid,
+  output op_t                        redecide_op,
+  output logic [ENTRY_W-1:0]         redecide_entry,
+  input  logic                       redecide_ready,
+
+  // data actions to the data pipe
+  output logic                       release_valid,
+  output action_t                    release_action,
+  input  logic                       release_ready,
+
+  // poisoned lines
+  output logic                       poison_rsp_valid,
+  output response_t                  poison_rsp,
+  output logic                       drain_redecide_valid,
+  output logic [ENTRY_W-1:0]         drain_entry,
+
+  // scrub of a resident line
+  output logic                       scrub_start_valid,
+  output logic [ENTRY_W-1:0]         scrub_start_entry
+);
+
+  localparam int SLOTS = 128;
+  localparam int QSLOT_W = 7;
+  localparam int INDEX_W = $clog2(TRACKER_ENTRIES);
+
+  // item kinds
+  localparam logic [1:0] KIND_DATA = 2'b00;
+  localparam logic [1:0] KIND_SCRUB = 2'b01;
+  localparam logic [1:0] KIND_REDECIDE = 2'b10;
+
+  // per-line lists
+  logic [QSLOT_W-1:0] head [TRACKER_ENTRIES];
+  logic [QSLOT_W-1:0] tail [TRACKER_ENTRIES];
+  logic [1:0]         head_kind [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] nonempty;
+  logic [QSLOT_W-1:0] next_slot [SLOTS];
+  logic [1:0]         next_kind [SLOTS];
+  logic [SLOTS-1:0]   free_map;
+  logic [7:0]         free_count;
+
+  // item read from the regfiles
+  logic               out_valid;
+  logic [ENTRY_W-1:0] out_entry;
+  logic [1:0]         out_kind;
+  logic               out_drain;
+  logic [PARK_W-1:0]  out_word;
+  logic               out_taken;
+
+  // pack
+  logic [PARK_W-1:0]  park_word;
+  logic [1:0]         park_kind;
+  logic [63:0]        park_value;
+
+  assign park_value = (park_redecide | (park_action.kind == ACT_READ)) ? park_action.op.data : park_action.operand;
+  assign park_kind = park_redecide ? KIND_REDECIDE : ((park_action.op.source == SRC_SCRUB) ? KIND_SCRUB : KIND_DATA);
+
+  assign park_word = {park_redecide,
+                      park_action.kind,
+                      park_action.dest,
+                      park_action.op.source,
+                      park_action.op.hops,
+                      park_action.op.tag_operand,
+                      park_action.op.privileged,
+                      park_action.op.consume,
+                      park_action.op.wait_flag,
+                      park_action.op.request,
+                      park_action.op.thread,
+                      park_action.op.opcode,
+                      park_action.op.addr[2:0],
+                      8'd0,
+                      park_value};
+
+  // free slot for a park
+  logic [QSLOT_W-1:0] free_slot;
+
+  logic free_found;
+
+  ems_tracker_first #(
+    .WIDTH   (SLOTS),
+    .INDEX_W (QSLOT_W)
+  ) u_free_slot (
+    .request (free_map),
+    .found   (free_found),
+    .index   (free_slot)
+  );
+
+  // release candidates, poisoned lines first, then re-decisions, then data
+  logic [TRACKER_ENTRIES-1:0] want_drain;
+  logic [TRACKER_ENTRIES-1:0] want_redecide;
+  logic [TRACKER_ENTRIES-1:0] want_data;
+  logic [TRACKER_ENTRIES-1:0] want;
+  logic [TRACKER_ENTRIES-1:0] rotate_mask;
+  logic [TRACKER_ENTRIES-1:0] want_above;
+  logic                       pick_valid;
+  logic [ENTRY_W-1:0]         pick;
+  logic                       advance;
+  logic                       fire;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      want_drain[entry] = nonempty[entry] & drain_allowed[entry];
+      want_redecide[entry] = nonempty[entry] & (head_kind[entry] == KIND_REDECIDE) & redecide_allowed[entry];
+      want_data[entry] = nonempty[entry] & (((head_kind[entry] == KIND_DATA) & release_allowed[entry]) |
+                                            ((head_kind[entry] == KIND_SCRUB) & scrub_allowed[entry]));
+    end
+  end
+
+  assign want = (|want_drain) ? want_drain : ((|want_redecide) ? want_redecide : want_data);
+  assign want_above = want & rotate_mask;
+
+  logic               above_found;
+  logic [ENTRY_W-1:0] above_pick;
+  logic [ENTRY_W-1:0] any_pick;
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_above (
+    .request (want_above),
+    .found   (above_found),
+    .index   (above_pick)
+  );
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_any (
+    .request (want),
+    .found   (pick_valid),
+    .index   (any_pick)
+  );
+
+  assign pick = above_found ? above_pick : any_pick;
+
+  assign out_taken = out_valid & (out_drain | (out_kind == KIND_SCRUB) |
+                                  ((out_kind == KIND_REDECIDE) & redecide_ready) |
+                                  ((out_kind == KIND_DATA) & release_ready));
+  assign advance = ~out_valid | out_taken;
+  assign fire = advance & pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotate_mask <= '1;
+    end else if (fire) begin
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+        rotate_mask[entry] <= entry > int'(pick);
+    end
+  end
+
+  // list update
+  logic [QSLOT_W-1:0] pop_slot;
+  logic [QSLOT_W-1:0] pop_next;
+  logic [1:0]         pop_next_kind;
+
+  assign pop_slot = head[pick[INDEX_W-1:0]];
+  assign pop_next = next_slot[pop_slot];
+  assign pop_next_kind = next_kind[pop_slot];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      nonempty <= '0;
+    end else begin
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+        if (fire && (pick == entry[ENTRY_W-1:0]) && (head[entry] == tail[entry]))
+          nonempty[entry] <= 1'b0;
+        if (park_valid && (park_entry == entry[ENTRY_W-1:0]))
+          nonempty[entry] <= 1'b1;
+      end
+    end
+  end
+
+  logic park_link;
+
+  assign park_link = nonempty[park_entry[INDEX_W-1:0]] &
+                     ~(fire & (pick == park_entry) & (pop_slot == tail[park_entry[INDEX_W-1:0]]));
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      if (fire && (pick == entry[ENTRY_W-1:0])) begin
+        head[entry] <= pop_next;
+        head_kind[entry] <= pop_next_kind;
+      end
+      if (park_valid && (park_entry == entry[ENTRY_W-1:0])) begin
+        tail[entry] <= free_slot;
+        if (!park_link) begin
+          head[entry] <= free_slot;
+          head_kind[entry] <= park_kind;
+        end
+      end
+    end
+    // link only behind a live tail, since a stale one may belong to another list
+    if (park_valid && park_link) begin
+      next_slot[tail[park_entry[INDEX_W-1:0]]] <= free_slot;
+      next_kind[tail[park_entry[INDEX_W-1:0]]] <= park_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_map <= '1;
+      free_count <= 8'd128;
+      retry_room_ok <= 1'b0;
+    end else begin
+      if (fire)
+        free_map[pop_slot] <= 1'b1;
+      if (park_valid)
+        free_map[free_slot] <= 1'b0;
+      free_count <= free_count + {7'd0, fire} - {7'd0, park_valid};
+      retry_room_ok <= free_count > 8'd24;
+    end
+  end
+
+  // storage, low half in u_ram_0
+  logic [63:0] ram_low;
+  logic [63:0] ram_high;
+
+  ems_regfile u_ram_0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .read       (fire),
+    .read_addr  (pop_slot),
+    .read_data  (ram_low),
+    .write      (park_valid),
+    .write_addr (free_slot),
+    .write_data (park_word[63:0]),
+    .write_mask ({64{1'b1}})
+  );
+
+  ems_regfile u_ram_1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .read       (fire),
+    .read_addr  (pop_slot),
+    .read_data  (ram_high),
+    .write      (park_valid),
+    .write_addr (free_slot),
+    .write_data (park_word[127:64]),
+    .write_mask ({64{1'b1}})
+  );
+
+  assign out_word = {ram_high, ram_low};
+
+  // the regfile output register holds the item until it is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      out_entry <= pick;
+      out_kind <= head_kind[pick[INDEX_W-1:0]];
+      out_drain <= drain_allowed[pick[INDEX_W-1:0]];
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      entry_parked[entry] = nonempty[entry] | (out_valid & (out_entry == entry[ENTRY_W-1:0]));
+  end
+
+  assign query_entry = out_entry;
+
+  // unpack
+  op_t op;
+  logic redecide_item;
+  action_kind_t item_kind;
+  dest_t item_dest;
+  logic responds;
+
+  assign redecide_item = out_word[127];
+  assign item_kind = action_kind_t'(out_word[126:124]);
+  assign item_dest = dest_t'(out_word[123:121]);
+  assign op.source = source_t'(out_word[120:118]);
+  assign op.hops = out_word[117:114];
+  assign op.tag_operand = out_word[113:110];
+  assign op.privileged = out_word[109];
+  assign op.consume = out_word[108];
+  assign op.wait_flag = out_word[107];
+  assign op.request = out_word[106:101];
+  assign op.thread = out_word[100:79];
+  assign op.opcode = out_word[78:75];
+  assign op.addr = {query_line, out_word[74:72]};
+  assign op.data = out_word[63:0];
+
+  assign redecide_valid = out_valid & ~out_drain & (out_kind == KIND_REDECIDE);
+  assign redecide_op = op;
+  assign redecide_entry = out_entry;
+
+  assign release_valid = out_valid & ~out_drain & (out_kind == KIND_DATA);
+  assign release_action.op = op;
+  assign release_action.kind = item_kind;
+  assign release_action.dest = item_dest;
+  assign release_action.operand = out_word[63:0];
+  assign release_action.entry = out_entry;
+  assign release_action.slot = query_slot;
+
+  assign scrub_start_valid = out_valid & ~out_drain & (out_kind == KIND_SCRUB);
+  assign scrub_start_entry = out_entry;
+
+  // every mesh or reissued operation on a poisoned line gets one poison answer
+  assign responds = (op.source == SRC_MESH) | (op.source == SRC_REISSUE);
+  assign poison_rsp_valid = out_valid & out_drain & responds;
+  assign poison_rsp.data = 64'd0;
+  assign poison_rsp.thread = op.thread;
+  assign poison_rsp.request = op.request;
+  assign poison_rsp.status = ST_POISON;
+  assign drain_redecide_valid = out_valid & out_drain & (out_kind == KIND_REDECIDE);
+  assign drain_entry = out_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(park_valid & ~free_found))
+        else $error("retry queue overflow");
+      assert (!(out_valid & (redecide_item != (out_kind == KIND_REDECIDE))))
+        else $error("retry queue item kind mismatch");
+    end
+  end
+
+endmodule

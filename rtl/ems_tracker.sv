@@ -1,0 +1,678 @@
+module ems_tracker
+  import ems_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+
+  // claims
+  input  logic                       t0_may_claim,
+  input  logic                       t1_may_claim,
+  input  logic                       t2_may_claim,
+  output logic                       claim_ok,
+  output logic                       walker_claim_ok,
+  output logic [ENTRY_W-1:0]         claim_entry,
+  output logic [SLOT_W-1:0]          claim_slot,
+
+  // T1 pinned ways
+  input  logic [7:0]                 pin_set,
+  output logic [3:0]                 pin_ways,
+
+  // T2 lookup
+  input  logic                       lookup_valid,
+  input  logic [LADDR_W-1:0]         lookup_line,
+  input  logic [2:0]                 lookup_word,
+  output logic                       tracker_hit,
+  output logic [ENTRY_W-1:0]         tracker_hit_entry,
+  output logic [31:0]                tracker_tags,
+  output logic [3:0]                 tracker_word_tag,
+  output logic                       tracker_tags_valid,
+  output logic                       tracker_evicting,
+  output logic                       tracker_write_pending,
+  output logic                       tracker_redecide_pending,
+  output logic                       tracker_poison,
+  output logic                       tracker_cached,
+  output logic [1:0]                 tracker_way,
+  output logic [SLOT_W-1:0]          tracker_slot,
+
+  // T2 update and claim
+  input  logic                       t2_tag_write,
+  input  logic [31:0]                t2_tags,
+  input  logic                       t2_modify,
+  input  logic                       t2_touch,
+  input  logic                       t2_redecide_pass,
+  input  logic                       t2_park_redecide,
+  input  logic                       t2_claim,
+  input  logic [31:0]                t2_claim_tags,
+  input  logic                       t2_claim_tags_valid,
+  input  logic                       t2_claim_scrub,
+  input  logic                       t2_claim_reserved,
+  input  logic                       t2_claim_cached,
+  input  logic [1:0]                 t2_claim_way,
+
+  // tag-cache allocation after a fill
+  output logic                       alloc_valid,
+  output logic [ENTRY_W-1:0]         alloc_entry,
+  output logic [LADDR_W-1:0]         alloc_line,
+  output logic [1:0]                 alloc_way,
+  output logic                       alloc_poison,
+  output logic                       alloc_wait,
+  input  logic                       alloc_done,
+  input  logic [ENTRY_W-1:0]         alloc_done_entry,
+
+  // T3 and data pipe
+  input  logic                       t3_dispatch_valid,
+  input  action_t                    t3_dispatch,
+  input  logic                       release_valid,
+  input  action_t                    release_action,
+  input  logic                       release_ready,
+  input  logic                       d2_done_valid,
+  input  logic [ENTRY_W-1:0]         d2_done_entry,
+  output logic [TRACKER_ENTRIES-1:0] entry_resident,
+
+  // retry queue
+  output logic [TRACKER_ENTRIES-1:0] redecide_allowed,
+  output logic [TRACKER_ENTRIES-1:0] release_allowed,
+  output logic [TRACKER_ENTRIES-1:0] scrub_allowed,
+  output logic [TRACKER_ENTRIES-1:0] drain_allowed,
+  input  logic [TRACKER_ENTRIES-1:0] entry_parked,
+  input  logic [ENTRY_W-1:0]         query_entry,
+  output logic [LADDR_W-1:0]         query_line,
+  output logic [SLOT_W-1:0]          query_slot,
+  input  logic                       drain_redecide_valid,
+  input  logic [ENTRY_W-1:0]         drain_entry,
+  input  logic                       scrub_start_valid,
+  input  logic [ENTRY_W-1:0]         scrub_start_entry,
+
+  // fill path
+  input  logic [ENTRY_W-1:0]         fill_lookup_entry,
+  output logic [SLOT_W-1:0]          fill_slot,
+  output logic [LADDR_W-1:0]         fill_line,
+  input  logic                       fill_done_valid,
+  input  logic [ENTRY_W-1:0]         fill_done_entry,
+  input  logic [31:0]                fill_done_tags,
+  input  logic                       fill_done_poison,
+  input  logic                       fill_done_scrub,
+  output logic                       scrub_fill_valid,
+  output logic [ENTRY_W-1:0]         scrub_fill_entry,
+  input  logic                       scrub_fill_ready,
+
+  // writeback path
+  output logic                       wb_push_valid,
+  output logic [ENTRY_W-1:0]         wb_push_entry,
+  output logic [SLOT_W-1:0]          wb_push_slot,
+  output logic [31:0]                wb_push_tags,
+  input  logic                       wb_read_done,
+  input  logic [ENTRY_W-1:0]         wb_read_done_entry,
+
+  // command port
+  output logic                       scmd_valid,
+  input  logic                       scmd_ready,
+  output logic                       scmd_write,
+  output logic [LADDR_W-1:0]         scmd_addr,
+  output logic [ENTRY_W-1:0]         scmd_id,
+
+  output logic [5:0]                 entries_in_use
+);
+
+  localparam int INDEX_W = $clog2(TRACKER_ENTRIES);
+  localparam int COUNT_W = $clog2(TRACKER_ENTRIES + 1);
+
+  // spare entries kept by eviction, beyond claims in flight
+  localparam int EVICT_SPARE = 7;
+
+  // entry state
+  logic [TRACKER_ENTRIES-1:0] valid;
+  logic [TRACKER_ENTRIES-1:0] tags_valid;
+  logic [TRACKER_ENTRIES-1:0] resident;
+  logic [TRACKER_ENTRIES-1:0] dirty;
+  logic [TRACKER_ENTRIES-1:0] evicting;
+  logic [TRACKER_ENTRIES-1:0] write_pending;
+  logic [TRACKER_ENTRIES-1:0] read_request;
+  logic [TRACKER_ENTRIES-1:0] write_request;
+  logic [TRACKER_ENTRIES-1:0] poison;
+  logic [TRACKER_ENTRIES-1:0] reserved;
+  logic [TRACKER_ENTRIES-1:0] cached;
+  logic [TRACKER_ENTRIES-1:0] alloc_pending;
+  logic [TRACKER_ENTRIES-1:0] scrub_wait;
+  logic [LADDR_W-1:0]         line [TRACKER_ENTRIES];
+  logic [31:0]                tags [TRACKER_ENTRIES];
+  logic [1:0]                 way [TRACKER_ENTRIES];
+  logic [3:0]                 in_flight [TRACKER_ENTRIES];
+  logic [7:0]                 redecide_count [TRACKER_ENTRIES];
+  logic [1:0]                 recent [TRACKER_ENTRIES];
+  logic [2:0]                 age [TRACKER_ENTRIES];
+
+  // a line buffer slot belongs to each entry
+  function automatic logic [SLOT_W-1:0] slot_of(input logic [ENTRY_W-1:0] entry);
+    return {{(SLOT_W - ENTRY_W){1'b0}}, entry};
+  endfunction
+
+  // T2 lookup
+  logic [TRACKER_ENTRIES-1:0] hit_vector;
+
+  always_comb begin
+    tracker_hit_entry = '0;
+    tracker_tags = '0;
+    tracker_word_tag = '0;
+    tracker_tags_valid = 1'b0;
+    tracker_evicting = 1'b0;
+    tracker_write_pending = 1'b0;
+    tracker_redecide_pending = 1'b0;
+    tracker_poison = 1'b0;
+    tracker_cached = 1'b0;
+    tracker_way = '0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      hit_vector[entry] = lookup_valid & valid[entry] & (line[entry] == lookup_line);
+      if (hit_vector[entry]) begin
+        tracker_hit_entry = tracker_hit_entry | entry[ENTRY_W-1:0];
+        tracker_tags = tracker_tags | tags[entry];
+        tracker_word_tag = tracker_word_tag | tags[entry][4 * lookup_word +: 4];
+        tracker_tags_valid = tracker_tags_valid | tags_valid[entry];
+        tracker_evicting = tracker_evicting | evicting[entry];
+        tracker_write_pending = tracker_write_pending | write_pending[entry];
+        tracker_redecide_pending = tracker_redecide_pending | (redecide_count[entry] != 8'd0);
+        tracker_poison = tracker_poison | poison[entry];
+        tracker_cached = tracker_cached | cached[entry];
+        tracker_way = tracker_way | way[entry];
+      end
+    end
+  end
+
+  assign tracker_hit = |hit_vector;
+  assign tracker_slot = slot_of(tracker_hit_entry);
+
+  // T1 pinned ways
+  always_comb begin
+    pin_ways = '0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      if (valid[entry] & reserved[entry] & (line[entry][7:0] == pin_set))
+        pin_ways[way[entry]] = 1'b1;
+    end
+  end
+
+  // free entry for a claim, alternating line buffer banks
+  logic bank_turn;
+  logic [TRACKER_ENTRIES-1:0] free_vector;
+  logic                       free_in_turn;
+
+  assign free_vector = ~valid;
+
+  logic                       free_any;
+  logic [ENTRY_W-1:0]         free_first;
+  logic [ENTRY_W-1:0]         free_first_in_turn;
+  logic [TRACKER_ENTRIES-1:0] turn_mask;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      turn_mask[entry] = entry[0] == bank_turn;
+  end
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_free_in_turn (
+    .request (free_vector & turn_mask),
+    .found   (free_in_turn),
+    .index   (free_first_in_turn)
+  );
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_free (
+    .request (free_vector),
+    .found   (free_any),
+    .index   (free_first)
+  );
+
+  assign claim_entry = free_in_turn ? free_first_in_turn : free_first;
+
+  assign claim_slot = slot_of(claim_entry);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      bank_turn <= 1'b0;
+    else if (t2_claim)
+      bank_turn <= ~claim_entry[0];
+  end
+
+  // claim budget for the next cycle, with every claim still in T0 to T2 counted
+  logic [COUNT_W-1:0] free_count;
+  logic [COUNT_W-1:0] spare_count;
+  logic [COUNT_W-1:0] busy_count;
+  logic [COUNT_W+1:0] claims_ahead;
+  logic [COUNT_W+1:0] free_after;
+
+  ems_tracker_count #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .COUNT_W (COUNT_W)
+  ) u_free_count (
+    .bits  (free_vector),
+    .count (free_count)
+  );
+
+  ems_tracker_count #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .COUNT_W (COUNT_W)
+  ) u_spare_count (
+    .bits  (free_vector | evicting),
+    .count (spare_count)
+  );
+
+  ems_tracker_count #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .COUNT_W (COUNT_W)
+  ) u_busy_count (
+    .bits  (valid),
+    .count (busy_count)
+  );
+
+  assign claims_ahead = (COUNT_W + 2)'(t0_may_claim) + (COUNT_W + 2)'(t1_may_claim) + (COUNT_W + 2)'(t2_may_claim);
+  assign free_after = (COUNT_W + 2)'(free_count) - claims_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claim_ok <= 1'b0;
+      walker_claim_ok <= 1'b0;
+      entries_in_use <= '0;
+    end else begin
+      claim_ok <= ~free_after[COUNT_W+1] & (free_after >= (COUNT_W + 2)'(2));
+      walker_claim_ok <= ~free_after[COUNT_W+1] & (free_after >= (COUNT_W + 2)'(1));
+      entries_in_use <= 6'(busy_count);
+    end
+  end
+
+  // idle entries may be evicted or written back
+  logic [TRACKER_ENTRIES-1:0] idle;
+  logic [TRACKER_ENTRIES-1:0] old;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      idle[entry] = valid[entry] & resident[entry] & tags_valid[entry] & ~entry_parked[entry] &
+                    (redecide_count[entry] == 8'd0) & (in_flight[entry] == 4'd0) &
+                    ~write_pending[entry] & ~evicting[entry] & ~alloc_pending[entry] &
+                    ~poison[entry] & ~scrub_wait[entry] & ~read_request[entry] &
+                    (recent[entry] == 2'd0);
+      old[entry] = age[entry] >= 3'd2;
+    end
+  end
+
+  // victim choice, a cycle ahead of its use
+  logic                       evict_wanted;
+  logic [TRACKER_ENTRIES-1:0] victim_class [4];
+  logic [TRACKER_ENTRIES-1:0] early_class;
+  logic [TRACKER_ENTRIES-1:0] victim_candidates;
+  logic                       command_idle;
+  logic                       victim_found;
+  logic [ENTRY_W-1:0]         victim_pick;
+  logic                       victim_valid;
+  logic                       victim_early;
+  logic [ENTRY_W-1:0]         victim;
+  logic                       evict_go;
+
+  // the entry chosen last cycle is not chosen again
+  logic [TRACKER_ENTRIES-1:0] choosable;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      choosable[entry] = idle[entry] & ~(victim_valid & (victim == entry[ENTRY_W-1:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      evict_wanted <= 1'b0;
+    else
+      evict_wanted <= spare_count < COUNT_W'(EVICT_SPARE);
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      victim_class[0][entry] = choosable[entry] & old[entry] & ~dirty[entry];
+      victim_class[1][entry] = choosable[entry] & old[entry] & dirty[entry];
+      victim_class[2][entry] = choosable[entry] & ~dirty[entry];
+      victim_class[3][entry] = choosable[entry] & dirty[entry];
+      early_class[entry] = choosable[entry] & dirty[entry] & (age[entry] >= 3'd4);
+    end
+  end
+
+  always_comb begin
+    victim_candidates = '0;
+    if (evict_wanted) begin
+      if (|victim_class[0])
+        victim_candidates = victim_class[0];
+      else if (|victim_class[1])
+        victim_candidates = victim_class[1];
+      else if (|victim_class[2])
+        victim_candidates = victim_class[2];
+      else
+        victim_candidates = victim_class[3];
+    end else if (command_idle) begin
+      victim_candidates = early_class;
+    end
+  end
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_victim (
+    .request (victim_candidates),
+    .found   (victim_found),
+    .index   (victim_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      victim_valid <= 1'b0;
+    else
+      victim_valid <= victim_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_found) begin
+      victim <= victim_pick;
+      victim_early <= ~evict_wanted;
+    end
+  end
+
+  // the choice is checked again against this cycle's state and T2 hit
+  assign evict_go = victim_valid & idle[victim[INDEX_W-1:0]] & ~hit_vector[victim[INDEX_W-1:0]];
+
+  // tag-cache allocation, one offered at a time
+  logic [TRACKER_ENTRIES-1:0] alloc_candidates;
+  logic                       alloc_found;
+  logic [ENTRY_W-1:0]         alloc_pick;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      alloc_candidates[entry] = alloc_pending[entry] & ~(alloc_done & (alloc_done_entry == entry[ENTRY_W-1:0]));
+  end
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_alloc (
+    .request (alloc_candidates),
+    .found   (alloc_found),
+    .index   (alloc_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      alloc_valid <= 1'b0;
+    else
+      alloc_valid <= alloc_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_found) begin
+      alloc_entry <= alloc_pick;
+      alloc_line <= line[alloc_pick[INDEX_W-1:0]];
+      alloc_way <= way[alloc_pick[INDEX_W-1:0]];
+      alloc_poison <= poison[alloc_pick[INDEX_W-1:0]];
+      alloc_wait <= redecide_count[alloc_pick[INDEX_W-1:0]] != 8'd0;
+    end
+  end
+
+  // command port
+  logic                       command_taken;
+  logic [ENTRY_W-1:0]         command_entry;
+  logic                       accepted_valid;
+  logic                       accepted_write;
+  logic [ENTRY_W-1:0]         accepted_entry;
+
+  ems_tracker_command #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_command (
+    .clk             (clk),
+    .reset           (reset),
+    .command_request (read_request | write_request),
+    .command_write   (write_request),
+    .entry_line      (line),
+    .command_taken   (command_taken),
+    .command_entry   (command_entry),
+    .command_idle    (command_idle),
+    .accepted_valid  (accepted_valid),
+    .accepted_write  (accepted_write),
+    .accepted_entry  (accepted_entry),
+    .scmd_valid      (scmd_valid),
+    .scmd_ready      (scmd_ready),
+    .scmd_write      (scmd_write),
+    .scmd_addr       (scmd_addr),
+    .scmd_id         (scmd_id)
+  );
+
+  // write order FIFO push at write acceptance
+  assign wb_push_valid = accepted_valid & accepted_write;
+  assign wb_push_entry = accepted_entry;
+  assign wb_push_slot = slot_of(accepted_entry);
+  assign wb_push_tags = tags[accepted_entry[INDEX_W-1:0]];
+
+  // scrub fills, one at a time
+  logic scrub_waiting;
+
+  ems_tracker_first #(
+    .WIDTH   (TRACKER_ENTRIES),
+    .INDEX_W (ENTRY_W)
+  ) u_scrub (
+    .request (scrub_wait),
+    .found   (scrub_waiting),
+    .index   (scrub_fill_entry)
+  );
+
+  assign scrub_fill_valid = scrub_fill_ready & scrub_waiting;
+
+  // lookups by entry number
+  assign query_line = line[query_entry[INDEX_W-1:0]];
+  assign query_slot = slot_of(query_entry);
+  assign fill_line = line[fill_lookup_entry[INDEX_W-1:0]];
+  assign fill_slot = slot_of(fill_lookup_entry);
+
+  // line state for the retry queue and T3
+  assign entry_resident = valid & resident;
+  assign redecide_allowed = valid & tags_valid & ~evicting & ~write_pending & ~poison;
+  assign release_allowed = valid & resident & ~poison;
+  assign drain_allowed = valid & poison;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      scrub_allowed[entry] = valid[entry] & resident[entry] & ~poison[entry] & (in_flight[entry] == 4'd0);
+  end
+
+  // age in steps of 16 cycles
+  logic [3:0] tick_count;
+  logic       tick;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      tick_count <= '0;
+    else
+      tick_count <= tick_count + 4'd1;
+  end
+
+  assign tick = tick_count == 4'd15;
+
+  // entry events
+  logic [TRACKER_ENTRIES-1:0] claim_here;
+  logic [TRACKER_ENTRIES-1:0] park_here;
+  logic [TRACKER_ENTRIES-1:0] pass_here;
+  logic [TRACKER_ENTRIES-1:0] drain_here;
+  logic [TRACKER_ENTRIES-1:0] touch_here;
+  logic [TRACKER_ENTRIES-1:0] fill_here;
+  logic [TRACKER_ENTRIES-1:0] alloc_here;
+  logic [TRACKER_ENTRIES-1:0] alloc_over;
+  logic                       claim_over;
+  logic [TRACKER_ENTRIES-1:0] victim_here;
+  logic [TRACKER_ENTRIES-1:0] write_here;
+  logic [TRACKER_ENTRIES-1:0] wb_done_here;
+  logic [TRACKER_ENTRIES-1:0] reuse;
+  logic [TRACKER_ENTRIES-1:0] poison_free;
+  logic [TRACKER_ENTRIES-1:0] flight_up_dispatch;
+  logic [TRACKER_ENTRIES-1:0] flight_up_release;
+  logic [TRACKER_ENTRIES-1:0] flight_down;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      claim_here[entry] = t2_claim & (claim_entry == entry[ENTRY_W-1:0]);
+      park_here[entry] = t2_park_redecide & (tracker_hit ? hit_vector[entry] : claim_here[entry]);
+      pass_here[entry] = t2_redecide_pass & hit_vector[entry];
+      drain_here[entry] = drain_redecide_valid & (drain_entry == entry[ENTRY_W-1:0]);
+      fill_here[entry] = fill_done_valid & (fill_done_entry == entry[ENTRY_W-1:0]);
+      alloc_here[entry] = alloc_done & (alloc_done_entry == entry[ENTRY_W-1:0]);
+      alloc_over[entry] = alloc_done & ~alloc_here[entry] & (line[entry][7:0] == alloc_line[7:0]) &
+                          (way[entry] == alloc_way);
+      touch_here[entry] = claim_here[entry] | (t2_touch & hit_vector[entry]) | alloc_here[entry];
+      victim_here[entry] = evict_go & (victim == entry[ENTRY_W-1:0]);
+      write_here[entry] = victim_here[entry] & dirty[entry];
+      wb_done_here[entry] = wb_read_done & (wb_read_done_entry == entry[ENTRY_W-1:0]);
+      reuse[entry] = (redecide_count[entry] != 8'd0) | entry_parked[entry] | park_here[entry];
+      poison_free[entry] = valid[entry] & poison[entry] & ~entry_parked[entry] &
+                           (redecide_count[entry] == 8'd0) & ~alloc_pending[entry] &
+                           (in_flight[entry] == 4'd0) & ~hit_vector[entry] & ~scrub_wait[entry];
+      flight_up_dispatch[entry] = t3_dispatch_valid & (t3_dispatch.entry == entry[ENTRY_W-1:0]);
+      flight_up_release[entry] = release_valid & release_ready & (release_action.entry == entry[ENTRY_W-1:0]);
+      flight_down[entry] = d2_done_valid & (d2_done_entry == entry[ENTRY_W-1:0]);
+    end
+  end
+
+  // a claim in the way that an allocation takes this cycle is not cached
+  assign claim_over = alloc_done & (lookup_line[7:0] == alloc_line[7:0]) & (t2_claim_way == alloc_way);
+
+  // entry update
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      // tags and line state
+      if (hit_vector[entry] & t2_tag_write)
+        tags[entry] <= t2_tags;
+      if (hit_vector[entry] & t2_modify)
+        dirty[entry] <= 1'b1;
+      if (fill_here[entry]) begin
+        resident[entry] <= 1'b1;
+        if (!tags_valid[entry]) begin
+          tags[entry] <= fill_done_tags;
+          tags_valid[entry] <= 1'b1;
+        end
+        if (fill_done_poison)
+          poison[entry] <= 1'b1;
+        if (fill_done_scrub)
+          dirty[entry] <= 1'b1;
+        alloc_pending[entry] <= reserved[entry] & (~cached[entry] | fill_done_poison);
+      end
+      if (alloc_here[entry]) begin
+        alloc_pending[entry] <= 1'b0;
+        cached[entry] <= 1'b1;
+      end
+
+      // a line left in a way that another line's allocation takes
+      if (alloc_over[entry] & cached[entry]) begin
+        cached[entry] <= 1'b0;
+        reserved[entry] <= 1'b0;
+      end
+
+      // scrub of the slot
+      if (scrub_start_valid & (scrub_start_entry == entry[ENTRY_W-1:0])) begin
+        resident[entry] <= 1'b0;
+        scrub_wait[entry] <= 1'b1;
+      end
+      if (scrub_fill_valid & (scrub_fill_entry == entry[ENTRY_W-1:0]))
+        scrub_wait[entry] <= 1'b0;
+
+      // counts
+      in_flight[entry] <= in_flight[entry] + 4'(flight_up_dispatch[entry]) + 4'(flight_up_release[entry]) - 4'(flight_down[entry]);
+      redecide_count[entry] <= redecide_count[entry] + 8'(park_here[entry]) - 8'(pass_here[entry]) - 8'(drain_here[entry]);
+
+      if (touch_here[entry]) begin
+        recent[entry] <= 2'd3;
+        age[entry] <= 3'd0;
+      end else begin
+        if (recent[entry] != 2'd0)
+          recent[entry] <= recent[entry] - 2'd1;
+        if (tick & (age[entry] != 3'd7))
+          age[entry] <= age[entry] + 3'd1;
+      end
+
+      // commands
+      if (command_taken & (command_entry == entry[ENTRY_W-1:0])) begin
+        read_request[entry] <= 1'b0;
+        write_request[entry] <= 1'b0;
+      end
+
+      // eviction and early writeback
+      if (write_here[entry]) begin
+        write_pending[entry] <= 1'b1;
+        write_request[entry] <= 1'b1;
+        dirty[entry] <= 1'b0;
+        evicting[entry] <= ~victim_early;
+      end
+      if (victim_here[entry] & ~dirty[entry] & ~victim_early)
+        valid[entry] <= 1'b0;
+
+      // write beat read from the slot
+      if (wb_done_here[entry]) begin
+        write_pending[entry] <= 1'b0;
+        if (evicting[entry]) begin
+          evicting[entry] <= 1'b0;
+          if (reuse[entry]) begin
+            tags_valid[entry] <= 1'b0;
+            resident[entry] <= 1'b0;
+            read_request[entry] <= 1'b1;
+          end else begin
+            valid[entry] <= 1'b0;
+          end
+        end
+      end
+
+      // poisoned line drained
+      if (poison_free[entry])
+        valid[entry] <= 1'b0;
+
+      // claim
+      if (claim_here[entry]) begin
+        valid[entry] <= 1'b1;
+        line[entry] <= lookup_line;
+        tags[entry] <= t2_claim_tags;
+        tags_valid[entry] <= t2_claim_tags_valid;
+        resident[entry] <= t2_claim_scrub;
+        dirty[entry] <= t2_modify;
+        evicting[entry] <= 1'b0;
+        write_pending[entry] <= 1'b0;
+        read_request[entry] <= ~t2_claim_scrub;
+        write_request[entry] <= 1'b0;
+        poison[entry] <= 1'b0;
+        reserved[entry] <= t2_claim_reserved & ~(claim_over & t2_claim_cached);
+        cached[entry] <= t2_claim_cached & ~claim_over;
+        way[entry] <= t2_claim_way;
+        alloc_pending[entry] <= 1'b0;
+        scrub_wait[entry] <= 1'b0;
+        in_flight[entry] <= 4'd0;
+        redecide_count[entry] <= 8'(park_here[entry]);
+      end
+
+      if (reset) begin
+        valid[entry] <= 1'b0;
+        read_request[entry] <= 1'b0;
+        write_request[entry] <= 1'b0;
+        scrub_wait[entry] <= 1'b0;
+        alloc_pending[entry] <= 1'b0;
+        evicting[entry] <= 1'b0;
+        write_pending[entry] <= 1'b0;
+        poison[entry] <= 1'b0;
+        in_flight[entry] <= 4'd0;
+        redecide_count[entry] <= 8'd0;
+        recent[entry] <= 2'd0;
+        age[entry] <= 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(t2_claim & ~free_any))
+        else $error("claim without a free entry");
+      assert (!(t2_redecide_pass & ~tracker_hit))
+        else $error("re-decision without its tracker entry");
+    end
+  end
+
+endmodule
