@@ -251,14 +251,24 @@ rule that applies gives the outcome.
      - unchanged
      - unchanged
    * - store
-     - any
+     - W = 0
      - ok
      - data
      - unchanged
+   * - store
+     - W = 1
+     - retry
+     - unchanged
+     - unchanged
    * - fetch-add
-     - any
+     - W = 0
      - ok, old value
      - old value + data, modulo 2\ :sup:`64`
+     - unchanged
+   * - fetch-add
+     - W = 1
+     - retry
+     - unchanged
      - unchanged
    * - load-when-full
      - F = 1
@@ -317,7 +327,9 @@ Waiting and waking
 A waiting load-when-full is recorded in a waiter record in the waiter pool, a
 region of memory of ``POOL_SIZE`` words starting at word address
 ``POOL_BASE``. Record *i* is the word at ``POOL_BASE + i``. The records of one
-word form a chain whose head is in bits 7:0 of that word, newest first. A
+word form a chain whose head is in bits 7:0 of that word, newest first, so a
+load of a word with waiters returns its chain head, and a store or fetch-add
+on it is refused with retry. A
 record holds the thread ID, request ID and consume flag of the waiting
 operation and the link to the next record. The layout of a record and which
 free record is taken are implementation-defined, and software must not access

@@ -114,7 +114,9 @@ tags and the operation's change, and its tags are valid at once; a fill writes
 tags only into an entry whose tags are not yet valid. An operation whose tags
 are not known parks for a re-decision through T0 after the fill. An operation
 on a line with parked re-decisions parks behind them, so mesh operations on one
-line take effect in acceptance order.
+line take effect in acceptance order. A re-decision counts as parked from the
+T2 decision that parks it until it is decided again in T2, including the
+cycles in which it travels from the retry queue through T0 and T1.
 
 A data action goes to the data pipe when its line is resident, nothing is parked
 for the line and the dispatch queue has room. Otherwise it parks in the retry
@@ -191,8 +193,9 @@ Each codeword protects 256 data bits, 16 tag bits and 38 reserved bits with the
 syndrome in its first stage, and corrects and classifies in its second. A
 single-bit error is corrected and counted. A double-bit error poisons the line:
 its line-tag entry is written valid with poison set, every later operation on it
-is answered with poison from T3, and the data actions already parked for it are
-drained from the retry queue, each answered with poison. Only then are the
+is answered with poison from T3, and every operation already parked for it,
+data actions and re-decisions alike, is drained from the retry queue and
+answered with poison. Only then are the
 tracker entry and slot freed. The line is never written back. A write to
 ``SCRUB`` makes the line eight zero words with zero tags through the chain
 walker's scrub operation, clears the poison, and marks the line dirty.

@@ -44,11 +44,12 @@ module ems_next_state
         OP_LOAD: begin
           outcome = OUT_LOAD;
         end
+        // a word with waiters holds its chain head, which only a wake may replace
         OP_STORE: begin
-          outcome = OUT_STORE;
+          outcome = waiters ? OUT_RETRY : OUT_STORE;
         end
         OP_FETCH_ADD: begin
-          outcome = OUT_ADD;
+          outcome = waiters ? OUT_RETRY : OUT_ADD;
         end
         OP_LOAD_FULL: begin
           if (full) begin
