@@ -79,14 +79,17 @@ repair: place
 flow-ci: place
 	PLACED_DB=$(RESULTS)/place.odb $(OPENROAD) flow/scripts/placed_check.tcl
 
-check-floorplan: repair
-	FLOORPLAN_DB=$(RESULTS)/floorplan.odb PLACED_DB=$(RESULTS)/repair.odb \
+# held to the plan at global placement, the stage that CI reaches
+CHECK_STAGE ?= place
+
+check-floorplan: $(CHECK_STAGE)
+	FLOORPLAN_DB=$(RESULTS)/floorplan.odb PLACED_DB=$(RESULTS)/$(CHECK_STAGE).odb \
 	  $(OPENROAD) flow/scripts/floorplan_check.tcl
 
 # Expected to fail: a copy of the placed database with the west line-buffer
-# macro of bank 0 unmirrored and mreq_valid moved east of mreq_ready.
-check-floorplan-bad: repair
-	$(OPENROAD) flow/scripts/damage.tcl
+# macro of bank 0 unmirrored and mreq_valid moved out of order.
+check-floorplan-bad: $(CHECK_STAGE)
+	CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb $(OPENROAD) flow/scripts/damage.tcl
 	FLOORPLAN_DB=$(RESULTS)/floorplan.odb PLACED_DB=$(RESULTS)/bad/repair.odb \
 	  $(OPENROAD) flow/scripts/floorplan_check.tcl
 
@@ -104,6 +107,41 @@ clean-flow:
 
 # simulation
 
-# model checking
+BENCH_DIR := build/bench
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]).replace(" ", ","))')
+
+.PHONY: sim model ci ci-signoff ci-early signoff
+
+sim:
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module ems_tb \
+	  -Irtl -Mdir $(BENCH_DIR) model/macros/*.sv $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	@for run in $(BENCH_RUNS); do \
+	  printf '%-40s ' "$$run"; \
+	  $(BENCH_DIR)/Vems_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  tail -1 $(BENCH_DIR)/$$run.log; \
+	done
+
+# model checking, outside CI
+
+model:
+	$(MAKE) -C model
 
 # sign-off
+
+ci: ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails
+
+ci-signoff:
+	signoff run signoff/ems.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-early: place
+	signoff run signoff/ems.toml --early $(RESULTS)/place.odb --out build/signoff/early
+
+# the damaged copy must fail the floorplan check
+check-floorplan-bad-fails:
+	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
+	  echo "check-floorplan passed a damaged database"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: failed as it must"; \
+	fi

@@ -1,6 +1,6 @@
 # outline, fixed at RTL freeze
-set core_width 279.990
-set core_height 126.900
+set core_width 323.730
+set core_height 147.150
 set core_margin 1.080
 set target_utilization 0.50
 set aspect_ratio 2.2

@@ -43,6 +43,7 @@ module ems_data_pipe
   logic [1:0]                read_pointer;
   logic [1:0]                write_pointer;
   logic [2:0]                count;
+  logic [2:0]                count_pushed;
   logic [2:0]                count_next;
   logic                      push_release;
   logic                      push_dispatch;
@@ -53,7 +54,8 @@ module ems_data_pipe
   assign push_dispatch = t3_dispatch_valid;
   assign dispatch_position = push_release ? write_pointer + 2'd1 : write_pointer;
   assign pop = lb_read_grant;
-  assign count_next = count + {2'b0, push_release} + {2'b0, push_dispatch} - {2'b0, pop};
+  assign count_pushed = count + {2'b0, push_release} + {2'b0, push_dispatch};
+  assign count_next = count_pushed - {2'b0, pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -66,8 +68,9 @@ module ems_data_pipe
       read_pointer <= read_pointer + {1'b0, pop};
       write_pointer <= write_pointer + {1'b0, push_release} + {1'b0, push_dispatch};
       count <= count_next;
-      dispatch_ready <= count_next <= 3'(QUEUE_DEPTH - 1);
-      release_ready <= count_next <= 3'(QUEUE_DEPTH - 2);
+      // the grant arrives late, so it only selects between two compares
+      dispatch_ready <= pop ? count_pushed <= 3'(QUEUE_DEPTH) : count_pushed <= 3'(QUEUE_DEPTH - 1);
+      release_ready <= pop ? count_pushed <= 3'(QUEUE_DEPTH - 1) : count_pushed <= 3'(QUEUE_DEPTH - 2);
     end
   end
 
@@ -80,28 +83,56 @@ module ems_data_pipe
     end
   end
 
+  // The fields of the head that the line buffer arbitrates on are kept in
+  // a register of their own, loaded a cycle ahead, so that the request and
+  // its compares start from flops rather than from the queue select.
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [2:0]        word;
+    logic              writes;
+  } head_key_t;
+
+  head_key_t  head_key;
+  head_key_t  following_key;
+  head_key_t  incoming_key;
+  logic [1:0] following_pointer;
+
+  assign following_pointer = read_pointer + 2'd1;
+  assign following_key.slot = queue[following_pointer].slot;
+  assign following_key.word = queue[following_pointer].op.addr[2:0];
+  assign following_key.writes = queue[following_pointer].kind != ACT_READ;
+
+  assign incoming_key.slot = push_release ? release_action.slot : t3_dispatch.slot;
+  assign incoming_key.word = push_release ? release_action.op.addr[2:0] : t3_dispatch.op.addr[2:0];
+  assign incoming_key.writes = (push_release ? release_action.kind : t3_dispatch.kind) != ACT_READ;
+
+  always_ff @(posedge clk) begin
+    if (count > {2'b0, pop})
+      head_key <= pop ? following_key : head_key;
+    else
+      head_key <= incoming_key;
+  end
+
   // D0: codeword read
   action_t     head;
-  logic [1:0]  head_word;
   logic        d1_valid;
   action_t     d1_action;
   logic        d1_writes;
   logic        word_bypass;
 
   assign head = queue[read_pointer];
-  assign head_word = head.op.addr[1:0];
 
   assign lb_read_valid = count != 3'd0;
-  assign lb_read_slot = head.slot;
-  assign lb_read_cw = head.op.addr[2];
-  assign lb_read_write = head.kind != ACT_READ;
+  assign lb_read_slot = head_key.slot;
+  assign lb_read_cw = head_key.word[2];
+  assign lb_read_write = head_key.writes;
 
   // the write in D1 reaches D2 next cycle and forwards from there
   assign d1_writes = d1_action.kind != ACT_READ;
   assign lb_read_bypass = d1_valid & d1_writes
-                        & d1_action.slot == head.slot
-                        & d1_action.op.addr[2] == head.op.addr[2];
-  assign word_bypass = lb_read_bypass & d1_action.op.addr[1:0] == head_word;
+                        & d1_action.slot == head_key.slot
+                        & d1_action.op.addr[2] == head_key.word[2];
+  assign word_bypass = lb_read_bypass & d1_action.op.addr[1:0] == head_key.word[1:0];
 
   // D1: operand with forwarding
   logic d1_cw_bypass;
@@ -218,6 +249,9 @@ module ems_data_pipe
 
   assign d2_done_valid = d2_valid;
   assign d2_done_entry = d2_action.entry;
+
+  head_key_current: assert property (@(posedge clk) disable iff (reset)
+    !(count != 3'd0 && (head_key.slot != head.slot || head_key.word != head.op.addr[2:0])));
 
   dispatch_has_room: assert property (@(posedge clk) disable iff (reset)
     !(t3_dispatch_valid && !dispatch_ready));

@@ -12,8 +12,8 @@ module ems_lb_bank
   input  logic [5:0]                 read_row,
 
   input  logic [1:0]                 drain,
-  input  logic [5:0]                 drain_row,
-  input  logic [CW_DATA_W-1:0]       drain_data,
+  input  logic [1:0][5:0]            drain_row,
+  input  logic [1:0][CW_DATA_W-1:0]  drain_data,
 
   output logic [1:0][CW_DATA_W-1:0]  read_data
 );
@@ -27,8 +27,8 @@ module ems_lb_bank
   for (genvar m = 0; m < 2; m++) begin : g_port
     assign enable[m] = fill | read[m] | drain[m];
     assign write[m] = fill | drain[m];
-    assign address[m] = fill ? fill_row : drain[m] ? drain_row : read_row;
-    assign write_data[m] = fill ? fill_data[m] : drain_data;
+    assign address[m] = fill ? fill_row : drain[m] ? drain_row[m] : read_row;
+    assign write_data[m] = fill ? fill_data[m] : drain_data[m];
   end
 
   ems_sram_line u_cw_0 (

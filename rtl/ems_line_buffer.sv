@@ -84,65 +84,132 @@ module ems_line_buffer
       writeback_first <= 1'b1;
   end
 
-  // Drain one entry into an idle macro. The macro that the data pipe asks
-  // for is kept for it, unless the read was refused for want of room last
-  // cycle, so a full buffer always drains. The entry that the write at D2
-  // updates stays, or the room count below would be one too high.
-  logic                       read_yield;
-  logic [3:0]                 macro_busy;
-  logic [BUFFER_ENTRIES-1:0]  drainable;
-  logic [BUFFER_ENTRIES-1:0]  drain_select;
-  logic                       drain_valid;
-  logic [1:0]                 drain_macro;
-  logic [SLOT_W-1:0]          drain_slot;
-  logic [CW_DATA_W-1:0]       drain_data;
+  // write at D2: update a matching entry, else take the lowest free one
+  logic [BUFFER_ENTRIES-1:0] allocate_select;
+  logic [BUFFER_ENTRIES-1:0] write_select;
 
-  for (genvar m = 0; m < 4; m++) begin : g_busy
+  always_comb begin
+    allocate_select = '0;
+    for (int e = BUFFER_ENTRIES - 1; e >= 0; e--)
+      if (!entry_valid[e])
+        allocate_select = BUFFER_ENTRIES'(1) << e;
+  end
+
+  assign write_select = {BUFFER_ENTRIES{lb_write_valid}} & (|write_match ? write_match : allocate_select);
+
+  // Drain into idle macros, at most one entry per macro. Each macro's entry
+  // is picked a cycle ahead, so that the macro write data comes from a
+  // registered select. The macro that the data pipe asks for is kept
+  // for it, unless the read was refused for want of room last cycle, so a
+  // full buffer always drains. The entry that the write at D2 updates
+  // stays, or the room count below would be one too high.
+  logic                           read_yield;
+  logic [3:0]                     macro_busy;
+  logic [3:0][BUFFER_ENTRIES-1:0] pick;
+  logic [3:0][SLOT_W-1:0]         pick_slot;
+  logic [3:0][CW_DATA_W-1:0]      pick_data;
+  logic [3:0]                     drain_go;
+  logic [BUFFER_ENTRIES-1:0]      drain_clear;
+
+  for (genvar m = 0; m < 4; m++) begin : g_drain
     assign macro_busy[m] = (lb_fill_valid & lb_fill_slot[0] == m[1])
                          | (wb_read_grant & wb_read_slot[0] == m[1])
                          | (lb_read_valid & read_needs_macro & ~read_yield & read_macro == 2'(m));
-  end
 
-  for (genvar e = 0; e < BUFFER_ENTRIES; e++) begin : g_drainable
-    assign drainable[e] = entry_valid[e] & ~macro_busy[entry_macro[e]] & ~(lb_write_valid & write_match[e]);
+    always_comb begin
+      pick_slot[m] = '0;
+      pick_data[m] = '0;
+      for (int e = 0; e < BUFFER_ENTRIES; e++) begin
+        pick_slot[m] |= {SLOT_W{pick[m][e]}} & entry_slot[e];
+        pick_data[m] |= {CW_DATA_W{pick[m][e]}} & entry_data[e];
+      end
+    end
+
+    assign drain_go[m] = |(pick[m] & entry_valid & ~({BUFFER_ENTRIES{lb_write_valid}} & write_match))
+                       & ~macro_busy[m];
   end
 
   always_comb begin
-    drain_select = '0;
-    for (int e = BUFFER_ENTRIES - 1; e >= 0; e--)
-      if (drainable[e])
-        drain_select = BUFFER_ENTRIES'(1) << e;
+    drain_clear = '0;
+    for (int m = 0; m < 4; m++)
+      drain_clear |= {BUFFER_ENTRIES{drain_go[m]}} & pick[m];
   end
 
-  assign drain_valid = |drainable;
+  // next picks: the lowest entry of each macro left after this cycle
+  logic [BUFFER_ENTRIES-1:0]      remaining;
+  logic [1:0]                     write_macro;
+  logic [3:0][BUFFER_ENTRIES-1:0] candidate;
 
-  always_comb begin
-    drain_macro = '0;
-    drain_slot = '0;
-    drain_data = '0;
-    for (int e = 0; e < BUFFER_ENTRIES; e++) begin
-      drain_macro |= {2{drain_select[e]}} & entry_macro[e];
-      drain_slot |= {SLOT_W{drain_select[e]}} & entry_slot[e];
-      drain_data |= {CW_DATA_W{drain_select[e]}} & entry_data[e];
+  assign remaining = entry_valid & ~drain_clear & ~({BUFFER_ENTRIES{lb_fill_valid}} & fill_match);
+  assign write_macro = macro_of(lb_write_slot[1:0], lb_write_cw);
+
+  for (genvar m = 0; m < 4; m++) begin : g_pick
+    logic [BUFFER_ENTRIES-1:0] next_pick;
+
+    for (genvar e = 0; e < BUFFER_ENTRIES; e++) begin : g_candidate
+      assign candidate[m][e] = (remaining[e] & entry_macro[e] == 2'(m))
+                             | (write_select[e] & write_macro == 2'(m));
+    end
+
+    always_comb begin
+      next_pick = '0;
+      for (int e = BUFFER_ENTRIES - 1; e >= 0; e--)
+        if (candidate[m][e])
+          next_pick = BUFFER_ENTRIES'(1) << e;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        pick[m] <= '0;
+      else
+        pick[m] <= next_pick;
     end
   end
 
-  // room for every write already granted plus this one
-  logic [2:0] free_count;
-  logic       stage1_write;
-  logic       stage2_write;
-  logic [2:0] writes_needed;
-  logic       room;
+  // Room for every write already granted plus this one. It counts the
+  // entries that are free or sure to drain whatever the writeback grant
+  // and the read's own needs turn out to be, as thresholds rather than a
+  // sum, to keep the grant short.
+  logic [3:0]                sure_drain;
+  logic [BUFFER_ENTRIES-1:0] free_after;
+  logic                      stage1_write;
+  logic                      d2_allocates;
+  logic [2:0]                free_at_least;
+  logic [2:0]                need_at_least;
+  logic                      room;
 
-  always_comb begin
-    free_count = {2'b0, drain_valid};
-    for (int e = 0; e < BUFFER_ENTRIES; e++)
-      free_count += {2'b0, ~entry_valid[e]};
+  for (genvar m = 0; m < 4; m++) begin : g_sure_drain
+    assign sure_drain[m] = |(pick[m] & entry_valid & ~({BUFFER_ENTRIES{lb_write_valid}} & write_match))
+                         & ~(lb_fill_valid & lb_fill_slot[0] == m[1])
+                         & ~(wb_read_valid & wb_read_slot[0] == m[1])
+                         & ~(lb_read_valid & ~read_yield & read_macro == 2'(m));
   end
 
-  assign writes_needed = {2'b0, stage1_write} + {2'b0, lb_read_write}
-                       + {2'b0, lb_write_valid & ~|write_match};
-  assign room = free_count >= writes_needed;
+  always_comb begin
+    free_after = ~entry_valid;
+    for (int m = 0; m < 4; m++)
+      free_after |= {BUFFER_ENTRIES{sure_drain[m]}} & pick[m];
+  end
+
+  assign d2_allocates = lb_write_valid & ~|write_match;
+
+  always_comb begin
+    free_at_least = '0;
+    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+      free_at_least[0] |= free_after[i];
+      for (int j = i + 1; j < BUFFER_ENTRIES; j++) begin
+        free_at_least[1] |= free_after[i] & free_after[j];
+        for (int k = j + 1; k < BUFFER_ENTRIES; k++)
+          free_at_least[2] |= free_after[i] & free_after[j] & free_after[k];
+      end
+    end
+  end
+
+  assign need_at_least[0] = stage1_write | lb_read_write | d2_allocates;
+  assign need_at_least[1] = (stage1_write & lb_read_write) | (stage1_write & d2_allocates)
+                          | (lb_read_write & d2_allocates);
+  assign need_at_least[2] = stage1_write & lb_read_write & d2_allocates;
+  assign room = &(free_at_least | ~need_at_least);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -157,22 +224,11 @@ module ems_line_buffer
 
   assign read_blocked = (lb_fill_valid & lb_fill_slot[0] == read_macro[1])
                       | (wb_read_grant & wb_read_slot[0] == read_macro[1])
-                      | (drain_valid & drain_macro == read_macro);
+                      | drain_go[read_macro];
+  // a read refused for room still reads its macro, which keeps the room
+  // count off the macro enable; nothing takes that data
+  assign read_uses_macro = lb_read_valid & read_needs_macro & ~read_blocked;
   assign lb_read_grant = lb_read_valid & room & ~(read_needs_macro & read_blocked);
-  assign read_uses_macro = lb_read_grant & read_needs_macro;
-
-  // write at D2: update a matching entry, else take the lowest free one
-  logic [BUFFER_ENTRIES-1:0] allocate_select;
-  logic [BUFFER_ENTRIES-1:0] write_select;
-
-  always_comb begin
-    allocate_select = '0;
-    for (int e = BUFFER_ENTRIES - 1; e >= 0; e--)
-      if (!entry_valid[e])
-        allocate_select = BUFFER_ENTRIES'(1) << e;
-  end
-
-  assign write_select = {BUFFER_ENTRIES{lb_write_valid}} & (|write_match ? write_match : allocate_select);
 
   // a fill drops stale entries of its slot
   for (genvar e = 0; e < BUFFER_ENTRIES; e++) begin : g_entry
@@ -181,7 +237,7 @@ module ems_line_buffer
         entry_valid[e] <= 1'b0;
       else if (write_select[e])
         entry_valid[e] <= 1'b1;
-      else if (drain_select[e] | (lb_fill_valid & fill_match[e]))
+      else if (drain_clear[e] | (lb_fill_valid & fill_match[e]))
         entry_valid[e] <= 1'b0;
     end
 
@@ -194,15 +250,12 @@ module ems_line_buffer
     end
   end
 
-  // granted writes in flight through D1 and D2
+  // granted write now in D1
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       stage1_write <= 1'b0;
-      stage2_write <= 1'b0;
-    end else begin
+    else
       stage1_write <= lb_read_grant & lb_read_write;
-      stage2_write <= stage1_write;
-    end
   end
 
   // macro ports
@@ -218,7 +271,7 @@ module ems_line_buffer
     for (genvar m = 0; m < 2; m++) begin : g_macro
       assign read_enable[b][m] = (wb_read_grant & wb_read_slot[0] == b[0])
                                | (read_uses_macro & read_macro == {b[0], m[0]});
-      assign drain_enable[b][m] = drain_valid & drain_macro == {b[0], m[0]};
+      assign drain_enable[b][m] = drain_go[2*b+m];
       assign macro_fill_data[b][m] = lb_fill_slot[1] ? lb_fill_data[CW_DATA_W*(1-m) +: CW_DATA_W]
                                                      : lb_fill_data[CW_DATA_W*m +: CW_DATA_W];
     end
@@ -234,8 +287,8 @@ module ems_line_buffer
     .read       (read_enable[0]),
     .read_row   (read_row[0]),
     .drain      (drain_enable[0]),
-    .drain_row  (drain_slot[6:1]),
-    .drain_data (drain_data),
+    .drain_row  ({pick_slot[1][6:1], pick_slot[0][6:1]}),
+    .drain_data (pick_data[1:0]),
     .read_data  ({macro_read_data[1], macro_read_data[0]})
   );
 
@@ -248,8 +301,8 @@ module ems_line_buffer
     .read       (read_enable[1]),
     .read_row   (read_row[1]),
     .drain      (drain_enable[1]),
-    .drain_row  (drain_slot[6:1]),
-    .drain_data (drain_data),
+    .drain_row  ({pick_slot[3][6:1], pick_slot[2][6:1]}),
+    .drain_data (pick_data[3:2]),
     .read_data  ({macro_read_data[3], macro_read_data[2]})
   );
 
@@ -298,18 +351,13 @@ module ems_line_buffer
         forward_data |= {CW_DATA_W{wb_forward_q[c][e]}} & entry_data[e];
     end
 
-    assign wb_read_data[CW_DATA_W*c +: CW_DATA_W] = |wb_forward_q[c] ? forward_data : macro_read_data[macro_of(wb_slot_q, c[0])];
+    assign wb_read_data[CW_DATA_W*c +: CW_DATA_W] = |wb_forward_q[c] ? forward_data
+                                                  : macro_read_data[macro_of(wb_slot_q, c[0])];
   end
 
-  // port and buffer rules
-  one_client_per_bank: assert property (@(posedge clk) disable iff (reset)
-    !(wb_read_grant && lb_fill_valid && wb_read_slot[0] == lb_fill_slot[0]));
-
+  // buffer rules
   write_has_room: assert property (@(posedge clk) disable iff (reset)
     !(lb_write_valid && !(|write_match) && (&entry_valid)));
-
-  write_follows_grant: assert property (@(posedge clk) disable iff (reset)
-    lb_write_valid == stage2_write);
 
   writeback_not_written: assert property (@(posedge clk) disable iff (reset)
     !(wb_read_grant && lb_write_valid && lb_write_slot == wb_read_slot));

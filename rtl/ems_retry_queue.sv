@@ -115,9 +115,7 @@ module ems_retry_queue
   logic [TRACKER_ENTRIES-1:0] want_drain;
   logic [TRACKER_ENTRIES-1:0] want_redecide;
   logic [TRACKER_ENTRIES-1:0] want_data;
-  logic [TRACKER_ENTRIES-1:0] want;
   logic [TRACKER_ENTRIES-1:0] rotate_mask;
-  logic [TRACKER_ENTRIES-1:0] want_above;
   logic                       pick_valid;
   logic [ENTRY_W-1:0]         pick;
   logic                       advance;
@@ -132,32 +130,29 @@ module ems_retry_queue
     end
   end
 
-  assign want = (|want_drain) ? want_drain : ((|want_redecide) ? want_redecide : want_data);
-  assign want_above = want & rotate_mask;
+  // One tree picks over six segments: each class, first above the last pick,
+  // then from the bottom. Segments are padded to a power of two.
+  localparam int SEGMENT = 1 << ENTRY_W;
 
-  logic               above_found;
-  logic [ENTRY_W-1:0] above_pick;
-  logic [ENTRY_W-1:0] any_pick;
+  logic [6*SEGMENT-1:0] request_all;
+  logic [ENTRY_W+2:0]   pick_index;
+  logic                 pick_drain;
 
-  ems_tracker_first #(
-    .WIDTH   (TRACKER_ENTRIES),
-    .INDEX_W (ENTRY_W)
-  ) u_above (
-    .request (want_above),
-    .found   (above_found),
-    .index   (above_pick)
-  );
+  assign request_all = {SEGMENT'(want_data), SEGMENT'(want_data & rotate_mask),
+                        SEGMENT'(want_redecide), SEGMENT'(want_redecide & rotate_mask),
+                        SEGMENT'(want_drain), SEGMENT'(want_drain & rotate_mask)};
 
   ems_tracker_first #(
-    .WIDTH   (TRACKER_ENTRIES),
-    .INDEX_W (ENTRY_W)
-  ) u_any (
-    .request (want),
+    .WIDTH   (6 * SEGMENT),
+    .INDEX_W (ENTRY_W + 3)
+  ) u_pick (
+    .request (request_all),
     .found   (pick_valid),
-    .index   (any_pick)
+    .index   (pick_index)
   );
 
-  assign pick = above_found ? above_pick : any_pick;
+  assign pick = pick_index[ENTRY_W-1:0];
+  assign pick_drain = pick_index[ENTRY_W+2:ENTRY_W] < 3'd2;
 
   assign out_taken = out_valid & (out_drain | (out_kind == KIND_SCRUB) |
                                   ((out_kind == KIND_REDECIDE) & redecide_ready) |
@@ -280,7 +275,7 @@ module ems_retry_queue
     if (fire) begin
       out_entry <= pick;
       out_kind <= head_kind[pick[INDEX_W-1:0]];
-      out_drain <= drain_allowed[pick[INDEX_W-1:0]];
+      out_drain <= pick_drain;
     end
   end
 

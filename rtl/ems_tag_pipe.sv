@@ -59,8 +59,11 @@ module ems_tag_pipe
   output logic [7:0]                 pin_set,
   input  logic [3:0]                 pin_ways,
 
-  // tracker: T2 lookup
+  // tracker: T1 compare and T2 lookup
+  output logic [LADDR_W-1:0]         early_line,
+  input  logic [TRACKER_ENTRIES-1:0] early_hit,
   output logic                       lookup_valid,
+  output logic [TRACKER_ENTRIES-1:0] lookup_hit,
   output logic [LADDR_W-1:0]         lookup_line,
   output logic [2:0]                 lookup_word,
   input  logic                       tracker_hit,
@@ -219,10 +222,11 @@ module ems_tag_pipe
     end
   end
 
-  // An allocation slot read nothing. An allocation now in T0 replaces a way
-  // of this set, so a hit in it is taken as a miss and the line is read
-  // again from memory, which holds its current tags.
-  assign t1_cache_hit = (|way_hit) & ~t1_alloc & ~(alloc_done & (alloc_line[7:0] == t1_op.addr[10:3]));
+  // An allocation slot read nothing. An allocation now in T0 that replaces
+  // the hit way takes the line out of the cache, so the hit becomes a miss
+  // and the line is read again from memory, which holds its current tags.
+  assign t1_cache_hit = (|way_hit) & ~t1_alloc &
+                        ~(alloc_done & (alloc_line[7:0] == t1_op.addr[10:3]) & (alloc_way == t1_cache_way));
 
   // T1 victim for a claim on a miss
   logic       t2_valid;
@@ -311,6 +315,26 @@ module ems_tag_pipe
       t2_valid <= t1_valid;
       t2_may_claim <= t1_may_claim;
     end
+  end
+
+  // The tracker compare is made in T1. A claim now in T2 for the same line is
+  // added here, and the tracker drops entries freed since.
+  logic                       same_line_claim;
+  logic [TRACKER_ENTRIES-1:0] claim_onehot;
+
+  assign early_line = t1_op.addr[33:3];
+  assign same_line_claim = t2_claim & (t1_op.addr[33:3] == t2_op.addr[33:3]);
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      claim_onehot[entry] = same_line_claim & (claim_entry == entry[ENTRY_W-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lookup_hit <= '0;
+    else
+      lookup_hit <= t1_valid ? (early_hit | claim_onehot) : '0;
   end
 
   always_ff @(posedge clk) begin

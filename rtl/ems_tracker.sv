@@ -19,8 +19,11 @@ module ems_tracker
   input  logic [7:0]                 pin_set,
   output logic [3:0]                 pin_ways,
 
-  // T2 lookup
+  // T1 compare, T2 lookup
+  input  logic [LADDR_W-1:0]         early_line,
+  output logic [TRACKER_ENTRIES-1:0] early_hit,
   input  logic                       lookup_valid,
+  input  logic [TRACKER_ENTRIES-1:0] lookup_hit,
   input  logic [LADDR_W-1:0]         lookup_line,
   input  logic [2:0]                 lookup_word,
   output logic                       tracker_hit,
@@ -141,6 +144,7 @@ module ems_tracker
   logic [1:0]                 way [TRACKER_ENTRIES];
   logic [3:0]                 in_flight [TRACKER_ENTRIES];
   logic [7:0]                 redecide_count [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] park_delay;
   logic [1:0]                 recent [TRACKER_ENTRIES];
   logic [2:0]                 age [TRACKER_ENTRIES];
 
@@ -149,8 +153,27 @@ module ems_tracker
     return {{(SLOT_W - ENTRY_W){1'b0}}, entry};
   endfunction
 
-  // T2 lookup
+  // A park in T2 is added to the count a cycle later, so that the count
+  // adder stays off the T2 path.
+  logic [TRACKER_ENTRIES-1:0] redecide_pending;
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      redecide_pending[entry] = (redecide_count[entry] != 8'd0) | park_delay[entry];
+  end
+
+  // line compare for the operation in T1
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      early_hit[entry] = valid[entry] & (line[entry] == early_line);
+  end
+
+  // T2 lookup, an entry freed since the compare drops out
   logic [TRACKER_ENTRIES-1:0] hit_vector;
+  logic [TRACKER_ENTRIES-1:0] hit_now;
+
+  assign hit_vector = lookup_hit & valid;
+  assign hit_now = hit_vector & {TRACKER_ENTRIES{lookup_valid}};
 
   always_comb begin
     tracker_hit_entry = '0;
@@ -164,7 +187,6 @@ module ems_tracker
     tracker_cached = 1'b0;
     tracker_way = '0;
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      hit_vector[entry] = lookup_valid & valid[entry] & (line[entry] == lookup_line);
       if (hit_vector[entry]) begin
         tracker_hit_entry = tracker_hit_entry | entry[ENTRY_W-1:0];
         tracker_tags = tracker_tags | tags[entry];
@@ -172,7 +194,7 @@ module ems_tracker
         tracker_tags_valid = tracker_tags_valid | tags_valid[entry];
         tracker_evicting = tracker_evicting | evicting[entry];
         tracker_write_pending = tracker_write_pending | write_pending[entry];
-        tracker_redecide_pending = tracker_redecide_pending | (redecide_count[entry] != 8'd0);
+        tracker_redecide_pending = tracker_redecide_pending | redecide_pending[entry];
         tracker_poison = tracker_poison | poison[entry];
         tracker_cached = tracker_cached | cached[entry];
         tracker_way = tracker_way | way[entry];
@@ -193,16 +215,15 @@ module ems_tracker
   end
 
   // free entry for a claim, alternating line buffer banks
-  logic bank_turn;
+  logic                       bank_turn;
   logic [TRACKER_ENTRIES-1:0] free_vector;
+  logic [TRACKER_ENTRIES-1:0] turn_mask;
   logic                       free_in_turn;
-
-  assign free_vector = ~valid;
-
   logic                       free_any;
   logic [ENTRY_W-1:0]         free_first;
   logic [ENTRY_W-1:0]         free_first_in_turn;
-  logic [TRACKER_ENTRIES-1:0] turn_mask;
+
+  assign free_vector = ~valid;
 
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
@@ -228,7 +249,6 @@ module ems_tracker
   );
 
   assign claim_entry = free_in_turn ? free_first_in_turn : free_first;
-
   assign claim_slot = slot_of(claim_entry);
 
   always_ff @(posedge clk) begin
@@ -291,7 +311,7 @@ module ems_tracker
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
       idle[entry] = valid[entry] & resident[entry] & tags_valid[entry] & ~entry_parked[entry] &
-                    (redecide_count[entry] == 8'd0) & (in_flight[entry] == 4'd0) &
+                    ~redecide_pending[entry] & (in_flight[entry] == 4'd0) &
                     ~write_pending[entry] & ~evicting[entry] & ~alloc_pending[entry] &
                     ~poison[entry] & ~scrub_wait[entry] & ~read_request[entry] &
                     (recent[entry] == 2'd0);
@@ -377,7 +397,7 @@ module ems_tracker
   end
 
   // the choice is checked again against this cycle's state and T2 hit
-  assign evict_go = victim_valid & idle[victim[INDEX_W-1:0]] & ~hit_vector[victim[INDEX_W-1:0]];
+  assign evict_go = victim_valid & idle[victim[INDEX_W-1:0]] & ~hit_now[victim[INDEX_W-1:0]];
 
   // tag-cache allocation, one offered at a time
   logic [TRACKER_ENTRIES-1:0] alloc_candidates;
@@ -411,7 +431,7 @@ module ems_tracker
       alloc_line <= line[alloc_pick[INDEX_W-1:0]];
       alloc_way <= way[alloc_pick[INDEX_W-1:0]];
       alloc_poison <= poison[alloc_pick[INDEX_W-1:0]];
-      alloc_wait <= redecide_count[alloc_pick[INDEX_W-1:0]] != 8'd0;
+      alloc_wait <= redecide_pending[alloc_pick[INDEX_W-1:0]];
     end
   end
 
@@ -470,7 +490,7 @@ module ems_tracker
   assign fill_slot = slot_of(fill_lookup_entry);
 
   // line state for the retry queue and T3
-  assign entry_resident = valid & resident;
+  assign entry_resident = valid & resident & ~poison;
   assign redecide_allowed = valid & tags_valid & ~evicting & ~write_pending & ~poison;
   assign release_allowed = valid & resident & ~poison;
   assign drain_allowed = valid & poison;
@@ -526,10 +546,10 @@ module ems_tracker
       victim_here[entry] = evict_go & (victim == entry[ENTRY_W-1:0]);
       write_here[entry] = victim_here[entry] & dirty[entry];
       wb_done_here[entry] = wb_read_done & (wb_read_done_entry == entry[ENTRY_W-1:0]);
-      reuse[entry] = (redecide_count[entry] != 8'd0) | entry_parked[entry] | park_here[entry];
+      reuse[entry] = redecide_pending[entry] | entry_parked[entry] | park_here[entry];
       poison_free[entry] = valid[entry] & poison[entry] & ~entry_parked[entry] &
-                           (redecide_count[entry] == 8'd0) & ~alloc_pending[entry] &
-                           (in_flight[entry] == 4'd0) & ~hit_vector[entry] & ~scrub_wait[entry];
+                           ~redecide_pending[entry] & ~alloc_pending[entry] &
+                           (in_flight[entry] == 4'd0) & ~hit_now[entry] & ~scrub_wait[entry];
       flight_up_dispatch[entry] = t3_dispatch_valid & (t3_dispatch.entry == entry[ENTRY_W-1:0]);
       flight_up_release[entry] = release_valid & release_ready & (release_action.entry == entry[ENTRY_W-1:0]);
       flight_down[entry] = d2_done_valid & (d2_done_entry == entry[ENTRY_W-1:0]);
@@ -580,7 +600,8 @@ module ems_tracker
 
       // counts
       in_flight[entry] <= in_flight[entry] + 4'(flight_up_dispatch[entry]) + 4'(flight_up_release[entry]) - 4'(flight_down[entry]);
-      redecide_count[entry] <= redecide_count[entry] + 8'(park_here[entry]) - 8'(pass_here[entry]) - 8'(drain_here[entry]);
+      park_delay[entry] <= park_here[entry];
+      redecide_count[entry] <= redecide_count[entry] + 8'(park_delay[entry]) - 8'(pass_here[entry]) - 8'(drain_here[entry]);
 
       if (touch_here[entry]) begin
         recent[entry] <= 2'd3;
@@ -646,7 +667,7 @@ module ems_tracker
         alloc_pending[entry] <= 1'b0;
         scrub_wait[entry] <= 1'b0;
         in_flight[entry] <= 4'd0;
-        redecide_count[entry] <= 8'(park_here[entry]);
+        redecide_count[entry] <= 8'd0;
       end
 
       if (reset) begin
@@ -660,6 +681,7 @@ module ems_tracker
         poison[entry] <= 1'b0;
         in_flight[entry] <= 4'd0;
         redecide_count[entry] <= 8'd0;
+        park_delay[entry] <= 1'b0;
         recent[entry] <= 2'd0;
         age[entry] <= 3'd0;
       end

@@ -11,29 +11,28 @@ module ems_tracker_first #(
   localparam int SIZE = 1 << LEVELS;
 
   // binary tree, the lower half wins
-  logic [SIZE-1:0]    level_found [LEVELS+1];
-  logic [INDEX_W-1:0] level_index [LEVELS+1][SIZE];
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int NODES = SIZE >> level;
 
-  always_comb begin
-    for (int leaf = 0; leaf < SIZE; leaf++) begin
-      level_found[0][leaf] = (leaf < WIDTH) ? request[leaf] : 1'b0;
-      level_index[0][leaf] = INDEX_W'(leaf);
-    end
-    for (int level = 1; level <= LEVELS; level++) begin
-      for (int node = 0; node < SIZE; node++) begin
-        if (node < (SIZE >> level)) begin
-          level_found[level][node] = level_found[level-1][2*node] | level_found[level-1][2*node+1];
-          level_index[level][node] = level_found[level-1][2*node] ? level_index[level-1][2*node]
-                                                                  : level_index[level-1][2*node+1];
-        end else begin
-          level_found[level][node] = 1'b0;
-          level_index[level][node] = '0;
-        end
+    logic [NODES-1:0]   node_found;
+    logic [INDEX_W-1:0] node_index [NODES];
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 0 && node < WIDTH) begin : g_leaf
+        assign node_found[node] = request[node];
+        assign node_index[node] = INDEX_W'(node);
+      end else if (level == 0) begin : g_pad
+        assign node_found[node] = 1'b0;
+        assign node_index[node] = '0;
+      end else begin : g_pair
+        assign node_found[node] = g_level[level-1].node_found[2*node] | g_level[level-1].node_found[2*node+1];
+        assign node_index[node] = g_level[level-1].node_found[2*node] ? g_level[level-1].node_index[2*node]
+                                                                      : g_level[level-1].node_index[2*node+1];
       end
     end
   end
 
-  assign found = level_found[LEVELS][0];
-  assign index = level_index[LEVELS][0];
+  assign found = g_level[LEVELS].node_found[0];
+  assign index = g_level[LEVELS].node_index[0];
 
 endmodule

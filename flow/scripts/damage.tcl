@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/repair.odb
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 # unmirror the west line-buffer macro of bank 0

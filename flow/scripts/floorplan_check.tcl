@@ -223,11 +223,12 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$gates > 0 && ![llength $free]}] "clock gates take their test enable from scan_en" "$gates gates, [llength $free] not"
+# the reset synchronizers stay out of the chains
 set twinless {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
-      && ![regexp {^(DFFHQNx[123]|SDFHx[1234])_} [$master getName]] && ![string match *reset_sync* [$inst getName]]} {
+      && ![regexp {^(DFFHQNx[123]|SDFHx[1234])_} [$master getName]] && ![string match {u_[mr]reset*sync[12]_n_reg} [$inst getName]]} {
     lappend twinless "[$inst getName] ([$master getName])"
   }
 }

@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial synthesis, 16 / 32 / 48 entries
+     - 9f978ba + working tree
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,175 / 23,824 / 26,331
+   * - trial placement
+     - 9f978ba + working tree
+     - global placement
+     - -402.3
+     - -880.1
+     - not run
+     - not run
+     - not run
+     - 25,268 (53%)
