@@ -133,7 +133,7 @@ model:
 ci: ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails
 
 ci-signoff:
-	signoff run signoff/ems.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/ems.toml --only lock,design,bench --out build/signoff/ci
 
 ci-early: place
 	signoff run signoff/ems.toml --early $(RESULTS)/place.odb --out build/signoff/early

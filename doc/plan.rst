@@ -93,12 +93,13 @@ claims of operations already in T1 to T3 and the chain walker's reserve of one
 entry.
 
 - T0 presents the set to the four line-tag and four word-tag macros.
-- T1 compares the four ways, selects the line's word tags, and computes the
+- T1 compares the four ways, selects the line's word tags, computes the
   next-state table of the operation for all 16 values of the addressed word's
-  tag.
-- T2 is the hazard stage and closes in one cycle. The line address is compared
-  with every tracker entry. A hit selects that entry's word tags over the tag
-  cache's. The tag then selects the outcome and the new tag from the table. T2
+  tag, and compares the line address with every tracker entry. The one-hot hit
+  vector is registered into T2.
+- T2 is the hazard stage and closes in one cycle. It corrects the registered
+  hit vector for the entry claimed in T2 in the cycle before and for entries
+  freed since. A hit selects that entry's word tags over the tag cache's. The tag then selects the outcome and the new tag from the table. T2
   writes the new tags into the tracker and into the word-tag macro in the same
   cycle, so the next operation on the same word sees them one cycle later.
   Outcomes are decided in T2 order.
@@ -171,15 +172,17 @@ cycles is written back early and stays resident. From its write command until
 its slot has been read for the beat, it is write-pending: operations that would
 change its data or tags park as re-decisions, and loads pass. The line becomes
 clean when the beat has been read, unless it was changed in the meantime. A beat
-is therefore always a snapshot of the line between two operations. A slot is
-freed only when no tracker entry and no pending write beat use it, and a fill
-invalidates any write-buffer codeword of its slot.
+is therefore always a snapshot of the line between two operations. Each entry uses the line-buffer slot of its own number, and keeps it until its
+beat has been read, so a slot is never used by an entry and a pending beat at
+once. A fill invalidates any write-buffer codeword of its slot. Slots at and
+above ``TRACKER_ENTRIES`` are unused, which leaves three quarters of the line
+buffer idle at 32 entries.
 
 Line buffer ports
 -----------------
 
 Each macro serves one access a cycle. A fill writes both macros of its slot's
-bank and always wins. Slots are allocated in alternate banks. The data pipe
+bank and always wins. Claims take entries in alternate banks. The data pipe
 reads one codeword per operation. Its writes go through a write buffer of four
 codewords that drains into idle macro cycles and forwards to every later read,
 so a run of operations on one codeword costs one read. A writeback read takes
@@ -307,22 +310,88 @@ Sizes and margins
 -----------------
 
 Tracker round trip. Counted from the claim in T2, a load's entry is busy for
-about 31 cycles at the bench's 24-cycle scheduler latency: 2 cycles to the
-command pin, 24 in the scheduler, 3 to decode and write the slot, and 2 to
-release the parked load to D0. With one entry reserved for the chain walker and
-two kept free for claims, a line rate of one per cycle needs at least 34
-entries; 32 entries give about 900 lines per 1,000 cycles.
+about 37 cycles at the bench's 24-cycle scheduler latency: 2 cycles to the
+command pin, 24 in the scheduler, 3 to decode and write the slot, 2 to
+release the parked load from the retry queue, and about 6 through the dispatch
+queue and D0 to D2 and the eviction that frees it. With one entry reserved for
+the chain walker and two kept free for claims, a line rate of one per cycle
+needs about 40 entries. At 32 entries a unit-level run of loads on distinct
+cached lines gave about 720 lines per 1,000 cycles and stores about 890.
 
 T2 budget. At SS, 0.63 V and 100 C, a cycle of 1,250 ps less 25 ps of
 uncertainty and the 5% derate leaves about 1,160 ps for clock-to-output, logic
-and setup. T2 is about 16 logic levels: a 31-bit compare against every entry,
-a priority select over the entries, a 32-entry select of the word tags, and the
-final 16-way select of the precomputed outcome.
+and setup. The plan gave T2 about 16 logic levels: a 31-bit compare against
+every entry, a priority select over the entries, a 32-entry select of the word
+tags, and the final 16-way select of the precomputed outcome. The first
+placement showed about 30 cells on that path once the update of the chosen
+entry was added, so the compare moved to T1 (see the run records).
 
 Refusal latency. A refused operation that hits the tag cache passes the
 request pin register, the skid buffer, T0, T1, T2, T3, the response queue and
 the response pin register, 7 cycles from acceptance to the response transfer
 with the response port free, within the limit of 8.
+
+Model checking
+--------------
+
+The protocol is checked by two Murphi models, run with rumur by ``make model``
+(four threads, outside CI). The message model (``model/ems_messages.m``)
+covers the messages between the mesh, the tag pipe, the tracker, the chain
+walker and the scheduler, each step atomic. The pipeline model
+(``model/ems_pipeline.m``) covers the tag pipe, tracker, tag cache, retry
+queue, line buffer, data pipe, fill and writeback paths, one ``mclk`` cycle per
+step. In both, a message or beat that its receiver does not expect is an error.
+They check that at most one entry owns a line and no slot has two owners, that
+every data action reads the value of the last store in T2 order, that mesh
+operations on one line take effect in acceptance order and every write beat is
+a state of the line between two operations, that every operation gets exactly
+one response, that no tag-cache macro port is claimed twice a cycle, and that no
+reachable state is stuck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - states
+     - time
+   * - messages
+     - 2 threads with 1 operation each, 2 lines of one word, 3 entries (1
+       reserved for the walker), 4 slots, one set of one way, 2 pool records,
+       hop limit 1, values 0 to 2, with liveness
+     - 3,530,384
+     - 67 s
+   * - messages, deep
+     - 2 threads with 2 operations each, 2 entries, 3 slots
+     - 22,305,194
+     - 122 s
+   * - pipeline
+     - 2 threads with 1 operation each, 2 lines of one codeword, 2 entries,
+       3 slots in 2 banks, write buffer of 2, dispatch queue of 2
+     - 2,732,125
+     - 88 s
+   * - pipeline, progress
+     - as above with nothing resident at the start, with liveness
+     - 644,466
+     - 104 s
+
+The scheduler returns reads in any order across lines and keeps per-line
+order, and may return one beat with a double-bit error in each run. Any idle
+entry may be evicted or written back early in any cycle, which covers least
+recently used and the 64-cycle rule. The models leave out the walker's pool
+traffic (records are kept inside the walker model), plain store, privileged
+operations, scrub, resets and the sweep, response credits and retry-queue
+room, single-bit correction and the second codeword of a line. The pipeline
+model has no chain walker and no forward, trap or waiters bits. Liveness was
+checked only on the two smaller runs, so a livelock at the larger sizes would
+not be seen.
+
+Each fix of the design reviews can be turned off by a model constant, and
+``make -C model counterexamples`` checks that each of the 21 variants fails. The
+trace summaries are in ``tests/cases/murphi_*.txt``. Beyond the review cases,
+the models showed that poison must drain parked re-decisions as well as data
+actions, that a re-decision must count as parked until it is decided again in
+T2, and that a store or fetch-add on a word with waiters must be refused.
 
 Open items
 ----------

@@ -31,3 +31,12 @@ Runs
      - not run
      - not run
      - 25,268 (53%)
+   * - second placement (T2 compare in T1)
+     - 7666216 + working tree
+     - global placement
+     - -518.9
+     - -207.8
+     - not run
+     - not run
+     - not run
+     - 24,416 (51%)

@@ -29,3 +29,46 @@ Next: compare the line address with every entry in T1 and register the hit
 vector, leaving T2 only a single compare against the line that T2 claimed in
 the cycle before; register the word-tag write one cycle later with a bypass
 into T1 for the same set. Figures after that change go into the run table.
+
+Second placement, T2 compare in T1
+----------------------------------
+
+The tag pipe now compares the line address with every tracker entry in T1 and
+registers the one-hot hit vector into T2. The netlist has 97,608 cells
+(23,396 flops, 1,338 clock gates), utilization 50.2% at the floorplan. Same
+outline, 8 threads, working tree just after commit 7666216.
+
+::
+
+   Design area 24416 um^2 51% utilization.
+   tns max -207783.6
+   wns max -518.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - first placement (ps)
+     - second placement (ps)
+   * - word-tag write data and tracker entries (T2)
+     - -402
+     - better than -200
+   * - writeback ``held_data`` (line buffer read into the beat)
+     - not in the worst 400
+     - -519
+   * - retry queue head pointers
+     - not in the worst 400
+     - -308
+   * - line-buffer macro addresses
+     - not in the worst 400
+     - -351
+
+TNS fell from -880 ns to -208 ns. The T2 paths left the worst list. The
+worst path now runs from the line buffer's writeback slot register through a
+52-load buffer to one AO22 gate that drives a long unbuffered wire (904 ps in
+that gate alone) into the writeback path's held data, so it is mostly wire
+that repair will buffer. The retry-queue head update is a real logic path of
+about 36 cells: the head-kind select of every entry, the release arbitration
+and the pointer update in one cycle. It needs the release choice registered a
+cycle ahead. Timing repair (``make repair``) was started on this placement;
+its result is not recorded here.

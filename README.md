@@ -1,0 +1,74 @@
+# Mawlamyine-EMS
+
+Mawlamyine-EMS is the tagged-word memory-semantics controller for one DDR5-6400
+channel. Every 64-bit word of memory carries a 4-bit tag (full, forward, trap,
+waiters), and the block settles load, store, load-when-full, store-when-empty,
+fetch-add and privileged operations against it, follows forwarding pointers,
+keeps waiter chains in memory, and moves whole ECC-protected lines to and from
+the channel scheduler. It is one flat block, `ems`, with 14 SRAM macros, in
+ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
+
+![Global placement of the trial netlist](doc/img/placed_trial.png)
+
+Global placement of the trial netlist (commit 7666216): the macro row along
+the north edge (tag cache, retry queue, line buffer bank 0 and bank 1) and
+the standard cells below.
+
+**Status: not signed off.** The RTL, bench, models and the flow through
+global placement exist at full size. The bench does not pass yet, timing after
+placement misses by about 400 ps, and no stage past placement has run. The
+open items are listed in `tb/pending` and `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -402 ps after global placement | trial placement, 9f978ba + working tree |
+| hold at FF | slack >= 0 | not run (no clock tree) | |
+| cells | 100,000 planned (locked), 50,000 estimated | 99,806 at `TRACKER_ENTRIES` 32 | trial synthesis |
+| `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
+| outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 51.3% at floorplan | trial placement |
+| SLVT share | at most 28% | not measured on the real netlist | |
+| static IR drop | at most 2.5% per rail | not run | |
+| grid share of M5 to M7 tracks | recorded | not measured on the real netlist | |
+| `word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
+| `same_word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
+| `read_lines_per_kcycle` | >= 990 | not measured (bench fails) | |
+| `channel_lines_per_kcycle` | >= 990 | not measured (bench fails) | |
+| `refusal_latency_max_cycles` | <= 8 | not measured (bench fails) | |
+| DRC, LVS, routing | clean | not run | |
+
+The run records are in `runs/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `ems` |
+| `tb/` | self-checking top-level bench and its reference model |
+| `model/` | Murphi models of the protocol, and behavioural models of the three macros |
+| `flow/` | seven-metal platform build, Yosys and OpenROAD scripts, constraints by mode |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | plan, interface, integration notes, design review |
+| `runs/` | run table and run records |
+| `tests/cases/` | test inputs written for this project (model counterexamples) |
+
+## Tools
+
+The project needs the `signoff` command (the sign-off of record: only
+SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
+KLayout, Python 3, and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. The
+model checks need rumur (Debian package `rumur`).
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench` (mutants join once the bench passes), the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make place` | synthesis, floorplan, power grid and global placement |
+| `make repair` | timing repair and detailed placement after global placement |
+| `make sim` | builds the bench with Verilator and runs every run of `design.json` |
+| `make model` | runs both Murphi models (about 7 minutes, outside CI) |
+| `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
+
+`.ci/run` calls `make ci`. Set `THREADS` to pin the thread count.
