@@ -168,8 +168,8 @@ module ems_line_buffer
 
   // Room for every write already granted plus this one. It counts the
   // entries that are free or sure to drain whatever the writeback grant
-  // and the read's own needs turn out to be, as thresholds rather than a
-  // sum, to keep the grant short.
+  // turns out to be, as thresholds rather than a sum, to keep the grant
+  // short.
   logic [3:0]                sure_drain;
   logic [BUFFER_ENTRIES-1:0] free_after;
   logic                      stage1_write;
@@ -182,7 +182,7 @@ module ems_line_buffer
     assign sure_drain[m] = |(pick[m] & entry_valid & ~({BUFFER_ENTRIES{lb_write_valid}} & write_match))
                          & ~(lb_fill_valid & lb_fill_slot[0] == m[1])
                          & ~(wb_read_valid & wb_read_slot[0] == m[1])
-                         & ~(lb_read_valid & ~read_yield & read_macro == 2'(m));
+                         & ~(lb_read_valid & read_needs_macro & ~read_yield & read_macro == 2'(m));
   end
 
   always_comb begin

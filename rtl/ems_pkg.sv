@@ -144,8 +144,8 @@ package ems_pkg;
   // retry queue entry: one 128-bit word over two regfiles
   localparam int PARK_W = 128;
 
-  // hsiao sec-ded code of one codeword: weight-3 columns in increasing
-  // order, then weight-5 columns in increasing order; check bit j is 2**j
+  // columns of the hsiao sec-ded code, the weight-3 values in increasing
+  // order and then the weight-5 values; each check bit has a unit column
   function automatic logic [CW_PROT_W-1:0][CW_CHECK_W-1:0] ecc_column_table();
     logic [CW_PROT_W-1:0][CW_CHECK_W-1:0] columns;
     int weight3;

@@ -103,3 +103,13 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["swb_data[528]", "swb_data[529]", "swb_data[530]", "swb_data[531]", "swb_data[532]", "swb_data[533]", "swb_data[534]", "swb_data[535]", "swb_data[536]", "swb_data[537]", "swb_data[538]", "swb_data[539]", "swb_data[540]", "swb_data[541]", "swb_data[542]", "swb_data[543]", "swb_data[544]", "swb_data[545]", "swb_data[546]", "swb_data[547]", "swb_data[548]", "swb_data[549]", "swb_data[550]", "swb_data[551]", "swb_data[552]", "swb_data[553]", "swb_data[554]", "swb_data[555]", "swb_data[556]", "swb_data[557]", "swb_data[558]", "swb_data[559]", "swb_data[560]", "swb_data[561]", "swb_data[562]", "swb_data[563]", "swb_data[564]", "swb_data[565]", "swb_data[592]", "swb_data[593]", "swb_data[594]", "swb_data[595]", "swb_data[596]", "swb_data[597]", "swb_data[598]", "swb_data[599]", "swb_data[600]", "swb_data[601]", "swb_data[602]", "swb_data[603]", "swb_data[604]", "swb_data[605]", "swb_data[606]", "swb_data[607]", "swb_data[608]", "swb_data[609]", "swb_data[610]", "swb_data[611]", "swb_data[612]", "swb_data[613]", "swb_data[614]", "swb_data[615]", "swb_data[616]", "swb_data[617]", "swb_data[618]", "swb_data[619]", "swb_data[620]", "swb_data[621]", "swb_data[622]", "swb_data[623]", "swb_data[624]", "swb_data[625]", "swb_data[626]", "swb_data[627]", "swb_data[628]", "swb_data[629]"]
+reason = "the reserved side-band bits of each write-beat codeword are written as zero, as the beat format requires"
+
+[[allow]]
+what = "unread_input"
+names = ["mreq_data[137]", "mreq_data[138]", "mreq_data[139]", "mreq_data[140]", "mreq_data[141]", "mreq_data[142]", "mreq_data[143]"]
+reason = "reserved request bits, ignored by the specification"
