@@ -62,11 +62,28 @@
   ],
   "bench": {
     "top": "ems_tb",
-    "files": [],
+    "files": [
+      "tb/ems_ref_pkg.sv",
+      "tb/ems_mesh_agent.sv",
+      "tb/ems_reg_driver.sv",
+      "tb/ems_sched_model.sv",
+      "tb/ems_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ops +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +backpressure=1 +latency=random",
+      "+test=review +seed=1",
+      "+test=ecc +seed=1",
+      "+test=chain +seed=1",
+      "+test=regport +seed=1",
+      "+test=reset +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ems_ref_pkg.sv",

@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
 plan added six cases. The table gives each fault, its fix, and the bench run
-(``+test=NAME`` of the top-level bench) or flow run that covers it.
+(``+test=NAME`` of the top-level bench), model run or flow run that covers it.
+The bench does not yet pass on the RTL (see ``tb/pending``), so a named bench
+run covers its case only once it passes. The model runs are named in the plan
+(Model checking) and pass with every fix in place.
 
 First review
 ------------
@@ -70,13 +73,13 @@ First review
      - serious
      - ``rclk`` pin flops, request cleared by ``rrst_n``, only the request
        synchronized, a bounded path for address and data.
-     - ``regs`` (skewed request and data, ``rrst_n`` mid-transfer);
+     - ``regport`` (skewed request and data, ``rrst_n`` mid-transfer);
        ``signoff`` crossings and constrained checks
    * - 7
      - The line-tag macros held random contents after power-up.
      - serious
      - A sweep of all 256 sets after every ``mrst_n`` with ``mreq_ready`` low.
-     - Four-state simulation after reset; ``resets`` (access in the first
+     - Four-state simulation after reset; ``reset`` (access in the first
        cycle after reset, random start)
    * - 8
      - A write beat held back by ``swb_ready`` lost its tags when its set was
@@ -118,14 +121,14 @@ First review
      - minor
      - A parked operation always holds an entry; T0 issues a mesh operation
        only when an entry can be claimed.
-     - Retry-queue entry layout; ``backpressure`` (tracker full)
+     - Retry-queue entry layout; ``random`` with backpressure (tracker full)
    * - 14
      - An ``mclk`` reset during a register read could still acknowledge with
        reset-value data.
      - minor
      - The ``rclk`` side holds a synchronized ``mclk`` reset and withholds the
        acknowledge.
-     - ``resets`` (``mrst_n`` in each cycle of a register transfer)
+     - ``reset`` (``mrst_n`` in each cycle of a register transfer)
 
 Second review
 -------------
@@ -180,4 +183,36 @@ Second review
      - serious
      - Two plain flops after each reset synchronizer drive the synchronous
        resets, so both edges are timed.
-     - ``resets``; setup and hold on the reset flops in ``signoff`` timing
+     - ``reset``; setup and hold on the reset flops in ``signoff`` timing
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A fetch-add or store on a word with waiters overwrote the chain head, so
+       the waiters were never woken.
+     - serious
+     - Store and fetch-add on a word with waiters are answered with retry.
+     - the message model (``messages_waiter_head`` fails with the fix off)
+   * - M2
+     - On a double-bit error, a parked re-decision was released into another
+       line, because only data actions were drained.
+     - serious
+     - Every parked operation, re-decisions included, is answered with poison
+       before the entry is freed.
+     - both models (``case3_data`` variants); ``ecc``
+   * - M3
+     - A re-decision on its way from the retry queue through T0 and T1 stopped
+       counting as parked, and a mesh operation already in T1 overtook it.
+     - serious
+     - A re-decision counts as parked until it is decided again in T2.
+     - the pipeline model (``pipeline_order_inflight``)
