@@ -40,3 +40,12 @@ Runs
      - not run
      - not run
      - 24,416 (51%)
+   * - repair after the second placement
+     - 7666216 + working tree
+     - repair and detailed placement
+     - -2.5
+     - -0.018
+     - -11.0 (ideal clocks)
+     - not run
+     - not run
+     - 24,585 (52%)

@@ -72,3 +72,50 @@ about 36 cells: the head-kind select of every entry, the release arbitration
 and the pointer update in one cycle. It needs the release choice registered a
 cycle ahead. Timing repair (``make repair``) was started on this placement;
 its result is not recorded here.
+
+Repair after the second placement
+---------------------------------
+
+``make repair`` (8 threads) on the second placement: ``repair_design``, then
+``repair_timing -setup``, detailed placement and the power-grid checks, with
+placement parasitics and ideal clocks at SS.
+
+::
+
+   [INFO RSZ-0094] Found 727 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 898 instances: 232 up, 0 up match, 0 down, 666 VT
+   Design area 24585 um^2 52% utilization.
+   tns max -18.2
+   wns max -2.5
+   worst slack min -11.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after global placement
+     - after repair
+   * - WNS at SS (ps)
+     - -544.9
+     - -2.5
+   * - TNS at SS (ps)
+     - -143,671
+     - -18.2
+   * - hold, ideal clocks (ps)
+     - not reported
+     - -11.0 (hold is repaired after the clock tree)
+   * - SLVT share of instances
+     - 
+     - 2.8% (2,823 of 99,860)
+   * - grid share of tracks, M5 / M6 / M7
+     - 
+     - 5.4% / 7.7% / 6.3%
+   * - floorplan and scan target check
+     - 
+     - 0 failures, 50.3% at floorplan
+
+The setup miss of 2.5 ps is within the 5% (62 ps) that this stage aims at. The
+repair left 36 slew violations against the 320 ps limit, all on the loads of
+one high-fanout net (up to 864 ps on ``_1659xx_/A``) and on
+``drain_entry[5]_reg/D`` in the retry queue; they are open for the next run.
+The clock tree, hold repair and routing have not been run.
