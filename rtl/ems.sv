@@ -97,6 +97,9 @@ module ems
   logic [SLOT_W-1:0] lb_write_slot;
   logic lb_write_valid;
   logic [LADDR_W-1:0] lookup_line;
+  logic [LADDR_W-1:0] early_line;
+  logic [TRACKER_ENTRIES-1:0] early_hit;
+  logic [TRACKER_ENTRIES-1:0] lookup_hit;
   logic lookup_valid;
   logic [2:0] lookup_word;
   logic mesh_accept;
@@ -289,6 +292,9 @@ module ems
     .plru_touch_way           (plru_touch_way),
     .pin_set                  (pin_set),
     .pin_ways                 (pin_ways),
+    .early_line               (early_line),
+    .early_hit                (early_hit),
+    .lookup_hit               (lookup_hit),
     .lookup_valid             (lookup_valid),
     .lookup_line              (lookup_line),
     .lookup_word              (lookup_word),
@@ -371,6 +377,9 @@ module ems
     .claim_slot               (claim_slot),
     .pin_set                  (pin_set),
     .pin_ways                 (pin_ways),
+    .early_line               (early_line),
+    .early_hit                (early_hit),
+    .lookup_hit               (lookup_hit),
     .lookup_valid             (lookup_valid),
     .lookup_line              (lookup_line),
     .lookup_word              (lookup_word),

@@ -31,7 +31,7 @@ Runs
      - not run
      - not run
      - 25,268 (53%)
-   * - second placement (T2 compare in T1)
+   * - second placement (T2 compare in T1; T1 compare unconnected, not valid)
      - 7666216 + working tree
      - global placement
      - -518.9
@@ -40,7 +40,7 @@ Runs
      - not run
      - not run
      - 24,416 (51%)
-   * - repair after the second placement
+   * - repair after the second placement (T1 compare unconnected, not valid)
      - 7666216 + working tree
      - repair and detailed placement
      - -2.5

@@ -119,3 +119,25 @@ repair left 36 slew violations against the 320 ps limit, all on the loads of
 one high-fanout net (up to 864 ps on ``_1659xx_/A``) and on
 ``drain_entry[5]_reg/D`` in the retry queue; they are open for the next run.
 The clock tree, hold repair and routing have not been run.
+
+Correction: the second placement lacked the T1 compare
+------------------------------------------------------
+
+A lint of the top after the repair run showed three ports left unconnected
+in the top: ``early_line`` from the tag pipe to the tracker, and
+``early_hit`` and ``lookup_hit`` back. The tag pipe's T1 compare had been
+added after the top was wired, and the bench build ran with lint warnings
+off, so nothing stopped on it::
+
+   %Warning-PINMISSING: rtl/ems.sv:244:53: Instance has missing pin: 'early_line'
+   %Warning-PINMISSING: rtl/ems.sv:244:53: Instance has missing pin: 'early_hit'
+   %Warning-PINMISSING: rtl/ems.sv:244:53: Instance has missing pin: 'lookup_hit'
+
+Synthesis therefore saw a constant hit vector and removed the tracker
+compare, so the second placement and its repair timed a design without the
+same-line hazard check. Their figures (-518.9 ps placed, -2.5 ps repaired)
+do not describe the real design, and the T2 paths that left the worst list
+left it for that reason. The ports are now connected. The same fault made the
+bench's integrated runs fail with a tracker assertion ("re-decision without
+its tracker entry") and duplicate reads. A third placement of the corrected
+netlist was started; its figures are not in this record.

@@ -15,23 +15,25 @@ the north edge (tag cache, retry queue, line buffer bank 0 and bank 1) and
 the standard cells below.
 
 **Status: not signed off.** The RTL, bench, models and the flow through
-global placement exist at full size. The bench has not passed on the RTL yet, setup
-after placement and repair misses by 2.5 ps with ideal clocks, and no stage
-past detailed placement (clock tree, routing, GDS) has run. The
+global placement exist at full size. The bench has not passed on the RTL yet. The only
+valid placed timing is the first placement's -402 ps at SS; the second
+placement and its repair (-2.5 ps) ran on a netlist whose tracker compare was
+left unconnected in the top, so they are not valid (runs/trial_placement.rst).
+No stage past detailed placement (clock tree, routing, GDS) has run. The
 open items are listed in `tb/pending` and `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -2.5 ps (TNS -18 ps) after repair, ideal clocks, placement parasitics | repair after the second placement, 7666216 + working tree |
-| hold at FF | slack >= 0 | not run (no clock tree; -11 ps with ideal clocks) | same |
-| cells | 100,000 planned (locked), 50,000 estimated | 97,608 at `TRACKER_ENTRIES` 32 | second placement's synthesis |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -402 ps after global placement, ideal clocks (the later -2.5 ps after repair is not valid: tracker compare unconnected) | first placement, 9f978ba + working tree |
+| hold at FF | slack >= 0 | not run (no clock tree) | |
+| cells | 100,000 planned (locked), 50,000 estimated | 99,806 at `TRACKER_ENTRIES` 32 | trial synthesis |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
 | outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 50.3% at floorplan, 52% after repair | second placement |
-| SLVT share | at most 28% | 2.8% of instances | repair after the second placement |
+| SLVT share | at most 28% | 2.8% of instances on the repaired second placement (not valid, see above) | |
 | static IR drop | at most 2.5% per rail | not run | |
-| grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% | same |
+| grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% (grid only, independent of the netlist) | repair after the second placement |
 | `word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
 | `same_word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
 | `read_lines_per_kcycle` | >= 990 | not measured (bench fails) | |
