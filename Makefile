@@ -111,7 +111,7 @@ BENCH_DIR := build/bench
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]).replace(" ", ","))')
 
-.PHONY: sim model ci ci-signoff ci-early signoff
+.PHONY: sim model lint ci ci-signoff ci-early signoff
 
 sim:
 	@mkdir -p $(BENCH_DIR)
@@ -130,7 +130,12 @@ model:
 
 # sign-off
 
-ci: ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails
+ci: lint ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails
+
+# an unconnected or unknown port of a unit stops here
+lint:
+	verilator --lint-only -Wno-fatal -Werror-PINMISSING -Werror-PINNOTFOUND -Werror-WIDTH -Irtl --top-module ems \
+	  $(RTL_FILES) model/macros/*.sv
 
 ci-signoff:
 	signoff run signoff/ems.toml --only lock,design,bench --out build/signoff/ci

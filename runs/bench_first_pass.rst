@@ -1,0 +1,79 @@
+First bench pass on the integrated RTL
+======================================
+
+The top-level bench was built with Verilator 5.046 on commit ec9da72 (the
+top with the T1 tracker compare connected), with ``-O0`` for the C++ because
+the bench's main block takes over 30 minutes to compile at the default
+``-Os``. Each run of ``design.json`` ran once with ``+period_ns=1.25``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - accepted / answered
+     - errors
+     - verdict
+   * - ``+test=workload +seed=1``
+     - 16,970 / 16,970
+     - 18
+     - fail
+   * - ``+test=ops +seed=1``
+     - 339 / 339
+     - 0
+     - pass
+   * - ``+test=random +seed=1``
+     - 6,024 / 6,024
+     - 15
+     - fail
+   * - ``+test=random +seed=2 +backpressure=1 +latency=random``
+     - stopped after 30 errors
+     - 30
+     - fail
+   * - ``+test=review +seed=1``
+     - 2,625 / 2,625
+     - 0
+     - pass
+   * - ``+test=ecc +seed=1``
+     - 4,014 / 4,014
+     - 1
+     - fail
+   * - ``+test=chain +seed=1``
+     - 625 / 625
+     - 0
+     - pass
+   * - ``+test=regport +seed=1``
+     - 4,022 / 4,022
+     - 8
+     - fail
+   * - ``+test=reset +seed=1``
+     - 3,826 / 3,538
+     - 21
+     - fail
+
+Nearly every error reads like this one::
+
+   BENCH ERROR cycle 18800: write beat of line 0030030f that was never changed
+
+The block writes back lines that have not changed since they were last read
+or written, against the rule that a line goes to memory only when it has
+changed. The data in those beats was not reported wrong. The cause has not
+been found yet; the tracker sets dirty on every T2 outcome that the next-state
+table marks as modifying and on every claim by such an operation, and clears
+it when the write command is accepted, so an early writeback followed by an
+eviction without a change is the first suspect. The reset run's 288
+unanswered operations were not analysed.
+
+The workload run printed these figures, from a run that failed::
+
+   FIGURE word_ops_per_kcycle 995
+   FIGURE same_word_ops_per_kcycle 1000
+   FIGURE read_lines_per_kcycle 776
+   FIGURE channel_lines_per_kcycle 917
+   FIGURE refusal_latency_max_cycles 6
+
+The two line rates miss 990 at 32 tracker entries, as the round trip of about
+37 cycles predicts.
+
+Before the ports were connected, the same bench stopped in every long run on
+the tracker assertion "re-decision without its tracker entry" and reported
+second reads of outstanding lines.

@@ -1,0 +1,1537 @@
+`timescale 1ns/1ps
+
+module ems_tb;
+  import ems_ref_pkg::*;
+
+  // clocks and resets
+  logic    mclk = 0;
+  logic    rclk = 0;
+  logic    mrst_n = 0;
+  logic    rrst_n = 0;
+  real     period_ns = 1.25;
+  real     rclk_phase_ns = 3.37;
+  realtime rclk_stretch = 0;
+
+  logic         mreq_valid;
+  logic         mreq_ready;
+  logic [143:0] mreq_data;
+  logic         mrsp_valid;
+  logic         mrsp_ready;
+  logic [95:0]  mrsp_data;
+  logic         swb_valid;
+  logic         swb_ready;
+  logic [639:0] swb_data;
+  logic         scmd_valid;
+  logic         scmd_ready;
+  logic         scmd_write;
+  logic [30:0]  scmd_addr;
+  logic [5:0]   scmd_id;
+  logic         srb_valid;
+  logic [5:0]   srb_id;
+  logic [639:0] srb_data;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  ems dut (
+    .mclk       (mclk),
+    .mrst_n     (mrst_n),
+    .rclk       (rclk),
+    .rrst_n     (rrst_n),
+    .mreq_valid (mreq_valid),
+    .mreq_ready (mreq_ready),
+    .mreq_data  (mreq_data),
+    .mrsp_valid (mrsp_valid),
+    .mrsp_ready (mrsp_ready),
+    .mrsp_data  (mrsp_data),
+    .swb_valid  (swb_valid),
+    .swb_ready  (swb_ready),
+    .swb_data   (swb_data),
+    .scmd_valid (scmd_valid),
+    .scmd_ready (scmd_ready),
+    .scmd_write (scmd_write),
+    .scmd_addr  (scmd_addr),
+    .scmd_id    (scmd_id),
+    .srb_valid  (srb_valid),
+    .srb_id     (srb_id),
+    .srb_data   (srb_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string  test_name = "ops";
+  int     seed = 1;
+  longint watchdog_cycles = 400000;
+  int     op_count = 6000;
+  bit     stop_traffic;
+  bit     traffic_running;
+  bit     traffic_done;
+
+  // reset windows seen from each clock
+  int  mclk_edges_low;
+  int  mclk_edges_high = 1000;
+  int  rclk_edges_low;
+  int  rclk_edges_high = 1000;
+  int  rrst_edges_low;
+  logic block_in_reset;
+  logic mclk_reset_seen;
+  logic mclk_reset_near;
+  logic channel_reset;
+
+  assign block_in_reset = (!mrst_n && mclk_edges_low >= 3) || (mrst_n && mclk_edges_high < 4);
+  assign mclk_reset_seen = !mrst_n && rclk_edges_low >= 4;
+  assign mclk_reset_near = !mrst_n || rclk_edges_high < 12;
+  assign channel_reset = !mrst_n;
+
+  ems_mesh_agent mesh (
+    .mclk           (mclk),
+    .mesh_reset_n   (mrst_n),
+    .block_in_reset (block_in_reset),
+    .mreq_valid     (mreq_valid),
+    .mreq_ready     (mreq_ready),
+    .mreq_data      (mreq_data),
+    .mrsp_valid     (mrsp_valid),
+    .mrsp_ready     (mrsp_ready),
+    .mrsp_data      (mrsp_data)
+  );
+
+  ems_sched_model sched (
+    .mclk          (mclk),
+    .channel_reset (channel_reset),
+    .scmd_valid    (scmd_valid),
+    .scmd_ready    (scmd_ready),
+    .scmd_write    (scmd_write),
+    .scmd_addr     (scmd_addr),
+    .scmd_id       (scmd_id),
+    .srb_valid     (srb_valid),
+    .srb_id        (srb_id),
+    .srb_data      (srb_data),
+    .swb_valid     (swb_valid),
+    .swb_ready     (swb_ready),
+    .swb_data      (swb_data)
+  );
+
+  ems_reg_driver regs (
+    .rclk            (rclk),
+    .rrst_n          (rrst_n),
+    .mclk_reset_seen (mclk_reset_seen),
+    .mclk_reset_near (mclk_reset_near),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) mclk = ~mclk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("rclk_phase_ns=%f", rclk_phase_ns));
+    #(rclk_phase_ns);
+    forever begin
+      #5.0 rclk = 1;
+      #5.0 rclk = 0;
+      if (rclk_stretch != 0) begin
+        #(rclk_stretch);
+        rclk_stretch = 0;
+      end
+    end
+  end
+
+  // the cycle count moves just after each edge, so every process at the edge sees one value
+  always @(posedge mclk) begin
+    #0.01;
+    cycle++;
+    if (!mrst_n) begin
+      mclk_edges_low++;
+      mclk_edges_high = 0;
+    end else begin
+      mclk_edges_low = 0;
+      if (mclk_edges_high < 1000) mclk_edges_high++;
+    end
+    if (error_count > error_limit) begin
+      $display("BENCH FAIL: more than %0d errors", error_limit);
+      $finish;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test still running after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(posedge rclk) begin
+    #0.01;
+    if (!mrst_n) begin
+      rclk_edges_low++;
+      rclk_edges_high = 0;
+    end else begin
+      rclk_edges_low = 0;
+      if (rclk_edges_high < 1000) rclk_edges_high++;
+    end
+    if (!rrst_n) rrst_edges_low++;
+    else rrst_edges_low = 0;
+  end
+
+  // outputs stay quiet while the block is in reset
+  always @(posedge mclk) begin
+    if (block_in_reset) begin
+      if (mreq_ready) fail("mreq_ready high during reset");
+      if (mrsp_valid) fail("mrsp_valid high during reset");
+      if (scmd_valid) fail("scmd_valid high during reset");
+      if (swb_valid) fail("swb_valid high during reset");
+    end else if (mrst_n && $isunknown({scmd_valid, swb_valid, mrsp_valid, mreq_ready})) begin
+      fail("control output unknown after reset");
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // request helpers
+
+  function automatic bit [30:0] line_in(int region, int index);
+    return {4'b0, 7'(region), 12'(index >> 8), 8'(index)};
+  endfunction
+
+  function automatic bit [33:0] word_in(bit [30:0] line, int w);
+    return {line, 3'(w)};
+  endfunction
+
+  function automatic request_t make(bit [3:0] opcode, bit [33:0] addr, bit [63:0] data = '0);
+    request_t r;
+    r = '0;
+    r.opcode = opcode;
+    r.addr = addr;
+    r.data = data;
+    r.request = 6'($urandom);
+    r.reserved = 7'($urandom);
+    r.privileged = (opcode == OP_PRIV_READ) || (opcode == OP_PRIV_WRITE) || (opcode == OP_TAG_READ);
+    return r;
+  endfunction
+
+  function automatic request_t load_full(bit [33:0] addr, bit wait_flag, bit consume);
+    request_t r;
+    r = make(OP_LOAD_FULL, addr);
+    r.wait_flag = wait_flag;
+    r.consume = consume;
+    return r;
+  endfunction
+
+  function automatic request_t priv_write(bit [33:0] addr, bit [63:0] data, bit [2:0] tag);
+    request_t r;
+    r = make(OP_PRIV_WRITE, addr, data);
+    r.tag_operand = {1'($urandom), tag};
+    return r;
+  endfunction
+
+  function automatic bit [21:0] issue(request_t r);
+    mesh.send(r);
+    return mesh.queue[$].thread;
+  endfunction
+
+  task automatic send(request_t r);
+    void'(issue(r));
+  endtask
+
+  task automatic send_wait(request_t r);
+    void'(issue(r));
+    while (mesh.queue.size() > 1) @(negedge mclk);
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge mclk);
+  endtask
+
+  // every request sent and every answer that can come has come
+  task automatic drain(int limit = 20000);
+    int n = 0;
+    while (!mesh.idle() || model.unanswered() != 0) begin
+      @(posedge mclk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("drain: %0d operations still unanswered after %0d cycles", model.unanswered(), limit));
+        foreach (model.pending[t]) begin
+          if (!model.pending[t].waiting) begin
+            $display("    unanswered thread %h opcode %0d addr %h accepted at %0d", t,
+                     model.pending[t].req.opcode, model.pending[t].req.addr, model.pending[t].accept_cycle);
+            break;
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  // no response and no scheduler traffic for a while
+  task automatic quiet(int n);
+    int still = 0;
+    while (still < n) begin
+      @(posedge mclk);
+      if ((mrsp_valid && mrsp_ready) || (scmd_valid && scmd_ready) || srb_valid || (swb_valid && swb_ready))
+        still = 0;
+      else
+        still++;
+    end
+  endtask
+
+  task automatic settle();
+    drain();
+    quiet(400);
+    model.settle_groups();
+  endtask
+
+  // ---------------------------------------------------------------
+  // register port
+
+  task automatic read_register(bit [11:0] addr, output bit [31:0] data);
+    bit done;
+    regs.access(0, addr, '0, data, done);
+    if (!done) fail($sformatf("register read of %h cut short", addr));
+  endtask
+
+  task automatic write_register(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit done;
+    // the scrubbed line may be written before the acknowledge comes back
+    if (addr == REG_SCRUB) model.scrub(data[30:0]);
+    regs.access(1, addr, data, unused, done);
+    if (!done) begin
+      fail($sformatf("register write of %h cut short", addr));
+      return;
+    end
+    case (addr)
+      REG_HOP_LIMIT:       model.hop_limit = data[3:0];
+      REG_POOL_BASE_LO:    model.pool_base[31:0] = data;
+      REG_POOL_BASE_HI:    model.pool_base[33:32] = data[1:0];
+      REG_POOL_SIZE:       model.pool_size = data[8:0];
+      REG_ECC_CORRECTED:   begin model.ecc_corrected_low = 0; model.ecc_corrected_high = 0; end
+      REG_ECC_UNCORRECTED: begin model.ecc_uncorrected_low = 0; model.ecc_uncorrected_high = 0; end
+      REG_RESPONSES:       model.responses = 0;
+      REG_SCRATCH:         model.scratch = data;
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_register(bit [11:0] addr, bit [31:0] expected, string what = "");
+    bit [31:0] value;
+    read_register(addr, value);
+    if (value != expected)
+      fail($sformatf("register %h %s reads %h, expected %h", addr, what, value, expected));
+  endtask
+
+  // registers against the model, with the block quiet
+  task automatic check_registers();
+    bit [31:0] value;
+    bit        allowed;
+    expect_register(REG_ID, ID_VALUE, "ID");
+    read_register(REG_STATUS, value);
+    if (value[0] != 1 || value[31:14] != 0 || value[7:1] != 0 || value[13:8] > 48)
+      fail($sformatf("STATUS reads %h", value));
+    expect_register(REG_HOP_LIMIT, {28'b0, model.hop_limit}, "HOP_LIMIT");
+    expect_register(REG_POOL_BASE_LO, model.pool_base[31:0], "POOL_BASE_LO");
+    expect_register(REG_POOL_BASE_HI, {30'b0, model.pool_base[33:32]}, "POOL_BASE_HI");
+    expect_register(REG_POOL_SIZE, {23'b0, model.pool_size}, "POOL_SIZE");
+    expect_register(REG_POOL_FREE, 32'(model.free_records()), "POOL_FREE");
+    read_register(REG_ECC_CORRECTED, value);
+    if (value < model.ecc_corrected_low || value > model.ecc_corrected_high)
+      fail($sformatf("ECC_CORRECTED reads %0d, expected %0d to %0d", value, model.ecc_corrected_low,
+                     model.ecc_corrected_high));
+    read_register(REG_ECC_UNCORRECTED, value);
+    if (value < model.ecc_uncorrected_low || value > model.ecc_uncorrected_high)
+      fail($sformatf("ECC_UNCORRECTED reads %0d, expected %0d to %0d", value, model.ecc_uncorrected_low,
+                     model.ecc_uncorrected_high));
+    read_register(REG_ECC_LAST, value);
+    allowed = 0;
+    foreach (model.ecc_last_allowed[i]) if (model.ecc_last_allowed[i] == value) allowed = 1;
+    if (!allowed) fail($sformatf("ECC_LAST reads %h, expected %h", value, model.ecc_last_allowed[0]));
+    expect_register(REG_RESPONSES, model.responses, "RESPONSES");
+    expect_register(REG_SCRATCH, model.scratch, "SCRATCH");
+  endtask
+
+  task automatic setup_pool(int size);
+    write_register(REG_POOL_BASE_LO, 32'h0000_0000);
+    write_register(REG_POOL_BASE_HI, 32'h0000_0003);
+    write_register(REG_POOL_SIZE, 32'(size));
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets
+
+  task automatic wait_ready_after_reset();
+    int n = 0;
+    while (!mreq_ready) begin
+      @(posedge mclk);
+      n++;
+      if (n > 270) begin
+        fail("mreq_ready still low 270 cycles after mrst_n rose");
+        return;
+      end
+    end
+  endtask
+
+  // mrst_n alone, at the present time, for the given length
+  task automatic pulse_mrst(realtime length);
+    mrst_n = 0;
+    mesh.flush();
+    model.reset_domain();
+    #(length);
+    mrst_n = 1;
+  endtask
+
+  task automatic pulse_rrst(realtime length);
+    rrst_n = 0;
+    #(length);
+    rrst_n = 1;
+  endtask
+
+  // move rclk against mclk by a random fraction of an mclk cycle
+  task automatic shift_rclk();
+    rclk_stretch = 0.013 + real'($urandom_range(1200)) / 1000.0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // traffic
+
+  int forward_words;
+  bit [33:0] forward_word[$];
+  bit [33:0] forward_target[$];
+
+  // forwarding words that point at read-only targets, with chains and one loop
+  task automatic setup_forwarding(int region, int count);
+    forward_word.delete();
+    forward_target.delete();
+    for (int i = 0; i < count; i++) begin
+      bit [33:0] fw;
+      bit [33:0] target;
+      fw = word_in(line_in(region, i / 4), (i % 4) * 2 + 1);
+      target = word_in(line_in(region + 1, i), i % 8);
+      if (i % 4 == 3 && i > 0) target = forward_word[i - 1];
+      if (i == count - 1) target = fw;
+      forward_word.push_back(fw);
+      forward_target.push_back(target);
+      send(priv_write(fw, {30'b0, target}, {1'b0, 1'b1, 1'($urandom)}));
+    end
+    drain();
+  endtask
+
+  function automatic request_t random_data_op(bit [33:0] addr);
+    request_t r;
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 18) r = make(OP_LOAD, addr);
+    else if (pick < 32) r = make(OP_STORE, addr, {$urandom, $urandom});
+    else if (pick < 46) r = make(OP_FETCH_ADD, addr, ($urandom_range(3) == 0) ? {$urandom, $urandom} : 64'($urandom_range(9)));
+    else if (pick < 62) r = load_full(addr, 0, 1'($urandom));
+    else if (pick < 78) r = make(OP_STORE_EMPTY, addr, {$urandom, $urandom});
+    else if (pick < 83) r = make(OP_PRIV_READ, addr);
+    else if (pick < 90) r = priv_write(addr, {$urandom, $urandom}, {($urandom_range(6) == 0), 1'b0, 1'($urandom)});
+    else if (pick < 96) r = make(OP_TAG_READ, addr);
+    else if (pick < 98) r = make(4'(8 + $urandom_range(7)), addr, {$urandom, $urandom});
+    else begin
+      r = make(4'(5 + $urandom_range(2)), addr);
+      r.privileged = 0;
+    end
+    // flags that only load-when-full and privileged writes read
+    if (r.opcode != OP_LOAD_FULL) begin
+      r.wait_flag = 1'($urandom);
+      r.consume = 1'($urandom);
+    end
+    if (r.opcode != OP_PRIV_WRITE) r.tag_operand = 4'($urandom);
+    return r;
+  endfunction
+
+  function automatic request_t random_forward_op();
+    int i;
+    request_t r;
+    i = $urandom_range(forward_word.size() - 1);
+    case ($urandom_range(5))
+      0, 1: r = make(OP_LOAD, forward_word[i]);
+      2:    r = load_full(forward_word[i], 0, 0);
+      3:    r = make(OP_TAG_READ, forward_word[i]);
+      4:    r = make(OP_PRIV_READ, forward_word[i]);
+      default: r = make(OP_LOAD, forward_target[i]);
+    endcase
+    return r;
+  endfunction
+
+  // random traffic over a few hot lines and a spread of cold ones
+  task automatic random_traffic(int count, int region, int hot, int cold, int forward_percent);
+    traffic_running = 1;
+    for (int i = 0; i < count && !stop_traffic; i++) begin
+      bit [30:0] line;
+      request_t  r;
+      if (forward_percent != 0 && forward_word.size() != 0 && $urandom_range(99) < forward_percent) begin
+        r = random_forward_op();
+      end else begin
+        if (cold != 0 && $urandom_range(99) < 25) line = line_in(region, 256 + $urandom_range(cold - 1));
+        else line = line_in(region, $urandom_range(hot - 1));
+        r = random_data_op(word_in(line, $urandom_range(7)));
+      end
+      while (mesh.queue.size() >= 2 && !stop_traffic) @(negedge mclk);
+      if (!stop_traffic) send(r);
+    end
+    traffic_running = 0;
+  endtask
+
+  // lines whose tags stay cached in the sets below 200 lose their tracker entries
+  task automatic evict_tracker();
+    for (int i = 0; i < 48; i++) send(make(OP_LOAD, word_in(line_in(126, 200 + i), i % 8)));
+    drain();
+    quiet(60);
+  endtask
+
+  // ---------------------------------------------------------------
+  // workload
+
+  task automatic stream_wait();
+    while (mesh.queue.size() >= 2) @(negedge mclk);
+  endtask
+
+  int  figure_word_ops;
+  int  figure_same_word;
+  int  figure_read_lines;
+  int  figure_channel_lines;
+  int  figure_refusal;
+
+  bit  stream_on;
+  int  stream_kind;
+  bit [30:0] set_lines[$];
+  bit [30:0] resident_lines[$];
+  bit [33:0] same_word;
+
+  task automatic stream();
+    int n = 0;
+    while (stream_on) begin
+      request_t r;
+      case (stream_kind)
+        0: begin
+          if (n % 4 == 0) begin
+            r = make(OP_STORE, word_in(resident_lines[2 * ((n / 4) % 4)], $urandom_range(7)), {$urandom, $urandom});
+          end else begin
+            bit [33:0] a;
+            a = word_in(resident_lines[$urandom_range(resident_lines.size() - 1)], $urandom_range(7));
+            case ($urandom_range(6))
+              0, 1: r = make(OP_LOAD, a);
+              2:    r = make(OP_STORE, a, {$urandom, $urandom});
+              3:    r = make(OP_FETCH_ADD, a, 64'($urandom_range(100)));
+              4:    r = load_full(a, 0, 1'($urandom));
+              5:    r = make(OP_STORE_EMPTY, a, {$urandom, $urandom});
+              default: r = make(OP_TAG_READ, a);
+            endcase
+          end
+        end
+        1: begin
+          case (n % 6)
+            0, 1, 5: r = make(OP_FETCH_ADD, same_word, 64'(1 + $urandom_range(5)));
+            2:       r = load_full(same_word, 0, 1);
+            3:       r = make(OP_STORE_EMPTY, same_word, {$urandom, $urandom});
+            default: r = load_full(same_word, 0, 0);
+          endcase
+        end
+        2: r = make(OP_LOAD, word_in(set_lines[n % set_lines.size()], $urandom_range(7)));
+        default: r = make(OP_STORE, word_in(set_lines[n % set_lines.size()], $urandom_range(7)), {$urandom, $urandom});
+      endcase
+      stream_wait();
+      send(r);
+      n++;
+    end
+  endtask
+
+  task automatic measure(int kind, int warm, int window, output int per_kcycle);
+    longint start_count;
+    longint end_count;
+    stream_kind = kind;
+    stream_on = 1;
+    fork
+      stream();
+    join_none
+    cycles(warm);
+    start_count = (kind < 2) ? mesh.accepted : (kind == 2) ? sched.read_beats : sched.read_beats + sched.write_beats;
+    cycles(window);
+    end_count = (kind < 2) ? mesh.accepted : (kind == 2) ? sched.read_beats : sched.read_beats + sched.write_beats;
+    stream_on = 0;
+    per_kcycle = int'((end_count - start_count) * 1000 / window);
+    drain();
+  endtask
+
+  task automatic test_workload();
+    int worst;
+
+    // three lines in every set keep their tags cached
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 256; s++) set_lines.push_back(line_in(1, 256 * k + s));
+    foreach (set_lines[i]) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(set_lines[i], i % 8)));
+    end
+    drain();
+
+    // resident lines for word operations
+    for (int s = 0; s < 16; s++) resident_lines.push_back(line_in(2, 256 * 3 + s));
+    same_word = word_in(line_in(2, 256 * 3 + 16), 5);
+    foreach (resident_lines[i]) send(make(OP_LOAD, word_in(resident_lines[i], 0)));
+    send(priv_write(same_word, 64'd1000, 3'b001));
+    drain();
+
+    measure(0, 500, 2500, figure_word_ops);
+    measure(1, 200, 2500, figure_same_word);
+    measure(2, 800, 2500, figure_read_lines);
+    measure(3, 1200, 2500, figure_channel_lines);
+    quiet(100);
+
+    // refusals that hit the tag cache, one at a time
+    worst = 0;
+    for (int i = 0; i < 200; i++) begin
+      bit [30:0] line;
+      bit [33:0] a;
+      line_t     l;
+      bit [21:0] t;
+      int        w;
+      line = set_lines[(i * 37) % set_lines.size()];
+      w = i % 8;
+      a = word_in(line, w);
+      l = model.get_line(line);
+      if (tag_of(l, w)[TAG_FULL]) t = issue(make(OP_STORE_EMPTY, a, 64'(i)));
+      else t = issue(load_full(a, 0, 0));
+      drain();
+      if (model.latency.exists(t) && int'(model.latency[t]) > worst) worst = int'(model.latency[t]);
+      cycles(3);
+    end
+    figure_refusal = worst;
+
+    // steady mixed traffic for the activity
+    setup_forwarding(20, 16);
+    random_traffic(op_count, 3, 48, 2000, 5);
+    drain();
+    check_registers();
+
+    $display("FIGURE word_ops_per_kcycle %0d", figure_word_ops);
+    $display("FIGURE same_word_ops_per_kcycle %0d", figure_same_word);
+    $display("FIGURE read_lines_per_kcycle %0d", figure_read_lines);
+    $display("FIGURE channel_lines_per_kcycle %0d", figure_channel_lines);
+    $display("FIGURE refusal_latency_max_cycles %0d", figure_refusal);
+  endtask
+
+  // ---------------------------------------------------------------
+  // every outcome of every operation class
+
+  task automatic release_waiters(bit [33:0] addr);
+    int rounds = 0;
+    while (model.waiters.exists(addr) && model.waiters[addr].size() != 0 && rounds < 64) begin
+      send(make(OP_STORE_EMPTY, addr, {$urandom, $urandom}));
+      settle();
+      rounds++;
+    end
+  endtask
+
+  task automatic test_ops();
+    bit [30:0] l1;
+    bit [30:0] l2;
+    bit [30:0] l3;
+    bit [33:0] full_word;
+    bit [33:0] empty_word;
+    bit [33:0] trap_word;
+    bit [33:0] forward_word_a;
+    bit [33:0] forward_word_b;
+    bit [33:0] loop_word;
+
+    setup_pool(8);
+    for (int round = 0; round < 3; round++) begin
+      l1 = line_in(10, round);
+      l2 = line_in(11, round);
+      l3 = line_in(12, round);
+      full_word = word_in(l1, 0);
+      empty_word = word_in(l1, 1);
+      trap_word = word_in(l1, 2);
+      forward_word_a = word_in(l1, 3);
+      forward_word_b = word_in(l1, 4);
+      loop_word = word_in(l1, 5);
+
+      send(priv_write(full_word, {$urandom, $urandom}, 3'b001));
+      send(priv_write(empty_word, {$urandom, $urandom}, 3'b000));
+      send(priv_write(trap_word, {$urandom, $urandom}, {1'b1, 1'b0, 1'($urandom)}));
+      send(priv_write(word_in(l2, 0), {$urandom, $urandom}, 3'b001));
+      send(priv_write(word_in(l2, 1), {$urandom, $urandom}, 3'b000));
+      send(priv_write(forward_word_a, {30'b0, word_in(l2, 0)}, 3'b010));
+      send(priv_write(forward_word_b, {30'b0, forward_word_a}, 3'b010));
+      send(priv_write(loop_word, {30'b0, loop_word}, 3'b010));
+      drain();
+
+      // plain and synchronizing operations on full, empty and trapped words
+      for (int op = 0; op < 5; op++) begin
+        send(make(4'(op), full_word, 64'($urandom_range(50))));
+        send(priv_write(full_word, {$urandom, $urandom}, 3'b001));
+        send(make(4'(op), empty_word, 64'($urandom_range(50))));
+        send(priv_write(empty_word, {$urandom, $urandom}, 3'b000));
+        send(make(4'(op), trap_word, 64'($urandom_range(50))));
+        drain();
+      end
+
+      // load-when-full with consume, store-when-empty in both states
+      send(load_full(full_word, 0, 0));
+      send(load_full(full_word, 0, 1));
+      send(load_full(full_word, 0, 1));
+      send(make(OP_STORE_EMPTY, full_word, 64'h5555));
+      send(make(OP_STORE_EMPTY, full_word, 64'h6666));
+      send(load_full(full_word, 0, 1));
+      drain();
+
+      // privileged operations on every kind of word, with and without the flag
+      for (int op = 5; op < 8; op++) begin
+        request_t r;
+        send(make(4'(op), full_word, {$urandom, $urandom}));
+        send(make(4'(op), trap_word, {$urandom, $urandom}));
+        send(make(4'(op), forward_word_b, {30'b0, forward_word_a}));
+        r = make(4'(op), empty_word);
+        r.privileged = 0;
+        send(r);
+        drain();
+        send(priv_write(forward_word_b, {30'b0, forward_word_a}, 3'b010));
+        send(priv_write(trap_word, {$urandom, $urandom}, 3'b101));
+        drain();
+      end
+      for (int op = 8; op < 16; op++) send(make(4'(op), full_word, {$urandom, $urandom}));
+      drain();
+
+      // forwarding, through one pointer and through two
+      for (int op = 0; op < 5; op++) begin
+        send(make(4'(op), forward_word_a, 64'($urandom_range(50))));
+        drain();
+        send(make(4'(op), forward_word_b, 64'($urandom_range(50))));
+        drain();
+      end
+      send(load_full(word_in(l2, 0), 0, 0));
+      send(make(OP_LOAD, loop_word));
+      drain();
+
+      // hop limit
+      write_register(REG_HOP_LIMIT, 32'd1);
+      send(make(OP_LOAD, forward_word_a));
+      send(make(OP_LOAD, forward_word_b));
+      send(make(OP_FETCH_ADD, forward_word_b, 64'd3));
+      drain();
+      write_register(REG_HOP_LIMIT, 32'd0);
+      send(make(OP_LOAD, forward_word_a));
+      send(make(OP_STORE, forward_word_a, 64'd3));
+      send(make(OP_PRIV_READ, forward_word_a));
+      drain();
+      write_register(REG_HOP_LIMIT, 32'd15);
+      send(make(OP_LOAD, loop_word));
+      send(make(OP_LOAD, forward_word_b));
+      drain();
+      write_register(REG_HOP_LIMIT, 32'd8);
+
+      // waiting and waking, with consuming loads among the waiters
+      send(priv_write(word_in(l3, 2), 64'd0, 3'b000));
+      send(priv_write(word_in(l3, 3), 64'd0, 3'b000));
+      drain();
+      send(load_full(word_in(l3, 2), 1, 0));
+      send(load_full(word_in(l3, 2), 1, 0));
+      send(load_full(word_in(l3, 2), 1, 1));
+      send(load_full(word_in(l3, 3), 1, 1));
+      send(load_full(word_in(l3, 3), 1, 1));
+      drain();
+      send(make(OP_TAG_READ, word_in(l3, 2)));
+      send(make(OP_LOAD, word_in(l3, 2)));
+      send(make(OP_PRIV_READ, word_in(l3, 3)));
+      send(priv_write(word_in(l3, 3), 64'd7, 3'b001));
+      send(load_full(word_in(l3, 3), 0, 0));
+      send(make(OP_STORE_EMPTY, word_in(l3, 2), 64'hABCD_0000 + 64'(round)));
+      settle();
+      release_waiters(word_in(l3, 2));
+      release_waiters(word_in(l3, 3));
+
+      // a waiting load through a forwarding pointer
+      send(priv_write(word_in(l2, 1), 64'd0, 3'b000));
+      drain();
+      send(priv_write(word_in(l1, 6), {30'b0, word_in(l2, 1)}, 3'b010));
+      drain();
+      send(load_full(word_in(l1, 6), 1, 0));
+      drain();
+      send(make(OP_STORE_EMPTY, word_in(l2, 1), 64'h1234));
+      settle();
+
+      // pool full, with the pool empty of records and with it used up
+      write_register(REG_POOL_SIZE, 32'd2);
+      send(priv_write(word_in(l3, 4), 64'd0, 3'b000));
+      drain();
+      for (int i = 0; i < 4; i++) send(load_full(word_in(l3, 4), 1, 0));
+      drain();
+      check_registers();
+      send(make(OP_STORE_EMPTY, word_in(l3, 4), 64'h77));
+      settle();
+      write_register(REG_POOL_SIZE, 32'd0);
+      send(priv_write(word_in(l3, 5), 64'd0, 3'b000));
+      send(load_full(word_in(l3, 5), 1, 0));
+      drain();
+      write_register(REG_POOL_SIZE, 32'd8);
+      check_registers();
+    end
+
+    // each class must have met each of its outcomes
+    for (int op = 0; op < 5; op++) begin
+      if (model.outcome_seen[op][ST_OK] == 0) fail($sformatf("ops: opcode %0d never answered ok", op));
+      if (model.outcome_seen[op][ST_TRAP] == 0) fail($sformatf("ops: opcode %0d never trapped", op));
+      if (model.outcome_seen[op][ST_HOP_LIMIT] == 0 && op < 2) fail($sformatf("ops: opcode %0d never hit the hop limit", op));
+    end
+    if (model.outcome_seen[OP_LOAD_FULL][ST_RETRY] == 0) fail("ops: load-when-full never retried");
+    if (model.outcome_seen[OP_STORE_EMPTY][ST_RETRY] == 0) fail("ops: store-when-empty never retried");
+    if (model.outcome_seen[OP_PRIV_WRITE][ST_RETRY] == 0) fail("ops: privileged write never retried");
+    if (model.outcome_seen[OP_LOAD_FULL][ST_POOL_FULL] == 0) fail("ops: pool full never seen");
+    for (int op = 5; op < 16; op++)
+      if (model.outcome_seen[op][ST_ILLEGAL] == 0) fail($sformatf("ops: opcode %0d never illegal", op));
+  endtask
+
+  // ---------------------------------------------------------------
+  // random traffic, optionally with backpressure and random read latency
+
+  task automatic test_random(int lines);
+    write_register(REG_HOP_LIMIT, 32'(2 + $urandom_range(3)));
+    setup_forwarding(30, 24);
+    traffic_done = 0;
+    fork
+      begin
+        random_traffic(op_count, 4, 40, lines, 8);
+        traffic_done = 1;
+      end
+      begin
+        // stores parked behind writebacks and slow write beats
+        while (!traffic_done) begin
+          cycles(500 + $urandom_range(500));
+          if (traffic_done) break;
+          sched.hold_commands = 1;
+          cycles($urandom_range(60));
+          sched.hold_commands = 0;
+          cycles(200);
+          sched.hold_writes = 1;
+          cycles($urandom_range(80));
+          sched.hold_writes = 0;
+        end
+      end
+    join
+    drain();
+    settle();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------
+  // findings of the plan review, and the second review's cases
+
+  task automatic test_review();
+    bit [30:0] line;
+    bit [33:0] a;
+    bit [21:0] t;
+    line_t     l;
+
+    setup_pool(16);
+
+    // consuming load-when-full parked behind a fill, on a line whose tags are cached
+    for (int i = 0; i < 8; i++) begin
+      line = line_in(40, i);
+      send(priv_write(word_in(line, 3), 64'h1000 + 64'(i), 3'b001));
+      drain();
+      evict_tracker();
+      send(make(OP_LOAD, word_in(line, 0)));
+      send(load_full(word_in(line, 3), i[0], 1));
+      send(load_full(word_in(line, 3), 0, 0));
+      send(make(OP_LOAD, word_in(line, 3)));
+      drain();
+    end
+
+    // back-to-back fetch-adds and synchronizing operations on one word
+    line = line_in(41, 0);
+    a = word_in(line, 2);
+    send(priv_write(a, 64'd0, 3'b001));
+    drain();
+    for (int i = 0; i < 3; i++) send(make(OP_FETCH_ADD, a, 64'd1));
+    send(make(OP_LOAD, a));
+    send(load_full(a, 0, 1));
+    send(make(OP_STORE_EMPTY, a, 64'd42));
+    send(load_full(a, 0, 1));
+    send(make(OP_STORE_EMPTY, a, 64'd43));
+    send(make(OP_FETCH_ADD, a, 64'd2));
+    send(load_full(a, 0, 0));
+    for (int i = 0; i < 12; i++) send(make(OP_FETCH_ADD, word_in(line, i % 2), 64'(i)));
+    drain();
+
+    // two operations one cycle apart while the line's fill is outstanding, also from a random start
+    for (int i = 0; i < 24; i++) begin
+      int w;
+      line = line_in(42, i);
+      l = model.get_line(line);
+      w = 1 + (i % 7);
+      send(make(OP_LOAD, word_in(line, 0)));
+      if (i < 8) send(load_full(word_in(line, w), 1, 0));
+      else if (i < 12) send(make(OP_STORE_EMPTY, word_in(line, w), 64'(i)));
+      else send(random_data_op(word_in(line, w)));
+      drain();
+    end
+    settle();
+    for (int i = 0; i < 8; i++) release_waiters(word_in(line_in(42, i), 1 + (i % 7)));
+
+    // store to a line whose writeback waits on scmd_ready
+    for (int i = 0; i < 32; i++) send(make(OP_LOAD, word_in(line_in(43, i), 0)));
+    drain();
+    sched.hold_commands = 1;
+    send(make(OP_STORE, word_in(line_in(43, 0), 1), 64'hDEAD_0001));
+    cycles(20);
+    for (int i = 1; i < 32; i++) send(make(OP_LOAD, word_in(line_in(43, i), 2)));
+    cycles(40);
+    send(make(OP_LOAD, word_in(line_in(43, 100), 0)));
+    cycles(10);
+    send(make(OP_STORE, word_in(line_in(43, 0), 1), 64'hDEAD_0002));
+    send(make(OP_FETCH_ADD, word_in(line_in(43, 0), 1), 64'd5));
+    cycles(60);
+    sched.hold_commands = 0;
+    drain();
+    send(make(OP_LOAD, word_in(line_in(43, 0), 1)));
+    drain();
+
+    // write beat held while the evicted line's tag-cache set is refilled
+    line = line_in(44, 7);
+    send(make(OP_STORE, word_in(line, 4), 64'hBEEF));
+    send(priv_write(word_in(line, 5), 64'h5, 3'b101));
+    drain();
+    sched.hold_writes = 1;
+    evict_tracker();
+    for (int k = 1; k < 7; k++) send(make(OP_LOAD, word_in(line_in(44, 256 * k + 7), 0)));
+    cycles(300);
+    sched.hold_writes = 0;
+    drain();
+    send(make(OP_LOAD, word_in(line, 4)));
+    send(make(OP_TAG_READ, word_in(line, 5)));
+    send(make(OP_PRIV_READ, word_in(line, 5)));
+    drain();
+
+    // second review 1: two store-when-empty one cycle apart on a cached, untracked, empty word
+    for (int i = 0; i < 6; i++) begin
+      bit [21:0] second;
+      line = line_in(45, i);
+      a = word_in(line, i % 8);
+      send(priv_write(a, 64'd0, 3'b000));
+      drain();
+      evict_tracker();
+      send(make(OP_STORE_EMPTY, a, 64'hA000 + 64'(i)));
+      second = issue(make(OP_STORE_EMPTY, a, 64'hB000 + 64'(i)));
+      drain();
+      if (model.latency.exists(second) && model.latency[second] > 8)
+        fail($sformatf("second store-when-empty refused after %0d cycles, more than 8", model.latency[second]));
+      send(make(OP_LOAD, a));
+      drain();
+    end
+
+    // second review 2: a dirty line written back early keeps its own data after other fills
+    for (int i = 0; i < 4; i++) begin
+      longint writes_before;
+      line = line_in(46, i);
+      writes_before = sched.writes_of_line.exists(line) ? sched.writes_of_line[line] : 0;
+      send(make(OP_STORE, word_in(line, i), 64'hC0DE_0000 + 64'(i)));
+      drain();
+      quiet(150);
+      if (!sched.writes_of_line.exists(line) || sched.writes_of_line[line] == writes_before)
+        note($sformatf("line %h was not written back early while the block was idle", line));
+      for (int k = 0; k < 40; k++) send(make(OP_LOAD, word_in(line_in(46, 256 + 40 * i + k), k % 8)));
+      send(make(OP_LOAD, word_in(line, i)));
+      send(make(OP_STORE, word_in(line, i + 1), 64'hC0DE_1000 + 64'(i)));
+      drain();
+      for (int k = 0; k < 8; k++) send(make(OP_LOAD, word_in(line, k)));
+      drain();
+    end
+
+    // second review 4: operations parked on a line being evicted while other lines claim entries
+    for (int i = 0; i < 32; i++) send(make(OP_LOAD, word_in(line_in(47, i), 0)));
+    drain();
+    send(make(OP_STORE, word_in(line_in(47, 0), 3), 64'h4444));
+    for (int i = 1; i < 32; i++) send(make(OP_LOAD, word_in(line_in(47, i), 1)));
+    drain();
+    sched.hold_commands = 1;
+    for (int i = 0; i < 24; i++) begin
+      send(make(OP_STORE, word_in(line_in(47, 300 + i), i % 8), 64'(i)));
+      send(make(OP_FETCH_ADD, word_in(line_in(47, 0), i % 8), 64'(i + 1)));
+      if (i % 3 == 0) send(make(OP_LOAD, word_in(line_in(47, 0), 3)));
+    end
+    cycles(80);
+    sched.hold_commands = 0;
+    drain();
+    for (int k = 0; k < 8; k++) send(make(OP_LOAD, word_in(line_in(47, 0), k)));
+    for (int i = 0; i < 24; i++) send(make(OP_LOAD, word_in(line_in(47, 300 + i), i % 8)));
+    drain();
+
+    // second review 5: a buffered store, loads alternating on two lines, then a new line in the slot
+    for (int i = 0; i < 4; i++) begin
+      bit [30:0] stored;
+      stored = line_in(48, i);
+      send(make(OP_LOAD, word_in(line_in(48, 100), 0)));
+      send(make(OP_LOAD, word_in(line_in(48, 101), 0)));
+      send(make(OP_LOAD, word_in(stored, 0)));
+      drain();
+      send(make(OP_STORE, word_in(stored, i), 64'h5555_0000 + 64'(i)));
+      for (int k = 0; k < 12; k++) send(make(OP_LOAD, word_in(line_in(48, 100 + (k % 2)), k % 8)));
+      drain();
+      evict_tracker();
+      for (int k = 0; k < 8; k++) send(make(OP_LOAD, word_in(line_in(48, 256 + 8 * i + k), k)));
+      for (int k = 0; k < 8; k++) send(make(OP_LOAD, word_in(line_in(48, 256 + 8 * i + k), 7 - k)));
+      send(make(OP_LOAD, word_in(stored, i)));
+      drain();
+    end
+
+    // stores rotating over lines of one bank, with loads between
+    for (int i = 0; i < 8; i++) send(make(OP_LOAD, word_in(line_in(49, i), 0)));
+    drain();
+    for (int i = 0; i < 400; i++) begin
+      if (i % 2 == 0) send(make(OP_STORE, word_in(line_in(49, 2 * ((i / 2) % 4)), i % 8), 64'(i)));
+      else send(make(OP_LOAD, word_in(line_in(49, (i / 2) % 8), (i + 3) % 8)));
+      stream_wait();
+    end
+    drain();
+
+    // fills and tag writes in the same cycles: many fresh lines with synchronizing operations
+    for (int i = 0; i < 600; i++) begin
+      line = line_in(50, $urandom_range(255) + 256 * $urandom_range(7));
+      case (i % 3)
+        0: send(make(OP_STORE_EMPTY, word_in(line, $urandom_range(7)), 64'(i)));
+        1: send(load_full(word_in(line, $urandom_range(7)), 0, 1));
+        default: send(make(OP_LOAD, word_in(line, $urandom_range(7))));
+      endcase
+      stream_wait();
+    end
+    drain();
+    settle();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------
+  // ECC
+
+  function automatic bit [639:0] bit_mask(int k, string field, int index);
+    bit [639:0] m;
+    m = '0;
+    case (field)
+      "data":     m[256 * k + (index % 256)] = 1;
+      "tag":      m[512 + 64 * k + (index % 16)] = 1;
+      "reserved": m[512 + 64 * k + 16 + (index % 38)] = 1;
+      default:    m[512 + 64 * k + 54 + (index % 10)] = 1;
+    endcase
+    return m;
+  endfunction
+
+  task automatic test_ecc();
+    string fields[4] = '{"data", "tag", "reserved", "check"};
+    int    index = 0;
+
+    // single errors in each field of each codeword, in memory and on one beat only
+    foreach (fields[f]) begin
+      for (int k = 0; k < 2; k++) begin
+        bit [30:0] line;
+        line = line_in(60, index);
+        sched.corrupt(line, bit_mask(k, fields[f], $urandom));
+        for (int w = 0; w < 8; w++) send(make(OP_LOAD, word_in(line, w)));
+        send(make(OP_TAG_READ, word_in(line, 4 * k + 1)));
+        send(make(OP_FETCH_ADD, word_in(line, 4 * k + 2), 64'd9));
+        drain();
+        index++;
+        line = line_in(60, index);
+        sched.inject_next[line].push_back(bit_mask(k, fields[f], $urandom));
+        for (int w = 0; w < 8; w++) send(make(OP_PRIV_READ, word_in(line, w)));
+        drain();
+        index++;
+      end
+    end
+    quiet(100);
+    check_registers();
+
+    // both codewords corrected in one beat
+    sched.corrupt(line_in(60, index), bit_mask(0, "data", 5) ^ bit_mask(1, "check", 3));
+    send(make(OP_LOAD, word_in(line_in(60, index), 6)));
+    drain();
+    index++;
+    quiet(50);
+    check_registers();
+    write_register(REG_ECC_CORRECTED, 32'd1);
+    expect_register(REG_ECC_CORRECTED, 32'd0, "after clear");
+
+    // double errors in each pair of fields, then later operations and SCRUB
+    for (int f1 = 0; f1 < 4; f1++) begin
+      for (int f2 = f1; f2 < 4; f2++) begin
+        for (int k = 0; k < 2; k++) begin
+          bit [30:0] line;
+          bit [639:0] m1;
+          bit [639:0] m2;
+          line = line_in(61, index);
+          index++;
+          m1 = bit_mask(k, fields[f1], $urandom);
+          do m2 = bit_mask(k, fields[f2], $urandom); while (m2 == m1);
+          // half of the lines have their tags cached when the error appears
+          if (index % 2 == 0) begin
+            send(make(OP_LOAD, word_in(line, 0)));
+            drain();
+            evict_tracker();
+          end
+          sched.corrupt(line, m1 ^ m2);
+          send(make(OP_LOAD, word_in(line, 1)));
+          send(make(OP_STORE, word_in(line, 5), 64'hFEED));
+          send(make(OP_LOAD, word_in(line_in(62, index), 2)));
+          send(make(OP_FETCH_ADD, word_in(line, 6), 64'd1));
+          send(make(OP_STORE, word_in(line_in(62, index), 3), 64'hF00D));
+          drain();
+          cycles(POISON_SETTLE_CYCLES + 4);
+          send(make(OP_LOAD, word_in(line, 0)));
+          send(make(OP_TAG_READ, word_in(line, 3)));
+          send(load_full(word_in(line, 2), 0, 0));
+          send(make(OP_STORE_EMPTY, word_in(line, 4), 64'd3));
+          send(make(OP_PRIV_WRITE, word_in(line, 7), 64'd3));
+          send(make(4'd9, word_in(line, 7)));
+          drain();
+          quiet(50);
+          check_registers();
+          if (f1 == f2 || k == 1) begin
+            write_register(REG_SCRUB, {1'b0, line});
+            drain();
+            quiet(100);
+            if (!sched.writes_of_line.exists(line)) fail($sformatf("SCRUB of line %h wrote nothing", line));
+            for (int w = 0; w < 8; w++) send(make(OP_LOAD, word_in(line, w)));
+            send(load_full(word_in(line, 2), 0, 0));
+            send(make(OP_STORE_EMPTY, word_in(line, 4), 64'd3));
+            send(make(OP_TAG_READ, word_in(line, 4)));
+            drain();
+          end
+        end
+      end
+    end
+
+    // uncorrectable errors in both codewords of one beat, and a single error beside a double
+    sched.corrupt(line_in(63, 0), bit_mask(0, "data", 1) ^ bit_mask(0, "data", 2) ^
+                                  bit_mask(1, "tag", 1) ^ bit_mask(1, "check", 2));
+    sched.corrupt(line_in(63, 1), bit_mask(0, "data", 7) ^ bit_mask(1, "reserved", 1) ^ bit_mask(1, "data", 9));
+    send(make(OP_LOAD, word_in(line_in(63, 0), 0)));
+    send(make(OP_LOAD, word_in(line_in(63, 1), 4)));
+    drain();
+    quiet(50);
+    check_registers();
+    write_register(REG_ECC_UNCORRECTED, 32'd0);
+    write_register(REG_SCRUB, {1'b0, line_in(63, 0)});
+    write_register(REG_SCRUB, {1'b0, line_in(63, 1)});
+    drain();
+
+    // SCRUB of a line that is not poisoned zeroes it too
+    send(make(OP_STORE, word_in(line_in(63, 2), 1), 64'h99));
+    drain();
+    write_register(REG_SCRUB, {1'b0, line_in(63, 2)});
+    send(make(OP_LOAD, word_in(line_in(63, 2), 1)));
+    send(make(OP_TAG_READ, word_in(line_in(63, 2), 0)));
+    drain();
+
+    // nothing leaked into other lines
+    random_traffic(op_count / 2, 64, 24, 200, 0);
+    drain();
+    quiet(100);
+    check_registers();
+    if (model.status_count[ST_POISON] == 0) fail("ecc: no poison response seen");
+  endtask
+
+  // ---------------------------------------------------------------
+  // forwarding chains, hop limits and the waiter pool
+
+  task automatic test_chain();
+    bit [33:0] chain[$];
+    bit [33:0] target;
+
+    // chains of every length against several hop limits
+    target = word_in(line_in(70, 200), 0);
+    send(priv_write(target, 64'h7777, 3'b001));
+    for (int i = 0; i < 17; i++) chain.push_back(word_in(line_in(70, i), i % 8));
+    for (int i = 0; i < 17; i++)
+      send(priv_write(chain[i], {30'b0, (i == 0) ? target : chain[i - 1]}, 3'b010));
+    drain();
+    for (int j = 0; j < 5; j++) begin
+      int limits[5] = '{0, 1, 3, 8, 15};
+      write_register(REG_HOP_LIMIT, 32'(limits[j]));
+      for (int i = 0; i < 17; i++) begin
+        send(make(OP_LOAD, chain[i]));
+        send(make(OP_FETCH_ADD, chain[i], 64'd1));
+        drain();
+      end
+    end
+    write_register(REG_HOP_LIMIT, 32'd8);
+
+    // the pool used up, woken, and used again
+    setup_pool(6);
+    for (int round = 0; round < 6; round++) begin
+      bit [33:0] words[3];
+      for (int i = 0; i < 3; i++) begin
+        words[i] = word_in(line_in(71, round * 3 + i), $urandom_range(7));
+        send(priv_write(words[i], 64'd0, 3'b000));
+      end
+      drain();
+      for (int i = 0; i < 9; i++) send(load_full(words[i % 3], 1, 1'($urandom)));
+      drain();
+      check_registers();
+      for (int i = 0; i < 3; i++) begin
+        send(make(OP_STORE_EMPTY, words[i], {$urandom, $urandom}));
+        settle();
+      end
+      check_registers();
+      for (int i = 0; i < 3; i++) begin
+        send(load_full(words[i], 1, 0));
+        drain();
+      end
+      for (int i = 0; i < 3; i++) release_waiters(words[i]);
+      check_registers();
+    end
+
+    // waiting loads that arrive through forwarding words
+    for (int i = 0; i < 4; i++) begin
+      bit [33:0] fw;
+      fw = word_in(line_in(72, i), 3);
+      target = word_in(line_in(72, 100 + i), 5);
+      send(priv_write(target, 64'd0, 3'b000));
+      send(priv_write(fw, {30'b0, target}, 3'b010));
+      drain();
+      send(load_full(fw, 1, 0));
+      send(load_full(fw, 1, 1));
+      send(load_full(target, 1, 0));
+      drain();
+      send(make(OP_STORE_EMPTY, fw, 64'hF0F0 + 64'(i)));
+      settle();
+      release_waiters(target);
+    end
+
+    // a large pool with many waiters on many words
+    setup_pool(256);
+    for (int round = 0; round < 3; round++) begin
+      bit [33:0] words[12];
+      for (int i = 0; i < 12; i++) begin
+        words[i] = word_in(line_in(73, round * 12 + i), i % 8);
+        send(priv_write(words[i], 64'd0, 3'b000));
+      end
+      drain();
+      for (int i = 0; i < 60; i++) send(load_full(words[$urandom_range(11)], 1, ($urandom_range(3) == 0)));
+      drain();
+      check_registers();
+      for (int i = 0; i < 12; i++) send(make(OP_STORE_EMPTY, words[i], 64'(i + 1)));
+      settle();
+      for (int i = 0; i < 12; i++) release_waiters(words[i]);
+      check_registers();
+    end
+    if (model.status_count[ST_HOP_LIMIT] == 0) fail("chain: hop limit never reached");
+    if (model.status_count[ST_POOL_FULL] == 0) fail("chain: pool never full");
+  endtask
+
+  // ---------------------------------------------------------------
+  // register port
+
+  task automatic test_regport();
+    bit [31:0] value;
+    realtime   skews[4][2] = '{'{0.5ns, 4.5ns}, '{4.4ns, 4.5ns}, '{0.1ns, 0.1ns}, '{4.5ns, 0.2ns}};
+
+    check_registers();
+    foreach (skews[s]) begin
+      regs.request_delay = skews[s][0];
+      regs.data_delay = skews[s][1];
+      for (int i = 0; i < 4; i++) begin
+        write_register(REG_SCRATCH, $urandom);
+        expect_register(REG_SCRATCH, model.scratch, "SCRATCH");
+      end
+      write_register(REG_HOP_LIMIT, 32'hFFFF_FFF0 | 32'($urandom_range(15)));
+      expect_register(REG_HOP_LIMIT, {28'b0, model.hop_limit}, "HOP_LIMIT");
+      write_register(REG_POOL_BASE_LO, $urandom);
+      write_register(REG_POOL_BASE_HI, $urandom);
+      write_register(REG_POOL_SIZE, 32'($urandom_range(256)));
+      check_registers();
+    end
+    regs.request_delay = 0.5ns;
+    regs.data_delay = 4.5ns;
+    write_register(REG_POOL_SIZE, 32'd0);
+    write_register(REG_HOP_LIMIT, 32'd8);
+
+    // read-only registers and addresses with no register
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_POOL_FREE, 32'h1FF);
+    write_register(REG_ECC_LAST, 32'hFFFF_FFFF);
+    for (int i = 0; i < 12; i++) begin
+      bit [11:0] a;
+      a = (i < 8) ? 12'h034 + 12'(4 * $urandom_range(1000)) : 12'(1 + 4 * i) ;
+      write_register(a, $urandom);
+      expect_register(a, 32'h0, "with no register");
+    end
+    check_registers();
+
+    // the response counter with traffic, and its clear
+    random_traffic(300, 80, 16, 100, 0);
+    drain();
+    check_registers();
+    write_register(REG_RESPONSES, 32'h1234);
+    random_traffic(100, 80, 16, 100, 0);
+    drain();
+    check_registers();
+
+    // rrst_n alone in each cycle of a transfer, mesh traffic running
+    fork
+      random_traffic(op_count, 81, 24, 400, 0);
+      begin
+        for (int k = 0; k < 20; k++) begin
+          bit [31:0] scratch_before;
+          bit [31:0] written;
+          bit [31:0] readback;
+          bit        done;
+          bit        write;
+          scratch_before = model.scratch;
+          written = $urandom;
+          write = (k % 2 == 0);
+          regs.request_delay = (k % 4 < 2) ? 0.5ns : 2.0ns;
+          regs.data_delay = 4.5ns;
+          fork
+            regs.access(write, write ? REG_SCRATCH : REG_ID, written, readback, done);
+            begin
+              repeat (k / 2) @(posedge rclk);
+              #(0.3 + real'($urandom_range(9000)) / 1000.0);
+              pulse_rrst((k % 3 == 0) ? 60.0 : 60.0 + real'($urandom_range(40)));
+            end
+          join
+          if (done && write) model.scratch = written;
+          // first rclk cycle after the release
+          read_register(REG_SCRATCH, value);
+          if (done && value != written && write)
+            fail($sformatf("SCRATCH %h after an acknowledged write of %h", value, written));
+          if (!done && write && value != scratch_before && value != written)
+            fail($sformatf("SCRATCH %h after a write cut by rrst_n, expected %h or %h", value, scratch_before, written));
+          model.scratch = value;
+          shift_rclk();
+          repeat (3) @(posedge rclk);
+        end
+        stop_traffic = 1;
+      end
+    join
+    stop_traffic = 0;
+    drain();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets
+
+  task automatic test_reset();
+    bit [31:0] value;
+
+    // mrst_n alone in mid-traffic, at the minimum length and longer, from many phases
+    for (int i = 0; i < 8; i++) begin
+      stop_traffic = 0;
+      fork
+        random_traffic(100000, 91, 32, 1500, 0);
+        begin
+          cycles(200 + $urandom_range(600));
+          #(real'($urandom_range(1240)) / 1000.0 + 0.003);
+          stop_traffic = 1;
+          if (i % 3 == 2) sched.hold_writes = 1;
+          pulse_mrst((i % 2 == 0) ? 40.0 : 40.0 + real'($urandom_range(200)));
+          sched.hold_writes = 0;
+        end
+      join
+      stop_traffic = 0;
+      wait_ready_after_reset();
+      check_registers();
+      send(make(OP_LOAD, word_in(line_in(91, i), 0)));
+      drain();
+      shift_rclk();
+    end
+
+    // responses stalled when the reset comes, at points across the mclk cycle
+    for (int i = 0; i < 8; i++) begin
+      mesh.hold_responses = 1;
+      for (int k = 0; k < 6; k++) send(make(OP_FETCH_ADD, word_in(line_in(92, k), k), 64'd1));
+      cycles(60);
+      @(posedge mclk);
+      #(period_ns * real'(i) / 8.0 + 0.002);
+      pulse_mrst(40.0);
+      cycles(2);
+      mesh.hold_responses = 0;
+      wait_ready_after_reset();
+      cycles(20);
+      send(make(OP_LOAD, word_in(line_in(92, i), i)));
+      drain();
+    end
+
+    // both resets together, at the minimum length
+    for (int i = 0; i < 4; i++) begin
+      stop_traffic = 0;
+      fork
+        random_traffic(100000, 93, 32, 800, 0);
+        begin
+          cycles(300 + $urandom_range(300));
+          stop_traffic = 1;
+        end
+      join
+      #(real'($urandom_range(9000)) / 1000.0);
+      fork
+        pulse_mrst(40.0);
+        pulse_rrst(60.0);
+      join
+      wait_ready_after_reset();
+      send(make(OP_LOAD, word_in(line_in(93, i), 1)));
+      drain();
+      check_registers();
+      shift_rclk();
+    end
+
+    // mrst_n in each rclk cycle of a register transfer
+    for (int k = 0; k < 10; k++) begin
+      bit [31:0] written;
+      bit [31:0] readback;
+      bit        done;
+      longint    fall_edge;
+      written = $urandom;
+      write_register(REG_SCRATCH, 32'h5A5A_0000 + 32'(k));
+      fork
+        regs.access(1, REG_SCRATCH, written, readback, done);
+        begin
+          repeat (k) @(posedge rclk);
+          #(0.2 + real'($urandom_range(9500)) / 1000.0);
+          fall_edge = regs.rclk_edges;
+          pulse_mrst(40.0);
+        end
+      join
+      wait_ready_after_reset();
+      read_register(REG_SCRATCH, value);
+      if (!done) fail("register write caught by mrst_n never completed");
+      else if (regs.ack_edge < fall_edge && value != 0)
+        fail($sformatf("SCRATCH %h after a write acknowledged before mrst_n, expected the reset value", value));
+      else if (regs.ack_edge > fall_edge + 4 && value != written)
+        fail($sformatf("SCRATCH %h after a write caught by mrst_n (acknowledged %0d rclk edges after the fall), expected %h",
+                       value, regs.ack_edge - fall_edge, written));
+      else if (value != 0 && value != written)
+        fail($sformatf("SCRATCH %h after a write caught by mrst_n", value));
+      model.scratch = value;
+
+      // a read caught by the reset returns the reset value, or the old one if already acknowledged
+      write_register(REG_SCRATCH, 32'hC3C3_0000 + 32'(k));
+      fork
+        regs.access(0, REG_SCRATCH, '0, readback, done);
+        begin
+          repeat (k) @(posedge rclk);
+          #(0.2 + real'($urandom_range(9500)) / 1000.0);
+          pulse_mrst(40.0);
+        end
+      join
+      if (done && readback != 0 && readback != 32'hC3C3_0000 + 32'(k))
+        fail($sformatf("read caught by mrst_n returned %h", readback));
+      wait_ready_after_reset();
+      model.scratch = 0;
+      check_registers();
+      shift_rclk();
+    end
+
+    // rrst_n alone with mesh traffic, at the minimum length
+    fork
+      random_traffic(2000, 94, 24, 400, 0);
+      begin
+        cycles(300);
+        pulse_rrst(60.0);
+        expect_register(REG_ID, ID_VALUE, "in the first rclk cycle after rrst_n");
+      end
+    join
+    drain();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------
+  // model-checker counterexamples
+
+  task automatic test_murphi();
+    note("no counterexample cases are present");
+  endtask
+
+  // ---------------------------------------------------------------
+
+  initial begin
+    string latency_mode;
+    int    backpressure;
+    int    lines;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ops=%d", op_count));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($urandom(seed));
+    memory_seed = mix64(64'(seed));
+    build_code();
+
+    backpressure = 0;
+    void'($value$plusargs("backpressure=%d", backpressure));
+    if (backpressure != 0) begin
+      mesh.request_percent = 70;
+      mesh.response_ready_percent = 60;
+      sched.command_ready_percent = 60;
+      sched.write_ready_percent = 50;
+    end
+    if ($value$plusargs("latency=%s", latency_mode)) begin
+      if (latency_mode == "random") begin
+        sched.latency_min = 4;
+        sched.latency_max = 60;
+      end else begin
+        sched.latency = latency_mode.atoi();
+        sched.latency_min = sched.latency;
+        sched.latency_max = sched.latency;
+      end
+    end
+    lines = 1500;
+    void'($value$plusargs("lines=%d", lines));
+
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // power-up reset
+    #(2.0 + real'($urandom_range(3000)) / 1000.0);
+    mrst_n = 0;
+    rrst_n = 0;
+    #100.0;
+    rrst_n = 1;
+    #(real'($urandom_range(2000)) / 1000.0);
+    mrst_n = 1;
+    wait_ready_after_reset();
+    expect_register(REG_STATUS, 32'h1, "after reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "ops":      test_ops();
+      "random":   test_random(lines);
+      "review":   test_review();
+      "ecc":      test_ecc();
+      "chain":    test_chain();
+      "regport":  test_regport();
+      "reset":    test_reset();
+      "murphi":   test_murphi();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    $display("FIGURE cycles %0d", cycle);
+    $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
+             model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
+    if (error_count == 0 && model.unanswered() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
