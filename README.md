@@ -34,11 +34,13 @@ open items are listed in `tb/pending` and `signoff/pending`.
 | SLVT share | at most 28% | 2.8% of instances on the repaired second placement (not valid, see above) | |
 | static IR drop | at most 2.5% per rail | not run | |
 | grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% (grid only, independent of the netlist) | repair after the second placement |
-| `word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
-| `same_word_ops_per_kcycle` | >= 990 | not measured (bench fails) | |
-| `read_lines_per_kcycle` | >= 990 | not measured (bench fails) | |
-| `channel_lines_per_kcycle` | >= 990 | not measured (bench fails) | |
-| `refusal_latency_max_cycles` | <= 8 | not measured (bench fails) | |
+| `word_ops_per_kcycle` | >= 990 | 995 (from a workload run that fails its checks) | bench first pass, ec9da72 |
+| `same_word_ops_per_kcycle` | >= 990 | 1000 (same run) | same |
+| `read_lines_per_kcycle` | >= 990 | 776, missed at 32 entries | same |
+| `channel_lines_per_kcycle` | >= 990 | 917, missed at 32 entries | same |
+| `refusal_latency_max_cycles` | <= 8 | 6 (same run) | same |
+| bench runs | 9 of 9 pass | 3 of 9 pass (ops, review, chain) | same |
+| Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | DRC, LVS, routing | clean | not run | |
 
 The run records are in `runs/`.
