@@ -77,3 +77,21 @@ model checks need rumur (Debian package `rumur`).
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
 
 `.ci/run` calls `make ci`. Set `THREADS` to pin the thread count.
+
+## Known weaknesses
+
+- Each tracker entry uses the line-buffer slot of its own number, so three
+  quarters of the line buffer is unused at 32 entries.
+- The cell count (about 100,000) is twice the requirements' estimate; the
+  48-entry response queue and the chain walker's event and wake queues are the
+  largest flop stores after the 640-bit fill and writeback stages.
+- A `SCRUB` that arrives while a poisoned entry is still draining is dropped,
+  and a poisoned line in the waiter pool can leave the chain walker waiting.
+  Neither case is tested.
+- ECC errors are counted per codeword, so one beat with errors in both
+  codewords adds two.
+- The bench's main block compiles for over 30 minutes at Verilator's default
+  optimization, because its test tasks are inlined into one function.
+- The Murphi counterexamples are not yet bench tests.
+- The tag-pipe and tracker RTL was drafted before the pipeline model had
+  finished; the model's findings were applied afterwards.
