@@ -57,10 +57,15 @@ Nearly every error reads like this one::
 The block writes back lines that have not changed since they were last read
 or written, against the rule that a line goes to memory only when it has
 changed. The data in those beats was not reported wrong. The cause has not
-been found yet; the tracker sets dirty on every T2 outcome that the next-state
-table marks as modifying and on every claim by such an operation, and clears
-it when the write command is accepted, so an early writeback followed by an
-eviction without a change is the first suspect. The reset run's 288
+been confirmed. The bench's reference model counts a line as changed only when
+its value or tags differ after an operation, while the tracker marks a line
+dirty on every store, fetch-add, privileged write or tag change, also one that
+writes the value already there. The interface's rule ("only when it has
+changed since it was read") reads either way, so the first step is to settle
+that sentence and then look for any remaining cause. A second suspect, found
+while reading the tracker: a T2 change in the same cycle as the entry is
+chosen for writeback loses its dirty mark, because the later assignment in the
+entry update clears it; that would drop a change rather than add a write. The reset run's 288
 unanswered operations were not analysed.
 
 The workload run printed these figures, from a run that failed::
