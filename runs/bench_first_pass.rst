@@ -61,8 +61,12 @@ been confirmed. The bench's reference model counts a line as changed only when
 its value or tags differ after an operation, while the tracker marks a line
 dirty on every store, fetch-add, privileged write or tag change, also one that
 writes the value already there. The interface's rule ("only when it has
-changed since it was read") reads either way, so the first step is to settle
-that sentence and then look for any remaining cause. A second suspect, found
+changed since it was read") reads either way. A scratch copy of the reference
+model that also counted every successful store, fetch-add, store-when-empty
+and privileged write as a change gave exactly the same errors in all nine
+runs, so value-equal writes are not the cause. In every error the beat equals
+the line as it was at its previous write, so the block writes a line twice
+with no operation on it in between. A second suspect, found
 while reading the tracker: a T2 change in the same cycle as the entry is
 chosen for writeback loses its dirty mark, because the later assignment in the
 entry update clears it; that would drop a change rather than add a write. The reset run's 288
