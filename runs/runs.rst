@@ -49,3 +49,12 @@ Runs
      - not run
      - not run
      - 24,585 (52%)
+   * - third placement (T1 compare connected)
+     - ec9da72
+     - global placement
+     - -331.0
+     - -686.4
+     - not run
+     - not run
+     - not run
+     - 25,066 (53%)

@@ -141,3 +141,18 @@ left it for that reason. The ports are now connected. The same fault made the
 bench's integrated runs fail with a tracker assertion ("re-decision without
 its tracker entry") and duplicate reads. A third placement of the corrected
 netlist was started; its figures are not in this record.
+
+Third placement, corrected netlist
+----------------------------------
+
+The top of commit ec9da72, with the T1 compare connected, synthesized and
+placed on the same outline with 8 threads::
+
+   Design area 25066 um^2 53% utilization.
+   tns max -686403.2
+   wns max -331.0
+
+Against the first placement (-402.3 ps, -880 ns), the compare in T1 gained
+71 ps of WNS and about a fifth of the TNS. The paths were not read before the
+stop, and the repair stage that followed was still running when the session
+ended, so it has no figures.

@@ -15,10 +15,10 @@ the north edge (tag cache, retry queue, line buffer bank 0 and bank 1) and
 the standard cells below.
 
 **Status: not signed off.** The RTL, bench, models and the flow through
-global placement exist at full size. The bench has not passed on the RTL yet. The only
-valid placed timing is the first placement's -402 ps at SS; the second
-placement and its repair (-2.5 ps) ran on a netlist whose tracker compare was
-left unconnected in the top, so they are not valid (runs/trial_placement.rst).
+global placement exist at full size. The bench has not passed on the RTL yet. Global placement of
+commit ec9da72 gives -331 ps at SS before repair; an earlier repair result of
+-2.5 ps ran on a netlist whose tracker compare was left unconnected in the
+top and is withdrawn (runs/trial_placement.rst).
 No stage past detailed placement (clock tree, routing, GDS) has run. The
 open items are listed in `tb/pending` and `signoff/pending`.
 
@@ -26,7 +26,7 @@ open items are listed in `tb/pending` and `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -402 ps after global placement, ideal clocks (the later -2.5 ps after repair is not valid: tracker compare unconnected) | first placement, 9f978ba + working tree |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -331 ps (TNS -686 ns) after global placement, ideal clocks, no repair yet | third placement, ec9da72 |
 | hold at FF | slack >= 0 | not run (no clock tree) | |
 | cells | 100,000 planned (locked), 50,000 estimated | 99,806 at `TRACKER_ENTRIES` 32 | trial synthesis |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
