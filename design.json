@@ -77,11 +77,14 @@
       "+test=ops +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2 +backpressure=1 +latency=random",
+      "+test=random +seed=3 +backpressure=1 +lines=4000",
       "+test=review +seed=1",
       "+test=ecc +seed=1",
       "+test=chain +seed=1",
       "+test=regport +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +rclk_phase_ns=7.91",
+      "+test=murphi +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,3 +86,25 @@ The two line rates miss 990 at 32 tracker entries, as the round trip of about
 Before the ports were connected, the same bench stopped in every long run on
 the tracker assertion "re-decision without its tracker entry" and reported
 second reads of outstanding lines.
+
+Second pass with the reworked bench
+-----------------------------------
+
+The bench now has one ``initial`` block per test and a single register
+service process, which took its build from about 29 minutes to about one
+minute at Verilator's default optimization. It has twelve runs, adding a
+fill-heavy random run, a second reset run at another ``rclk`` phase and the
+Murphi counterexample run. On the RTL after commit cd0dbad the twelve runs take
+5.0 s together; ops, review, chain and murphi pass, and the other eight fail
+with 1 to 18 errors each, all of the form "write beat of line X that was
+never changed".
+
+A trace of line 004005b8 in ``+test=random +seed=1`` shows the cause: a
+fetch-add with operand 0 accepted at cycle 995, the read command at 1000, the
+write command at 1071 and the beat at 1077. The tracker marks a line dirty on
+every fetch-add, so an add of zero writes back an unchanged line. The scratch
+experiment above, which concluded that value-equal writes were not the cause,
+was wrong: its change only fed one of the model's two records of a changed
+line. The open choice is between not marking a fetch-add of zero dirty and
+rewording the interface rule to "written after an operation that writes it";
+neither is made yet.

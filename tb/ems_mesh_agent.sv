@@ -28,6 +28,9 @@ module ems_mesh_agent
   bit       taken;
   bit       ready_before;
   longint   ready_rise_cycle;
+  bit       first_ready_pending;
+  longint   first_ready_cycle;
+  bit       first_ready_taken;
   bit [21:0] next_thread = 22'd1;
 
   // counters
@@ -67,6 +70,8 @@ module ems_mesh_agent
     queue.delete();
     driving = 0;
     taken = 0;
+    first_ready_pending = 1;
+    first_ready_taken = 0;
   endfunction
 
   function automatic bit idle();
@@ -85,6 +90,11 @@ module ems_mesh_agent
         taken = 1;
       end
       if (mreq_ready && !ready_before) ready_rise_cycle = cycle;
+      if (mreq_ready && first_ready_pending) begin
+        first_ready_pending = 0;
+        first_ready_cycle = cycle;
+        first_ready_taken = mreq_valid;
+      end
       ready_before = mreq_ready;
 
       if (!block_in_reset && $isunknown({mreq_ready, mrsp_valid}))

@@ -282,6 +282,9 @@ package ems_ref_pkg;
 
     // scheduler bookkeeping for the read-ownership check
     longint    last_read_command[bit [30:0]];
+    longint    last_write_command[bit [30:0]];
+    bit        tracing;
+    bit [30:0] trace_line;
     bit        dirty_seen[bit [30:0]];
 
     // statistics
@@ -321,6 +324,7 @@ package ems_ref_pkg;
       groups.delete();
       group_of_word.delete();
       last_read_command.delete();
+      last_write_command.delete();
       dirty_seen.delete();
       reset_registers();
     endfunction
@@ -439,16 +443,21 @@ package ems_ref_pkg;
           e.needs_data = 1;
         end
         OP_STORE: begin
-          value = r.data;
-          head = 0;
-          e.needs_data = 1;
+          if (tag[TAG_WAITERS]) begin
+            e.status = ST_RETRY;
+          end else begin
+            value = r.data;
+            e.needs_data = 1;
+          end
         end
         OP_FETCH_ADD: begin
-          e.data = value;
-          if (head) e.care = 64'hFFFF_FFFF_FFFF_FF00;
-          value = value + r.data;
-          head = 0;
-          e.needs_data = 1;
+          if (tag[TAG_WAITERS]) begin
+            e.status = ST_RETRY;
+          end else begin
+            e.data = value;
+            value = value + r.data;
+            e.needs_data = 1;
+          end
         end
         OP_LOAD_FULL: begin
           if (tag[TAG_FULL]) begin
@@ -544,6 +553,10 @@ package ems_ref_pkg;
       if (pending.exists(r.thread))
         fail($sformatf("bench: thread %h reused while in flight", r.thread));
       perform(e, r, 0);
+      if (tracing && (r.addr[33:3] == trace_line || (e.changed && e.changed_line == trace_line)))
+        $display("[%0d] trace: accepted thread %h opcode %0d addr %h data %h wait %0d consume %0d tag operand %h: expect status %0d data %h%s",
+                 cycle, r.thread, r.opcode, r.addr, r.data, r.wait_flag, r.consume, r.tag_operand, e.status, e.data,
+                 e.waiting ? " (waits)" : "");
       if (!e.may_poison && (e.status == ST_RETRY || e.status == ST_TRAP))
         e.cache_refusal = 1;
       pending[r.thread] = e;
@@ -583,6 +596,8 @@ package ems_ref_pkg;
         return;
       end
       e = pending[p.thread];
+      if (tracing && (e.req.addr[33:3] == trace_line || (e.changed && e.changed_line == trace_line)))
+        $display("[%0d] trace: response thread %h status %0d data %h", cycle, p.thread, p.status, p.data);
       latency[p.thread] = cycle - e.accept_cycle;
       outcome_seen[e.req.opcode][p.status]++;
       what = $sformatf("thread %h request %h opcode %0d addr %h", p.thread, e.req.request,
@@ -633,7 +648,8 @@ package ems_ref_pkg;
       end else if (p.status == ST_OK && e.changed) begin
         bit [30:0] cl;
         cl = e.changed_line;
-        if (last_read_command.exists(cl) && e.accept_cycle > last_read_command[cl])
+        if (last_read_command.exists(cl) && e.accept_cycle > last_read_command[cl] &&
+            !(last_write_command.exists(cl) && last_write_command[cl] >= e.accept_cycle))
           dirty_seen[cl] = 1;
       end
       pending.delete(p.thread);

@@ -131,6 +131,10 @@ module ems_sched_model
       command_addr_held <= scmd_addr;
       command_id_held <= scmd_id;
 
+      if (scmd_valid && scmd_ready && model.tracing && scmd_addr == model.trace_line)
+        $display("[%0d] trace: %s command, ID %0d", cycle, scmd_write ? "write" : "read", scmd_id);
+      if (swb_valid && swb_ready && model.tracing && writes.size() != 0 && writes[0] == model.trace_line)
+        $display("[%0d] trace: write beat", cycle);
       if (scmd_valid && scmd_ready) begin
         if (scmd_write) begin
           write_commands++;
@@ -138,6 +142,7 @@ module ems_sched_model
             fail($sformatf("write command for line %h while its read is outstanding", scmd_addr));
           writes.push_back(scmd_addr);
           model.dirty_seen.delete(scmd_addr);
+          model.last_write_command[scmd_addr] = cycle;
         end else begin
           read_t r;
           read_commands++;

@@ -162,10 +162,13 @@ module ems_tb;
   end
 
   // the cycle count moves just after each edge, so every process at the edge sees one value
+  // the reset level is taken at the edge itself, before any change just after it
   always @(posedge mclk) begin
+    bit low;
+    low = !mrst_n;
     #0.01;
     cycle++;
-    if (!mrst_n) begin
+    if (low) begin
       mclk_edges_low++;
       mclk_edges_high = 0;
     end else begin
@@ -184,15 +187,19 @@ module ems_tb;
   end
 
   always @(posedge rclk) begin
+    bit low;
+    bit register_low;
+    low = !mrst_n;
+    register_low = !rrst_n;
     #0.01;
-    if (!mrst_n) begin
+    if (low) begin
       rclk_edges_low++;
       rclk_edges_high = 0;
     end else begin
       rclk_edges_low = 0;
       if (rclk_edges_high < 1000) rclk_edges_high++;
     end
-    if (!rrst_n) rrst_edges_low++;
+    if (register_low) rrst_edges_low++;
     else rrst_edges_low = 0;
   end
 
@@ -208,7 +215,6 @@ module ems_tb;
     end
   end
 
-  // ---------------------------------------------------------------
   // request helpers
 
   function automatic bit [30:0] line_in(int region, int index);
@@ -302,12 +308,37 @@ module ems_tb;
     model.settle_groups();
   endtask
 
-  // ---------------------------------------------------------------
   // register port
+
+  bit        service_pending;
+  bit        service_write;
+  bit [11:0] service_addr;
+  bit [31:0] service_wdata;
+  bit [31:0] service_rdata;
+  bit        service_done;
+
+  initial begin
+    forever begin
+      wait (service_pending);
+      regs.access(service_write, service_addr, service_wdata, service_rdata, service_done);
+      service_pending = 0;
+    end
+  end
+
+  task automatic register_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                                 output bit done);
+    service_write = write;
+    service_addr = addr;
+    service_wdata = wdata;
+    service_pending = 1;
+    wait (!service_pending);
+    rdata = service_rdata;
+    done = service_done;
+  endtask
 
   task automatic read_register(bit [11:0] addr, output bit [31:0] data);
     bit done;
-    regs.access(0, addr, '0, data, done);
+    register_access(0, addr, '0, data, done);
     if (!done) fail($sformatf("register read of %h cut short", addr));
   endtask
 
@@ -316,7 +347,7 @@ module ems_tb;
     bit done;
     // the scrubbed line may be written before the acknowledge comes back
     if (addr == REG_SCRUB) model.scrub(data[30:0]);
-    regs.access(1, addr, data, unused, done);
+    register_access(1, addr, data, unused, done);
     if (!done) begin
       fail($sformatf("register write of %h cut short", addr));
       return;
@@ -342,7 +373,22 @@ module ems_tb;
   endtask
 
   // registers against the model, with the block quiet
+  bit check_pending;
+
+  initial begin
+    forever begin
+      wait (check_pending);
+      compare_registers();
+      check_pending = 0;
+    end
+  end
+
   task automatic check_registers();
+    check_pending = 1;
+    wait (!check_pending);
+  endtask
+
+  task automatic compare_registers();
     bit [31:0] value;
     bit        allowed;
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -376,7 +422,6 @@ module ems_tb;
     write_register(REG_POOL_SIZE, 32'(size));
   endtask
 
-  // ---------------------------------------------------------------
   // resets
 
   task automatic wait_ready_after_reset();
@@ -400,6 +445,16 @@ module ems_tb;
     mrst_n = 1;
   endtask
 
+  // a request waits at the port, so it must be taken in the first cycle of mreq_ready
+  task automatic first_access_after_mrst();
+    send(make(OP_LOAD, word_in(line_in(95, $urandom_range(200)), $urandom_range(7))));
+    wait_ready_after_reset();
+    cycles(2);
+    if (!mesh.first_ready_taken)
+      fail($sformatf("the request waiting at the port was not taken in the first cycle of mreq_ready (cycle %0d)",
+                     mesh.first_ready_cycle));
+  endtask
+
   task automatic pulse_rrst(realtime length);
     rrst_n = 0;
     #(length);
@@ -411,7 +466,6 @@ module ems_tb;
     rclk_stretch = 0.013 + real'($urandom_range(1200)) / 1000.0;
   endtask
 
-  // ---------------------------------------------------------------
   // traffic
 
   int forward_words;
@@ -502,7 +556,6 @@ module ems_tb;
     quiet(60);
   endtask
 
-  // ---------------------------------------------------------------
   // workload
 
   task automatic stream_wait();
@@ -634,7 +687,6 @@ module ems_tb;
     $display("FIGURE refusal_latency_max_cycles %0d", figure_refusal);
   endtask
 
-  // ---------------------------------------------------------------
   // every outcome of every operation class
 
   task automatic release_waiters(bit [33:0] addr);
@@ -757,6 +809,8 @@ module ems_tb;
       send(make(OP_LOAD, word_in(l3, 2)));
       send(make(OP_PRIV_READ, word_in(l3, 3)));
       send(priv_write(word_in(l3, 3), 64'd7, 3'b001));
+      send(make(OP_STORE, word_in(l3, 3), 64'd8));
+      send(make(OP_FETCH_ADD, word_in(l3, 3), 64'd9));
       send(load_full(word_in(l3, 3), 0, 0));
       send(make(OP_STORE_EMPTY, word_in(l3, 2), 64'hABCD_0000 + 64'(round)));
       settle();
@@ -804,7 +858,6 @@ module ems_tb;
       if (model.outcome_seen[op][ST_ILLEGAL] == 0) fail($sformatf("ops: opcode %0d never illegal", op));
   endtask
 
-  // ---------------------------------------------------------------
   // random traffic, optionally with backpressure and random read latency
 
   task automatic test_random(int lines);
@@ -836,7 +889,6 @@ module ems_tb;
     check_registers();
   endtask
 
-  // ---------------------------------------------------------------
   // findings of the plan review, and the second review's cases
 
   task automatic test_review();
@@ -915,9 +967,9 @@ module ems_tb;
     send(priv_write(word_in(line, 5), 64'h5, 3'b101));
     drain();
     sched.hold_writes = 1;
-    evict_tracker();
+    for (int i = 0; i < 48; i++) send(make(OP_LOAD, word_in(line_in(126, 200 + i), i % 8)));
     for (int k = 1; k < 7; k++) send(make(OP_LOAD, word_in(line_in(44, 256 * k + 7), 0)));
-    cycles(300);
+    cycles(400);
     sched.hold_writes = 0;
     drain();
     send(make(OP_LOAD, word_in(line, 4)));
@@ -1022,7 +1074,6 @@ module ems_tb;
     check_registers();
   endtask
 
-  // ---------------------------------------------------------------
   // ECC
 
   function automatic bit [639:0] bit_mask(int k, string field, int index);
@@ -1151,7 +1202,6 @@ module ems_tb;
     if (model.status_count[ST_POISON] == 0) fail("ecc: no poison response seen");
   endtask
 
-  // ---------------------------------------------------------------
   // forwarding chains, hop limits and the waiter pool
 
   task automatic test_chain();
@@ -1239,7 +1289,6 @@ module ems_tb;
     if (model.status_count[ST_POOL_FULL] == 0) fail("chain: pool never full");
   endtask
 
-  // ---------------------------------------------------------------
   // register port
 
   task automatic test_regport();
@@ -1330,7 +1379,6 @@ module ems_tb;
     check_registers();
   endtask
 
-  // ---------------------------------------------------------------
   // resets
 
   task automatic test_reset();
@@ -1351,7 +1399,7 @@ module ems_tb;
         end
       join
       stop_traffic = 0;
-      wait_ready_after_reset();
+      first_access_after_mrst();
       check_registers();
       send(make(OP_LOAD, word_in(line_in(91, i), 0)));
       drain();
@@ -1368,7 +1416,7 @@ module ems_tb;
       pulse_mrst(40.0);
       cycles(2);
       mesh.hold_responses = 0;
-      wait_ready_after_reset();
+      first_access_after_mrst();
       cycles(20);
       send(make(OP_LOAD, word_in(line_in(92, i), i)));
       drain();
@@ -1389,7 +1437,7 @@ module ems_tb;
         pulse_mrst(40.0);
         pulse_rrst(60.0);
       join
-      wait_ready_after_reset();
+      first_access_after_mrst();
       send(make(OP_LOAD, word_in(line_in(93, i), 1)));
       drain();
       check_registers();
@@ -1402,6 +1450,7 @@ module ems_tb;
       bit [31:0] readback;
       bit        done;
       longint    fall_edge;
+      longint    ack_edge;
       written = $urandom;
       write_register(REG_SCRATCH, 32'h5A5A_0000 + 32'(k));
       fork
@@ -1413,14 +1462,15 @@ module ems_tb;
           pulse_mrst(40.0);
         end
       join
+      ack_edge = regs.ack_edge;
       wait_ready_after_reset();
       read_register(REG_SCRATCH, value);
       if (!done) fail("register write caught by mrst_n never completed");
-      else if (regs.ack_edge < fall_edge && value != 0)
+      else if (ack_edge < fall_edge && value != 0)
         fail($sformatf("SCRATCH %h after a write acknowledged before mrst_n, expected the reset value", value));
-      else if (regs.ack_edge > fall_edge + 4 && value != written)
+      else if (ack_edge > fall_edge + 4 && value != written)
         fail($sformatf("SCRATCH %h after a write caught by mrst_n (acknowledged %0d rclk edges after the fall), expected %h",
-                       value, regs.ack_edge - fall_edge, written));
+                       value, ack_edge - fall_edge, written));
       else if (value != 0 && value != written)
         fail($sformatf("SCRATCH %h after a write caught by mrst_n", value));
       model.scratch = value;
@@ -1456,19 +1506,164 @@ module ems_tb;
     check_registers();
   endtask
 
-  // ---------------------------------------------------------------
   // model-checker counterexamples
 
+  function automatic request_t pair_op(int kind, bit [33:0] addr);
+    case (kind)
+      0: return make(OP_LOAD, addr);
+      1: return make(OP_STORE, addr, {$urandom, $urandom});
+      2: return load_full(addr, 1, 1);
+      3: return load_full(addr, 0, 0);
+      4: return make(OP_STORE_EMPTY, addr, {$urandom, $urandom});
+      5: return make(OP_FETCH_ADD, addr, 64'd1);
+      6: return priv_write(addr, {$urandom, $urandom}, {2'b00, 1'($urandom)});
+      7: return make(OP_TAG_READ, addr);
+      default: return load_full(addr, 1, 0);
+    endcase
+  endfunction
+
+  // Operations meeting on one word of a line whose tags are cached or not, with its fill
+  // outstanding, as in the counterexamples of the protocol models (stale fill tags, waiter
+  // bit lost to the fill, fetch-add or store over a chain head, re-decision overtaken)
   task automatic test_murphi();
-    note("no counterexample cases are present");
+    int index = 0;
+    setup_pool(64);
+    for (int cached = 0; cached < 2; cached++) begin
+      for (int a = 0; a < 9; a++) begin
+        for (int b = 0; b < 9; b++) begin
+          bit [30:0] line;
+          bit [33:0] word;
+          line = line_in(100 + cached, index);
+          word = word_in(line, index % 8);
+          index++;
+          if (cached != 0) begin
+            send(priv_write(word, {$urandom, $urandom}, {2'b00, 1'(index % 2)}));
+            drain();
+            evict_tracker();
+          end
+          send(pair_op(a, word));
+          send(pair_op(b, word));
+          send(make(OP_STORE, word_in(line, (index + 3) % 8), 64'(index)));
+          if (a == 2 || a == 8) begin
+            settle();
+          end else begin
+            send(make(OP_LOAD, word));
+            drain();
+          end
+          if (index % 4 == 0) quiet(60);
+          send(make(OP_TAG_READ, word));
+          send(make(OP_LOAD, word_in(line, (index + 3) % 8)));
+          drain();
+          release_waiters(word);
+        end
+      end
+    end
+
+    // a parked re-decision and a later operation on another line of the same set
+    for (int i = 0; i < 16; i++) begin
+      bit [30:0] line;
+      line = line_in(102, i);
+      send(load_full(word_in(line, 1), 1, 0));
+      send(make(OP_STORE_EMPTY, word_in(line, 1), 64'(i)));
+      send(make(OP_FETCH_ADD, word_in(line_in(102, 256 + i), 1), 64'd1));
+      settle();
+      send(make(OP_LOAD, word_in(line, 1)));
+      drain();
+      release_waiters(word_in(line, 1));
+    end
+    settle();
+    check_registers();
   endtask
 
-  // ---------------------------------------------------------------
+
+  bit test_started;
+  int lines = 1500;
+
+  task automatic finish_run();
+    drain();
+    $display("FIGURE cycles %0d", cycle);
+    $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
+             model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
+    if (error_count == 0 && model.unanswered() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ops") begin
+      test_ops();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random(lines);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      test_review();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "chain") begin
+      test_chain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regport") begin
+      test_regport();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset") begin
+      test_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "murphi") begin
+      test_murphi();
+      finish_run();
+    end
+  end
 
   initial begin
     string latency_mode;
     int    backpressure;
-    int    lines;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1496,8 +1691,8 @@ module ems_tb;
         sched.latency_max = sched.latency;
       end
     end
-    lines = 1500;
     void'($value$plusargs("lines=%d", lines));
+    if ($value$plusargs("trace_line=%h", model.trace_line)) model.tracing = 1;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
@@ -1512,26 +1707,11 @@ module ems_tb;
     wait_ready_after_reset();
     expect_register(REG_STATUS, 32'h1, "after reset");
 
-    case (test_name)
-      "workload": test_workload();
-      "ops":      test_ops();
-      "random":   test_random(lines);
-      "review":   test_review();
-      "ecc":      test_ecc();
-      "chain":    test_chain();
-      "regport":  test_regport();
-      "reset":    test_reset();
-      "murphi":   test_murphi();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    drain();
-    $display("FIGURE cycles %0d", cycle);
-    $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
-             model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
-    if (error_count == 0 && model.unanswered() == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    test_started = 1;
+    if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule
