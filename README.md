@@ -39,7 +39,7 @@ open items are listed in `tb/pending` and `signoff/pending`.
 | `read_lines_per_kcycle` | >= 990 | 776, missed at 32 entries | same |
 | `channel_lines_per_kcycle` | >= 990 | 917, missed at 32 entries | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 (same run) | same |
-| bench runs | 9 of 9 pass | 3 of 9 pass (ops, review, chain) | same |
+| bench runs | 12 of 12 pass | 4 of 12 pass (ops, review, chain, murphi); the rest fail only on write-backs of lines left unchanged by a fetch-add of zero | reworked bench, after cd0dbad |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | DRC, LVS, routing | clean | not run | |
 
@@ -90,8 +90,5 @@ model checks need rumur (Debian package `rumur`).
   Neither case is tested.
 - ECC errors are counted per codeword, so one beat with errors in both
   codewords adds two.
-- The bench's main block compiles for over 30 minutes at Verilator's default
-  optimization, because its test tasks are inlined into one function.
-- The Murphi counterexamples are not yet bench tests.
 - The tag-pipe and tracker RTL was drafted before the pipeline model had
   finished; the model's findings were applied afterwards.
