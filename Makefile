@@ -147,6 +147,8 @@ ci-early: place
 check-floorplan-bad-fails:
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
 	  echo "check-floorplan passed a damaged database"; exit 1; \
+	elif grep -q "^FAIL .*orientation" build/check-floorplan-bad.log; then \
+	  echo "check-floorplan-bad: failed on the damaged macro as it must"; \
 	else \
-	  echo "check-floorplan-bad: failed as it must"; \
+	  echo "check-floorplan-bad: failed without reaching the damaged macro"; exit 1; \
 	fi
