@@ -20,7 +20,7 @@ commit ec9da72 gives -331 ps at SS before repair; an earlier repair result of
 -2.5 ps ran on a netlist whose tracker compare was left unconnected in the
 top and is withdrawn (runs/trial_placement.rst).
 No stage past detailed placement (clock tree, routing, GDS) has run. The
-open items are listed in `tb/pending` and `signoff/pending`.
+open items are listed in `signoff/pending` (one list, bench rows included).
 
 ## Targets and results
 
