@@ -66,12 +66,18 @@ floorplan: synth
 pdn: floorplan
 	$(call stage,pdn,flow/pdn.tcl $(RESULTS)/floorplan.odb,$(RESULTS)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
-place: pdn
-	$(call stage,place,flow/place.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/pdn.odb,\
+# scan and the back end add their stages and set these inputs
+PLACE_FROM ?= pdn
+REPAIR_FROM ?= place
+-include $(sort $(wildcard flow/*.mk))
+export PLACE_FROM REPAIR_FROM
+
+place: $(PLACE_FROM)
+	$(call stage,place,flow/place.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(PLACE_FROM).odb,\
 	  $(RESULTS)/place.odb,$(OPENROAD) flow/place.tcl)
 
-repair: place
-	$(call stage,repair,flow/repair.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/place.odb,\
+repair: $(REPAIR_FROM)
+	$(call stage,repair,flow/repair.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(REPAIR_FROM).odb,\
 	  $(RESULTS)/repair.odb,$(OPENROAD) flow/repair.tcl)
 
 # checks

@@ -408,8 +408,13 @@ The scheduler's duties:
 
 A write beat carries the line, data and tags, as it stood between two
 operations in the order in which they took effect on that line. A line is
-written to memory only when it has changed since it was read, or after
-``SCRUB``.
+written to memory only when an operation has written one of its words or tags
+since it was read, or after ``SCRUB``. An operation writes its word when its
+outcome stores a value (store, fetch-add, store-when-empty and privileged
+write answered ok, a waiter append, a waiter wake) or changes the word's tag;
+it counts even when the value written equals the old one, so a fetch-add of
+zero makes the line dirty, as a store in a write-back cache does. Loads,
+retries, refusals and forwards write nothing.
 
 The block never has two reads of one line outstanding, and never issues a read
 of a line whose write command has not yet been accepted.

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/pdn.odb
+read_db $::env(RESULTS)/$::env(PLACE_FROM).odb
 source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
 read_sdc $::env(FLOW_DIR)/ems.sdc
@@ -12,6 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, but the tree will run on M5.
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# one tie cell per constant pin, since synthesis shares a single one
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # a buffer at every port
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/place.odb
+read_db $::env(RESULTS)/$::env(REPAIR_FROM).odb
 source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
 read_sdc $::env(FLOW_DIR)/ems.sdc

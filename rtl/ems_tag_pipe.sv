@@ -386,9 +386,12 @@ module ems_tag_pipe
   assign modifies = t2_table_modifies[current_tag] | scrub;
   assign tag_changes = (new_tag != current_tag) | scrub;
 
+  // Written as a select per word: a variable-position write becomes a shift
+  // by a negative amount in the netlist that Yosys writes, which Verilator
+  // reads as zero.
   always_comb begin
-    merged_tags = base_tags;
-    merged_tags[4 * word +: 4] = new_tag;
+    for (int w = 0; w < 8; w++)
+      merged_tags[4 * w +: 4] = (word == w[2:0]) ? new_tag : base_tags[4 * w +: 4];
     if (scrub)
       merged_tags = '0;
   end

@@ -521,6 +521,11 @@ package ems_ref_pkg;
         e.changed_line = la;
       end
       set_line(la, l);
+      // interface, Write beat: an operation that writes its word makes the line dirty even when
+      // the value written equals the old one (a fetch-add of zero, a store of the same value)
+      if (e.status == ST_OK && (e.waiting ||
+          r.opcode inside {OP_STORE, OP_FETCH_ADD, OP_STORE_EMPTY, OP_PRIV_WRITE}))
+        modified[la] = 1;
     endfunction
 
     function void wake(bit [33:0] addr, bit [63:0] value);

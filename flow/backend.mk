@@ -1,0 +1,43 @@
+TIMED := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
+KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
+
+.PHONY: cts route finish gds gds-check gds-check-bad gds-check-bad-fails
+
+cts: repair
+	$(call stage,cts,flow/cts.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/repair.odb,\
+	  $(RESULTS)/cts.odb,$(TIMED) $(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,flow/route.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/cts.odb,\
+	  $(RESULTS)/route.odb,$(TIMED) $(OPENROAD) flow/route.tcl)
+
+# the views are written one corner a session
+finish: route
+	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
+	  $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/route.odb,$(RESULTS)/final.odb,\
+	  $(TIMED) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=slow $(TIMED) $(OPENROAD) flow/finish.tcl && \
+	  VIEW_CORNER=fast $(TIMED) $(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call stage,gds,flow/gds.py $(PLATFORM_DIR)/asap7.lyt $(PLATFORM_DIR)/tech.lef $(RESULTS)/final.def,\
+	  $(RESULTS)/final.gds,$(TIMED) $(PYTHON) flow/gds.py $(RESULTS)/final.def $(RESULTS)/final.gds)
+
+gds-check: gds
+	$(PYTHON) flow/scripts/gds_layers.py $(RESULTS)/final.gds $(KIT_LYT) $(PLATFORM_DIR)/asap7.lyt
+
+# Expected to fail: a copy of the GDS with one shape added on M8. It reads the
+# GDS as it stands, so that the sub-make never starts the flow.
+gds-check-bad:
+	@mkdir -p $(RESULTS)/bad
+	$(PYTHON) flow/scripts/gds_layers.py --add-m8 $(RESULTS)/bad/final.gds $(RESULTS)/final.gds $(KIT_LYT) $(PLATFORM_DIR)/asap7.lyt
+	$(PYTHON) flow/scripts/gds_layers.py $(RESULTS)/bad/final.gds $(KIT_LYT) $(PLATFORM_DIR)/asap7.lyt
+
+gds-check-bad-fails:
+	@if $(MAKE) --no-print-directory gds-check-bad > build/gds-check-bad.log 2>&1; then \
+	  echo "gds-check passed a GDS with a shape on M8"; exit 1; \
+	elif grep -q "^FAIL .*M8" build/gds-check-bad.log; then \
+	  echo "gds-check-bad: failed on the added M8 shape as it must"; \
+	else \
+	  echo "gds-check-bad: failed without reaching the added shape"; cat build/gds-check-bad.log; exit 1; \
+	fi
