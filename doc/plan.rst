@@ -122,7 +122,11 @@ cycles in which it travels from the retry queue through T0 and T1.
 A data action goes to the data pipe when its line is resident, nothing is parked
 for the line and the dispatch queue has room. Otherwise it parks in the retry
 queue, and is released to the data pipe in per-line order once the line is
-resident, without passing the tag pipe again.
+resident, without passing the tag pipe again. The retry queue keeps one linked
+list per tracker entry and releases one item per cycle, from any list. A list's
+head pointer moves in the cycle after its item is released, so one line gives
+at most one item every second cycle. This keeps the release pick, the head
+select and the next-pointer lookup out of one cycle.
 
 - D0 reads one codeword from the line buffer.
 - D1 merges a store, adds for fetch-add, or extracts the old word. The D1 result
@@ -382,7 +386,9 @@ recently used and the 64-cycle rule. The models leave out the walker's pool
 traffic (records are kept inside the walker model), plain store, privileged
 operations, scrub, resets and the sweep, response credits and retry-queue
 room, single-bit correction and the second codeword of a line. The pipeline
-model has no chain walker and no forward, trap or waiters bits. Liveness was
+model has no chain walker and no forward, trap or waiters bits. It releases a
+line's next parked item in the cycle after the last, where the RTL waits one
+cycle more, so that delay is not covered. Liveness was
 checked only on the two smaller runs, so a livelock at the larger sizes would
 not be seen.
 

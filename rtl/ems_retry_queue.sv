@@ -121,12 +121,20 @@ module ems_retry_queue
   logic                       advance;
   logic                       fire;
 
+  // a list whose head moves this cycle sits out
+  logic                       popped_valid;
+  logic [ENTRY_W-1:0]         popped_entry;
+  logic [QSLOT_W-1:0]         popped_slot;
+  logic                       popped_more;
+  logic [TRACKER_ENTRIES-1:0] ready_list;
+
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      want_drain[entry] = nonempty[entry] & drain_allowed[entry];
-      want_redecide[entry] = nonempty[entry] & (head_kind[entry] == KIND_REDECIDE) & redecide_allowed[entry];
-      want_data[entry] = nonempty[entry] & (((head_kind[entry] == KIND_DATA) & release_allowed[entry]) |
-                                            ((head_kind[entry] == KIND_SCRUB) & scrub_allowed[entry]));
+      ready_list[entry] = nonempty[entry] & ~(popped_valid & (popped_entry == entry[ENTRY_W-1:0]));
+      want_drain[entry] = ready_list[entry] & drain_allowed[entry];
+      want_redecide[entry] = ready_list[entry] & (head_kind[entry] == KIND_REDECIDE) & redecide_allowed[entry];
+      want_data[entry] = ready_list[entry] & (((head_kind[entry] == KIND_DATA) & release_allowed[entry]) |
+                                              ((head_kind[entry] == KIND_SCRUB) & scrub_allowed[entry]));
     end
   end
 
@@ -175,8 +183,26 @@ module ems_retry_queue
   logic [1:0]         pop_next_kind;
 
   assign pop_slot = head[pick[INDEX_W-1:0]];
-  assign pop_next = next_slot[pop_slot];
-  assign pop_next_kind = next_kind[pop_slot];
+
+  // The head moves in the cycle after the pop, so that the pick does not
+  // feed the next-slot lookup in one cycle.
+  always_ff @(posedge clk) begin
+    if (reset)
+      popped_valid <= 1'b0;
+    else
+      popped_valid <= fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      popped_entry <= pick;
+      popped_slot <= pop_slot;
+      popped_more <= pop_slot != tail[pick[INDEX_W-1:0]];
+    end
+  end
+
+  assign pop_next = next_slot[popped_slot];
+  assign pop_next_kind = next_kind[popped_slot];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,7 +224,7 @@ module ems_retry_queue
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-      if (fire && (pick == entry[ENTRY_W-1:0])) begin
+      if (popped_valid && popped_more && (popped_entry == entry[ENTRY_W-1:0])) begin
         head[entry] <= pop_next;
         head_kind[entry] <= pop_next_kind;
       end
