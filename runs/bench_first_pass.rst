@@ -108,3 +108,33 @@ was wrong: its change only fed one of the model's two records of a changed
 line. The open choice is between not marking a fetch-add of zero dirty and
 rewording the interface rule to "written after an operation that writes it";
 neither is made yet.
+
+Third pass: the rule settled
+----------------------------
+
+The interface now says that an operation which writes its word makes the line
+dirty even when the value written equals the old one, which is what the
+tracker does and what a write-back cache user expects. The reference model
+marks a line changed on every successful store, fetch-add, store-when-empty,
+privileged write and waiter append. On commit a817d14 all twelve runs pass
+(build about 1 minute, runs 5 s together), with the same figures as above.
+
+The first run of signoff's mutant check on that RTL stopped before drawing a
+mutant: with no mutant on, every run failed on the RTL as Yosys reads it, with
+lost tag bits (a tag read returned 0 where the model expected 8). Swapping one
+unit at a time for its Yosys reading in the bench found the tag pipe, and a
+per-cycle trace of its ports the T2 tag merge ``merged_tags[4 * word +: 4] =
+new_tag``. Yosys writes that as a part-select at a negative offset,
+``_7408_[$signed(_0129_) +: 32]``, which Verilator reads as zero. The merge is
+now a select per word, and the Yosys reading passes all runs. The synthesized
+netlist maps the shift to gates, so it was not affected.
+
+The mutant check then caught 23 of the 30 mutants drawn over all modules (2
+more were proved equivalent), short of 26, and passed the 20 drawn in control
+logic. The survivors over all modules are the eviction victim's choice mask,
+the scrub picker's tree, the correction of protected bit 299, a D1 write
+enable stuck on, the command arbiter's rotation, the sweep term of the STATUS
+ready bit and one entry of the T2 new-tag table (a tag value with forward and
+waiters both set). The bench is being extended for them (retry liveness,
+single-bit errors at every position, STATUS during the sweep, every tag
+value).

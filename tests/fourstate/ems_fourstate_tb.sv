@@ -25,9 +25,11 @@ module ems_fourstate_tb;
   reg mrst_n = 0;
   reg rrst_n = 0;
 
+  // A payload is unknown whenever its valid or request is low, so that no
+  // control output can depend on it then.
   reg          mreq_valid = 0;
   wire         mreq_ready;
-  reg  [143:0] mreq_data = 0;
+  reg  [143:0] mreq_data = 'x;
   wire         mrsp_valid;
   reg          mrsp_ready = 1;
   wire [95:0]  mrsp_data;
@@ -40,13 +42,13 @@ module ems_fourstate_tb;
   wire [30:0]  scmd_addr;
   wire [5:0]   scmd_id;
   reg          srb_valid = 0;
-  reg  [5:0]   srb_id = 0;
-  reg  [639:0] srb_data = 0;
+  reg  [5:0]   srb_id = 'x;
+  reg  [639:0] srb_data = 'x;
   reg          reg_req = 0;
   wire         reg_ack;
-  reg          reg_write = 0;
-  reg  [11:0]  reg_addr = 0;
-  reg  [31:0]  reg_wdata = 0;
+  reg          reg_write = 'x;
+  reg  [11:0]  reg_addr = 'x;
+  reg  [31:0]  reg_wdata = 'x;
   wire [31:0]  reg_rdata;
   reg          scan_en = 0;
   reg          scan_mode = 0;
@@ -115,6 +117,7 @@ module ems_fourstate_tb;
   endtask
 
   // unknown outputs
+  // Outputs are sampled at the falling edge of mclk, where they have settled.
   // The check starts once the reset has taken hold, at the fourth rising edge
   // of each domain's clock, because the reset reaches the port registers
   // through a synchronizer and two retiming flops.
@@ -159,7 +162,6 @@ module ems_fourstate_tb;
     end
   end
 
-  // no transfer is offered while a domain is in reset
   always @(negedge mclk) begin
     if (mclk_cycle >= 4 && !mrst_n && mreq_ready)
       finish_fail("mreq_ready high while mrst_n is asserted");
@@ -174,8 +176,7 @@ module ems_fourstate_tb;
   integer   writes = 0;
   integer   write_beats = 0;
 
-  // DUT outputs are sampled at the falling edge, where they are settled, and
-  // a handshake seen there completes at the next rising edge
+  // a handshake seen at the falling edge completes at the next rising edge
   always @(negedge mclk) begin
     if (scmd_valid === 1'b1 && scmd_ready) begin
       if (scmd_write) begin
@@ -190,6 +191,8 @@ module ems_fourstate_tb;
       write_beats = write_beats + 1;
 
     srb_valid <= 0;
+    srb_id <= 'x;
+    srb_data <= 'x;
     if (reads_returned < reads_issued && read_due[reads_returned % 64] <= mclk_cycle) begin
       srb_valid <= 1;
       srb_id <= read_id[reads_returned % 64];
@@ -230,7 +233,7 @@ module ems_fourstate_tb;
         @(negedge mclk);
       @(negedge mclk);
       mreq_valid = 0;
-      mreq_data = 0;
+      mreq_data = 'x;
     end
   endtask
 
@@ -258,6 +261,8 @@ module ems_fourstate_tb;
         @(negedge rclk);
       data = reg_rdata;
       reg_req = 0;
+      reg_write = 'x;
+      reg_addr = 'x;
       @(negedge rclk);
       while (reg_ack !== 1'b0)
         @(negedge rclk);
@@ -302,7 +307,7 @@ module ems_fourstate_tb;
 
     repeat (50) @(posedge mclk);
     @(negedge mclk);
-    $display("FOURSTATE PASS: control outputs known in %0d mclk cycles from reset hold; sweep done at cycle %0d; %0d responses, %0d reads, %0d writes",
+    $display("FOURSTATE PASS: no unknown output in %0d mclk cycles from reset hold, mreq_ready rose at cycle %0d, %0d responses, %0d reads, %0d writes",
              checked_cycles, ready_cycle, responses, reads_issued, writes);
     $finish;
   end
