@@ -58,3 +58,21 @@ Runs
      - not run
      - not run
      - 25,066 (53%)
+   * - repair after the third placement
+     - ec9da72
+     - repair and detailed placement
+     - -58.6
+     - -54.4
+     - -11.3 (ideal clocks)
+     - not run
+     - not run
+     - 25,081 (53%)
+   * - fourth placement with scan, after repair
+     - 9b686db + scan stages of the working tree
+     - repair and detailed placement
+     - -18.2
+     - -2.59
+     - -6.6 (ideal clocks)
+     - not run
+     - not run
+     - 26,943 (57%)

@@ -17,6 +17,7 @@ SCALE = 4  # pixels per um
 
 
 def unit_colour(name):
+    name = name.replace("\\", "")
     for unit, colour in UNITS.items():
         if name.startswith(unit + "/") or name.startswith(unit + "."):
             return colour

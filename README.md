@@ -8,38 +8,41 @@ keeps waiter chains in memory, and moves whole ECC-protected lines to and from
 the channel scheduler. It is one flat block, `ems`, with 14 SRAM macros, in
 ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
-![Global placement of the trial netlist](doc/img/placed_trial.png)
+![Placement of the block](doc/img/placed.png)
 
-Global placement of the second trial netlist (7666216 and working tree): the macro row along
-the north edge (tag cache, retry queue, line buffer bank 0 and bank 1) and
-the standard cells below.
+The block after placement and repair (commit 9b686db, fourth placement): the
+macro row along the north edge (tag cache, retry queue, line buffer bank 0 and
+bank 1) and the standard cells below, flops coloured by unit.
 
 **Status: not signed off.** The RTL, bench, models and the flow through
-global placement exist at full size. The bench has not passed on the RTL yet. Global placement of
-commit ec9da72 gives -331 ps at SS before repair; an earlier repair result of
--2.5 ps ran on a netlist whose tracker compare was left unconnected in the
-top and is withdrawn (runs/trial_placement.rst).
-No stage past detailed placement (clock tree, routing, GDS) has run. The
-open items are listed in `signoff/pending` (one list, bench rows included).
+placement, scan stitching and repair exist at full size. All 12 bench runs
+pass on the RTL, with line coverage 99.5% and branch coverage 98.8%. The
+mutant check catches 23 of 30 mutants over all modules (26 needed) and passes
+in control logic. Placed and repaired with scan flops at SS, the worst setup
+slack is -18.2 ps (runs/placement_scan.rst). Clock trees, routing and GDS have
+not run on the main flow yet. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -331 ps (TNS -686 ns) after global placement, ideal clocks, no repair yet | third placement, ec9da72 |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -18.2 ps (TNS -2.59 ns) after repair, ideal clocks, scan flops in | fourth placement, 9b686db |
 | hold at FF | slack >= 0 | not run (no clock tree) | |
-| cells | 100,000 planned (locked), 50,000 estimated | 99,806 at `TRACKER_ENTRIES` 32 | trial synthesis |
+| cells | 100,000 planned (locked), 50,000 estimated | 102,670 after synthesis at `TRACKER_ENTRIES` 32 | fourth placement, 9b686db |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
-| outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 50.3% at floorplan, 52% after repair | second placement |
-| SLVT share | at most 28% | 2.8% of instances on the repaired second placement (not valid, see above) | |
+| outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 51.3% at floorplan, 57% after repair with scan | fourth placement |
+| SLVT share | at most 28% | 3.5% of instances | `make targets` on the repaired third placement |
 | static IR drop | at most 2.5% per rail | not run | |
-| grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% (grid only, independent of the netlist) | repair after the second placement |
-| `word_ops_per_kcycle` | >= 990 | 995 (from a workload run that fails its checks) | bench first pass, ec9da72 |
-| `same_word_ops_per_kcycle` | >= 990 | 1000 (same run) | same |
+| grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% | `make targets`, same |
+| `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 9b686db |
+| `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 776, missed at 32 entries | same |
 | `channel_lines_per_kcycle` | >= 990 | 917, missed at 32 entries | same |
-| `refusal_latency_max_cycles` | <= 8 | 6 (same run) | same |
-| bench runs | 12 of 12 pass | 4 of 12 pass (ops, review, chain, murphi); the rest fail only on write-backs of lines left unchanged by a fetch-add of zero | reworked bench, after cd0dbad |
+| `refusal_latency_max_cycles` | <= 8 | 6 | same |
+| bench runs | 12 of 12 pass | 12 of 12 | `make sim`, 9b686db |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff coverage, a817d14 |
+| mutants | 26 of 30 over all, 14 of 20 in control | 23 of 30 (2 more proved equivalent); control passed | signoff mutants, a817d14 |
+| four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | DRC, LVS, routing | clean | not run | |
 
@@ -69,9 +72,11 @@ model checks need rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench` (mutants join once the bench passes), the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
-| `make place` | synthesis, floorplan, power grid and global placement |
-| `make repair` | timing repair and detailed placement after global placement |
+| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make place` | synthesis, floorplan, power grid, scan flops and global placement |
+| `make repair` | scan stitching, timing repair and detailed placement after global placement |
+| `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
+| `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
 | `make sim` | builds the bench with Verilator and runs every run of `design.json` |
 | `make model` | runs both Murphi models (about 7 minutes, outside CI) |
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
