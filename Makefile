@@ -136,7 +136,7 @@ model:
 
 # sign-off
 
-ci: lint ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails
+ci: lint ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails check-chains
 
 # an unconnected or unknown port of a unit stops here
 lint:

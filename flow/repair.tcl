@@ -11,7 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform estimates clock wires at 51 ohm/um, but the tree will run on M5.
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 estimate_parasitics -placement
 
 # electrical rules, then setup; hold waits for the clock tree

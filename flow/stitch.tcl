@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_file $::env(RESULTS)/chains.txt
 set mclk_chains 15
-set rclk_chain 15
 set synchronizers {u_request_sync u_ack_sync u_mreset_sync}
 
 proc driver_of {net} {

@@ -71,7 +71,7 @@ reason = "held stable by the mclk side while its acknowledge is high, captured i
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en and scan_mode low"
+reason = "flops become their scan twins before placement and the 16 chains are stitched after it; functional mode holds scan_en and scan_mode low"
 
 # ports that the specification's budgets leave to the project
 [[timing.port]]

@@ -1,5 +1,3 @@
-# Swaps the SI connections of two flops on different chains: flop 100 of
-# chain 0 and flop 300 of chain 1. Both chains change length by 200.
 lassign $argv netlist_file chain_file damaged_file
 
 set file [open $chain_file]
@@ -38,6 +36,7 @@ proc si_range {name} {
   return [list $first $last]
 }
 
+# SI of flop 100 of chain 0 and flop 300 of chain 1 swapped, so both lengths change by 200
 lassign [si_range [lindex $members(0) 100]] first_a last_a
 lassign [si_range [lindex $members(1) 300]] first_b last_b
 set net_a [string range $netlist $first_a $last_a]
