@@ -144,7 +144,7 @@ lint:
 	  $(RTL_FILES) model/macros/*.sv
 
 ci-signoff:
-	signoff run signoff/ems.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: place
 	signoff run signoff/ems.toml --early $(RESULTS)/place.odb --out build/signoff/early

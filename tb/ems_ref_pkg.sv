@@ -88,6 +88,9 @@ package ems_ref_pkg;
     bit [30:0] changed_line;
     bit        cache_refusal;
     longint    accept_cycle;
+    longint    accept_open;
+    int        hops;
+    bit        late;
   } expect_t;
 
   typedef struct {
@@ -110,6 +113,9 @@ package ems_ref_pkg;
   int     error_limit = 30;
   bit [63:0] memory_seed = 64'h0123_4567_89AB_CDEF;
   bit [639:0] backing[bit [30:0]];
+
+  // cycles in which the bench holds no port and no woken load is unsettled
+  longint open_cycles = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -389,6 +395,7 @@ package ems_ref_pkg;
 
       la = r.addr[33:3];
       w = int'(r.addr[2:0]);
+      e.hops = hops;
       e.status = ST_OK;
       e.data = '0;
       e.care = '1;
@@ -554,6 +561,7 @@ package ems_ref_pkg;
       expect_t e;
       e.req = r;
       e.accept_cycle = cycle;
+      e.accept_open = open_cycles;
       e.group = -1;
       if (pending.exists(r.thread))
         fail($sformatf("bench: thread %h reused while in flight", r.thread));

@@ -27,6 +27,7 @@ module ems_reg_driver
 
   // ack seen at the latest rclk edge of the current transfer
   longint  ack_edge;
+  longint  ack_cycle;
 
   // reg_req is cleared with the requester's own reset
   assign reg_req = request && rrst_n;
@@ -76,6 +77,7 @@ module ems_reg_driver
     done = 0;
     rdata = '0;
     ack_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    ack_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     if (!rrst_n) return;
     @(posedge rclk);
     fork
@@ -103,6 +105,7 @@ module ems_reg_driver
       end
     end
     ack_edge = rclk_edges;
+    ack_cycle = cycle;
     rdata = reg_rdata;
     #(request_delay);
     request = 0;

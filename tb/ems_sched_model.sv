@@ -89,7 +89,7 @@ module ems_sched_model
     return 0;
   endfunction
 
-  // memory writes from the tests themselves (seeded errors)
+  // memory writes from the tests themselves (seeded errors, preset tags)
   function automatic void corrupt(bit [30:0] line, bit [639:0] mask);
     bit [511:0] data;
     bit [31:0]  tags;
@@ -99,6 +99,10 @@ module ems_sched_model
     decode_line(backing[line], data, tags, kind, reserved_zero);
     if (kind[0] == 2 || kind[1] == 2) model.armed[line] = 1;
     else model.armed.delete(line);
+  endfunction
+
+  function automatic void preload(bit [30:0] line, bit [511:0] data, bit [31:0] tags);
+    backing[line] = encode_line(data, tags);
   endfunction
 
   always @(posedge mclk) begin

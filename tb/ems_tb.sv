@@ -175,6 +175,8 @@ module ems_tb;
       mclk_edges_low = 0;
       if (mclk_edges_high < 1000) mclk_edges_high++;
     end
+    if (!low && !sched.hold_commands && !sched.hold_writes && !mesh.hold_responses && model.groups.size() == 0)
+      open_cycles++;
     if (error_count > error_limit) begin
       $display("BENCH FAIL: more than %0d errors", error_limit);
       $finish;
@@ -212,6 +214,47 @@ module ems_tb;
       if (swb_valid) fail("swb_valid high during reset");
     end else if (mrst_n && $isunknown({scmd_valid, swb_valid, mrsp_valid, mreq_ready})) begin
       fail("control output unknown after reset");
+    end
+  end
+
+  // liveness, in open cycles (no port held by the bench, no woken load unsettled)
+  // A pass may wait for the round trip of the entry it replaces and then for its own, 67 cycles each
+  // at the longest read latency of 60, behind 128 parked operations and the write beats of 48 victims
+  // at half rate. That is 358 cycles, and each forwarding hop adds a pass. Wakes go ahead of the
+  // mesh, so they stop the count.
+  localparam longint PASS_CYCLES = 400;
+  longint longest_answer = 0;
+  longint longest_accept = 0;
+  longint request_stalled = 0;
+  longint open_before = 0;
+  bit     swept = 0;
+
+  always @(posedge mclk) begin
+    #0.02;
+    if (!mrst_n) swept = 0;
+    else if (mreq_ready) swept = 1;
+    if (!mrst_n || !mreq_valid || mreq_ready || !swept) begin
+      request_stalled = 0;
+    end else if (open_cycles != open_before) begin
+      request_stalled++;
+      if (request_stalled > longest_accept) longest_accept = request_stalled;
+      if (request_stalled == PASS_CYCLES + 1)
+        fail($sformatf("a request has waited at the mesh port for %0d open cycles", PASS_CYCLES));
+    end
+    open_before = open_cycles;
+    if (cycle % 8 == 0) begin
+      foreach (model.pending[t]) begin
+        longint waited;
+        if (model.pending[t].waiting) continue;
+        waited = (open_cycles - model.pending[t].accept_open) / (1 + model.pending[t].hops);
+        if (waited > longest_answer) longest_answer = waited;
+        if (waited > PASS_CYCLES && !model.pending[t].late) begin
+          model.pending[t].late = 1;
+          fail($sformatf("thread %h opcode %0d addr %h accepted at cycle %0d after %0d hops: no answer after %0d open cycles",
+                         t, model.pending[t].req.opcode, model.pending[t].req.addr, model.pending[t].accept_cycle,
+                         model.pending[t].hops, open_cycles - model.pending[t].accept_open));
+        end
+      end
     end
   end
 
@@ -436,6 +479,29 @@ module ems_tb;
     end
   endtask
 
+  // STATUS read through the sweep that follows mrst_n, then again once mreq_ready has risen
+  task automatic status_through_sweep(string when);
+    bit [31:0] value;
+    longint    sweep_end;
+    fork
+      read_register(REG_STATUS, value);
+      begin
+        wait_ready_after_reset();
+        sweep_end = cycle;
+      end
+    join
+    // the ready bit may lead mreq_ready by a few cycles, so only a read acknowledged well before is judged
+    if (regs.ack_cycle + 8 > sweep_end)
+      fail($sformatf("%s: the STATUS read was acknowledged at cycle %0d, too late to see the sweep that ended at cycle %0d",
+                     when, regs.ack_cycle, sweep_end));
+    else if (value != 32'h0)
+      fail($sformatf("%s: STATUS reads %h during the sweep (acknowledged at cycle %0d, mreq_ready rose at %0d), expected 0",
+                     when, value, regs.ack_cycle, sweep_end));
+    read_register(REG_STATUS, value);
+    if (value[0] != 1 || value[31:14] != 0 || value[7:1] != 0)
+      fail($sformatf("%s: STATUS reads %h after mreq_ready rose, expected the ready bit", when, value));
+  endtask
+
   // mrst_n alone, at the present time, for the given length
   task automatic pulse_mrst(realtime length);
     mrst_n = 0;
@@ -448,7 +514,7 @@ module ems_tb;
   // a request waits at the port, so it must be taken in the first cycle of mreq_ready
   task automatic first_access_after_mrst();
     send(make(OP_LOAD, word_in(line_in(95, $urandom_range(200)), $urandom_range(7))));
-    wait_ready_after_reset();
+    status_through_sweep("after mrst_n");
     cycles(2);
     if (!mesh.first_ready_taken)
       fail($sformatf("the request waiting at the port was not taken in the first cycle of mreq_ready (cycle %0d)",
@@ -698,6 +764,66 @@ module ems_tb;
     end
   endtask
 
+  // each opcode with each flag setting on words that memory holds with each of the 16 tag values
+  task automatic tag_table();
+    bit [33:0] targets[$];
+    int        line_index = 0;
+    int        target_index = 0;
+
+    for (int tag = 0; tag < 16; tag++) begin
+      for (int group = 0; group < 9; group++) begin
+        bit [30:0]  line;
+        bit [511:0] data;
+        bit [33:0]  words[8];
+        line = line_in(105, line_index);
+        line_index++;
+        for (int w = 0; w < 8; w++) begin
+          data[64*w +: 64] = {$urandom, $urandom};
+          if (tag[TAG_FORWARD]) begin
+            bit [30:0]  target_line;
+            bit [33:0]  target;
+            target_line = line_in(106, target_index / 8);
+            target = word_in(target_line, target_index % 8);
+            if (target_index % 8 == 0) sched.preload(target_line, {$urandom, $urandom, $urandom, $urandom,
+                $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                $urandom, $urandom, $urandom}, {8{4'b0001}});
+            target_index++;
+            targets.push_back(target);
+            data[64*w +: 34] = target;
+          end
+        end
+        sched.preload(line, data, {8{4'(tag)}});
+
+        // 72 cases a tag value: 9 opcodes, each with the 8 settings of the privileged, wait and consume flags
+        for (int w = 0; w < 8; w++) begin
+          int        opcase;
+          int        opcode;
+          request_t  r;
+          opcase = 8 * group + w;
+          opcode = opcase / 8;
+          words[w] = word_in(line, w);
+          r = make((opcode == 8) ? 4'(8 + $urandom_range(7)) : 4'(opcode), words[w], {$urandom, $urandom});
+          r.privileged = opcase[0];
+          r.wait_flag = opcase[1];
+          r.consume = opcase[2];
+          r.tag_operand = 4'($urandom);
+          // skipped because it would wake a chain that exists only in the preset memory word
+          if (opcode == OP_STORE_EMPTY && tag == 4'b1000) continue;
+          send(r);
+        end
+        for (int w = 0; w < 8; w++) send(make(OP_TAG_READ, words[w]));
+      end
+      drain();
+    end
+
+    // forwarded operations changed their targets
+    foreach (targets[i]) begin
+      send(make(OP_PRIV_READ, targets[i]));
+      send(make(OP_TAG_READ, targets[i]));
+    end
+    drain();
+  endtask
+
   task automatic test_ops();
     bit [30:0] l1;
     bit [30:0] l2;
@@ -709,6 +835,7 @@ module ems_tb;
     bit [33:0] forward_word_b;
     bit [33:0] loop_word;
 
+    tag_table();
     setup_pool(8);
     for (int round = 0; round < 3; round++) begin
       l1 = line_in(10, round);
@@ -1088,9 +1215,48 @@ module ems_tb;
     return m;
   endfunction
 
+  // position 0 to 309 is a protected bit in the specification's numbering, 310 to 319 a check bit
+  function automatic bit [639:0] codeword_mask(int k, int position);
+    bit [639:0] m;
+    m = '0;
+    if (position < 256) m[256 * k + position] = 1;
+    else if (position < 310) m[512 + 64 * k + position - 256] = 1;
+    else m[512 + 64 * k + 54 + position - 310] = 1;
+    return m;
+  endfunction
+
+  // a single error at every position of each codeword, each on its own beat
+  task automatic every_single_error();
+    bit [31:0] value;
+    for (int k = 0; k < 2; k++) begin
+      for (int position = 0; position < 320; position++) begin
+        bit [30:0] line;
+        int        w;
+        line = line_in(65, 320 * k + position);
+        if (position < 256) w = 4 * k + position / 64;
+        else if (position < 272) w = 4 * k + (position - 256) / 4;
+        else w = 4 * k + position % 4;
+        sched.inject_next[line].push_back(codeword_mask(k, position));
+        send(make(OP_LOAD, word_in(line, w)));
+        send(make(OP_TAG_READ, word_in(line, w)));
+        drain();
+        expect_register(REG_ECC_LAST, {1'b0, line}, $sformatf("after a single error at bit %0d of codeword %0d", position, k));
+        if (position % 32 == 31) begin
+          read_register(REG_ECC_CORRECTED, value);
+          if (value != model.ecc_corrected_high)
+            fail($sformatf("ECC_CORRECTED reads %0d after %0d single errors, expected %0d", value,
+                           320 * k + position + 1, model.ecc_corrected_high));
+          expect_register(REG_ECC_UNCORRECTED, 32'h0, "after single errors");
+        end
+      end
+    end
+  endtask
+
   task automatic test_ecc();
     string fields[4] = '{"data", "tag", "reserved", "check"};
     int    index = 0;
+
+    every_single_error();
 
     // single errors in each field of each codeword, in memory and on one beat only
     foreach (fields[f]) begin
@@ -1582,6 +1748,8 @@ module ems_tb;
   task automatic finish_run();
     drain();
     $display("FIGURE cycles %0d", cycle);
+    $display("longest answer %0d open cycles a pass, longest wait at the mesh port %0d open cycles", longest_answer,
+             longest_accept);
     $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
              model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
     if (error_count == 0 && model.unanswered() == 0) $display("BENCH PASS");
@@ -1704,8 +1872,7 @@ module ems_tb;
     rrst_n = 1;
     #(real'($urandom_range(2000)) / 1000.0);
     mrst_n = 1;
-    wait_ready_after_reset();
-    expect_register(REG_STATUS, 32'h1, "after reset");
+    status_through_sweep("power-up");
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi"})) begin
