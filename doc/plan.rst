@@ -399,6 +399,33 @@ the models showed that poison must drain parked re-decisions as well as data
 actions, that a re-decision must count as parked until it is decided again in
 T2, and that a store or fetch-add on a word with waiters must be refused.
 
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit 9b686db. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 325.89
+     - 149.31
+     - 48,659
+   * - core (1.08 um margin on each side)
+     - 323.73
+     - 147.15
+     - 47,637
+
+The long edge is south and the core is 2.2:1. The synthesized netlist of the
+frozen RTL has 15,042 um2 of standard cells and 9,410 um2 of macros, which is
+51.3% of the core. The outline was sized at 50% from the trial synthesis and
+is kept, since the frozen netlist lies within 3% of it.
+
 Open items
 ----------
 

@@ -14,11 +14,15 @@ The block after placement and repair (commit 9b686db, fourth placement): the
 macro row along the north edge (tag cache, retry queue, line buffer bank 0 and
 bank 1) and the standard cells below, flops coloured by unit.
 
+**RTL freeze:** commit 9b686db. The die is 325.89 x 149.31 um (core 323.73 x
+147.15 um, 2.2:1, long edge south), from the frozen netlist's area at 51.3%
+starting utilization (doc/plan.rst, Outline and RTL freeze).
+
 **Status: not signed off.** The RTL, bench, models and the flow through
 placement, scan stitching and repair exist at full size. All 12 bench runs
 pass on the RTL, with line coverage 99.5% and branch coverage 98.8%. The
-mutant check catches 23 of 30 mutants over all modules (26 needed) and passes
-in control logic. Placed and repaired with scan flops at SS, the worst setup
+mutant check catches 26 of 30 mutants over all modules and 16 of 20 in control
+logic. Placed and repaired with scan flops at SS, the worst setup
 slack is -18.2 ps (runs/placement_scan.rst). Clock trees, routing and GDS have
 not run on the main flow yet. The open items are listed in `signoff/pending`.
 
@@ -41,7 +45,7 @@ not run on the main flow yet. The open items are listed in `signoff/pending`.
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
 | bench runs | 12 of 12 pass | 12 of 12 | `make sim`, 9b686db |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff coverage, a817d14 |
-| mutants | 26 of 30 over all, 14 of 20 in control | 23 of 30 (2 more proved equivalent); control passed | signoff mutants, a817d14 |
+| mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
 | four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | DRC, LVS, routing | clean | not run | |
@@ -72,7 +76,7 @@ model checks need rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement |
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
@@ -97,3 +101,15 @@ model checks need rumur (Debian package `rumur`).
   codewords adds two.
 - The tag-pipe and tracker RTL was drafted before the pipeline model had
   finished; the model's findings were applied afterwards.
+- Hot lines are not kept resident as well as the plan's least-recently-used
+  rule suggests: in one bench experiment a line touched every 8 operations
+  among stores to new lines was read again 15 to 19 times in 75 touches. The
+  interface promises no residency, so no test checks it.
+- A store-when-empty on a word whose waiters bit comes from memory with no
+  chain in the pool is not specified; the bench leaves that case out.
+- The bench's "line written but never changed" check only flags lines never
+  modified in the run, so a repeated write of an unchanged line goes unseen.
+- The mutant survivors are the eviction victim's choice mask (it only changes
+  which entry is claimed and lowers the read line rate from 776 to 750), the
+  scrub picker's tree, a D1 write enable stuck on and the command arbiter's
+  rotation.
