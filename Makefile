@@ -149,6 +149,31 @@ ci-signoff:
 ci-early: place
 	signoff run signoff/ems.toml --early $(RESULTS)/place.odb --out build/signoff/early
 
+# full sign-off: the level from its sources to GDS, signoff in both modes at
+# every corner, then the project's own checks on the final database and netlist
+SIGNOFF_OUT := build/signoff/full
+OWN_CHECKS := check-floorplan check-floorplan-bad-fails check-chains scan-sim scan-sim-bad-fails \
+  fourstate fourstate-bad-fails targets targets-bad-fails gds-check gds-check-bad-fails
+
+.PHONY: final signoff own-checks
+final: finish
+
+signoff: gds
+	@signoff run signoff/ems.toml --out $(SIGNOFF_OUT); echo $$? > build/signoff-status
+	@$(MAKE) --no-print-directory own-checks
+	@test "$$(cat build/signoff-status)" = 0
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=final CHAIN_STAGE=final \
+	      FOURSTATE_NETLIST=$(RESULTS)/final.v NETLIST=$(RESULTS)/final.v DB=$(RESULTS)/final.odb \
+	      > build/own-$$check.log 2>&1; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check (build/own-$$check.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # the damaged copy must fail the floorplan check
 check-floorplan-bad-fails:
 	@if $(MAKE) --no-print-directory check-floorplan-bad > build/check-floorplan-bad.log 2>&1; then \
