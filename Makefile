@@ -82,8 +82,9 @@ repair: $(REPAIR_FROM)
 
 # checks
 
-flow-ci: place
-	PLACED_DB=$(RESULTS)/place.odb $(OPENROAD) flow/scripts/placed_check.tcl
+# on the stitched database, since scan inputs have no driver before stitching
+flow-ci: $(REPAIR_FROM)
+	PLACED_DB=$(RESULTS)/$(REPAIR_FROM).odb $(OPENROAD) flow/scripts/placed_check.tcl
 
 # held to the plan at global placement, the stage that CI reaches
 CHECK_STAGE ?= place

@@ -312,5 +312,8 @@ foreach chain $chains {
 }
 puts [format "stitch: %.0f um of flop-to-flop scan wire, Manhattan" $wire]
 
+# supplies of the new scan_in buffers
+global_connect
+
 write_db $::env(RESULTS)/stitch.odb
 write_verilog $::env(RESULTS)/stitch.v
