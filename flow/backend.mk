@@ -4,11 +4,11 @@ KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
 .PHONY: cts route finish gds gds-check gds-check-bad gds-check-bad-fails
 
 cts: repair
-	$(call stage,cts,flow/cts.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/repair.odb,\
+	$(call stage,cts,flow/cts.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/repair.odb,\
 	  $(RESULTS)/cts.odb,$(TIMED) $(OPENROAD) flow/cts.tcl)
 
 route: cts
-	$(call stage,route,flow/route.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/cts.odb,\
+	$(call stage,route,flow/route.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/cts.odb,\
 	  $(RESULTS)/route.odb,$(TIMED) $(OPENROAD) flow/route.tcl)
 
 # the views are written one corner a session

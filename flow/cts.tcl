@@ -3,9 +3,10 @@ source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
 read_sdc $::env(FLOW_DIR)/ems.sdc
 
-# Scan ports stay free in the flow, so that their nets are buffered and the
-# shift paths repaired too; the modes hold them at sign-off.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# scan_mode stays held, as in both modes. Left free, it only adds a false
+# path into the rclk synchronizers (its 625 ps input delay plus the reference
+# register's 500 ps latency, against the 1000 ps bound) that no repair mends.
+source $::env(FLOW_DIR)/scan_en.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -38,16 +39,15 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Leaf nets of the register tree of a port: nets reached from the port through
-# buffers alone, with a register on them. Clock gates hang on a tree of their
-# own and are passed by. Returns {net x y} with the place of the net's driver.
-proc leaf_nets {port} {
+# Nets that feed clock gates: reached from the port through buffers alone, with
+# a clock gate on them. Returns {net x y} with the place of the net's driver.
+proc gate_nets {port} {
   set block [ord::get_db_block]
-  set leaves {}
+  set found {}
   set queue [list [[$block findBTerm $port] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    set is_leaf 0
+    set feeds_gate 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -57,40 +57,56 @@ proc leaf_nets {port} {
         if {$output ne "NULL"} {
           lappend queue $output
         }
-      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-        set is_leaf 1
+      } elseif {[string match ICG* [$master getName]]} {
+        set feeds_gate 1
       }
     }
     set driver [$net getFirstOutput]
-    if {$is_leaf && $driver ne "NULL"} {
+    if {$feeds_gate && $driver ne "NULL"} {
       lassign [[$driver getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend found [list $net $x $y]
     }
   }
-  return $leaves
+  return $found
 }
 
-# each macro clock pin to the nearest leaf of its own clock
-foreach port {mclk rclk} {
-  set leaves [leaf_nets $port]
-  foreach entry $macro_clocks {
-    lassign $entry iterm clock
-    if {$clock ne $port} continue
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best {}
-    set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf net x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+# Each macro hangs on the net of the nearest clock gate, through a buffer of
+# its own beside its clock pins. The gate nets arrive a gate and a subtree
+# ahead of the registers, which the buffer and its wire make up for: routed,
+# the macros came within 100 ps of the registers' mean of 450 ps at SS.
+# Straight on a register leaf, 50 to 115 um away, they came 60 to 400 ps
+# behind it.
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm port
+  dict lappend macro_pins [list [$iterm getInst] $port] $iterm
+}
+dict for {key iterms} $macro_pins {
+  lassign $key inst port
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 0
+  foreach candidate [gate_nets $port] {
+    lassign $candidate net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
+  if {$best eq ""} {
+    error "no clock gate on $port to hang [$inst getName] on"
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $best
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$best getName] -load_pins $pins \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro
+  puts [format "%s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 set_placement_padding -global -left 1 -right 1
@@ -100,7 +116,7 @@ estimate_parasitics -placement
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/ems.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(FLOW_DIR)/scan_en.tcl
 estimate_parasitics -placement
 
 report_clock_skew -setup -digits 1
@@ -116,8 +132,14 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # setup, then hold at both corners
-repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 10
+# Setup repair runs without clock reconvergence pessimism removal. With it,
+# each move took about 5 s on the built tree (40 times longer), and the
+# repair would not end in hours. The slack it works to is up to 60 ps
+# pessimistic, so it repairs a little more than it needs to.
+sta::set_crpr_enabled 0
+repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+sta::set_crpr_enabled 1
+repair_timing -hold -hold_margin 10 -verbose
 global_connect
 
 detailed_placement

@@ -1,0 +1,63 @@
+read_db $::env(RESULTS)/cts.odb
+source $::env(FLOW_DIR)/platform/liberty.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/ems.sdc
+
+# scan_mode stays held, as in both modes, to keep out a false path into the
+# rclk synchronizers.
+source $::env(FLOW_DIR)/scan_en.tcl
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# global route
+# The routing layers (M2 to M7, clocks M4 to M7) were set at the floorplan. At
+# the platform's 0.25 on every layer, M2 carried 52% of its tracks and M7 5%,
+# with no overflow. M2 is the cells' pin access layer, so it and M3 are kept
+# lighter, which moves about a third of the M2 wiring up to M4 to M6.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.10
+global_route -congestion_report_file $::env(RESULTS)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+# repair on routed parasitics
+global_route -start_incremental
+repair_design
+
+# without pessimism removal for speed, as in the clock tree stage
+sta::set_crpr_enabled 0
+repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+sta::set_crpr_enabled 1
+repair_timing -hold -hold_margin 10 -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/congestion_repair.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+write_guides $::env(RESULTS)/route.guide
+write_db $::env(RESULTS)/global_route.odb
+
+# antennas
+if {[check_antennas]} {
+  repair_antennas
+  check_placement -verbose
+}
+
+detailed_route -output_drc $::env(RESULTS)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(RESULTS)/antennas.rpt
+
+write_db $::env(RESULTS)/route.odb
