@@ -156,8 +156,12 @@ SIGNOFF_OUT := build/signoff/full
 OWN_CHECKS := check-floorplan check-floorplan-bad-fails check-chains scan-sim scan-sim-bad-fails \
   fourstate fourstate-bad-fails targets targets-bad-fails gds-check gds-check-bad-fails
 
-.PHONY: final signoff own-checks
+.PHONY: final signoff own-checks picture
 final: finish
+
+# the README's picture of the routed block, generated from the GDS
+picture: gds
+	$(PYTHON) flow/scripts/layout_png.py $(RESULTS)/final.gds doc/img/routed.png
 
 signoff: gds
 	@signoff run signoff/ems.toml --out $(SIGNOFF_OUT); echo $$? > build/signoff-status
