@@ -153,6 +153,7 @@ ci-early: place
 # full sign-off: the level from its sources to GDS, signoff in both modes at
 # every corner, then the project's own checks on the final database and netlist
 SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 OWN_CHECKS := check-floorplan check-floorplan-bad-fails check-chains scan-sim scan-sim-bad-fails \
   fourstate fourstate-bad-fails targets targets-bad-fails gds-check gds-check-bad-fails
 
@@ -164,7 +165,7 @@ picture: gds
 	$(PYTHON) flow/scripts/layout_png.py $(RESULTS)/final.gds doc/img/routed.png
 
 signoff: gds
-	@signoff run signoff/ems.toml --out $(SIGNOFF_OUT); echo $$? > build/signoff-status
+	@signoff run signoff/ems.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > build/signoff-status
 	@$(MAKE) --no-print-directory own-checks
 	@test "$$(cat build/signoff-status)" = 0
 
