@@ -34,10 +34,13 @@ global_route -start_incremental
 repair_design
 
 # without pessimism removal for speed, as in the clock tree stage
+# Both repairs are capped. On the scanned database the hold repair stopped
+# improving at about -1.07 ns of TNS after 1,850 iterations and went on adding
+# a buffer an iteration; what is left goes to the ECO on the routed database.
 sta::set_crpr_enabled 0
-repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0 -max_iterations 150 -verbose
 sta::set_crpr_enabled 1
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 250 -verbose
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/congestion_repair.rpt
