@@ -76,3 +76,30 @@ Runs
      - not run
      - not run
      - 26,943 (57%)
+   * - fifth placement and repair (scan flops resized)
+     - 9b686db, flow 8f7a432
+     - repair and detailed placement
+     - -11.7
+     - -0.16
+     - -6.4 (ideal clocks)
+     - not run
+     - not run
+     - 26,990 (57%)
+   * - first full pass, clock trees
+     - 9b686db, flow ce91fe2
+     - clock trees and repair
+     - 0.0 (placement parasitics)
+     - 0.0
+     - -97.8 (FF)
+     - not run
+     - not run
+     - 29,231 (61%)
+   * - first full pass, global route
+     - 9b686db, flow f9a5d27
+     - global route, electrical repair only
+     - -65.5
+     - -6.1
+     - -66.2 (FF)
+     - 0
+     - not run
+     - 

@@ -18,32 +18,37 @@ bank 1) and the standard cells below, flops coloured by unit.
 147.15 um, 2.2:1, long edge south), from the frozen netlist's area at 51.3%
 starting utilization (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The RTL, bench, models and the flow through
-placement, scan stitching and repair exist at full size. All 12 bench runs
-pass on the RTL, with line coverage 99.5% and branch coverage 98.8%. The
-mutant check catches 26 of 30 mutants over all modules and 16 of 20 in control
-logic. Placed and repaired with scan flops at SS, the worst setup
-slack is -18.2 ps (runs/placement_scan.rst). Clock trees, routing and GDS have
-not run on the main flow yet. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL, bench, models and the whole flow to GDS
+exist at full size. All 12 bench runs pass on the RTL, with line coverage
+99.5% and branch coverage 98.8%, and the mutant check catches 26 of 30 mutants
+over all modules and 16 of 20 in control logic; CI runs all three. Placed and
+repaired with scan flops at SS, the worst setup slack is -11.7 ps. After the
+clock trees setup met at SS on placement parasitics, with hold at -97.8 ps at
+FF on scan links and read-beat inputs; global routing has no overflow, and
+with its parasitics setup is at -65.5 ps and hold at -66.2 ps, because timing
+repair at global route did not converge and was left to an ECO on the routed
+database, which is not written yet (runs/first_full_pass.rst). The open items
+are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -18.2 ps (TNS -2.59 ns) after repair, ideal clocks, scan flops in | fourth placement, 9b686db |
-| hold at FF | slack >= 0 | not run (no clock tree) | |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -11.7 ps (TNS -0.16 ns) after repair, ideal clocks, scan flops in; 0.0 after the tree (placement parasitics); -65.5 ps (TNS -6.1 ns) at global route | first full pass, 9b686db with flow f9a5d27 |
+| hold at FF | slack >= 0 | -97.8 ps after the tree, -66.2 ps at global route | first full pass |
+| clock skew and insertion delay | recorded | mclk 245.5 ps skew, 479.1 ps mean latency (429.7 to 559.3); rclk 84.9 ps and 146.1 ps, at SS | `make targets` on the tree database, first full pass |
 | cells | 100,000 planned (locked), 50,000 estimated | 102,670 after synthesis at `TRACKER_ENTRIES` 32 | fourth placement, 9b686db |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
 | outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 51.3% at floorplan, 57% after repair with scan | fourth placement |
-| SLVT share | at most 28% | 3.5% of instances | `make targets` on the repaired third placement |
+| SLVT share | at most 28% | 3.3% of instances | `make targets` on the tree database, first full pass |
 | static IR drop | at most 2.5% per rail | not run | |
 | grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% | `make targets`, same |
-| `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 9b686db |
+| `word_ops_per_kcycle` | >= 990 | 990 | bench workload run, 64e7ba0 |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 776, missed at 32 entries | same |
-| `channel_lines_per_kcycle` | >= 990 | 917, missed at 32 entries | same |
+| `channel_lines_per_kcycle` | >= 990 | 921, missed at 32 entries | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 | `make sim`, 9b686db |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL; 12 of 12 on the synthesized netlist from four starts | `make sim`, 64e7ba0; signoff gatesim on synth.v |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff coverage, a817d14 |
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
 | four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
@@ -78,6 +83,9 @@ model checks need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement |
+| `make gds` | everything after repair: clock trees, routing, fill, views, GDS |
+| `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin |
+| `make picture` | the routed block's picture in `doc/img/routed.png` |
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
 | `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
