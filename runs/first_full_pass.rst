@@ -66,3 +66,10 @@ at global route were stopped:
 
 The pass to GDS therefore routes the tree stage's result with only electrical
 repair at global route; timing repair moves to an ECO on the routed database.
+
+Detailed routing took 46 minutes at a peak of 24.5 GB and ended with 0
+violations (40,837 after the first pass, then 7,298, 5,320, 27, 6 and 0),
+1.29 m of wire and 1.47 million vias, and ``check_antennas`` found none. The
+finish stage placed 604,219 fillers. With the flow's own OpenRCX extraction
+the block is at -46.9 ps setup at SS (TNS -4.2 ns) and -72.1 ps hold at FF.
+``make gds-check`` finds nothing on M8, M9, V7, V8 or V9 in the GDS.

@@ -103,3 +103,12 @@ Runs
      - 0
      - not run
      - 
+   * - first full pass, routed and extracted
+     - 9b686db, flow f9a5d27
+     - GDS
+     - -46.9
+     - -4.2
+     - -72.1 (FF)
+     - 0
+     - 0 (router)
+     - 29,234 (61%)

@@ -8,11 +8,12 @@ keeps waiter chains in memory, and moves whole ECC-protected lines to and from
 the channel scheduler. It is one flat block, `ems`, with 14 SRAM macros, in
 ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
-![Placement of the block](doc/img/placed.png)
+![Routed block, M2 to M7](doc/img/routed.png)
 
-The block after placement and repair (commit 9b686db, fourth placement): the
-macro row along the north edge (tag cache, retry queue, line buffer bank 0 and
-bank 1) and the standard cells below, flops coloured by unit.
+The routed block of the first full pass (RTL 9b686db, flow f9a5d27), drawn
+from its GDS by `make picture`: M7 straps and signal wires in magenta over the
+line-buffer macros at the north-east, M6 in lilac, M5 in orange, M4 in green.
+The placed picture with flops coloured by unit is in `doc/img/placed.png`.
 
 **RTL freeze:** commit 9b686db. The die is 325.89 x 149.31 um (core 323.73 x
 147.15 um, 2.2:1, long edge south), from the frozen netlist's area at 51.3%
@@ -53,7 +54,9 @@ are listed in `signoff/pending`.
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
 | four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
-| DRC, LVS, routing | clean | not run | |
+| routing | no violation | 0 after detailed routing, 0 antenna violations, 1.29 m of wire, 1.47 million vias | first full pass |
+| setup and hold, extracted | slack >= 0 | -46.9 ps (TNS -4.2 ns) at SS, hold -72.1 ps at FF (the flow's own extraction, func mode) | first full pass, finish stage |
+| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, first full pass |
 
 The run records are in `runs/`.
 
