@@ -44,27 +44,27 @@ reason = "scan_mode bypasses the reset synchronizers, so the pins drive the rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.rclk_pending_q"]
+from = ["u_registers.rclk_pending_q_reg"]
 reason = "the registered register-port request, held until acknowledged, is the only rclk signal that is synchronized into mclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.mclk_ack_q"]
+from = ["u_registers.mclk_ack_q_reg"]
 reason = "the mclk acknowledge returns to rclk through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mreset.hold2"]
+from = ["mreset_reg"]
 reason = "the rclk side holds a synchronized copy of the mclk reset and withholds reg_ack while it is set"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.rclk_addr_q", "u_registers.rclk_write_q", "u_registers.rclk_wdata_q"]
+from = ["u_registers.rclk_addr_q[*]_reg", "u_registers.rclk_write_q_reg", "u_registers.rclk_wdata_q[*]_reg"]
 reason = "held stable by the four-phase protocol while the request is high, captured in mclk on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.mclk_rdata_q"]
+from = ["u_registers.mclk_rdata_q[*]_reg"]
 reason = "held stable by the mclk side while its acknowledge is high, captured in rclk on the synchronized acknowledge"
 
 [[inserted]]
@@ -113,3 +113,8 @@ reason = "the reserved side-band bits of each write-beat codeword are written as
 what = "unread_input"
 names = ["mreq_data[137]", "mreq_data[138]", "mreq_data[139]", "mreq_data[140]", "mreq_data[141]", "mreq_data[142]", "mreq_data[143]"]
 reason = "reserved request bits, ignored by the specification"
+
+[[allow]]
+what = "constant_output"
+names = ["mrsp_data[95]", "scmd_id[5]"]
+reason = "the top status bit is zero for every status code the interface defines, and tracker IDs are 6 bits wide on the port while 32 entries use 5"
