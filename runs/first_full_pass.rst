@@ -73,3 +73,64 @@ violations (40,837 after the first pass, then 7,298, 5,320, 27, 6 and 0),
 finish stage placed 604,219 fillers. With the flow's own OpenRCX extraction
 the block is at -46.9 ps setup at SS (TNS -4.2 ns) and -72.1 ps hold at FF.
 ``make gds-check`` finds nothing on M8, M9, V7, V8 or V9 in the GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/ems.toml`` was run on the final database and GDS as six
+parts in parallel (``--only`` with an output folder each: timing, logic,
+function, layout, project, decks), to fit the run into the session; the full
+list of checks was covered, but not as one run. Two checks failed on the
+configuration and were mended before the verdict below, then rerun on their
+own: crossings, whose entries named the RTL registers without the netlist's
+``_reg`` suffix, and structure, which needed ``mrsp_data[95]`` and
+``scmd_id[5]`` (constant by the interface's widths) under ``[[allow]]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - the tool's line
+   * - slack
+     - open
+     - ``setup/func/SS: -0.035156 ns, u_retry_queue/out_valid_reg/QN to alloc_line[4]_reg/D; 136 of 50130 endpoints miss``;
+       ``hold/func/FF: -0.070471 ns, u_chain_walker/u_wake_queue/storage[5][21]_reg/QN to u_fill_path/stage1_line[8]_reg/SI; 1670 of 50051 endpoints miss``
+       (shift mode the same for hold; setup met at TT, FF and in shift)
+   * - electrical
+     - fail
+     - ``slew/func/SS: 6 pins over; worst place22038/A 0.3245 ns (at most 0.32)``
+   * - ir
+     - fail
+     - ``drop/VDD: 2.9857 % (at most 2.5), 20.9 mV at u_tag_cache/u_way_0/u_wordtag/u_macro``
+   * - power
+     - pass
+     - 88.6 mW on the workload run, 63.2 mW of it in the macros (an estimate from Liberty)
+   * - gatesim
+     - pass
+     - 24 of 24 (synthesized and final netlists, three random starts and all ones)
+   * - equiv, structure, crossings
+     - pass
+     - equiv compared with ``scan_en`` and ``scan_mode`` at 0
+   * - routing, lvs, placement, grid, macros, parasitics, corners
+     - pass
+     - 0 router violations; 127,849 cells at 61.4%
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - lock, design, bench, coverage, size
+     - pass
+     -
+
+The checks still running when this record was written are listed as such in
+the README. The diagnosis for the next pass:
+
+- Hold. The tree's skew (245 ps at SS) puts scan neighbours on different
+  clock-gate branches up to 136 ps apart, and the read-beat capture flops
+  take ``srb_data`` with no delay. The next pass needs a tree that balances
+  gated against free branches (or chains ordered by branch) and an ECO stage on
+  the routed database for the rest, as the closing notes describe.
+- Setup. The 136 failing endpoints are clock-gate enables and the retry queue's
+  release, within 3% of the period.
+- IR drop. The north-west corner with the tag-cache word-tag macros needs a
+  denser macro grid or more M7 feeds there.

@@ -40,9 +40,10 @@ are listed in `signoff/pending`.
 | clock skew and insertion delay | recorded | mclk 245.5 ps skew, 479.1 ps mean latency (429.7 to 559.3); rclk 84.9 ps and 146.1 ps, at SS | `make targets` on the tree database, first full pass |
 | cells | 100,000 planned (locked), 50,000 estimated | 102,670 after synthesis at `TRACKER_ENTRIES` 32 | fourth placement, 9b686db |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
-| outline | 2.2:1, long edge south, 50% | core 323.73 x 147.15 um, 51.3% at floorplan, 57% after repair with scan | fourth placement |
+| outline | 2.2:1, long edge south, 50% | die 325.89 x 149.31 um, core 323.73 x 147.15 um; 51.3% at floorplan, 61.4% routed with 127,849 cells | signoff placement, first full pass |
 | SLVT share | at most 28% | 3.3% of instances | `make targets` on the tree database, first full pass |
-| static IR drop | at most 2.5% per rail | not run | |
+| static IR drop | at most 2.5% per rail | 2.99% VDD, 2.98% VSS (20.9 mV at the tag-cache word-tag macros), missed | signoff ir, first full pass |
+| power | recorded | 88.6 mW on the workload run (macros 63.2, clock 9.5, leakage 2.0 at TT); macro power is an estimate from Liberty | signoff power, first full pass |
 | grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% | `make targets`, same |
 | `word_ops_per_kcycle` | >= 990 | 990 | bench workload run, 64e7ba0 |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
@@ -54,8 +55,13 @@ are listed in `signoff/pending`.
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
 | four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
-| routing | no violation | 0 after detailed routing, 0 antenna violations, 1.29 m of wire, 1.47 million vias | first full pass |
-| setup and hold, extracted | slack >= 0 | -46.9 ps (TNS -4.2 ns) at SS, hold -72.1 ps at FF (the flow's own extraction, func mode) | first full pass, finish stage |
+| routing | no violation | 0 (signoff routing passes), no antenna rules in the kit (N/A), 1.29 m of wire, 1.47 million vias | first full pass |
+| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, first full pass |
+| setup, func, SS | slack >= 0 | -35.2 ps, 136 of 50,130 endpoints, -0.78 ns in all | signoff slack, first full pass |
+| setup, shift, SS | slack >= 0 | met | same |
+| hold, func, SS / TT / FF | slack >= 0 | -68.5 / -70.7 / -70.5 ps; 896 / 1,232 / 1,670 endpoints | same |
+| hold, shift, SS / TT / FF | slack >= 0 | -68.5 / -70.7 / -70.5 ps; same endpoints | same |
+| slew | at most 320 ps | 6 pins over, worst 324.5 ps, both modes | signoff electrical, first full pass |
 | GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, first full pass |
 
 The run records are in `runs/`.
