@@ -112,7 +112,7 @@ own: crossings, whose entries named the RTL registers without the netlist's
    * - equiv, structure, crossings
      - pass
      - equiv compared with ``scan_en`` and ``scan_mode`` at 0
-   * - routing, lvs, placement, grid, macros, parasitics, corners
+   * - drc, routing, lvs, placement, grid, macros, parasitics, corners
      - pass
      - 0 router violations; 127,849 cells at 61.4%
    * - antenna
@@ -122,8 +122,8 @@ own: crossings, whose entries named the RTL registers without the netlist's
      - pass
      -
 
-The checks still running when this record was written are listed as such in
-the README. The diagnosis for the next pass:
+The clocks, sdc, constrained, exceptions, rtl, mutants, goals, faults and record
+checks had not reported when this record was written. The diagnosis for the next pass:
 
 - Hold. The tree's skew (245 ps at SS) puts scan neighbours on different
   clock-gate branches up to 136 ps apart, and the read-beat capture flops

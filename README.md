@@ -20,16 +20,23 @@ The placed picture with flops coloured by unit is in `doc/img/placed.png`.
 starting utilization (doc/plan.rst, Outline and RTL freeze).
 
 **Status: not signed off.** The RTL, bench, models and the whole flow to GDS
-exist at full size. All 12 bench runs pass on the RTL, with line coverage
-99.5% and branch coverage 98.8%, and the mutant check catches 26 of 30 mutants
-over all modules and 16 of 20 in control logic; CI runs all three. Placed and
-repaired with scan flops at SS, the worst setup slack is -11.7 ps. After the
-clock trees setup met at SS on placement parasitics, with hold at -97.8 ps at
-FF on scan links and read-beat inputs; global routing has no overflow, and
-with its parasitics setup is at -65.5 ps and hold at -66.2 ps, because timing
-repair at global route did not converge and was left to an ECO on the routed
-database, which is not written yet (runs/first_full_pass.rst). The open items
-are listed in `signoff/pending`.
+exist at full size. All 12 bench runs pass on the RTL and on the synthesized
+and final netlists, with line coverage 99.5% and branch coverage 98.8%, and
+the mutant check catches 26 of 30 mutants over all modules and 16 of 20 in
+control logic; CI runs all three. The first full pass (RTL 9b686db, flow
+f9a5d27) reached GDS with 0 routing violations and passes signoff's drc, lvs,
+routing, equiv, structure, crossings, gatesim, power, placement, grid, macros,
+parasitics and corners checks. It misses setup by 35.2 ps at SS (136
+endpoints), hold by up to 70.7 ps in both modes (896 to 1,670 endpoints), slew
+on 6 pins by up to 4.5 ps, and static IR drop (2.99% against 2.5%), because
+timing repair at global route did not converge and the ECO stage on the routed
+database is not written yet (runs/first_full_pass.rst). signoff ran as six
+parallel parts rather than one run; clocks, sdc, constrained, exceptions, rtl,
+mutants on the final sources, goals, faults and record had not reported when
+this was written, and `make signoff` has not been run in one go from a clean
+checkout. The own checks on the final database ran only in part
+(check-floorplan and gds-check pass; the others ran on earlier stages). The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,6 +63,7 @@ are listed in `signoff/pending`.
 | four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | routing | no violation | 0 (signoff routing passes), no antenna rules in the kit (N/A), 1.29 m of wire, 1.47 million vias | first full pass |
+| DRC | no class beyond a stock block's | passes | signoff drc, first full pass |
 | LVS | clean | passes (SRAMs as black boxes) | signoff lvs, first full pass |
 | setup, func, SS | slack >= 0 | -35.2 ps, 136 of 50,130 endpoints, -0.78 ns in all | signoff slack, first full pass |
 | setup, shift, SS | slack >= 0 | met | same |
