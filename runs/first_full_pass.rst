@@ -106,6 +106,9 @@ own: crossings, whose entries named the RTL registers without the netlist's
    * - power
      - pass
      - 88.6 mW on the workload run, 63.2 mW of it in the macros (an estimate from Liberty)
+   * - rtl
+     - fail
+     - ``registers: 10195 of 21608 registers' next states differ from the RTL``, with 2,942 RTL and 2,232 netlist registers without a partner; gatesim and equiv pass, so the pairing of renamed registers is the suspect (not confirmed)
    * - gatesim
      - pass
      - 24 of 24 (synthesized and final netlists, three random starts and all ones)
@@ -122,7 +125,7 @@ own: crossings, whose entries named the RTL registers without the netlist's
      - pass
      -
 
-The clocks, sdc, constrained, exceptions, rtl, mutants, goals, faults and record
+The clocks, sdc, constrained, exceptions, mutants, goals, faults and record
 checks had not reported when this record was written. The diagnosis for the next pass:
 
 - Hold. The tree's skew (245 ps at SS) puts scan neighbours on different
