@@ -29,9 +29,8 @@ routing, equiv, structure, crossings, gatesim, power, placement, grid, macros,
 parasitics and corners checks. It misses setup by 35.2 ps at SS (136
 endpoints), hold by up to 70.7 ps in both modes (896 to 1,670 endpoints), slew
 on 6 pins by up to 4.5 ps and static IR drop (2.99% against 2.5%), and fails
-the RTL-against-netlist proof on registers that synthesis renamed (not yet
-analysed). The timing misses come about because
-timing repair at global route did not converge and the ECO stage on the routed
+the RTL-against-netlist proof (cause not confirmed: registers that synthesis
+renamed are left unpaired). The timing misses come about because timing repair at global route did not converge and the ECO stage on the routed
 database is not written yet (runs/first_full_pass.rst). signoff ran as six
 parallel parts rather than one run; clocks, sdc, constrained, exceptions,
 mutants on the final sources, goals, faults and record had not reported when
