@@ -77,6 +77,10 @@ proc gate_nets {port} {
 # Straight on a register leaf, 50 to 115 um away, they came 60 to 400 ps
 # behind it.
 set macro_pins {}
+set port_gate_nets {}
+foreach port {mclk rclk} {
+  dict set port_gate_nets $port [gate_nets $port]
+}
 foreach entry $macro_clocks {
   lassign $entry iterm port
   dict lappend macro_pins [list [$iterm getInst] $port] $iterm
@@ -86,7 +90,7 @@ dict for {key iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best {}
   set best_distance 0
-  foreach candidate [gate_nets $port] {
+  foreach candidate [dict get $port_gate_nets $port] {
     lassign $candidate net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {

@@ -34,23 +34,9 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # With both corners loaded, the fast timing model takes the slow corner's
 # clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
-set kit $::env(KIT_DIR)
 read_db $results/final.odb
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-  foreach lib [list \
-      asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
-      asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
-    read_liberty -corner $corner $kit/lib/NLDM/$lib
-  }
-}
-foreach macro {fakeram7_256x34 fakeram7_64x256 fakeregfile_128x64} {
-  read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
-}
+set ::liberty_corners $corner
+source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
 
 # parasitics

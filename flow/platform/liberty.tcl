@@ -1,8 +1,13 @@
 set kit $::env(KIT_DIR)
 
-# SS for setup, FF for hold
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# SS for setup, FF for hold; a session that writes one corner's views sets
+# ::liberty_corners to that corner alone
+if {![info exists ::liberty_corners]} {
+  set ::liberty_corners {slow fast}
+}
+define_corners {*}$::liberty_corners
+foreach corner $::liberty_corners {
+  set process [dict get {slow SS fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach lib [list \
         asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
