@@ -137,3 +137,12 @@ checks had not reported when this record was written. The diagnosis for the next
   release, within 3% of the period.
 - IR drop. The north-west corner with the tag-cache word-tag macros needs a
   denser macro grid or more M7 feeds there.
+
+After this pass, liberty.tcl took over the one-corner library list that
+finish.tcl repeated, and cts.tcl traces the clock-gate nets once per clock
+instead of once per macro (commit a465ace). Neither changes what is loaded or
+chosen, but the stages were not rerun, so this pass's databases come from the
+scripts before that commit. At the stop, signoff's timing part (clocks, sdc,
+constrained, exceptions) and project part (mutants on the final sources,
+goals, faults, record) were still running and had printed no verdict for
+those checks; they end with the session.
