@@ -62,6 +62,94 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock nets with a slow edge at registers
+# The builder's subtrees under clock gates can leave a branch buffer with
+# loads 100 um or more apart: in the second full pass sign-off found 72.1 ps
+# at TT against its 60 ps on the 6 registers of one such net
+# (clknet_2_0_0__096530_, loads at (226, 84) and (284 to 302, 18 to 38)).
+# Register and macro clock pins whose slew at SS is above the limit below are
+# fed through buffers placed among them. That net had 81.6 ps at SS for its
+# 72.1 at TT (1.13 to 1), so 60 ps at SS stands for about 53 ps at TT. On the
+# second pass's routed database this split 7 nets with 12 buffers, and the
+# worst clock pin left was 55.9 ps at SS on placement estimates.
+set clock_slew_split 60.0
+
+# Slowest slew, in ps at the current corner, at the register and macro clock
+# pins of a net; 0 when it has none.
+proc clock_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    set pin [get_pins -quiet [$iterm getName /]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Clock nets over the limit lose their loads to one or two new buffers, one at
+# the middle of each group of loads (two groups by nearest of two seeds, the
+# loads farthest apart). A buffer by its loads drives a short wire; the long
+# wire is left between the old driver and the new buffers' inputs.
+proc split_clock_nets {limit} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew [clock_pin_slew $net]
+    if {$slew > $limit} { lappend nets [list $net $slew] }
+  }
+  foreach entry $nets {
+    lassign $entry net slew
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName /] $x $y]
+    }
+    # seeds: the load farthest from the first, and the load farthest from that
+    set far [lindex $loads 0]
+    foreach round {1 2} {
+      set seed $far
+      set best -1
+      foreach load $loads {
+        set d [expr {abs([lindex $load 1] - [lindex $seed 1]) + abs([lindex $load 2] - [lindex $seed 2])}]
+        if {$d > $best} { set best $d; set far $load }
+      }
+    }
+    set groups [dict create]
+    if {[llength $loads] == 1 || $best < 10 * $dbu} {
+      dict set groups 0 $loads
+    } else {
+      foreach load $loads {
+        set da [expr {abs([lindex $load 1] - [lindex $seed 1]) + abs([lindex $load 2] - [lindex $seed 2])}]
+        set db [expr {abs([lindex $load 1] - [lindex $far 1]) + abs([lindex $load 2] - [lindex $far 2])}]
+        dict lappend groups [expr {$da <= $db ? 0 : 1}] $load
+      }
+    }
+    set text {}
+    dict for {group members} $groups {
+      set sx 0; set sy 0; set pins {}
+      foreach load $members {
+        lassign $load pin x y
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+        lappend pins $pin
+      }
+      set n [llength $members]
+      set location [list [expr {$sx / double($n) / $dbu}] [expr {$sy / double($n) / $dbu}]]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+        -location $location -buffer_name clkbuf_split -net_name clknet_split
+      lappend text [format "%d loads at (%.1f, %.1f)" $n {*}$location]
+    }
+    puts [format "clock net %s, %.1f ps at SS: %s" [$net getName] $slew [join $text {; }]]
+  }
+  puts "clock nets split: [llength $nets]"
+}
+split_clock_nets $clock_slew_split
+
 # electrical rules, then setup, then hold with the delay cells freed: the
 # HB cells give a hold fix in one cell where plain buffers take several
 repair_design
@@ -135,3 +223,11 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set worst 0.0
+set worst_net {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set slew [clock_pin_slew $net]
+  if {$slew > $worst} { set worst $slew; set worst_net [$net getName] }
+}
+puts [format "worst register or macro clock pin slew at SS: %.1f ps on %s" $worst $worst_net]
