@@ -151,9 +151,13 @@ proc split_clock_nets {limit} {
 split_clock_nets $clock_slew_split
 
 # electrical rules, then setup, then hold with the delay cells freed: the
-# HB cells give a hold fix in one cell where plain buffers take several
+# HB cells give a hold fix in one cell where plain buffers take several.
+# Setup is repaired to 10 ps: in the second full pass, repaired to 5 ps, the
+# route that follows took 20 ps from the worst endpoint on the flow's own
+# extraction (+5.0 to -15.1 ps, lookup_word[1] to u_tracker/recent[2][0]),
+# and sign-off, 14.6 ps kinder on that path, still found -0.5 ps there.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
