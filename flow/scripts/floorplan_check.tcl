@@ -205,7 +205,8 @@ proc source_port {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # hold repair puts delay cells (HB*) on scan_en as well as buffers
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
