@@ -35,7 +35,8 @@ FOURSTATE_BAD := build/checks/fourstate-bad
 
 fourstate-bad-fails: $(FOURSTATE_CELLS)
 	@mkdir -p $(FOURSTATE_BAD)
-	@sed "s/\.RESETN(mrst_n)/.RESETN(1'b1)/" $(FOURSTATE_NETLIST) > $(FOURSTATE_BAD)/reset_cut.v
+	@awk '/ \\?u_mreset\/sync[12]_n_reg / { flop = 1 } flop && /\.RESETN\(/ { sub(/\.RESETN\([^)]*\)/, ".RESETN(1'"'"'b1)"); flop = 0 } \
+	  { print }' $(FOURSTATE_NETLIST) > $(FOURSTATE_BAD)/reset_cut.v
 	@awk '/ \\?([^ ]*\/)?sweep_busy_reg / { flop = 1 } flop && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); flop = 0; cut++ } \
 	  { print } END { exit !cut }' $(FOURSTATE_NETLIST) > $(FOURSTATE_BAD)/no_sweep.v \
 	  || { echo "fourstate-bad: no sweep_busy register in $(FOURSTATE_NETLIST)"; exit 1; }
