@@ -137,7 +137,7 @@ model:
 
 # sign-off
 
-ci: lint ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails check-chains
+ci: lint synth-recipe-check synth-recipe-bad-fails ci-signoff flow-ci ci-early check-floorplan check-floorplan-bad-fails check-chains
 
 # an unconnected or unknown port of a unit stops here
 lint:

@@ -39,10 +39,21 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# one flop per array element
+# Left to the memory passes, arrays merged their write ports into words as
+# wide as 1,536 bits (entries[1][1535]_reg), and 2,942 registers lost the
+# names that the sign-off proof pairs them by. Mapped here, they keep them.
+memory_map
+
 # generic synthesis, flat
+# The FSM pass stays off. After the early mapping it took the response
+# queue's write_phase, whose next state read_slang makes a small ROM of, for a
+# state machine and recoded it one-hot, reading its own old code, so that
+# reset could not leave the all-zero state: the second full pass's netlist
+# failed every gate-level run (poison status from cycle 465).
 scratchpad -set flatten.separator /
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top $top -flatten -nofsm -noabc -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $top -nofsm -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt_clean -purge
 
 # clock gates on every enable, with the test enable on scan_en

@@ -1,4 +1,4 @@
-.PHONY: fourstate fourstate-bad-fails targets targets-bad targets-bad-fails
+.PHONY: fourstate fourstate-bad-fails targets targets-bad targets-bad-fails synth-recipe synth-recipe-check synth-recipe-bad-fails
 
 # four-state simulation of a netlist after reset
 
@@ -77,4 +77,27 @@ targets-bad-fails:
 	  echo "targets-bad: failed on the moved pin as it must"; \
 	else \
 	  echo "targets-bad: failed without reaching the moved pin (see $(TARGETS_BAD).log)"; exit 1; \
+	fi
+
+# the synthesis recipe against write_phase's RTL, and the recipe without
+# -nofsm, which the proof must fail
+SYNTH_RECIPE := build/checks/synth-recipe
+
+synth-recipe:
+	@mkdir -p $(SYNTH_RECIPE)
+	sed "s/@OPTIONS@/$(RECIPE_OPTIONS)/g" tests/synth/recipe.ys > $(SYNTH_RECIPE)/recipe$(RECIPE_OPTIONS).ys
+	yosys -q -l $(SYNTH_RECIPE)/recipe$(RECIPE_OPTIONS).log -s $(SYNTH_RECIPE)/recipe$(RECIPE_OPTIONS).ys
+
+synth-recipe-check:
+	@$(MAKE) --no-print-directory synth-recipe RECIPE_OPTIONS=-nofsm > /dev/null 2>&1 \
+	  && echo "synth-recipe: write_phase matches the RTL with -nofsm" \
+	  || { echo "synth-recipe: write_phase differs from the RTL with -nofsm (build/checks/synth-recipe)"; exit 1; }
+
+synth-recipe-bad-fails:
+	@if $(MAKE) --no-print-directory synth-recipe RECIPE_OPTIONS= > /dev/null 2>&1; then \
+	  echo "synth-recipe passed the recipe without -nofsm"; exit 1; \
+	elif grep -q "proof did fail" $(SYNTH_RECIPE)/recipe.log; then \
+	  echo "synth-recipe-bad: the recipe without -nofsm fails the proof as it must"; \
+	else \
+	  echo "synth-recipe-bad: failed without reaching the proof (build/checks/synth-recipe/recipe.log)"; exit 1; \
 	fi
