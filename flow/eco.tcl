@@ -156,7 +156,10 @@ split_clock_nets $clock_slew_split
 # route that follows took 20 ps from the worst endpoint on the flow's own
 # extraction (+5.0 to -15.1 ps, lookup_word[1] to u_tracker/recent[2][0]),
 # and sign-off, 14.6 ps kinder on that path, still found -0.5 ps there.
-repair_design
+# Slew is repaired to 25% inside the limit, because the route after the
+# repair changes the wires: in the third full pass it took net21362 (BUFx10,
+# 111 loads, the same 23 fF of wire) from 292 to 357 ps against 320.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -verbose
