@@ -157,3 +157,48 @@ Runs
      - 0
      - 0 (router)
      - 29,527 (62%)
+   * - third full pass, repair after placement
+     - 9b686db, flow 9cc82ce
+     - repair and detailed placement
+     - -25.2
+     - -4.6
+     - -6.2 (ideal clocks)
+     - not run
+     - not run
+     - 26,937 (57%)
+   * - third full pass, clock trees
+     - 9b686db, flow 9cc82ce
+     - clock trees and repair
+     - 0.0 (placement parasitics)
+     - 0.0
+     - -37.9 (FF)
+     - not run
+     - not run
+     - 29,692 (62%)
+   * - third full pass, global route
+     - 9b686db, flow 9cc82ce
+     - global route, electrical repair only
+     - -31.3
+     - -2.0
+     - -33.9 (FF)
+     - 0
+     - not run
+     - 
+   * - third full pass, routed and extracted, before the ECO
+     - 9b686db, flow 9cc82ce
+     - detailed route
+     - -66.5
+     - -1.8
+     - -38.4 (FF)
+     - 0
+     - 0 (router)
+     - 
+   * - third full pass, after the ECO (extracted)
+     - 9b686db, flow 9cc82ce
+     - ECO, detailed route of the whole block
+     - +1.1 (flow view)
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0 (router)
+     - 29,709 (62%)
