@@ -10,7 +10,7 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
 ![Routed block, M2 to M7](doc/img/routed.png)
 
-The routed block of the first full pass (RTL 9b686db, flow f9a5d27), drawn
+The routed block of the third full pass (RTL 9b686db, flow 9cc82ce), drawn
 from its GDS by `make picture`: M7 straps and signal wires in magenta over the
 line-buffer macros at the north-east, M6 in lilac, M5 in orange, M4 in green.
 The placed picture with flops coloured by unit is in `doc/img/placed.png`.
@@ -19,54 +19,55 @@ The placed picture with flops coloured by unit is in `doc/img/placed.png`.
 147.15 um, 2.2:1, long edge south), from the frozen netlist's area at 51.3%
 starting utilization (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The RTL, bench, models and the whole flow to GDS
-exist at full size, with an ECO stage on the routed database. The second full
-pass (`make signoff` from a clean checkout, flow 71cc9ed, runs/second_full_pass.rst)
-closed hold in both modes at every corner and the slew limit, and left setup
--0.5 ps on one endpoint at SS; with the ECO's write order mended (edf405a), drc
-and lvs pass. That pass's synthesis mapped register arrays early; its netlist
-failed all 24 gatesim runs and 2 registers of the RTL proof
-(`u_response_queue.write_phase`), so IR drop and power could not be measured,
-and the change is reverted. The committed flow has not been run end to end
-since the revert, and neither signoff run of that pass printed its verdict
-line before the session ended (routing, power, goals, faults and record
-outstanding). Clock slew at TT misses on 6 clock pins (72.1 against 60 ps).
-The open items are listed in `signoff/pending`. The first full pass (RTL
-9b686db, flow f9a5d27) is recorded in runs/first_full_pass.rst.
+**Status: not signed off.** The third full pass (`make signoff` from a clean
+checkout, flow 9cc82ce, runs/third_full_pass.rst) reached GDS and ran the
+full sign-off in both modes at every corner. Setup and hold are met in both
+modes at every corner, and drc, lvs, gatesim (24 of 24), power, coverage and
+mutants pass. It misses the slew limit on 34 to 42 pins (worst 349.6 ps at FF
+against 320), the RTL proof (registers of merged arrays have no partner by
+name), the two line rates at 32 tracker entries, and the own four-state run
+on the final netlist (`scan_out[0]` unknown after reset). When this was written the sign-off run was still in its last timing audit, so its clocks, sdc, constrained, exceptions, macros, routing, ir, goals and record checks had printed no result and the run no verdict line. The
+open items are listed in `signoff/pending`.
+
+Two flow changes after that pass have not been run through the flow yet:
+synthesis maps register arrays early with the FSM pass off (9b54924), which
+mends the cause of the second pass's gatesim and rtl misses, and the ECO
+repairs slew 25% inside the limit (b56cbbc). Earlier passes are recorded in
+runs/first_full_pass.rst and runs/second_full_pass.rst.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -11.7 ps (TNS -0.16 ns) after repair, ideal clocks, scan flops in; 0.0 after the tree (placement parasitics); -65.5 ps (TNS -6.1 ns) at global route | first full pass, 9b686db with flow f9a5d27 |
-| hold at FF | slack >= 0 | -97.8 ps after the tree, -66.2 ps at global route | first full pass |
-| clock skew and insertion delay | recorded | mclk 245.5 ps skew, 479.1 ps mean latency (429.7 to 559.3); rclk 84.9 ps and 146.1 ps, at SS | `make targets` on the tree database, first full pass |
-| cells | 100,000 planned (locked), 50,000 estimated | 102,670 after synthesis at `TRACKER_ENTRIES` 32 | fourth placement, 9b686db |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -25.2 ps (TNS -4.6 ns) after repair, ideal clocks; 0.0 after the tree (placement parasitics); -31.3 ps at global route; -66.5 ps routed before the ECO, +1.1 ps after it (flow extraction) | third full pass, flow 9cc82ce |
+| hold at FF | slack >= 0 | -37.9 ps after the tree, -33.9 ps at global route, -38.4 ps routed, +4.0 ps after the ECO (flow extraction) | third full pass, flow 9cc82ce |
+| clock skew and insertion delay | recorded | mclk 261.9 ps skew, 477.1 ps mean latency (418.4 to 526.0); rclk 86.6 ps and 147.2 ps, at SS on placement parasitics | `make targets` on the final database, third full pass, flow 9cc82ce |
+| cells | 100,000 planned (locked), 50,000 estimated | 102,670 after synthesis at `TRACKER_ENTRIES` 32, 127,648 instances routed | third full pass, flow 9cc82ce |
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
-| outline | 2.2:1, long edge south, 50% | die 325.89 x 149.31 um, core 323.73 x 147.15 um; 51.3% at floorplan, 61.4% routed with 127,849 cells | signoff placement, first full pass |
-| SLVT share | at most 28% | 3.3% of instances | `make targets` on the tree database, first full pass |
-| static IR drop | at most 2.5% per rail | 2.99% VDD, 2.98% VSS in the first pass, missed; the grid has since denser straps (own run: 7.6 mV from the macros); not measured in the second pass | signoff ir, first full pass |
-| power | recorded | 88.6 mW on the workload run (macros 63.2, clock 9.5, leakage 2.0 at TT); macro power is an estimate from Liberty | signoff power, first full pass |
-| grid share of M5 / M6 / M7 tracks | recorded | 5.4% / 7.7% / 6.3% | `make targets`, same |
+| outline | 2.2:1, long edge south, 50% | die 325.89 x 149.31 um, core 323.73 x 147.15 um; 51.3% at floorplan, 62.4% routed | `make targets`, third full pass, flow 9cc82ce |
+| SLVT share | at most 28% | 3.8% of instances | `make targets` on the final database, third full pass, flow 9cc82ce |
+| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.96 mV); first pass 2.99% and 2.98% on the old grid | sign-off's ir run logs, third full pass, flow 9cc82ce |
+| power | recorded | 88.7 mW in all, the total of sign-off's grid run on the workload activity (signoff power passes); macro power is an estimate from Liberty | sign-off's ir run logs, third full pass, flow 9cc82ce |
+| grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, third full pass, flow 9cc82ce |
 | `word_ops_per_kcycle` | >= 990 | 990 | bench workload run, 64e7ba0 |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 776, missed at 32 entries | same |
 | `channel_lines_per_kcycle` | >= 990 | 921, missed at 32 entries | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL; 12 of 12 on the synthesized netlist from four starts | `make sim`, 64e7ba0; signoff gatesim on synth.v |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL; gatesim 24 of 24 on the synthesized and final netlists | `make sim`, 64e7ba0; signoff gatesim, third full pass, flow 9cc82ce |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff coverage, a817d14 |
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
-| four-state simulation | no unknown control output after reset | none in 417 cycles | `make fourstate` on the synthesized netlist |
+| four-state simulation | no unknown control output after reset | none on the synthesized netlist; on the final netlist `scan_out[0]` is unknown from mclk cycle 4 (chain 0 ends on a flop without reset), missed | `make fourstate`, third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
-| routing | no violation | 0 (signoff routing passes), no antenna rules in the kit (N/A), 1.29 m of wire, 1.47 million vias | first full pass |
-| DRC | no class beyond a stock block's | passes | signoff drc, first full pass |
-| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, first full pass |
-| setup, func, SS | slack >= 0 | -0.5 ps, 1 of 49,992 endpoints (first pass -35.2 ps, 136 endpoints) | signoff slack, second full pass, flow 71cc9ed |
-| setup, shift, SS | slack >= 0 | met | same |
-| hold, func, SS / TT / FF | slack >= 0 | met at every corner (first pass -68.5 / -70.7 / -70.5 ps) | signoff slack, second full pass |
+| routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; sign-off routing had not reported when this was written | third full pass, flow 9cc82ce |
+| DRC | no class beyond a stock block's | passes | signoff drc, third full pass, flow 9cc82ce |
+| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, third full pass, flow 9cc82ce |
+| setup, func, SS / TT / FF | slack >= 0 | met at every corner (second pass -0.5 ps at SS) | signoff slack, third full pass, flow 9cc82ce |
+| setup, shift, SS / TT / FF | slack >= 0 | met at every corner | same |
+| hold, func, SS / TT / FF | slack >= 0 | met at every corner | same |
 | hold, shift, SS / TT / FF | slack >= 0 | met at every corner | same |
-| slew | at most 320 ps | no pin over (first pass: 6, worst 324.5 ps) | signoff electrical, second full pass |
-| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, first full pass |
+| slew | at most 320 ps | 37 / 34 / 42 pins over at SS / TT / FF in each mode, worst 349.6 ps at FF (`_144299_/B`), missed | signoff electrical, third full pass, flow 9cc82ce |
+| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, third full pass, flow 9cc82ce |
 
 The run records are in `runs/`.
 
@@ -94,7 +95,7 @@ model checks need rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make ci` | the test command: a Yosys proof of the synthesis recipe on the response queue's write-phase logic (and of its failure without `-nofsm`), `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement |
 | `make gds` | everything after repair: clock trees, routing, fill, views, GDS |
 | `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin |
