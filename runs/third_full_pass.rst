@@ -6,7 +6,8 @@ empty build folder: synthesis, floorplan, grid, scan flops, global placement,
 stitching, repair, clock trees, routing, the ECO stage, fill and views, GDS,
 then ``signoff run signoff/ems.toml`` (every check, both modes, every corner)
 and the project's own checks on the final database and netlist. The make was
-pinned to cores 0 to 7 up to the ECO stage and to cores 0 to 14 from then on.
+pinned to cores 0 to 7 until a few minutes into the ECO stage and to cores 0 to
+14 from then on.
 
 The clone was made at d04c84e and followed the main branch to 9cc82ce before
 sign-off started. The commits after d04c84e change ``flow/eco.tcl`` (pulled
@@ -92,29 +93,33 @@ register or macro clock pin slew after the ECO route is 57.4 ps at SS
 Sign-off
 --------
 
-``signoff run signoff/ems.toml --record`` started at 19:08 and had run for
-two hours when this record was written. Its long timing audits run one at a
-time with one thread (func at SS from 21:00, after the ir runs), so the last
-group had not reported. What it printed:
+``signoff run signoff/ems.toml --record`` ran from 19:08 to 22:05 (10,621 s).
+Its long timing audits run one at a time on one thread, about 50 minutes
+each at SS. Its verdict line::
+
+  SIGNOFF OPEN ems (not signed off): 25 passed; open: rtl, electrical, goals;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 - pass: lock, design, size, structure, bench (16 of 16), coverage, equiv,
   placement, crossings, lvs, mutants, grid, gatesim (24 of 24 on both
-  netlists), drc, parasitics, slack (42 of 42: setup and hold met in both
-  modes at every corner), corners and power; N/A: frozen, rebuilt, antenna.
+  netlists), drc, parasitics, slack (42 of 42), corners, power (88.7 mW),
+  ir (1.14% at worst, 7.97 mV on VSS; VDD 1.09%), macros, exceptions,
+  constrained, clocks (worst clock slew 51.5 ps against 60 at TT), sdc and
+  routing.
+- Slack, worst per corner: setup 8.8 / 199.4 / 291.0 ps at SS / TT / FF in
+  func and 740.5 / 829.8 / 876.1 ps in shift; hold 10.1 / 7.9 / 0.05 ps in
+  both modes.
 - electrical, open: slew over 320 ps on 37 pins at SS, 34 at TT and 42 at FF
   in each mode, worst ``_144299_/B`` at 335.5 / 334.3 / 349.6 ps.
 - rtl, open: 10,189 of 21,610 registers and 1,394 of 2,116 macro inputs
   differ from the RTL in the proof, the first pass's figures within a few
   registers. The synthesis of this pass is the first pass's.
-- Not reported yet: exceptions, constrained, clocks, sdc, macros, routing,
-  ir, goals, faults and record. The ir runs had ended; their logs give a
-  worst drop of 7.65 mV (1.09%) on VDD and 7.96 mV (1.14%) on VSS, against
-  2.5%, with 88.7 mW in all. The first pass's 2.99% came from the old grid.
+- goals, open: read and channel line rates 776 and 921 against 990.
+- record: 19 figures written to ``runs/signoff.csv``.
 
 The pending rows were set before sign-off from the ECO's own figures:
 electrical was added, and slack, clocks, ir, gatesim and record were
-removed. Slack and gatesim have since passed; for the other three the run
-had not reported.
+removed. Every check behind a removed row passed, so the verdict is OPEN.
 
 Before and after
 ----------------
@@ -139,17 +144,18 @@ Before and after
      - 34 to 42 pins
    * - clock slew at TT
      - 72.1 ps on 6 pins (limit 60)
-     - not reported yet; 57.4 ps at SS on the flow's view
+     - 51.5 ps at worst, passes
    * - IR drop
      - not measured
-     - 1.09% VDD, 1.14% VSS (tool logs)
+     - 1.09% VDD, 1.14% VSS
 
 Own checks
 ----------
 
 The own checks ran on the final database and netlist in a second make in the
-same clone (``make own-checks``, cores 12 to 14) while sign-off was running,
-since the make of record runs them only after sign-off ends.
+same clone (``make own-checks``, cores 12 to 14) while sign-off was running.
+The make of record runs them again after sign-off; that run was still going
+when this record was written.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ modes at every corner, and drc, lvs, gatesim (24 of 24), power, coverage and
 mutants pass. It misses the slew limit on 34 to 42 pins (worst 349.6 ps at FF
 against 320), the RTL proof (registers of merged arrays have no partner by
 name), the two line rates at 32 tracker entries, and the own four-state run
-on the final netlist (`scan_out[0]` unknown after reset). When this was written the sign-off run was still in its last timing audit, so its clocks, sdc, constrained, exceptions, macros, routing, ir, goals and record checks had printed no result and the run no verdict line. The
+on the final netlist (`scan_out[0]` unknown after reset). The verdict is `SIGNOFF OPEN ems (not signed off): 25 passed; open: rtl, electrical, goals`. The
 open items are listed in `signoff/pending`.
 
 Two flow changes after that pass have not been run through the flow yet:
@@ -46,8 +46,8 @@ runs/first_full_pass.rst and runs/second_full_pass.rst.
 | `TRACKER_ENTRIES` | 16 to 48 | 32 | trial synthesis |
 | outline | 2.2:1, long edge south, 50% | die 325.89 x 149.31 um, core 323.73 x 147.15 um; 51.3% at floorplan, 62.4% routed | `make targets`, third full pass, flow 9cc82ce |
 | SLVT share | at most 28% | 3.8% of instances | `make targets` on the final database, third full pass, flow 9cc82ce |
-| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.96 mV); first pass 2.99% and 2.98% on the old grid | sign-off's ir run logs, third full pass, flow 9cc82ce |
-| power | recorded | 88.7 mW in all, the total of sign-off's grid run on the workload activity (signoff power passes); macro power is an estimate from Liberty | sign-off's ir run logs, third full pass, flow 9cc82ce |
+| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.97 mV); first pass 2.99% and 2.98% on the old grid | signoff ir, third full pass, flow 9cc82ce |
+| power | recorded | 88.7 mW on the workload run (macros 63.2, clock 9.7, leakage 2.0 at TT); macro power is an estimate from Liberty | signoff power, third full pass, flow 9cc82ce |
 | grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, third full pass, flow 9cc82ce |
 | `word_ops_per_kcycle` | >= 990 | 990 | bench workload run, 64e7ba0 |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
@@ -59,12 +59,11 @@ runs/first_full_pass.rst and runs/second_full_pass.rst.
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
 | four-state simulation | no unknown control output after reset | none on the synthesized netlist; on the final netlist `scan_out[0]` is unknown from mclk cycle 4 (chain 0 ends on a flop without reset), missed | `make fourstate`, third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
-| routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; sign-off routing had not reported when this was written | third full pass, flow 9cc82ce |
+| routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; signoff routing passes | third full pass, flow 9cc82ce |
 | DRC | no class beyond a stock block's | passes | signoff drc, third full pass, flow 9cc82ce |
 | LVS | clean | passes (SRAMs as black boxes) | signoff lvs, third full pass, flow 9cc82ce |
-| setup, func, SS / TT / FF | slack >= 0 | met at every corner (second pass -0.5 ps at SS) | signoff slack, third full pass, flow 9cc82ce |
-| setup, shift, SS / TT / FF | slack >= 0 | met at every corner | same |
-| hold, func, SS / TT / FF | slack >= 0 | met at every corner | same |
+| setup, func, SS / TT / FF | slack >= 0 | worst 8.8 / 199.4 / 291.0 ps in func, 740.5 / 829.8 / 876.1 ps in shift (second pass -0.5 ps at SS in func) | signoff slack, third full pass, flow 9cc82ce |
+| hold, func, SS / TT / FF | slack >= 0 | worst 10.1 / 7.9 / 0.05 ps, the same in shift | same |
 | hold, shift, SS / TT / FF | slack >= 0 | met at every corner | same |
 | slew | at most 320 ps | 37 / 34 / 42 pins over at SS / TT / FF in each mode, worst 349.6 ps at FF (`_144299_/B`), missed | signoff electrical, third full pass, flow 9cc82ce |
 | GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, third full pass, flow 9cc82ce |
