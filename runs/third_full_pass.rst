@@ -154,8 +154,9 @@ Own checks
 
 The own checks ran on the final database and netlist in a second make in the
 same clone (``make own-checks``, cores 12 to 14) while sign-off was running.
-The make of record runs them again after sign-off; that run was still going
-when this record was written.
+The make of record ran them again after sign-off. It had passed
+check-floorplan, its twin, check-chains and scan-sim when it was stopped at
+the end of the session, so its own exit status is not recorded.
 
 .. list-table::
    :header-rows: 1
