@@ -170,7 +170,8 @@ the end of the session, so its own exit status is not recorded.
    * - scan-sim and its damaged twin
      - pass, and the twin fails as it must
    * - fourstate
-     - fails: ``scan_out`` bit 0 is unknown from mclk cycle 4, because chain 0
+     - passes on the synthesized netlist (417 cycles, run after sign-off with
+       ``FOURSTATE_NETLIST=build/flow/ems/synth.v``); on the final netlist it fails: ``scan_out`` bit 0 is unknown from mclk cycle 4, because chain 0
        ends on ``scrub_line[18]_reg``, a data flop without reset
    * - fourstate-bad-fails
      - pass (the reset cut fails on ``mreq_ready``; the missing sweep fails

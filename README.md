@@ -57,7 +57,7 @@ runs/first_full_pass.rst and runs/second_full_pass.rst.
 | bench runs | 12 of 12 pass | 12 of 12 on the RTL; gatesim 24 of 24 on the synthesized and final netlists | `make sim`, 64e7ba0; signoff gatesim, third full pass, flow 9cc82ce |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | signoff coverage, a817d14 |
 | mutants | 26 of 30 over all, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, 64e7ba0 |
-| four-state simulation | no unknown control output after reset | none on the synthesized netlist; on the final netlist `scan_out[0]` is unknown from mclk cycle 4 (chain 0 ends on a flop without reset), missed | `make fourstate`, third full pass, flow 9cc82ce |
+| four-state simulation | no unknown control output after reset | none in 417 cycles on the synthesized netlist; on the final netlist `scan_out[0]` is unknown from mclk cycle 4 (chain 0 ends on a flop without reset), missed | `make fourstate`, third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 21 of 21 counterexamples | `make model` on fa67075 |
 | routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; signoff routing passes | third full pass, flow 9cc82ce |
 | DRC | no class beyond a stock block's | passes | signoff drc, third full pass, flow 9cc82ce |
