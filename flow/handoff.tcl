@@ -216,4 +216,9 @@ port_slacks nominal
 # delay for the chip's clock tree synthesis, and OpenSTA applies them only
 # where the chip's clocks are ideal.
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ems_${mode}_$suffix -cell_name ems $handoff/ems_${mode}_$suffix.lib
+set model $handoff/ems_${mode}_$suffix.lib
+write_timing_model -library_name ems_${mode}_$suffix -cell_name ems $model
+
+# write_timing_model builds each clock-to-output arc from the late arrival
+# alone, which makes hold at the outputs optimistic at the chip
+source $::env(FLOW_DIR)/scripts/hold_arcs.tcl
