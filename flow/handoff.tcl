@@ -221,4 +221,4 @@ write_timing_model -library_name ems_${mode}_$suffix -cell_name ems $model
 
 # write_timing_model builds each clock-to-output arc from the late arrival
 # alone, which makes hold at the outputs optimistic at the chip
-source $::env(FLOW_DIR)/scripts/hold_arcs.tcl
+source $::env(FLOW_DIR)/scripts/output_arcs.tcl
