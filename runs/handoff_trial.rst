@@ -450,6 +450,177 @@ and wrote its model. Its figures were not compared, since the read-back
 reads the functional models only. No SPEF, FF shift model or manifest was
 written on this stand-in, and no routed database has been read back.
 
+Clock-to-output arcs
+--------------------
+
+Output hold was the read-back's last failure. The read-back was run again on
+the 32-entry stand-in and on a second stand-in from the current RTL, the
+44-entry tree with its chains reordered by clock leaf (run record *Scan chains
+reordered by clock leaf*, SHA-256 bbf8be8c...), with the ``cts_chains.txt``
+written beside it. Both were timed on placement parasitics with one thread a
+session, two sessions at a time. With the models as written, the read-back
+failed 5 checks at SS and 4 at FF on the 32-entry stand-in, and 8 at SS and
+5 at FF on the 44-entry one.
+
+Cause
+~~~~~
+
+OpenSTA's model writer (``MakeTimingModel``) collects the early and the late
+arrival at each output for each clock edge, but builds the clock-to-output
+arc from the late one alone, for setup and hold alike. Its load table is that
+arrival at no load plus the load dependence of the output's driving cell,
+taken from the cell's table at its lumped load. On a port net with wire this
+differs from the block's own timing of the same net. At 5 fF the written late
+table of ``swb_data[585]`` gave 571.1 ps against the block's 555.4 ps on the
+32-entry stand-in, and ``mreq_ready`` 660.7 against 659.8 ps.
+
+Whether OpenSTA times one pin pair from two groups was first tried on a small
+hand-written Liberty cell with two ``rising_edge`` groups between one clock
+pin and one output (100 and 60 ps rising, 120 and 90 ps falling). OpenSTA
+read both groups but timed both arcs from the first one, for setup and hold,
+in either order, because it matches arc sets by their pins, type and
+conditions. With an ``sdf_cond`` on
+the second group it kept both and took 100 and 120 ps for setup and 60 and
+90 ps for hold. A ``when`` condition did the same, but a case analysis at
+the chip can disable a conditional arc.
+
+Moving the written tables by the early-late difference at 5 fF, in a copy
+with an ``sdf_cond``, fixed FF on the 32-entry stand-in but left ``swb`` and
+``scmd`` output hold 13.5 and 12.1 ps optimistic at SS. Both arcs inherited
+the written table's error, which output setup had so far hidden, because the
+worst setup and hold ports of an interface differ.
+
+Fix
+~~~
+
+After ``write_timing_model`` each model session now sources
+``flow/scripts/output_arcs.tcl``. It sets every output's load in turn to
+each value on the model's load axes, times the block, and records the early
+and late arrival at every output for each clock edge. It then fills the
+written clock-to-output group with the late arrivals and adds a copy, marked
+``sdf_cond : "early"``, with the early ones. The transition tables are kept
+as written. The session log gives the number of copies and, for each output,
+how far both groups moved from the written table::
+
+   output arc swb_data[585] mclk ^ late: -15.7 to -3.7 ps
+   output arc swb_data[585] mclk ^ early: -43.7 to -31.4 ps
+   output arcs: 733 early clock-to-output arcs added to .../ems_func_ss.lib
+
+The 44-entry stand-in gets 734 copies at each corner. The sessions take
+about 12 s longer (user time). The script stops when the model has an
+input-to-output arc, which it does not copy and ``ems`` does not have.
+
+.. list-table:: Output hold at no derate, worst slack by interface (ps)
+   :header-rows: 1
+
+   * - stand-in
+     - interface
+     - SS block
+     - SS top, before
+     - SS top, after
+     - FF block
+     - FF top, before
+     - FF top, after
+   * - 32-entry
+     - ``mreq``
+     - 164.6
+     - 189.5
+     - 164.6
+     - 85.1
+     - 98.6
+     - 85.1
+   * - 32-entry
+     - ``mrsp``
+     - 82.6
+     - 112.6
+     - 82.6
+     - 36.8
+     - 52.0
+     - 37.0
+   * - 32-entry
+     - ``swb``
+     - 63.7
+     - 105.1
+     - 63.9
+     - 27.7
+     - 48.8
+     - 26.9
+   * - 32-entry
+     - ``scmd``
+     - 111.4
+     - 150.7
+     - 111.5
+     - 53.7
+     - 73.3
+     - 53.7
+   * - 32-entry
+     - ``reg``
+     - 92.4
+     - 106.3
+     - 92.5
+     - 41.4
+     - 47.5
+     - 41.4
+   * - 44-entry
+     - ``mreq``
+     - 137.1
+     - 163.8
+     - 137.1
+     - 74.3
+     - 88.7
+     - 74.3
+   * - 44-entry
+     - ``mrsp``
+     - 70.3
+     - 99.0
+     - 70.3
+     - 30.5
+     - 44.7
+     - 30.5
+   * - 44-entry
+     - ``swb``
+     - 92.6
+     - 131.9
+     - 93.5
+     - 43.3
+     - 60.5
+     - 43.4
+   * - 44-entry
+     - ``scmd``
+     - 158.1
+     - 198.6
+     - 158.1
+     - 85.4
+     - 105.6
+     - 85.4
+   * - 44-entry
+     - ``reg``
+     - 96.7
+     - 111.8
+     - 96.7
+     - 44.4
+     - 51.2
+     - 44.4
+
+On the 44-entry stand-in at SS output setup had also failed, pessimistic by
+15.5 ps on ``swb``, 12.1 ps on ``scmd`` and 10.8 ps on ``reg``. It now
+agrees within 0.5 ps. ``make handoff-readback`` passes all 22 checks at SS
+and FF on both stand-ins, every output within 0.9 ps and every input within
+0.1 ps as before, so the 10 ps tolerance stays.
+
+With the chip's 5% derate on the model's arcs, output hold at the top is now
+pessimistic against the block's derated figure, by 18.7 to 22.7 ps on
+``mclk`` at SS, 12.4 to 15.3 ps at FF and 3.2 to 5.1 ps on ``rclk``. The arcs
+hold the block's clock tree, which the derate shortens, while the top counts
+the budgets from the reference register at no derate.
+
+Only the functional models were read back. The SS shift session ran once on
+the 44-entry stand-in with the script (750 copies, the 16 ``scan_out`` among
+them) and was not compared. No routed
+database or extracted SPEF has been read back, and the load dependence of
+the block's timing on extracted parasitics may differ from that on placement
+parasitics.
+
 Checks seen to fail
 -------------------
 
