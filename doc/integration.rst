@@ -454,8 +454,8 @@ neither. The chip must therefore count the budgets as follows.
    * - propagated
      - the budget plus the reference register's arrival after the clock pin,
        late for setup and early for hold (printed by each model session)
-     - within 0.1 ps on the inputs and 8.1 ps on output setup, at no derate
-       on a stand-in with a clock tree (output hold below)
+     - within 0.1 ps on the inputs and 0.9 ps on the outputs, at no derate
+       on two stand-ins with a clock tree
    * - ideal
      - the budget alone
      - optimistic by the distance from the reference register to the
@@ -472,11 +472,25 @@ that stand-in was optimistic on every ``mclk`` input, by 42 to 73 ps at SS
 and 27 to 42 ps at FF. The input budgets above are therefore the binding
 figures, which the block's sign-off covers with its derate.
 
-Each clock-to-output arc holds the late arrival alone, so hold at the outputs
-is optimistic by the difference between the block's early and late timing of
-one path. The kit's pin capacitance ranges make that about 5% (14 to 41 ps at
-SS and 6 to 21 ps at FF at no derate on the stand-in). At FF the chip's own 5%
-early derate on the ``ems`` arcs covers it to within 5.5 ps.
+Each output has two clock-to-output groups for each clock pin: the one that
+``write_timing_model`` writes, which holds the block's late arrival, and a
+copy marked ``sdf_cond : "early"``, which holds the early one. OpenSTA times
+setup from the larger and hold from the smaller. It keeps the two apart only
+by the ``sdf_cond``, so a tool that merges groups of one pin pair and type
+would lose one of them. ``write_timing_model`` itself builds the arc from the
+late arrival alone, with a load table that does not follow the block's own
+timing of a port net with wire (15.7 ps high at 5 fF on one output of a
+stand-in). The model session therefore times the block again with each load
+of the model's load axes on every output and writes the measured late and
+early arrivals into the delay tables of the two groups. The transition tables
+are kept as written. In this kit the early arrival is about 5% below the late
+one because of the pin capacitance ranges of the cell libraries, 14 to 41 ps
+at SS and 6 to 21 ps at FF on the stand-ins.
+
+With the chip's 5% derate at both levels, output timing from the model is
+pessimistic by up to 24 ps at SS, because the derate also scales the block's
+clock tree inside each arc while the budgets count from the reference
+register at no derate.
 
 No port arc passes an SRAM, since every port is a flop at the pin, so the
 SRAMs' typical-only timing does not reach the model.
@@ -496,9 +510,9 @@ top places the abstract and times ``ems`` from ``ems_func_ss.lib`` (from
 the same budgets, counted from the reference register. It fails when the
 worst slack at any interface differs from the block's own at no derate by more
 than 10 ps, and prints the figures with the 5% derate beside them. It has run
-only on stand-ins from before routing. On the one with a clock tree every
-input agreed within 0.1 ps and every output setup within 8.1 ps, and output
-hold failed at both corners for the reason given above.
+only on stand-ins from before routing, on placement parasitics. On the two
+with a clock tree (32 and 44 tracker entries) it passed every check at SS and
+FF, with every input within 0.1 ps and every output within 0.9 ps.
 
 Abstract
 --------

@@ -192,13 +192,12 @@ model checks need rumur (Debian package `rumur`).
   after 14,474 of them (runs/fourth_full_pass.rst).
 - No bench test aims at the line buffer's order between a D0 read and a
   writeback read in one bank; the workload run's load window meets it once.
-- The hand-off's read-back (`make handoff-readback`) fails on output hold.
-  On a stand-in with a clock tree the models agree with the block within
-  0.1 ps on every input and 8.1 ps on output setup, but OpenSTA writes each
-  clock-to-output arc from the late arrival alone, so output hold at the top
-  is 14 to 41 ps optimistic at SS and 6 to 21 ps at FF. The models carry no
-  derate, and a chip's derate does not reach their input checks. The
-  read-back has not run on a routed database.
+- The hand-off's read-back (`make handoff-readback`) has run only on
+  stand-ins with a clock tree and placement parasitics, where it passes at SS
+  and FF. OpenSTA writes each clock-to-output arc from the late arrival
+  alone, so the model sessions rewrite those arcs from the block's own late
+  timing and add an early copy for hold. The models carry no derate, and a
+  chip's derate does not reach their input checks.
 - Fed only at the ends of its M7 straps, as a chip grid that reaches them only
   at the block's north and south edges would feed them, the block's average
   static drop rose from 2.8 to 49 mV in an own estimate at 139 mW (hand-off
