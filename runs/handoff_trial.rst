@@ -460,7 +460,7 @@ reordered by clock leaf*, SHA-256 bbf8be8c...), with the ``cts_chains.txt``
 written beside it. Both were timed on placement parasitics with one thread a
 session, two sessions at a time. With the models as written, the read-back
 failed 5 checks at SS and 4 at FF on the 32-entry stand-in, and 8 at SS and
-5 at FF on the 44-entry one.
+4 at FF on the 44-entry one.
 
 Cause
 ~~~~~
