@@ -130,11 +130,15 @@ sim:
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module ems_tb \
 	  -Irtl -Mdir $(BENCH_DIR) model/macros/*.sv $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
-	@for run in $(BENCH_RUNS); do \
-	  printf '%-40s ' "$$run"; \
-	  $(BENCH_DIR)/Vems_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $(BENCH_DIR)/$$run.log 2>&1; \
-	  tail -1 $(BENCH_DIR)/$$run.log; \
-	done
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  $(BENCH_DIR)/Vems_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $$log 2>&1; code=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf '%-40s %s\n' "$$run" "$${verdict:-no verdict (exit $$code)}"; \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -qE '^BENCH (FAIL|ERROR)|%Error|Assertion failed' $$log; then \
+	    grep -E '^BENCH ERROR|%Error|Assertion failed' $$log | head -5 | sed 's/^/    /'; status=1; \
+	  fi; \
+	done; exit $$status
 
 # tracker entry lives and line-buffer ports on the workload's line streams, outside CI
 probe:
