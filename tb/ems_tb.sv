@@ -1376,6 +1376,82 @@ module ems_tb;
     resident_lines.delete();
   endtask
 
+  // Three fills wait for their tag-cache allocation at once, which free-running traffic does not
+  // reach because each allocation ends before the next fill. The line of entry 0 brings an
+  // uncorrectable error while 24 loads are parked on it, so its allocation waits until they have
+  // drained, and meanwhile a load in entry 32 and a forwarded load in entry 43 (the entry that only
+  // the walker's reserve reaches) get their fills. Stores whose write commands are held fill the
+  // entries between, so the tracker is full with few responses outstanding. An allocation that
+  // merged the two later offers would write the line tag of the line whose address is their OR,
+  // so that line, which no operation touches, must still read its own tags from memory.
+  task automatic allocation_behind_poison();
+    bit [30:0]  poisoned_line;
+    bit [30:0]  second_line;
+    bit [30:0]  forward_line;
+    bit [30:0]  last_line;
+    bit [30:0]  untouched_line;
+    bit [30:0]  stored[$];
+    bit [33:0]  forward_word;
+    bit [511:0] data;
+    longint     commands_before;
+
+    poisoned_line = line_in(120, 128);
+    second_line = line_in(117, 33);
+    forward_line = line_in(120, 129);
+    last_line = line_in(118, 18);
+    untouched_line = second_line | last_line;
+    for (int k = 0; k < 35; k++) stored.push_back(line_in(120, 64 + k));
+
+    restart();
+    for (int k = 0; k < 16; k++) data[32*k +: 32] = $urandom;
+    sched.preload(untouched_line, data, {4'h5, 4'h4, 4'h1, 4'h0, 4'h4, 4'h5, 4'h0, 4'h1});
+    forward_word = word_in(forward_line, 3);
+    data = '0;
+    data[64*3 +: 34] = word_in(last_line, 6);
+    sched.preload(forward_line, data, {{4{4'h1}}, 4'h2, {3{4'h1}}});
+    sched.corrupt(poisoned_line, bit_mask(0, "data", 40) ^ bit_mask(0, "data", 41));
+
+    // entries 0 to 37, with only the stores' beats let through
+    sched.hold_reads = 1;
+    foreach (stored[k]) sched.read_released[stored[k]] = 1;
+    commands_before = sched.read_commands;
+    send(make(OP_LOAD, word_in(poisoned_line, 0)));
+    for (int k = 0; k < 31; k++) send(make(OP_STORE, word_in(stored[k], k % 8), 64'hA110_0000 + 64'(k)));
+    send(make(OP_LOAD, word_in(second_line, 1)));
+    for (int k = 31; k < 35; k++) send(make(OP_STORE, word_in(stored[k], k % 8), 64'hA110_0000 + 64'(k)));
+    send(make(OP_LOAD, forward_word));
+    while (sched.read_commands < commands_before + 38) @(posedge mclk);
+    sched.hold_commands = 1;
+    while (!mesh.idle() || model.unanswered() > 3) @(posedge mclk);
+
+    // parked loads, then entries 38 to 42, then the forwarded load takes the last entry
+    for (int k = 0; k < 24; k++) send(make(OP_LOAD, word_in(poisoned_line, k % 8)));
+    for (int k = 0; k < 5; k++) send(make(OP_LOAD, word_in(line_in(120, 160 + k), k % 8)));
+    while (!mesh.idle()) @(posedge mclk);
+    cycles(40);
+    sched.read_released[forward_line] = 1;
+    cycles(60);
+    sched.hold_commands = 0;
+    while (!sched.read_id_of_line.exists(last_line) || sched.read_commands < commands_before + 44) @(posedge mclk);
+    if (sched.read_id_of_line[poisoned_line] != 0 || sched.read_id_of_line[second_line] != 32 ||
+        sched.read_id_of_line[last_line] != 43)
+      fail($sformatf("bench: allocation behind poison did not reach its state, lines in entries %0d, %0d and %0d, not 0, 32 and 43",
+                     sched.read_id_of_line[poisoned_line], sched.read_id_of_line[second_line],
+                     sched.read_id_of_line[last_line]));
+    cycles(30);
+
+    // the poisoned fill first, the two others inside its drain
+    sched.read_released[poisoned_line] = 1;
+    cycles(4);
+    sched.read_released[second_line] = 1;
+    sched.read_released[last_line] = 1;
+    cycles(100);
+    for (int w = 0; w < 8; w++) send(make(OP_TAG_READ, word_in(untouched_line, w)));
+    sched.hold_reads = 0;
+    sched.read_released.delete();
+    drain();
+  endtask
+
   // ECC
 
   function automatic bit [639:0] bit_mask(int k, string field, int index);
@@ -2247,6 +2323,7 @@ module ems_tb;
       slot_bank_fill();
       rate_with_five_free();
       test_murphi();
+      allocation_behind_poison();
       finish_run();
     end
   end
