@@ -38,7 +38,9 @@ Since that pass the design has changed, with a reason named in each commit:
   were then restructured for setup at 44 entries, cycle for cycle and proven
   equal to the older modules (3a32a05); synthesis gives 128,811 cells. On that
   RTL sign-off's lock, design, bench (16 of 16), coverage and mutants checks
-  pass; one new mutant in the restructured logic survives (Known weaknesses).
+  pass. The one mutant of the restructured logic that survived, in the tracker's
+  allocation prefix, is now caught by a directed case of the review run, and
+  one mutant in the data pipe survives (Known weaknesses).
 - Flow: each `scan_out` is held low outside scan mode, fanout is limited to
   64 from repair on, setup repair is called again while a call gains 5 ps,
   the clock-tree stage clones every clock gate of more than 64 registers per
@@ -80,9 +82,9 @@ the next work.
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL (sign-off bench 16 of 16); gatesim 12 of 12 on the synthesized netlist of the restructured RTL (128,811 cells) from three random starts and all ones, its final-netlist item in error since no final database exists; no final netlist since the third pass | signoff bench, 8855d50; signoff gatesim on the synthesis of 9663f5e |
-| coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651) | signoff coverage on the bench of 0cddd5b (restructured RTL) |
-| mutants | 26 of 30 over all, 14 of 20 in control | 29 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 19 of 20 in control; survivors 21 and 105 are listed under Known weaknesses | signoff mutants on the bench of 0cddd5b (restructured RTL; the mutants differ from those of 5b4f326) |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL (sign-off bench 16 of 16, also on the bench of 65d7bff); gatesim 12 of 12 on the synthesized netlist of the restructured RTL (128,811 cells) from three random starts and all ones, its final-netlist item in error since no final database exists; no final netlist since the third pass | signoff bench, 8855d50; signoff gatesim on the synthesis of 9663f5e |
+| coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651) | signoff coverage on the bench of 65d7bff (restructured RTL) |
+| mutants | 26 of 30 over all, 14 of 20 in control | 29 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; survivor 21 is listed under Known weaknesses, and 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 65d7bff (restructured RTL; the mutants differ from those of 5b4f326) |
 | four-state simulation | no unknown control output after reset | none in 417 cycles on the stitched netlist with the `scan_out` gates; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4, and no final netlist has been run since | `make fourstate`, closure flow trial; third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
 | routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; signoff routing passes | third full pass, flow 9cc82ce |
@@ -128,7 +130,7 @@ model checks need rumur (Debian package `rumur`).
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
 | `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
-| `make sim` | builds the bench with Verilator and runs every run of `design.json` |
+| `make sim` | builds the bench with Verilator, runs every run of `design.json` and prints each run's verdict line; it fails when a run fails |
 | `make model` | runs both Murphi models and every counterexample variant (about 18 minutes with `THREADS=2`, outside CI) |
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
 | `make handoff HANDOFF_RUN=NAME` | writes the hand-off views (GDS, abstract LEF, Liberty models, netlist, SPEF, SDC, pin order, scan chains, database) and their manifest into `build/handoff/` from the final database as it stands; it starts no flow stage |
@@ -166,21 +168,24 @@ model checks need rumur (Debian package `rumur`).
   (such operations now mostly park behind the line's pending re-decisions and
   get poison from the drain), nor a `SCRUB` whose request `rrst_n` takes away
   while it waits.
-- Two mutants survive. With `d1_writes` stuck at 1 in the data pipe, a read
+- One mutant survives. With `d1_writes` stuck at 1 in the data pipe, a read
   forwards a codeword that already holds every write ahead of it, so no value
   changes, although the D0 read then skips its macro access and later grants
-  move by cycles. With the level-4 merge at bit 42 of the second allocation
-  prefix (`u_second_below`) stuck at 0, the prefix below entry 43 covers
-  entries 0 to 26 only. If the first pending tag-cache allocation ends while
-  entry 43 and a second entry among 27 to 42 are pending, both offers are
-  ORed into one allocation, which writes a wrong line tag and marks entry 43
-  cached. With entry 43 not pending, the next allocation only comes a cycle
-  late. Entry 43 is reached only through the chain walker's reserve. A
-  directed attempt (a load forwarded into entry 43 behind 42 held reads, with
-  the beats of entries 43, 42 and 41 let through in consecutive cycles) did
-  not reach the state, because each allocation ended before the next fill.
-  No test catches this mutant yet, although the wrong line tag would show in
-  the tags of a later operation.
+  move by cycles. The interface states no cycle timing that the moved grants
+  would break, so no test aims at it.
+- The allocation-prefix mutant (the level-4 merge at bit 42 of
+  `u_second_below` stuck at 0, which ORs the offers of entry 43 and of an
+  entry among 27 to 42 into one allocation) is caught only by the review
+  run's allocation-behind-poison case. That case reaches the state because an
+  uncorrectable error in the line of entry 0 holds back its allocation while
+  the 24 loads parked on it drain, about 50 cycles, and the fills of entries
+  32 and 43 land inside that time. The case fails when the lines take other
+  entries, but the bench cannot see the allocation, so an RTL change that
+  shortens the drain can leave the case short of its state without a
+  failure. On a local copy of the mutant the case reached the state with 24
+  parked loads for every gap from 1 to 40 cycles between the poisoned fill
+  and the two others (the case uses 4), and with 4 parked loads only up to a
+  gap of 4.
 - The chains reordered by clock leaf load the launching flops' outputs with
   three times the scan wire (a leaf spans about 21 um for nine flops), which
   made the worst setup path before repair 76 ps worse on the test copy. No
