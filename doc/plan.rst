@@ -29,32 +29,39 @@ Units
        T3 dispatch, next-state table
      - flops
    * - ``u_tag_cache``
-     - 4 ways of 256 sets: line tags and word tags, post-reset sweep
-     - 4 x fakeram7_256x34, 4 x fakeregfile_128x64
+     - 4 ways of 256 sets: line tags and word tags, tree pseudo-LRU state,
+       post-reset sweep
+     - 4 x fakeram7_256x34, 4 x fakeregfile_128x64, flops
    * - ``u_tracker``
-     - ``TRACKER_ENTRIES`` in-flight lines, claims, eviction, command port
+     - ``TRACKER_ENTRIES`` in-flight lines, claims, line-buffer slot pool,
+       tag-cache allocation, eviction, command port
      - flops
    * - ``u_retry_queue``
      - parked data actions and re-decisions, in arrival order per line
      - 2 x fakeregfile_128x64
    * - ``u_data_pipe``
-     - dispatch queue, D0 read, D1 merge, fetch-add or extract, D2 write and
-       respond
+     - dispatch queue of four, D0 read, D1 operand with forwarding, D2
+       merge, fetch-add or extract, write and respond
      - flops
    * - ``u_line_buffer``
-     - 128 line slots in two banks, port arbitration, codeword write buffer
+     - 128 line slots in two banks, port arbitration, fill hold register,
+       codeword write buffer
      - 4 x fakeram7_64x256
    * - ``u_fill_path``
-     - read beat register, SEC-DED decode in two stages, tag extraction, poison
+     - read beat register, SEC-DED decode in two stages, tag extraction,
+       poison, zero line for a scrub
      - flops
    * - ``u_writeback_path``
-     - write order FIFO, slot read, SEC-DED encode, write beat register
+     - write order FIFO, slot read, three held lines, SEC-DED encode, write
+       beat register
      - flops
    * - ``u_chain_walker``
-     - forwarding, waiter append and wake, waiter pool, scrub injection
+     - event and wake queues, forwarding, waiter append and wake, waiter
+       pool map, scrub injection
      - flops
    * - ``u_response_queue``
-     - merges responses from T3 and D2, response credits, ``mrsp`` register
+     - merges responses from T3, D2 and the retry queue's poison drain,
+       response credits, ``mrsp`` register
      - flops
    * - ``u_registers``
      - register port on ``rclk``, request/acknowledge crossing, configuration,
@@ -87,10 +94,13 @@ Pipeline
 --------
 
 The issue arbiter sends one operation per cycle into T0, preferring
-re-decisions from the retry queue, then the chain walker, then the mesh. A mesh
-operation issues only when a tracker entry can be claimed for it after the
+re-decisions from the retry queue, then a tag-cache allocation that needs a
+slot of its own (Tag cache and sweep), then the chain walker, then the mesh. A
+mesh operation issues only when a tracker entry can be claimed for it after the
 claims of operations already in T1 to T3 and the chain walker's reserve of one
-entry.
+entry, and only while the walker's queues have room. The claim budget is
+registered from the free entries and the claims in T0 to T2 of the cycle
+before, which are those in T1 to T3 when the mesh operation issues.
 
 - T0 presents the set to the four line-tag and four word-tag macros.
 - T1 compares the four ways, selects the line's word tags, computes the
@@ -123,17 +133,21 @@ A data action goes to the data pipe when its line is resident, nothing is parked
 for the line and the dispatch queue has room. Otherwise it parks in the retry
 queue, and is released to the data pipe in per-line order once the line is
 resident, without passing the tag pipe again. The retry queue keeps one linked
-list per tracker entry and releases one item per cycle, from any list. A list's
-head pointer moves in the cycle after its item is released, so one line gives
-at most one item every second cycle. This keeps the release pick, the head
-select and the next-pointer lookup out of one cycle.
+list per tracker entry and releases one item per cycle, from any list. Items
+drained for poison go first, then re-decisions, then data actions, each class
+round robin over the lists. A list's head pointer moves in the cycle after its
+item is released, so one line gives at most one item every second cycle. This
+keeps the release pick, the head select and the next-pointer lookup out of one
+cycle.
 
-- D0 reads one codeword from the line buffer.
-- D1 merges a store, adds for fetch-add, or extracts the old word. The D1 result
-  and the D2 register forward into the D1 operand when the codeword matches, so
+- D0 asks the line buffer for one codeword. The dispatch queue ahead of it
+  holds four actions.
+- D1 takes the codeword from its macro or from the write buffer. When the
+  action then in D2 writes the same codeword, D1 takes D2's result instead, so
   back-to-back fetch-adds on one word see each other.
-- D2 writes the codeword into the write buffer and sends the response, or the
-  old value to the chain walker.
+- D2 merges a store, adds for fetch-add or extracts the old word, writes the
+  codeword into the write buffer and sends the response, or the old value to
+  the chain walker.
 
 Tag cache and sweep
 -------------------
@@ -141,14 +155,20 @@ Tag cache and sweep
 The tag cache holds tags only and is written through: every tag change also
 changes the line, which is marked dirty and written back with new check bits. A
 line with a tracker entry is pinned in its way, and a fill whose set has four
-pinned ways is not cached. The macros are not cleared by reset, so after every
-``mrst_n`` the block writes zero into all 256 sets of the four line-tag macros,
-with ``mreq_ready`` low, before it takes the first request. A fill allocation
-writes its line tag in the T1 slot of the line's first re-decision, and that
+pinned ways is not cached. A claim on a miss reserves its way in T1: the lowest
+way that is neither valid nor pinned, else the set's tree pseudo-LRU way if it is
+not pinned, else the lowest way that is not pinned. The macros are not cleared
+by reset, so after every ``mrst_n`` the block writes zero into all 256 sets of
+the four line-tag macros, with ``mreq_ready`` low, before it takes the first
+request.
+
+After a fill the tracker offers the line's tag-cache allocation, one at a
+time. The allocation writes its line tag in the T0 slot of the line's first
+re-decision, which hits its tracker entry and needs no tag-cache read, and that
 re-decision writes the line's word tags, merged with its own change, in T2. A
-fill with no re-decision waiting writes its line tag in a T1 bubble and its
-word tags one cycle later, so the word-tag write port is claimed at most once a
-cycle.
+fill with no re-decision waiting takes a T0 slot of its own for the line tag
+and writes its word tags from T2 two cycles later. Only T2 writes the word-tag
+macros, so their write port is claimed at most once a cycle.
 
 Tracker, ownership and eviction
 -------------------------------
@@ -159,27 +179,35 @@ parked items and of data actions in flight. One entry owns a line from its read
 command until the line's write command is accepted, or until it is dropped
 clean. No second read of an owned line is issued.
 
-Entries stay resident after their last operation and are evicted least recently
-used, so hot synchronization lines stay in the block. The tracker keeps two
-entries free beyond the chain walker's reserve by evicting the least recently
-used idle entry (resident, tags valid, nothing parked, no data action in
-flight, not write-pending). A clean entry is freed at once. A dirty one is
-marked evicting and takes no further operations: those that hit it park as
-re-decisions. Its write command is issued, and at acceptance the write order
-FIFO receives the slot, the line's 32 tag bits and the entry, and the entry
-ends. If operations parked on it meanwhile, it is reused in place instead,
-with its address and slot, and a new read command that the scheduler performs
-after the write.
+Entries stay resident after their last operation, so hot synchronization lines
+stay in the block. An entry is idle when it is resident with valid tags, has
+nothing parked and no data action in flight, is not write-pending, evicting,
+poisoned or waiting for its tag-cache allocation, and has not been used for
+three cycles. Each entry has an age, cleared when it is used and stepped up to
+7 by a free-running 16-cycle tick. While fewer than seven entries are free or
+evicting, the tracker evicts one idle entry a cycle, chosen a cycle ahead from
+the first class that has one: clean entries at least two ticks old, dirty
+entries at least two ticks old, any clean entry, any dirty entry. Within a
+class the lowest-numbered entry goes. This approximates least recently used,
+but only tells entries used in the last 17 to 32 cycles from older ones.
 
-When the command port is idle, a dirty idle entry that has not been used for 64
-cycles is written back early and stays resident. From its write command until
-its slot has been read for the beat, it is write-pending: operations that would
-change its data or tags park as re-decisions, and loads pass. The line becomes
-clean when the beat has been read, unless it was changed in the meantime. A beat
-is therefore always a snapshot of the line between two operations. The write
-order FIFO marks early writebacks, and only the slot read of a marked item ends
-write-pending, because the entry of an evicted line may already hold another
-line when its beat is read.
+A clean victim is freed at once. A dirty one is marked evicting and takes no
+further operations: those that hit it park as re-decisions. Its write command
+is issued, and at acceptance the write order FIFO receives the slot, the
+line's 32 tag bits and the entry, and the entry ends. If operations parked on
+it meanwhile, it is reused in place instead, with its address and slot, and a
+new read command that the scheduler performs after the write.
+
+When no eviction is wanted and the command port was idle in the cycle before,
+a dirty idle entry at least four ticks old (49 to 64 cycles since its last
+use) is written back early and stays resident. From that choice until its slot
+has been read for the beat, it is write-pending: operations that would change
+its data or tags park as re-decisions, and loads pass. The entry is clean from
+the choice on, since nothing can change it before its beat is read. A beat is
+therefore always a snapshot of the line between two operations. The write
+order FIFO marks early writebacks, and only the slot read of a marked item
+ends write-pending, because the entry of an evicted line may already hold
+another line when its beat is read.
 
 Line-buffer slots are allocated apart from entries. A slot is busy while an
 entry holds it or a write beat in the write order FIFO still has to be read
@@ -191,8 +219,8 @@ waits, and its fill cannot come first, because the scheduler returns the new
 read only after it has taken the write beat. The write order FIFO holds
 ``TRACKER_ENTRIES`` items, and the tracker issues no write command while fewer than
 four places remain, which covers the commands between the pick and the push.
-At most ``TRACKER_ENTRIES`` entries and as many beats hold slots, 96 of the 128
-at 48 entries.
+At most ``TRACKER_ENTRIES`` entries and as many beats hold slots, 88 of the 128
+at 44 entries, so a claim always finds a free slot.
 
 Line buffer ports
 -----------------
@@ -329,8 +357,16 @@ pool record and swaps the word's data for the record number, and the walker
 writes the record, linked to the old head, into the pool word. It wakes
 waiters: a store-when-empty on a word with waiters swaps in its data, and the
 walker reads each record of the old chain, frees it and performs the waiting
-load-when-full again. One tracker entry and 8 retry-queue entries are reserved
-for the walker's operations.
+load-when-full again. One tracker entry is reserved for the walker's
+operations.
+
+Forwards, appends and wakes wait in an event queue of 16. A wake moves to a
+wake queue of 16 when it reaches the head, so forwards and appends never wait
+behind a chain walk, and every append ahead of a wake has issued its record
+write by then. The walker walks one chain at a time. While its queues could
+not take every event that the operations already in flight may still bring
+(12 of them), it holds mesh operations out of T0. A woken load also waits for a
+response credit.
 
 A head or link that names a record not taken since ``mrst_n`` ends the walk
 without a read. The walker looks the record up in the pool's allocation map,
@@ -342,12 +378,18 @@ leaves its records taken.
 Responses and credits
 ---------------------
 
-The response queue holds 48 responses. A credit is taken for every accepted mesh
-operation and every woken load, and returned when the response leaves or when
-the operation becomes a waiter, so every response has room when it arrives.
-``mreq_ready`` falls when fewer than four credits remain, when the retry queue
-lacks room for the operations that may still park, or during reset and the
-sweep. ``mrsp_ready`` feeds only the enable of the response pin register.
+The response queue holds 48 responses and takes up to three a cycle, from T3,
+D2 and the retry queue's poison drain. A credit is taken for every accepted
+mesh operation and every woken load, and returned when the response leaves or
+when the operation becomes a waiter, so every response has room when it
+arrives. ``mreq_ready`` is registered. It falls when fewer than four credits
+remain, when fewer than 25 of the retry queue's 128 places are free, when the
+skid buffer would have no room for the next request, and during reset and the
+sweep. The 25 places cover the mesh operations already accepted and the chain
+walker's operations, which issue without that check. No place is set aside
+for the walker, and the retry queue asserts in every bench run that it never
+overflows. A woken load takes its credit only while at least six remain.
+``mrsp_ready`` feeds only the enable of the response pin register.
 
 Clocks, resets and test
 -----------------------
@@ -376,15 +418,20 @@ Scan is full scan with 16 chains, 15 on ``mclk`` and one on ``rclk``. No chain
 crosses a clock domain or ends on a synchronizer's first stage, and every
 synchronizer's first stage is followed by its own second stage. The
 synchronizer flops of the resets are left out of the chains and are bypassed by
-``scan_mode``. SRAM enables are held off while ``scan_en`` is high.
+``scan_mode``. SRAM enables are held off while ``scan_en`` is high. Each
+``scan_out`` passes an AND gate with ``scan_mode``, so that outside scan mode
+it is held low whatever the last flop of its chain holds.
 
 The chains are stitched by placement into regions of equal length. Once the
 clock tree is built, each chain keeps its flops and ports and is reordered so
 that neighbours share a clock leaf, because a shift path within one leaf has
 no skew to cover and needs no hold buffer. The leaves of a chain are taken in
 a boustrophedon through their centres, and the flops of one leaf by nearest
-neighbour. The clock-tree stage writes this order to ``cts_chains.txt``, which
-the checks and the hand-off read from then on.
+neighbour. A chain keeps its length, its ``scan_in`` net and its ``scan_out``
+gate, and a synchronizer's two stages move as one. The clock-tree stage writes
+this order to ``cts_chains.txt``, which the checks and the hand-off read from
+then on. The reorder tripled the scan wire on the 44-entry tree (37.7 to
+114.1 mm), and no limit on the scan load of a flop output is applied yet.
 
 Floorplan
 ---------
@@ -422,9 +469,13 @@ fill and writeback paths in a band along the south edge above the beat pins.
      - 0
      -
 
-At a 280 um south edge, M5 (pitch 48 nm) offers about 5,800 tracks and M7
-(pitch 64 nm) about 4,400, so the 1,573 south pins fit on every fourth free
-track of either layer after the straps.
+The south pins are spread evenly over 321.7 um of the edge, alternating
+between M5 and M7, each on the next free track of its layer at or east of its
+place. After the straps and their keep-outs, that span has about 6,300 free M5
+tracks (pitch 48 nm) and 4,300 free M7 tracks (pitch 64 nm), so the 787 pins
+on M5 take about every eighth free track and the 786 on M7 about every fifth.
+The west pins are spread the same way on M4 and M6 between 5 um above the
+core's south edge and 5 um below the macro row.
 
 Power grid
 ----------
@@ -432,16 +483,29 @@ Power grid
 M1 and M2 carry the rails along the rows. Straps run on M5 (vertical), M6
 (horizontal) and M7 (vertical), and the M7 straps are the block's power pins.
 M3 and M4 carry no straps. A macro grid joins each macro's M4 supply pins from
-M5 straps 0.216 um wide at a 2.7 um pitch. The pitch of the M7 straps is chosen
-for the 2.5% static drop limit at the typical corner. The plan first counted
-2.0 mW for each 64x256 macro and 1.0 mW for each other macro, and set M7 at a
-21.6 um pitch; sign-off's power run of the first full pass gave the macros 3.3
-to 5.4 mW, and the word-tag macros then dropped 20.9 mV (2.99%), carried over
-their M6 straps to M7 straps 21.6 um apart. The M7 straps are therefore at a
-10.8 um pitch, like M5 and M6 (the macro part of the drop fell from 20.7 to
-7.6 mV in an own analyze_power_grid run with that run's macro currents). The
-share of M5, M6 and M7 tracks taken by the grid is measured on every routed
-run.
+M5 straps 0.216 um wide at a 2.7 um pitch.
+
+The static drop limit is 2.5% per rail, 17.5 mV at the typical 0.7 V. The
+chip grid's drop adds to the block's, so the block's grid is sized for about
+1% (7 mV) and the rest is left to the chip. At 3 uA/um2 over the core (about
+60 mW of cells and 18 mW of macros), a rail between M5 straps 10.8 um apart
+drops about 0.3 mV, an M5 strap between M6 straps 10.8 um apart about 2 mV,
+and an M6 strap between M7 straps about 3 mV, about 5.3 mV in all. The plan
+first counted 2.0 mW for each 64x256 macro and 1.0 mW for each other macro,
+and set M7 at a 21.6 um pitch. Sign-off's power run of the first full pass
+gave the macros 3.3 to 5.4 mW, and the word-tag macros then dropped 20.9 mV
+(2.99%), carried over their M6 straps to M7 straps 21.6 um apart. The M7
+straps are therefore at a 10.8 um pitch, like M5 and M6. In an
+analyze_power_grid run of the project's own with that run's macro currents,
+the macro part of the drop fell from 20.7 to 7.6 mV.
+
+Sign-off's drop in the third full pass was 7.65 mV on VDD (1.09%) and
+7.97 mV on VSS (1.14%), with every M7 strap held at the supply over its
+length, so the block takes a little more than its 1% and leaves 1.36% to the
+chip (integration notes, Power). That pass ran the 32-entry RTL, and the
+44-entry block has not been analysed. The share of M5, M6 and M7
+tracks taken by the grid is measured on every routed run (8.2%, 7.7% and
+12.5% in the third full pass).
 
 Sizes and margins
 -----------------
@@ -522,9 +586,11 @@ claim rates of the probe's window.
 A load's entry is busy for 39.8 cycles. The scheduler takes 24 of them, the
 fill path 3, and the rest are the claim, the release of the parked load once
 the fill is reported, a short queue at D0 where the reads wait behind each
-other, and the eviction. About four entries are not busy at any time: the chain
-walker's reserve, the two that the tracker keeps free by evicting, and room for
-the claims of operations in T1 to T3, which a mesh operation must leave. At 990
+other, and the eviction. About four entries are not busy at any time, because
+a mesh operation issues only while the free entries cover the claims of the
+operations in T1 to T3, its own claim and the chain walker's reserve. Idle
+entries do not add to them, since the tracker evicts while fewer than seven
+entries are free or evicting, one cycle after a load's entry goes idle. At 990
 loads per 1,000 cycles the lives keep 0.99 x 39.8 = 39.4 entries busy, so with
 the 0.7 of older lives and those four, one load a cycle needs about 44 entries.
 ``TRACKER_ENTRIES`` is 44, which carries 994, with the mesh kept waiting for a
@@ -545,15 +611,25 @@ latency*.
 T2 budget. At SS, 0.63 V and 100 C, a cycle of 1,250 ps less 25 ps of
 uncertainty and the 5% derate leaves about 1,160 ps for clock-to-output, logic
 and setup. The plan gave T2 about 16 logic levels: a 31-bit compare against
-every entry, a priority select over the entries, a 32-entry select of the word
-tags, and the final 16-way select of the precomputed outcome. The first
-placement showed about 30 cells on that path once the update of the chosen
-entry was added, so the compare moved to T1 (see the run records).
+every entry, a priority select over the entries, a select of the word tags,
+and the final 16-way select of the precomputed outcome. The trial placement
+showed about 30 cells on that path once the update of the chosen entry was
+added, so the compare moved to T1 (run record *Trial placement of the full
+RTL*). T2 now starts from the registered one-hot hit vector. At 44 entries its
+path is the hit vector masked by the entries still valid, an AND-OR select of
+the hit entry's 32 tag bits over the 44 entries, the word select, the 16-way
+select of the outcome and the merge of the new tag into the line's tags. It
+ends at the hit entry's tag register and the word-tag macro's write data. The
+word is selected after the OR over the entries, so the word index does not
+fan out to every entry.
 
-Refusal latency. A refused operation that hits the tag cache passes the
-request pin register, the skid buffer, T0, T1, T2, T3, the response queue and
-the response pin register, 7 cycles from acceptance to the response transfer
-with the response port free, within the limit of 8.
+Refusal latency. A refused operation that hits the tag cache is registered at
+the request pin in the cycle of its acceptance, passes the empty skid buffer
+into T0 in the next cycle, and then T1, T2, T3, the response queue and the
+response pin register. With the response port free it is transferred 6 cycles
+after the edge that accepted it, within the limit of 8, and the workload run
+measures 6 (``refusal_latency_max_cycles``). Each cycle that the operation
+waits in the skid buffer adds one.
 
 Clock skew budget. At SS a cycle of 1,250 ps loses 25 ps to uncertainty, and
 the 5% derate on both clock paths costs a path about a tenth of the clock
@@ -597,16 +673,28 @@ the macros on the nearest net that feeds a gate, through a BUFx12f at their
 pins.
 
 On the 44-entry database, as built and before timing repair, ``make
-clock-spread`` measures this tree on placement parasitics
-(run record, Clock tree against the skew budget). The mean register
-latency is 433 ps at SS and 269 ps at FF. The registers arrive from 382 to
-470 ps, no gate pin is more than 143 ps before the mean, and every shift
-path between chain neighbours is within 37 ps at FF. Three items still miss by a few picoseconds. On the
-worst path into each register, 32 paths exceed 60 ps of skew at SS (worst
-66.5 ps) and 4 exceed 38 ps at FF (worst 41.9 ps). The macros arrive from
-65 ps early to 43 ps late, and only the line-tag macro of way 2 is outside
-the budget. The rest of the spread comes from the builder's balancing of
-1,567 gated subtrees of different depth.
+clock-spread`` measures this tree on placement parasitics (run record *Clock
+tree against the skew budget*). The mean register latency is 433 ps at SS and
+269 ps at FF. The registers arrive from 382 to 470 ps, no gate pin is more
+than 143 ps before the mean, and every shift path between chain neighbours is
+within 37 ps at FF. Three items still miss by a few picoseconds. On the worst
+path into each register, 32 paths exceed 60 ps of skew at SS (worst 66.5 ps)
+and 4 exceed 38 ps at FF (worst 41.9 ps). The macros arrive from 65 ps early
+to 43 ps late, and only the line-tag macro of way 2 is outside the budget. The
+rest of the spread comes from the builder's balancing of 1,567 gated subtrees
+of different depth.
+
+The hold item is not met. The stage repairs hold to a 10 ps margin at FF, and
+on this tree 15,014 scan inputs were below that margin, since most chain
+neighbours hung on different leaves. In the fourth full pass the hold repair
+inserted 14,474 buffers, mostly on those shift hops, and legalization then
+failed (run record *Fourth full pass: 44 entries to the clock tree*). The
+chains are therefore reordered by clock leaf after the tree (Clocks, resets
+and test). On a copy of the same tree the reorder left 2,462 scan inputs
+below the margin, but made setup before repair worse, -366.4 ps against
+-290.2 ps, through the longer scan wire on the outputs of flops that also
+launch functional paths (run record *Scan chains reordered by clock leaf*).
+No run record yet covers the stage's repairs on the reordered chains.
 
 Model checking
 --------------
@@ -741,11 +829,15 @@ is kept, since the frozen netlist lies within 3% of it.
 The outline stays as frozen after later RTL changes, which raise the
 utilization instead. The die area is held by a goal of at most 48,659 um2.
 The RTL with the slot pool, the fill hold and 44 tracker entries synthesizes
-to 27,306 um2 with macros, 57.3% of the core, and places at 64% (closure flow
-trial).
+to 27,306 um2 with macros, 57.3% of the core, and is 64% after placement and
+repair (closure flow trial, placed timing at 44 entries). The RTL restructured
+for setup synthesizes to 128,811 cells and is also 64% after placement and
+repair (30,552 um2, placement check of 8855d50 in the run table). Neither has
+been routed.
 
-Open items
-----------
+Run records
+-----------
 
 The trial synthesis, the choice of ``TRACKER_ENTRIES``, the outline and the
-placed timing are recorded in ``runs/``.
+placed and routed timing of every pass are in the run table (*Runs*) and the
+run records beside it.
