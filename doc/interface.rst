@@ -129,7 +129,11 @@ while ``mreq_valid`` is high and not yet accepted.
 
 ``mreq_ready`` is low during reset, during the tag-cache sweep that follows
 every ``mrst_n`` (256 cycles), and while the retry queue or the response queue
-lacks room for another operation. After ``mrst_n`` rises, ``mreq_ready`` rises
+lacks room for another operation. It also falls for a few cycles when
+accepted requests wait at the tag pipe's input, which gives its issue slot to
+re-decisions, tag-cache allocations and the chain walker first, and holds mesh
+operations back while no tracker entry may be claimed for them or the chain
+walker's queues are nearly full. After ``mrst_n`` rises, ``mreq_ready`` rises
 within 270 ``mclk`` cycles when the mesh response port is free.
 
 Mesh response port
@@ -137,8 +141,9 @@ Mesh response port
 
 Valid/ready on ``mclk``. ``mrsp_valid`` stays high with ``mrsp_data`` stable
 until the response is taken. Exactly one response is given for every accepted
-request, except for requests lost to ``mrst_n`` and waiting loads whose waiter
-records are lost to an uncorrectable error (see Waiting and waking).
+request, except for requests lost to ``mrst_n``, waiting loads whose waiter
+records are lost to an uncorrectable error, and waiting loads on a word whose
+line is poisoned or scrubbed before they are woken (see Waiting and waking).
 
 .. list-table:: Response packet (``mrsp_data``)
    :header-rows: 1
@@ -335,7 +340,8 @@ on it is refused with retry. A
 record holds the thread ID, request ID and consume flag of the waiting
 operation and the link to the next record. The layout of a record and which
 free record is taken are implementation-defined, and software must not access
-the pool words while any word has waiters.
+the pool words, through the mesh port or ``SCRUB``, while any word has
+waiters.
 
 When a store-when-empty fills a word that has waiters, every waiter of its
 chain is woken: its load-when-full is performed again on the word, as a new
@@ -365,17 +371,71 @@ chain ends at that record, and the loads waiting in it and in the records
 behind it get no response. Their records may stay taken until ``mrst_n``, so
 ``POOL_FREE`` can be short by that many. Wakes of other words are not held up.
 
+The chain head of a word with waiters is lost when its line is poisoned (the
+line was written back and read again with an uncorrectable error) or scrubbed.
+``SCRUB`` is not refused on a word with waiters. The loads waiting on that word
+then get no response, and their records stay taken until ``mrst_n``. No bench
+run reaches either case.
+
 Ordering
 ~~~~~~~~
 
-- Operations from the mesh port on one line take effect in the order in which
-  they were accepted. Their responses may leave in any order.
-- Operations on different lines may take effect in any order.
-- A forwarded operation and a woken load take effect when they are performed
-  again, in any order relative to other operations on their target word.
-- Back-to-back operations on one word each see the effect of the one before,
-  with no gap between them.
-- A register write takes effect for operations accepted after its acknowledge.
+Requests that meet on one word, line or resource settle as below. The last
+column names the bench run (``+test=NAME``) whose checks cover the outcome.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - shown by
+   * - mesh operations on one line
+     - take effect in the order in which they were accepted; back-to-back
+       operations on one word each see the effect of the one before, with no
+       gap between them
+     - ``review`` (every pair of nine operation kinds on one word, with the
+       line's tags cached or not and its fill outstanding), ``ops``,
+       ``random``
+   * - their responses
+     - may leave in any order
+     - every run (responses are matched by thread)
+   * - mesh operations on different lines
+     - may take effect in any order
+     - ``random``
+   * - a forwarded operation or a woken load, and other operations on its
+       target word
+     - the forwarded or woken operation takes effect when it is performed
+       again, in any order relative to the others
+     - ``chain``, ``random`` (forwarding words), ``ops``
+   * - a register write and mesh operations
+     - operations accepted after its acknowledge see the write; those
+       accepted before may see the old or the new value
+     - ``regport``, ``chain`` (configuration changed only with the block
+       quiet)
+   * - ``SCRUB`` and operations on its line accepted before its acknowledge
+     - take effect before or after the scrub; on a poisoned line they may be
+       answered with poison
+     - poison only: ``recovery`` (``SCRUB`` during the drain of 24 parked
+       loads); no run sends data operations on the line while a ``SCRUB`` is
+       in flight
+   * - ``SCRUB`` of a line whose read is out
+     - acknowledged without waiting for the beat, performed after the fill in
+       the line's order
+     - ``recovery``
+   * - ``SCRUB`` of a line that the block does not hold, while every tracker
+       entry is in use
+     - acknowledged once an entry is free
+     - ``recovery``
+   * - a write that clears a counter and an event that it counts, in one
+       cycle
+     - the clear wins, and the event is not counted
+     - none (``regport`` clears ``RESPONSES`` with the block quiet)
+   * - errors in both codewords of one beat
+     - each codeword is counted, and ``ECC_LAST`` is written once, with bit 31
+       set if either codeword was uncorrectable
+     - ``ecc`` for two corrected codewords; the run accepts a count of one or
+       two, and either value of bit 31, when a codeword is uncorrectable
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +466,7 @@ Command port (valid/ready on ``mclk``):
    * - ``scmd_addr[30:0]``
      - line address
    * - ``scmd_id[5:0]``
-     - tracker entry that issued the command
+     - tracker entry that issued the command, 0 to 43
 
 Read beat port (``mclk``, no ready): ``srb_valid``, ``srb_id``, ``srb_data``.
 Write beat port (valid/ready on ``mclk``): ``swb_valid``, ``swb_ready``,
@@ -427,7 +487,10 @@ The scheduler's duties:
 
 Commands of different tracker entries that wait together are issued in
 round-robin order of ``scmd_id``, starting after the last command issued, so
-no command waits behind more than one command of each other entry.
+no command waits behind more than one command of each other entry (``review``
+run). A write command also waits, outside this order, while more than 40
+accepted write commands have beats that the block has not yet read out of its
+line buffer, for example while ``swb_ready`` is held low.
 
 A write beat carries the line, data and tags, as it stood between two
 operations in the order in which they took effect on that line. A line is
@@ -440,7 +503,8 @@ zero makes the line dirty, as a store in a write-back cache does. Loads,
 retries, refusals and forwards write nothing.
 
 The block never has two reads of one line outstanding, and never issues a read
-of a line whose write command has not yet been accepted.
+of a line whose write command has not yet been accepted. The bench's scheduler
+fails either order in every run.
 
 Beat format
 ~~~~~~~~~~~
@@ -534,7 +598,8 @@ Reads of other addresses return zero and writes to them are ignored.
      - ``POOL_SIZE``
      - read/write
      - 0
-     - bits 8:0: number of pool records, 0 to 256
+     - bits 8:0: number of pool records, 0 to 256 (larger values must not be
+       written)
    * - 0x018
      - ``POOL_FREE``
      - read
@@ -545,22 +610,24 @@ Reads of other addresses return zero and writes to them are ignored.
      - write
      - 
      - a write of a line address (bits 30:0) clears that line's poison: the
-       line becomes eight zero words with zero tags, and is written to memory
+       line becomes eight zero words with zero tags, and is written to memory;
+       reads return zero
    * - 0x020
      - ``ECC_CORRECTED``
      - read, write clears
      - 0
-     - corrected single-bit errors (saturating)
+     - codewords with a corrected single-bit error (saturating)
    * - 0x024
      - ``ECC_UNCORRECTED``
      - read, write clears
      - 0
-     - uncorrectable errors (saturating)
+     - codewords with an uncorrectable error (saturating)
    * - 0x028
      - ``ECC_LAST``
      - read
      - 0
-     - bit 31: the last error was uncorrectable; bits 30:0: its line address
+     - the last read beat with an error: bit 31 set when a codeword was
+       uncorrectable; bits 30:0: its line address
    * - 0x02C
      - ``RESPONSES``
      - read, write clears
@@ -618,5 +685,6 @@ Scan and test
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains: chains 0 to 14 on ``mclk``, chain 15 on ``rclk``
 
-In functional use ``scan_en`` and ``scan_mode`` are held low, and
-``scan_out`` is low until scan is inserted in the layout.
+In functional use ``scan_en`` and ``scan_mode`` are held low, and every
+``scan_out`` is then held low. The order, length and inversion of each chain
+are set by the layout and delivered with it (integration notes, Scan).
