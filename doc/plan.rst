@@ -218,7 +218,9 @@ the new line is used. A line reused in place keeps its slot while its old beat
 waits, and its fill cannot come first, because the scheduler returns the new
 read only after it has taken the write beat. The write order FIFO holds
 ``TRACKER_ENTRIES`` items, and the tracker issues no write command while fewer than
-four places remain, which covers the commands between the pick and the push.
+four places remain. Four write commands can lie between the pick and the push:
+the one being picked, the command register, the acceptance stage and the
+push itself.
 At most ``TRACKER_ENTRIES`` entries and as many beats hold slots, 88 of the 128
 at 44 entries, so a claim always finds a free slot.
 
