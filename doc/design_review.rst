@@ -6,12 +6,14 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
 plan added six cases, a closure review of the slot pool added three, and a
 closure review of the fill hold added four. Each table gives the fault, its
-fix, and the bench run
-(``+test=NAME`` of the top-level bench), model run or flow run that covers it.
-Every bench run passes on the RTL (sign-off's bench check at b772e35, and
-again at 8855d50 after the restructuring for setup). The gate-level runs were
-last made on the synthesized netlist of the 44-entry RTL before that
-restructuring (224e683). The model runs are named in the plan (Model checking) and pass
+fix, its status and the bench run (``+test=NAME`` of the top-level bench),
+model run or flow run that covers it. The findings of both plan reviews were
+fixed in the plan before the RTL was written, and the status names the commit
+from which the design has the fix. Every bench run passes on the RTL
+(sign-off's bench check at b772e35, again at 8855d50 after the restructuring
+for setup, and on the bench of 65d7bff). The gate-level runs, 12 of 12, were
+last made on the synthesized netlist of the restructured RTL (the synthesis
+of 9663f5e). The model runs are named in the plan (Model checking) and pass
 with every fix in place, the fill hold included.
 
 First review
@@ -19,12 +21,13 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 27 8 27 13 21
 
    * - #
      - failing case
      - severity
      - fix
+     - status
      - covered by
    * - 1
      - Parked operations were decided twice: loads on distinct cached lines
@@ -35,6 +38,7 @@ First review
      - An operation with known tags commits in its first T2 pass; only its data
        action parks. Any operation that needs data or changes a tag claims an
        entry and issues the read.
+     - fixed, 9f978ba
      - ``workload`` (``read_lines_per_kcycle``, ``channel_lines_per_kcycle``);
        ``review`` (consuming load-when-full parked behind a fill); the pipeline
        model
@@ -44,6 +48,8 @@ First review
      - serious
      - The D1 result and the D2 register forward into the D1 operand on a
        codeword match.
+     - fixed, 9f978ba (D2's result forwards into the D1 operand, and the
+       write buffer takes the D2 write)
      - ``workload`` (``same_word_ops_per_kcycle``); ``review`` (back-to-back
        fetch-adds, load-when-full after store-when-empty); the pipeline model
    * - 3
@@ -52,6 +58,7 @@ First review
      - serious
      - A tags-valid bit per entry; a hit on an entry without valid tags parks
        for re-decision.
+     - fixed, 9f978ba
      - ``review`` (two operations on one line one cycle apart during a fill);
        ``random``; the pipeline model
    * - 4
@@ -60,6 +67,7 @@ First review
      - serious
      - An entry chosen for eviction takes no further operations; they park and
        are re-decided after the write.
+     - fixed, 9f978ba
      - ``review`` (store during a held writeback, then read back); the message
        model
    * - 5
@@ -68,8 +76,10 @@ First review
      - serious
      - The fill's tag writes ride the T1 slot of the line's first re-decision
        or a T1 bubble.
-     - Assertion in the tag cache that no macro port is claimed twice a cycle,
-       in every bench run
+     - fixed, 9f978ba (the line tag rides a T0 slot)
+     - Assertions in the tag cache that no line-tag macro is read and written
+       in one cycle and none is used during the sweep, in every bench run
+       (T2 is the only writer of the word-tag macros); the pipeline model
    * - 6
      - Register-port inputs captured on ``mclk`` from the pins were sampled
        before they were valid; a request made during ``rrst_n`` was carried
@@ -77,12 +87,14 @@ First review
      - serious
      - ``rclk`` pin flops, request cleared by ``rrst_n``, only the request
        synchronized, a bounded path for address and data.
+     - fixed, 9f978ba
      - ``regport`` (skewed request and data, ``rrst_n`` mid-transfer);
        ``signoff`` crossings and constrained checks
    * - 7
      - The line-tag macros held random contents after power-up.
      - serious
      - A sweep of all 256 sets after every ``mrst_n`` with ``mreq_ready`` low.
+     - fixed, 9f978ba
      - Four-state simulation after reset; ``reset`` (access in the first
        cycle after reset, random start)
    * - 8
@@ -90,6 +102,7 @@ First review
        refilled.
      - serious
      - The write order FIFO carries the slot and the line's 32 tag bits.
+     - fixed, 9f978ba
      - ``review`` (``swb_ready`` held low while the set is refilled, then read
        back)
    * - 9
@@ -97,6 +110,7 @@ First review
      - serious
      - A poison bit in the line-tag entry, poison answers from T3, entry and
        slot freed after the parked actions are drained.
+     - fixed, 9f978ba
      - ``ecc`` (single and double errors in each codeword, later operations on
        the poisoned line, scrub)
    * - 10
@@ -104,12 +118,15 @@ First review
      - serious
      - The round trip is derived in the plan, dirty idle entries are written
        back early, and a line rate below target is reported as a miss.
-     - ``workload`` at the chosen ``TRACKER_ENTRIES``
+     - fixed: early writeback 9f978ba, 44 entries 878f6bb, round trip 4c44c57
+     - ``workload`` at the chosen ``TRACKER_ENTRIES`` (994 and 1,000 lines
+       per 1,000 cycles at 44)
    * - 11
      - A one-codeword write buffer stalled mixed traffic in 12.5% of cycles.
      - serious
      - A four-codeword write buffer that drains into idle cycles, and codewords
        swapped between macros on alternate slots.
+     - fixed, 9f978ba (five codewords)
      - ``workload`` (``word_ops_per_kcycle`` with stores rotating over lines of
        one bank)
    * - 12
@@ -118,6 +135,7 @@ First review
      - serious
      - Channels hold only pin access and hold buffers; registers sit below each
        bank.
+     - fixed, a6dd26a
      - Trial placement and the floorplan check in CI
    * - 13
      - A parked operation without an entry needed about 144 bits, more than a
@@ -125,6 +143,7 @@ First review
      - minor
      - A parked operation always holds an entry; T0 issues a mesh operation
        only when an entry can be claimed.
+     - fixed, 9f978ba
      - Retry-queue entry layout; ``random`` with backpressure (tracker full)
    * - 14
      - An ``mclk`` reset during a register read could still acknowledge with
@@ -132,6 +151,7 @@ First review
      - minor
      - The ``rclk`` side holds a synchronized ``mclk`` reset and withholds the
        acknowledge.
+     - fixed, 9f978ba
      - ``reset`` (``mrst_n`` in each cycle of a register transfer)
 
 Second review
@@ -139,12 +159,13 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 27 8 27 13 21
 
    * - #
      - failing case
      - severity
      - fix
+     - status
      - covered by
    * - 1
      - Two store-when-empty operations to one empty word of a cached, untracked
@@ -154,6 +175,7 @@ Second review
      - An entry claimed on a tag-cache hit is loaded with the cached tags and
        the operation's change, valid at once; a fill writes tags only into an
        entry whose tags are not valid.
+     - fixed, 9f978ba
      - ``review``; the pipeline model
    * - 2
      - An early writeback freed the slot of a line that stayed resident, so a
@@ -161,12 +183,14 @@ Second review
      - serious
      - The entry and slot stay after an early writeback; a slot is freed only
        when no entry and no pending beat use it; the beat is a snapshot.
+     - fixed, 9f978ba
      - ``review``; the pipeline model
    * - 3
      - A double-bit error freed the entry while committed data actions were
        parked, so they hung or were released into another line.
      - serious
      - The entry stays until every parked action is answered with poison.
+     - fixed, 9f978ba
      - ``ecc``; the pipeline model
    * - 4
      - Operations parked on an evicting entry lost their line address when the
@@ -174,12 +198,14 @@ Second review
      - serious
      - An entry with parked operations is reused in place after its write,
        with its address, slot and a new read.
+     - fixed, 9f978ba
      - ``review``; the pipeline model
    * - 5
      - A codeword in the write buffer outlived its slot and was forwarded to,
        then drained into, the next line placed there.
      - serious
      - A fill invalidates the write-buffer codewords of its slot.
+     - fixed, 9f978ba
      - ``review``; the pipeline model
    * - 6
      - An asynchronous reset edge reached the ``mrsp_data`` flops and the
@@ -187,6 +213,7 @@ Second review
      - serious
      - Two plain flops after each reset synchronizer drive the synchronous
        resets, so both edges are timed.
+     - fixed, 58e4747
      - ``reset``; setup and hold on the reset flops in ``signoff`` timing
 
 Model findings
@@ -194,18 +221,20 @@ Model findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 27 8 27 13 21
 
    * - #
      - failing case
      - severity
      - fix
+     - status
      - covered by
    * - M1
      - A fetch-add or store on a word with waiters overwrote the chain head, so
        the waiters were never woken.
      - serious
      - Store and fetch-add on a word with waiters are answered with retry.
+     - fixed, 7cc1add
      - the message model (``messages_waiter_head`` fails with the fix off)
    * - M2
      - On a double-bit error, a parked re-decision was released into another
@@ -213,12 +242,14 @@ Model findings
      - serious
      - Every parked operation, re-decisions included, is answered with poison
        before the entry is freed.
+     - fixed, 9f978ba (plan 7cc1add)
      - both models (``case3_data`` variants); ``ecc``
    * - M3
      - A re-decision on its way from the retry queue through T0 and T1 stopped
        counting as parked, and a mesh operation already in T1 overtook it.
      - serious
      - A re-decision counts as parked until it is decided again in T2.
+     - fixed, 9f978ba (plan 7cc1add)
      - the pipeline model (``pipeline_order_inflight``)
 
 Closure review
@@ -250,16 +281,21 @@ every beat for its 24-cycle latency, against the 29 items at which write
 commands wait. The plan does not give how many write commands can lie between
 the pick and the push, so the four-place margin could not be checked, and the
 pipeline model's FIFO of two cannot carry the same threshold. The refusal
-latency and the T2 path are unchanged.
+latency and the T2 path are unchanged. Since the review, the plan names the
+four write commands that can lie between the pick and the push (Tracker,
+ownership and eviction). The write order FIFO asserts in every bench run
+that it is never pushed when full, but whether a run brings it near full has
+not been counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 27 8 27 13 21
 
    * - #
      - failing case
      - severity
      - fix
+     - status
      - covered by
    * - 1
      - Loads on distinct cached lines at the bench's 24-cycle scheduler latency.
@@ -283,9 +319,11 @@ latency and the T2 path are unchanged.
        D0). ``TRACKER_ENTRIES`` must also rise to about 42, within the 16 to 48
        that architecture accepts. The 32- and 40-entry syntheses differ by
        about 2,050 cells an entry, so this costs about 20,000 cells.
+     - fixed, 878f6bb
      - ``workload`` (``read_lines_per_kcycle``): 994 at 44 entries with the
        fill hold, a one-line hold register instead of the two beats proposed
-       (runs/line_rates.rst; see Closure review, fill hold)
+       (run record *Line rates at the bench's scheduler latency*; see Closure
+       review, fill hold)
    * - 2
      - The entry-life table in Sizes and margins cannot be used to derive the
        round trip. The store stages add up to 60.7 cycles against the 57.3
@@ -303,6 +341,7 @@ latency and the T2 path are unchanged.
        a store line) and the measured rate, and derive the sizing from that.
        The stages were means over different sets of lives, so they could not
        add up. The probe now cuts every life at its own marks.
+     - fixed, 4c44c57
      - ``make probe`` (Sizes and margins, 44 entries). The 32-entry columns,
        measured before the slot pool and the fill hold, left the plan.
    * - 3
@@ -329,10 +368,11 @@ latency and the T2 path are unchanged.
        that finds the entry is decided on it and does not wait. The plan's
        rule was worded for other operations only, and the plan and the
        interface now say that a scrub never reads the line.
+     - fixed, 198c057 (plan and interface 6446041)
      - ``ecc``, whose scheduler keeps each double-bit error in memory until
        the line is written and which fails when a ``SCRUB`` writes nothing; a
        copy of the RTL whose scrub claims issue the read fails it ten times
-       (runs/scrub_error_in_memory.rst)
+       (run record *SCRUB of a line whose error stays in memory*)
 
 Closure review, fill hold
 -------------------------
@@ -388,12 +428,13 @@ that can be out before ``mreq_ready`` falls.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 27 8 27 13 21
 
    * - #
      - failing case
      - severity
      - fix
+     - status
      - covered by
    * - 1
      - The 44-entry netlist with the hold in the frozen outline. Synthesis
@@ -415,7 +456,11 @@ that can be out before ``mreq_ready`` falls.
        figure. The hold can be halved by writing at arrival the codeword whose
        macro the D0 read leaves free and holding only the other, 256 data bits
        instead of 512.
-     - open (trial placement at 44 entries, floorplan check in CI)
+     - open (global routing not yet run at 44 entries)
+     - Placement at 44 entries: 64% of the core after repair in the
+       placement checks of 2979a18 and 8855d50 and in the fourth full pass
+       (run table). The floorplan check in CI holds the frozen die and prints
+       the utilization. Global routing has not run at this size.
    * - 2
      - Loads on distinct cached lines at one a cycle while an early writeback
        waits for its slot read. In every cycle one bank carries a fill, arriving
@@ -443,10 +488,12 @@ that can be out before ``mreq_ready`` falls.
        the fill is held, the writeback read goes and the D0 read waits.
        The plan now gives the order, each client's longest wait and the room
        rule (Line buffer ports).
+     - fixed, plan 7d56129 (order in the RTL since 9f978ba)
      - No bench test aims at the case. The workload run's load window has one
        D0 read refused by a writeback read (port probe of ``make probe``), and
        no probe counts the cycle of all three. The pipeline model has the order
-       but does not reach that cycle (runs/model_fill_hold.rst).
+       but does not reach that cycle (run record *Fill hold in the pipeline
+       model*).
    * - 3
      - The 44-entry columns of the entry-life table do not add up and do not
        give the size that the plan takes. The load stages add up to 38.8
@@ -471,6 +518,7 @@ that can be out before ``mreq_ready`` falls.
        over 60.7 cycles, 30.2 plus 11.3 of lives claimed before the window
        against 41.5. 44 entries carry 994 loads per 1,000 cycles, a margin of
        4, and one more cycle in a load's life would need a 45th entry.
+     - fixed, 4c44c57
      - ``make probe`` (Sizes and margins); ``workload``
        (``read_lines_per_kcycle``) measures the rate
    * - 4
@@ -490,5 +538,10 @@ that can be out before ``mreq_ready`` falls.
        cycle later as the RTL does. The proposed variant fails nothing at the
        model's size, since it needs a second D0 read of the bank in the next
        cycle, so the variant kept turns the hold off.
+     - fixed, 41fc9ed
      - the pipeline model (``pipeline_fill_hold`` fails with the hold off;
-       runs/model_fill_hold.rst)
+       run record *Fill hold in the pipeline model*)
+
+Since this review, the plan gives the T2 path at 44 entries (Sizes and
+margins) and the area and utilization of the 44-entry RTL (Outline and RTL
+freeze).
