@@ -336,9 +336,8 @@ region of memory of ``POOL_SIZE`` words starting at word address
 ``POOL_BASE``. Record *i* is the word at ``POOL_BASE + i``. The records of one
 word form a chain whose head is in bits 7:0 of that word, newest first, so a
 load of a word with waiters returns its chain head, and a store or fetch-add
-on it is refused with retry. A
-record holds the thread ID, request ID and consume flag of the waiting
-operation and the link to the next record. The layout of a record and which
+on it is refused with retry. A record holds the thread ID, request ID and
+consume flag of the waiting operation and the link to the next record. The layout of a record and which
 free record is taken are implementation-defined, and software must not access
 the pool words, through the mesh port or ``SCRUB``, while any word has
 waiters.
@@ -578,7 +577,8 @@ Reads of other addresses return zero and writes to them are ignored.
      - ``STATUS``
      - read
      - 0
-     - bit 0: ready (the sweep after reset is done); bits 13:8: tracker entries in use
+     - bit 0: ready (the sweep after reset is done); bits 13:8: tracker
+       entries in use
    * - 0x008
      - ``HOP_LIMIT``
      - read/write

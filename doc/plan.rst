@@ -109,12 +109,13 @@ before, which are those in T1 to T3 when the mesh operation issues.
   vector is registered into T2.
 - T2 is the hazard stage and closes in one cycle. It corrects the registered
   hit vector for the entry claimed in T2 in the cycle before and for entries
-  freed since. A hit selects that entry's word tags over the tag cache's. The tag then selects the outcome and the new tag from the table. T2
-  writes the new tags into the tracker and into the word-tag macro in the same
-  cycle, so the next operation on the same word sees them one cycle later.
-  Outcomes are decided in T2 order.
-- T3 sends refusals and tag-only answers to the response queue, and data
-  actions to the data pipe or to the retry queue.
+  freed since. A hit selects that entry's word tags over the tag cache's. The
+  tag then selects the outcome and the new tag from the table. T2 writes the
+  new tags into the tracker and into the word-tag macro in the same cycle, so
+  the next operation on the same word sees them one cycle later. Outcomes are
+  decided in T2 order.
+- T3 sends refusals, poison answers and tag-only answers to the response
+  queue, and data actions to the data pipe or to the retry queue.
 
 An operation whose tags are known (a tag-cache hit, or a tracker entry whose
 tags are valid) commits its outcome and new tag in its first pass through T2
@@ -217,11 +218,10 @@ slot, so that codewords left from the slot's previous line are dropped before
 the new line is used. A line reused in place keeps its slot while its old beat
 waits, and its fill cannot come first, because the scheduler returns the new
 read only after it has taken the write beat. The write order FIFO holds
-``TRACKER_ENTRIES`` items, and the tracker issues no write command while fewer than
-four places remain. Four write commands can lie between the pick and the push:
-the one being picked, the command register, the acceptance stage and the
-push itself.
-At most ``TRACKER_ENTRIES`` entries and as many beats hold slots, 88 of the 128
+``TRACKER_ENTRIES`` items, and the tracker issues no write command while fewer
+than four places remain. Four write commands can lie between the pick and the
+push: the one being picked, the command register, the acceptance stage and the
+push itself. At most ``TRACKER_ENTRIES`` entries and as many beats hold slots, 88 of the 128
 at 44 entries, so a claim always finds a free slot.
 
 Line buffer ports
