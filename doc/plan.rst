@@ -174,9 +174,11 @@ macros, so their write port is claimed at most once a cycle.
 Tracker, ownership and eviction
 -------------------------------
 
-Each entry holds the line address, its slot, the current word tags, and the
-bits tags-valid, resident, dirty, evicting and write-pending, with counts of
-parked items and of data actions in flight. One entry owns a line from its read
+Each entry holds the line address, its slot, the current word tags, the
+tag-cache way that it holds or has reserved, and the bits tags-valid,
+resident, dirty, evicting, write-pending and poison, with its age, a count of
+parked re-decisions and a count of data actions in flight. Whether anything
+else is parked for the line comes from the retry queue's lists. One entry owns a line from its read
 command until the line's write command is accepted, or until it is dropped
 clean. No second read of an owned line is issued.
 
@@ -489,12 +491,12 @@ M5 straps 0.216 um wide at a 2.7 um pitch.
 
 The static drop limit is 2.5% per rail, 17.5 mV at the typical 0.7 V. The
 chip grid's drop adds to the block's, so the block's grid is sized for about
-1% (7 mV) and the rest is left to the chip. At 3 uA/um2 over the core (about
-60 mW of cells and 18 mW of macros), a rail between M5 straps 10.8 um apart
-drops about 0.3 mV, an M5 strap between M6 straps 10.8 um apart about 2 mV,
-and an M6 strap between M7 straps about 3 mV, about 5.3 mV in all. The plan
-first counted 2.0 mW for each 64x256 macro and 1.0 mW for each other macro,
-and set M7 at a 21.6 um pitch. Sign-off's power run of the first full pass
+1% (7 mV) and the rest is left to the chip. At an estimated 3 uA/um2 over the
+core (about 60 mW of cells and 18 mW of macros), a rail between M5 straps
+10.8 um apart drops about 0.3 mV, an M5 strap between M6 straps 10.8 um apart
+about 2 mV, and an M6 strap between M7 straps about 3 mV, about 5.3 mV in
+all. The plan first counted 2.0 mW for each 64x256 macro and 1.0 mW for each
+other macro, and set M7 at a 21.6 um pitch. Sign-off's power run of the first full pass
 gave the macros 3.3 to 5.4 mW, and the word-tag macros then dropped 20.9 mV
 (2.99%), carried over their M6 straps to M7 straps 21.6 um apart. The M7
 straps are therefore at a 10.8 um pitch, like M5 and M6. In an
@@ -505,9 +507,9 @@ Sign-off's drop in the third full pass was 7.65 mV on VDD (1.09%) and
 7.97 mV on VSS (1.14%), with every M7 strap held at the supply over its
 length, so the block takes a little more than its 1% and leaves 1.36% to the
 chip (integration notes, Power). That pass ran the 32-entry RTL, and the
-44-entry block has not been analysed. The share of M5, M6 and M7
-tracks taken by the grid is measured on every routed run (8.2%, 7.7% and
-12.5% in the third full pass).
+44-entry block has not been analysed. The share of M5, M6 and M7 tracks
+taken by the grid is measured on every routed run (8.2%, 7.7% and 12.5% in
+the third full pass).
 
 Sizes and margins
 -----------------
