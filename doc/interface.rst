@@ -410,8 +410,8 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
    * - a register write and mesh operations
      - operations accepted after its acknowledge see the write; those
        accepted before may see the old or the new value
-     - ``regport``, ``chain`` (configuration changed only with the block
-       quiet)
+     - ``chain`` and ``ops`` for operations accepted after the acknowledge;
+       none for those accepted before
    * - ``SCRUB`` and operations on its line accepted before its acknowledge
      - take effect before or after the scrub; on a poisoned line they may be
        answered with poison
