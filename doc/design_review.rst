@@ -79,7 +79,7 @@ First review
      - fixed, 9f978ba (the line tag rides a T0 slot)
      - Assertions in the tag cache that no line-tag macro is read and written
        in one cycle and none is used during the sweep, in every bench run
-       (T2 is the only writer of the word-tag macros); the pipeline model
+       (T2 is the only writer of the word-tag macros), and the pipeline model
    * - 6
      - Register-port inputs captured on ``mclk`` from the pins were sampled
        before they were valid; a request made during ``rrst_n`` was carried

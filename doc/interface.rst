@@ -390,7 +390,7 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
      - outcome
      - shown by
    * - mesh operations on one line
-     - take effect in the order in which they were accepted; back-to-back
+     - take effect in the order in which they were accepted, and back-to-back
        operations on one word each see the effect of the one before, with no
        gap between them
      - ``review`` (every pair of nine operation kinds on one word, with the
@@ -408,16 +408,16 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
        again, in any order relative to the others
      - ``chain``, ``random`` (forwarding words), ``ops``
    * - a register write and mesh operations
-     - operations accepted after its acknowledge see the write; those
+     - operations accepted after its acknowledge see the write, and those
        accepted before may see the old or the new value
-     - ``chain`` and ``ops`` for operations accepted after the acknowledge;
+     - ``chain`` and ``ops`` for operations accepted after the acknowledge,
        none for those accepted before
    * - ``SCRUB`` and operations on its line accepted before its acknowledge
-     - take effect before or after the scrub; on a poisoned line they may be
-       answered with poison
-     - poison only: ``recovery`` (``SCRUB`` during the drain of 24 parked
-       loads); no run sends data operations on the line while a ``SCRUB`` is
-       in flight
+     - take effect before or after the scrub, and on a poisoned line they may
+       be answered with poison
+     - ``recovery`` for the poison answers (``SCRUB`` during the drain of 24
+       parked loads). No run sends data operations on the line while a
+       ``SCRUB`` is in flight.
    * - ``SCRUB`` of a line whose read is out
      - acknowledged without waiting for the beat, performed after the fill in
        the line's order
@@ -433,8 +433,8 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
    * - errors in both codewords of one beat
      - each codeword is counted, and ``ECC_LAST`` is written once, with bit 31
        set if either codeword was uncorrectable
-     - ``ecc`` for two corrected codewords; the run accepts a count of one or
-       two, and either value of bit 31, when a codeword is uncorrectable
+     - ``ecc`` for two corrected codewords. When a codeword is uncorrectable,
+       the run accepts a count of one or two and either value of bit 31.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -610,8 +610,8 @@ Reads of other addresses return zero and writes to them are ignored.
      - write
      - 
      - a write of a line address (bits 30:0) clears that line's poison: the
-       line becomes eight zero words with zero tags, and is written to memory;
-       reads return zero
+       line becomes eight zero words with zero tags, and is written to memory.
+       Reads return zero.
    * - 0x020
      - ``ECC_CORRECTED``
      - read, write clears
