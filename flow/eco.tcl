@@ -227,8 +227,39 @@ dict for {name entry} [net_pins] {
 }
 puts "nets with changed pins, routed again: $changed"
 global_route -end_incremental -congestion_report_file $results/congestion_eco_$round.rpt
+write_db $results/$::env(ECO_TO)_unrouted.odb
 
-detailed_route -output_drc $results/eco_${round}_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that kept its wires: in the fifth full pass it stopped so on
+# u_data_pipe/d2_codeword[244]_reg/SE after six minutes. Each net named so
+# loses its wires, and the route starts again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $results/eco_${round}_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || [incr attempts] > 5} {
+    error "ECO route failed: $message"
+  }
+  foreach {match pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance for $pin"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route attempt $attempts: $pin without access point, wires of [$net getName] removed"
+  }
+}
 check_antennas -report_file $results/eco_${round}_antennas.rpt
 global_connect
 report_design_area
