@@ -62,11 +62,13 @@ puts $chains_out "# chain index, clock, length, inversion parity (1: scan_out sh
 set totals {0.0 0 0.0 0 0}
 set buffers_removed 0
 
-# Ten um of scan wire is 1.7 fF, about 6 ps on the QN of an x1 scan flop at
-# SS and close to the median load of a QN net. Hops longer than that, the
-# longest 8% after the reorder (up to 340 um to a scan_out gate), get a
-# buffer. It is RVT, since its delay adds to the shift hold margin.
-set restitch_hop_limit 10.0
+# Hops longer than 20 um get a buffer: the longest 1.4% after the reorder,
+# every last hop to a scan_out gate (32 to 341 um) among them. Twenty um of
+# wire is 3.5 fF, about 12 ps on the QN of an x1 scan flop at SS. A 10 um
+# limit took five times the buffers for 0.5 ns more TNS before repair, and at
+# 5 um the detailed placement failed. The buffer is RVT, since its delay adds
+# to the shift hold margin.
+set restitch_hop_limit 20.0
 set restitch_hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hop_buffers 0
 
