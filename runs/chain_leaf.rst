@@ -125,3 +125,172 @@ Hold repair did not run on the reordered tree, so the hold buffer count and
 the detailed placement after it are not known. The figures rest on
 placement parasitics with clock wires on M5, and the longer scan wire was
 not routed.
+
+Scan load bound
+---------------
+
+After the reorder the functional net on a flop's QN still carried the whole
+hop to the next SI pin. The tree stage now puts a buffer (``BUFx2``, RVT)
+beside the driving flop on every hop longer than 20 um, so that the QN net
+sees the buffer's input pin (0.58 fF) and the scan wire hangs on the buffer's
+output. The order, the leaf sharing and the scan wire are unchanged. The
+buffers are named ``scan_hop_buffer_*``, and the stage connects their
+supplies before the detailed placement that follows the reorder.
+
+The limit was chosen from the hop lengths after the reorder, measured from
+the QN pin to the next SI pin on the repair database of the fifth pass (the
+restructured RTL). The median hop is 2.9 um, the 90th percentile 8.8 um and
+the 99th percentile 22 um, and the last hops to the ``scan_out`` gates run
+from 32 to 341 um. The 366 hops above 20 um (1.4%) hold 11.6 mm of the
+116.1 mm of scan wire pin to pin. Twenty um of wire is 3.5 fF, about 12 ps
+at SS on the QN of an x1 scan flop, against a median QN load of 2.4 fF. This
+tail carries almost all of the setup cost, as the limits compared below
+show. Hops between two leaves are no longer than hops within one (median
+2.6 um against 3.0 um), so the bound does not select the shift hold paths,
+and its buffers mend few of them.
+
+A chain was not moved nearer its ``scan_out`` gate. The stitched order
+already ends every chain on the west side of its region, and the reorder
+keeps that, so the distance that is left is the offset of the region from
+the west edge. Walking the leaf boustrophedon from each of its four corners
+and keeping the shortest walk from the ``scan_in`` buffer to the gate saved
+0.6 mm of scan wire and brought no chain end nearer its gate, so the walk
+was not kept. Every last hop is longer than the limit and is buffered.
+
+Results with the bound
+----------------------
+
+The whole ``make cts-tree`` stage ran on a copy of the fifth-pass repair
+database, with 4 threads, on the committed reorder and then with the bound.
+The setup figures are the stage's own reports. The histogram and the loads
+come from a separate session on each tree database (SS for setup, FF for
+hold, placement parasitics)::
+
+  restitch: 26825 shift hops, on one leaf 4418 before and 22295 after, scan wire 36626 um before and 107978 um after
+  restitch: 366 hops longer than 20 um buffered
+  tns max -95561.3
+  wns max -352.2
+  worst slack min -94.4
+
+.. list-table:: the tree before repair, on the fifth-pass repair database
+   :header-rows: 1
+
+   * - figure
+     - stitched order
+     - reordered by leaf
+     - reordered, hops over 20 um buffered
+   * - WNS at SS
+     - -356.4 ps
+     - -352.2 ps
+     - -352.2 ps
+   * - TNS at SS
+     - -92.4 ns
+     - -229.9 ns
+     - -95.6 ns
+   * - endpoints below -200 ps (none on SI)
+     - 4
+     - 7
+     - 4
+   * - SI endpoints below -20 / -20 to 0 / 0 to 10 ps at FF
+     - 641 / 4,373 / 10,212
+     - 107 / 810 / 1,680
+     - 104 / 806 / 1,679
+   * - other endpoints below -20 / -20 to 0 / 0 to 10 ps at FF
+     - 885 / 485 / 579
+     - 874 / 468 / 559
+     - 876 / 475 / 576
+   * - worst hold slack (stage report)
+     - -94.4 ps
+     - -94.4 ps
+     - -94.4 ps
+   * - hop buffers
+     - 0
+     - 0
+     - 366
+   * - QN nets of chained flops above 20 fF
+     - 9
+     - 22
+     - 11
+   * - largest QN load of a chained flop
+     - 38.1 fF
+     - 64.9 fF
+     - 38.1 fF
+   * - shift hops on one leaf
+     - 4,418 of 26,825
+     - 22,295
+     - 22,295
+   * - scan wire, flop to flop by centre
+     - 36.6 mm
+     - 108.0 mm
+     - 108.0 mm
+
+With the bound the reorder costs 3.2 ns of TNS against the stitched order,
+where it cost 137.5 ns without it, and it keeps its hold gain: 2,589 scan
+inputs inside the 10 ps margin against 15,226 in the stitched order. The
+load on the QN nets of the 366 buffered hops fell from 3.24 to 1.43 pF in
+total. The last flop of chain 7 (``u_tracker/write_pending[26]_reg`` on
+this database, 166 um from its gate) went from 30.3 to 1.8 fF on QN. The
+largest load left (38.1 fF on ``lookup_line[0]_reg``) is its own fanout of 15
+with a 1.8 um hop. The worst setup path starts and ends at the same pins in all three trees. It
+is an enable of clock gate ``_221296_`` through an ``INVx1`` that drives
+33.8 fF, and the scan hop on its start flop is short.
+
+The same stage ran with three limits. Below 20 um the buffers gained little,
+and at 5 um the detailed placement after the reorder could not place 89
+cells (``DPL-0036``), among them hop buffers in crowded rows.
+
+.. list-table:: hop limits, tree before repair
+   :header-rows: 1
+
+   * - limit
+     - buffers
+     - TNS at SS
+     - WNS at SS
+     - SI endpoints below 10 ps at FF
+   * - none
+     - 0
+     - -229.9 ns
+     - -352.2 ps
+     - 2,597
+   * - 20 um
+     - 366
+     - -95.6 ns
+     - -352.2 ps
+     - 2,589
+   * - 10 um
+     - 2,028
+     - -95.1 ns
+     - -351.9 ps
+     - 2,541
+   * - 5 um
+     - 7,292
+     - not reached
+     - not reached
+     - not reached
+
+Checks on the bound
+-------------------
+
+``make check-chains`` passed on the tree database with ``cts_chains.txt``
+(``FLOW=`` and ``CHAIN_STAGE=tree``), and ``make check-chains-bad-fails``
+passed with the same two failures as before. The chain check traces a scan
+input back through ``BUF`` and ``HB`` cells, so it needed no change. The two
+flops that its damaged copy rewires sit on short hops, so two more copies of
+the tree were damaged by hand for this record and are not part of make. In
+one the input of a hop buffer was moved to the QN of another flop, and in the
+other the buffer before ``scan_out_gate_13`` was fed from the flop before the
+last. Both failed::
+
+  FAIL chain 5 connections 1 SI pins off the chain {u_tag_pipe\/t2_op\[10\]_reg}, scan_out on the last QN
+  FAIL chain 13 connections 0 SI pins off the chain , scan_out not on the last QN
+
+``make scan-sim`` passed on a netlist written from the tree database
+(``SCAN PASS: 16 chains, longest 1785``), and ``make scan-sim-bad-fails``
+failed chains 0 and 1 alone, as it must. The detailed placement after the
+reorder placed every cell (largest move 7.4 um), ``check_placement`` on the
+tree database reported nothing, and every hop buffer has both supply pins
+connected.
+
+The setup and hold repairs after the tree were not run with the bound, so
+the number of hold buffers and the final slack are not known. The figures rest
+on placement parasitics, and nothing was routed.

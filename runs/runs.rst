@@ -301,3 +301,12 @@ Runs
      - 
      - 
      - 30,554 (64%)
+   * - scan hops over 20 um buffered after the reorder by leaf, on a copy of the fifth-pass repair database
+     - 1d2f844 (f75ce1b without the buffers)
+     - clock trees as built, before repair
+     - -352.2 (-352.2 without the buffers, -356.4 in stitched order)
+     - -95.6 (-229.9 without the buffers, -92.4 in stitched order)
+     - -94.4 (FF), SI endpoints below 10 ps 2,589 (2,597 without the buffers)
+     - 
+     - 
+     - +27 for 366 buffers
