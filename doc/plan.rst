@@ -383,8 +383,10 @@ clock tree is built, each chain keeps its flops and ports and is reordered so
 that neighbours share a clock leaf, because a shift path within one leaf has
 no skew to cover and needs no hold buffer. The leaves of a chain are taken in
 a boustrophedon through their centres, and the flops of one leaf by nearest
-neighbour. The clock-tree stage writes this order to ``cts_chains.txt``, which
-the checks and the hand-off read from then on.
+neighbour. A hop longer than 20 um gets a buffer beside the flop that drives
+it, so that the functional net on that flop's output carries one buffer pin
+instead of the scan wire. The clock-tree stage writes this order to
+``cts_chains.txt``, which the checks and the hand-off read from then on.
 
 Floorplan
 ---------

@@ -181,10 +181,12 @@ model checks need rumur (Debian package `rumur`).
   not reach the state, because each allocation ended before the next fill.
   No test catches this mutant yet, although the wrong line tag would show in
   the tags of a later operation.
-- The chains reordered by clock leaf load the launching flops' outputs with
-  three times the scan wire (a leaf spans about 21 um for nine flops), which
-  made the worst setup path before repair 76 ps worse on the test copy. No
-  limit on the scan load of a flop output is applied yet.
+- The chains reordered by clock leaf carry three times the scan wire of the
+  stitched order (a leaf spans about 21 um for nine flops). Every hop longer
+  than 20 um now has a buffer beside its driving flop, which took TNS before
+  repair on the fifth-pass database from -229.9 to -95.6 ns (-92.4 ns in the
+  stitched order). The repairs after the tree have not yet run with these
+  buffers.
 - The clock-tree stage has not yet finished on the 44-entry block: its hold
   repair spends most of its buffers on shift hops between chain neighbours
   that hang on different clock leaves (9,765 scan inputs inside the 10 ps
