@@ -50,18 +50,23 @@ Since that pass the design has changed, with a reason named in each commit:
   round, and make signoff's own checks start no flow stage.
 
 The fourth full pass (runs/fourth_full_pass.rst) took the 44-entry RTL before
-the restructuring to -6.2 ps after placement and 0.0 ps after the tree, and
-stopped in the tree stage: hold repair inserted 14,474 buffers, mostly on
-shift hops between chain neighbours on different clock leaves, and
-legalization then failed on 772 cells. Nothing has been routed since the third
-pass. The tree stage now reorders each chain by clock leaf once the tree is
-built (runs/chain_leaf.rst): on a copy of the as-built tree the scan inputs
-inside the 10 ps hold margin fell from 15,014 to 2,462, but the scan wire grew
-from 37.7 to 114.1 mm and setup before repair from -290.2 to -366.4 ps, and
-the stage has not yet run with its repairs on it. The restructured RTL reaches
--1.7 ps after placement and repair (fifth pass, runs/runs.rst). A full pass on the
-restructured RTL, the ECO on the routed database, and the run of record are
-the next work.
+the restructuring to the tree stage, where hold repair inserted 14,474
+buffers, mostly on shift hops between chain neighbours on different clock
+leaves, and legalization failed on 772 cells. The tree stage now reorders
+each chain by clock leaf once the tree is built (runs/chain_leaf.rst). The
+fifth full pass (runs/fifth_full_pass.rst) took the restructured RTL through
+that stage with 4,518 hold buffers and a clean legalization (-23.1 ps at SS
+on placement parasitics, hold +2.3 ps at FF), and routed it with no
+violation. The route stage's electrical repair left -246.6 ps on the routed
+extraction, through BUFx2 fanout buffers of 64 loads that it inserted. The
+ECO's first run repaired that to +2.9 ps with 1,127 hold buffers and then
+stopped in its detailed route on a pin without access point (`DRT-1231`);
+the ECO now removes the wires of such a pin's net and routes again. A bound
+on the scan load of the reordered chains (hops over 20 um buffered at the
+driving flop) ends the tree stage at -0.3 ps instead of -23.1 ps on the same
+database (runs/chain_leaf.rst); it waits outside the flow (commit 1d2f844)
+so that this pass's routed database stays valid. The ECO's slew round, the final database, sign-off on it
+and the run of record are the next work.
 
 ## Targets and results
 
@@ -186,15 +191,20 @@ model checks need rumur (Debian package `rumur`).
   parked loads for every gap from 1 to 40 cycles between the poisoned fill
   and the two others (the case uses 4), and with 4 parked loads only up to a
   gap of 4.
-- The chains reordered by clock leaf load the launching flops' outputs with
-  three times the scan wire (a leaf spans about 21 um for nine flops), which
-  made the worst setup path before repair 76 ps worse on the test copy. No
-  limit on the scan load of a flop output is applied yet.
-- The clock-tree stage has not yet finished on the 44-entry block: its hold
-  repair spends most of its buffers on shift hops between chain neighbours
-  that hang on different clock leaves (9,765 scan inputs inside the 10 ps
-  margin and 5,249 below zero on the as-built tree), and legalization failed
-  after 14,474 of them (runs/fourth_full_pass.rst).
+- The chains reordered by clock leaf carry three times the scan wire of the
+  stitched order (a leaf spans about 21 um for nine flops), and long hops load
+  the launching flops' outputs. In the fifth pass the tree stage ended at
+  -23.1 ps after its repairs for that reason; with hops over 20 um buffered
+  (commit 1d2f844, not yet in the flow) it ended at -0.3 ps on the same
+  database.
+- The route stage's electrical repair inserts BUFx2 buffers of 64 loads for
+  the fanout limit and repairs no setup after them, so the routed block
+  starts the ECO far behind (-246.6 ps in the fifth pass), and the ECO's setup
+  call takes about 40 minutes.
+- A `SCRUB` of a word that has waiters is not refused, and the loads that
+  wait on that word then get no response and keep their waiter records until
+  `mrst_n`; the same holds when the waited-on word's line returns poisoned.
+  The interface states this from the RTL, and no bench run reaches it.
 - No bench test aims at the line buffer's order between a D0 read and a
   writeback read in one bank; the workload run's load window meets it once.
 - The hand-off's read-back (`make handoff-readback`) has run only on
