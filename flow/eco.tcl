@@ -230,9 +230,12 @@ global_route -end_incremental -congestion_report_file $results/congestion_eco_$r
 write_db $results/$::env(ECO_TO)_unrouted.odb
 
 # The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that kept its wires: in the fifth full pass it stopped so on
-# u_data_pipe/d2_codeword[244]_reg/SE after six minutes. Each net named so
-# loses its wires, and the route starts again.
+# on a net that kept its wires. In the fifth full pass it stopped so on
+# u_data_pipe/d2_codeword[244]_reg/SE after six minutes, and with that net's
+# wires removed on u_fill_path/beat_data[558]_reg/SE twenty minutes into the
+# next route. So after the first stop every signal net but the clocks loses
+# its wires and is routed again along its global route; a later stop removes
+# the named nets' wires alone.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -242,6 +245,19 @@ while 1 {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {![llength $pins] || [incr attempts] > 5} {
     error "ECO route failed: $message"
+  }
+  if {$attempts == 1} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "ECO route attempt $attempts: [expr {[llength $pins] / 2}] pins without access point, wires of all $removed signal nets but the clocks removed"
+    continue
   }
   foreach {match pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
