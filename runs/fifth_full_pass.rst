@@ -98,4 +98,19 @@ pin no access point among them. The stage wrote nothing, so its repair was
 lost. The ECO now captures the router's messages, removes the wires of each
 net named in a DRT-1231 message, and routes again, up to five times, and it
 writes the repaired database before the route (``eco_timing_unrouted.odb``).
-The stage was started again from the routed database with that change.
+The stage was started again from the routed database with that change. It
+repeated the same repair to the same figures, stopped on the same pin, routed
+again with that net's wires removed, and stopped twenty minutes later, in the
+third iteration, on another scan-enable pin::
+
+  ECO route attempt 1: u_data_pipe\/d2_codeword\[244\]_reg/SE without access point, wires of net32424 removed
+  [ERROR DRT-1231] Pin u_fill_path\/beat_data\[558\]_reg/SE does not have access point
+  ECO route attempt 2: u_fill_path\/beat_data\[558\]_reg/SE without access point, wires of net32584 removed
+
+Both pins are SE pins of flops on scan-enable nets that kept their wires. The
+incremental route of the 5,160 changed nets had 41,169 violations after its
+first iteration, against 70,538 for the whole block in the route stage. The
+ECO now removes the wires of every signal net but the clocks after the first
+stop and routes the block again along its global routes, which the slew round
+after it is there to follow. That change was committed while the third
+attempt ran and has not run.
