@@ -310,3 +310,30 @@ Runs
      - 
      - 
      - +27 for 366 buffers
+   * - fifth full pass, clock trees with the chains reordered by leaf
+     - 3a32a05, flow c5da79c
+     - clock trees, setup and hold repair, legalization
+     - -23.1
+     - -0.04
+     - +2.3 (FF), 4,518 hold buffers
+     - 
+     - 
+     - 32,074 (67%)
+   * - fifth full pass, routing
+     - 3a32a05, flow c5da79c
+     - detailed route
+     - -246.6 on the extraction (-73.7 at global route before its electrical repair)
+     - -139.5
+     - -32.3
+     - 0
+     - 0 (router)
+     - 
+   * - fifth full pass, ECO
+     - 3a32a05, flow e21c8f6
+     - ECO repair to +2.9 ps and 1,127 hold buffers, then stopped twice in its detailed route (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
