@@ -329,7 +329,7 @@ Runs
      - 0 (router)
      - 
    * - fifth full pass, ECO
-     - 3a32a05, flow e21c8f6
+     - 3a32a05, flow 22a6ddd
      - ECO repair to +2.9 ps and 1,127 hold buffers, then stopped twice in its detailed route (DRT-1231)
      - 
      - 
