@@ -1,5 +1,5 @@
 # ECO on the routed database: repair on extracted parasitics, then a detailed
-# route of the nets that changed among the wires of all the others.
+# route of every signal net along its global route, the clocks kept.
 #
 # Timing repair at global route did not converge on this block (the first
 # full pass), so the repair that the routed block still needs is made here,
@@ -213,29 +213,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Only the nets whose pins changed or moved lose their wires. The others keep
-# theirs, and the router works around them.
+# Every signal net but the clocks loses its wires and is routed again along
+# its global route. In the fifth full pass only the 5,160 nets whose pins had
+# changed were routed again among the kept wires of the others, and the
+# router stopped improving at 17,072 violations (shorts and spacing on M2 to
+# M6) from its sixth to its 64th iteration: it does not rip up kept wires.
+# Before that, with the changed nets alone, it also stopped twice on SE pins
+# without an access point (DRT-1231) on nets that kept their wires.
 set changed 0
 dict for {name entry} [net_pins] {
   if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr changed
   }
 }
-puts "nets with changed pins, routed again: $changed"
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "nets with changed pins: $changed, signal nets routed again: $removed"
 global_route -end_incremental -congestion_report_file $results/congestion_eco_$round.rpt
 write_db $results/$::env(ECO_TO)_unrouted.odb
 
-# The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that kept its wires. In the fifth full pass it stopped so on
-# u_data_pipe/d2_codeword[244]_reg/SE after six minutes, and with that net's
-# wires removed on u_fill_path/beat_data[558]_reg/SE twenty minutes into the
-# next route. So after the first stop every signal net but the clocks loses
-# its wires and is routed again along its global route; a later stop removes
-# the named nets' wires alone.
+# A pin that the router still finds no access point for, now only on a clock
+# net, loses its net's wires, and the route starts again.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -245,19 +250,6 @@ while 1 {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {![llength $pins] || [incr attempts] > 5} {
     error "ECO route failed: $message"
-  }
-  if {$attempts == 1} {
-    set removed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "ECO route attempt $attempts: [expr {[llength $pins] / 2}] pins without access point, wires of all $removed signal nets but the clocks removed"
-    continue
   }
   foreach {match pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
