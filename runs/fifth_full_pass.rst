@@ -110,7 +110,48 @@ third iteration, on another scan-enable pin::
 Both pins are SE pins of flops on scan-enable nets that kept their wires. The
 incremental route of the 5,160 changed nets had 41,169 violations after its
 first iteration, against 70,538 for the whole block in the route stage. The
-ECO now removes the wires of every signal net but the clocks after the first
-stop and routes the block again along its global routes, which the slew round
-after it is there to follow. That change was committed while the third
-attempt ran and has not run.
+third attempt got past both pins but did not converge. Its violations fell
+from 43,093 after the first iteration to 17,072 after the sixth and stayed
+there, to the 64th and last, mostly shorts and spacing on M2 to M6 (1,945
+shorts on M2, 1,912 on M4). The router does not rip up the wires that the
+unchanged nets kept, so a change of this size among kept wires cannot be
+routed clean. This is also the likeliest cause of the 4.5 million violations
+of the second pass's trial, which kept the other nets' wires in the same way.
+
+The session then stopped with ``wrong # args`` after the route and wrote no
+database. The ECO script had been edited in the working tree while the session
+ran, and OpenROAD reads a script as it runs it, so it read the changed file
+from the old offset. The route's figures above stand; nothing after them ran.
+
+The ECO now removes the wires of every signal net but the clocks and routes
+them all along their global routes, as the third pass did, and a pin still
+without access point loses its net's wires before the route starts again. It
+has not run. The slew round after it repairs what the new wires leave.
+
+Electrical repair without the fanout limit
+------------------------------------------
+
+On the tree of the scan hop buffer trial, the route stage's global route and
+electrical repair were run twice more in scratch sessions (3 threads, not
+routed further). Without ``set_max_fanout 64`` the repair inserted 162
+buffers in 80 nets for the 80 slew violations and no fanout buffer:
+
+.. list-table:: Setup at SS at global route, electrical repair of the route stage
+   :header-rows: 1
+
+   * - figure
+     - before the repair
+     - repair with the fanout limit of 64 (the flow)
+     - repair without a fanout limit
+   * - WNS
+     - -82.1 ps
+     - -137.0 ps
+     - -79.5 ps
+   * - TNS
+     - -12.6 ns
+     - -30.7 ns
+     - -19.0 ns
+
+The flow keeps the limit at the route stage for this pass, since changing the
+stage would discard the routed database that the ECO starts from. The ECO sets
+the same limit and repairs setup after it.
