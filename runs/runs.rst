@@ -330,7 +330,7 @@ Runs
      - 
    * - fifth full pass, ECO
      - 3a32a05, flow 22a6ddd
-     - ECO repair to +2.9 ps and 1,127 hold buffers, then stopped twice in its detailed route (DRT-1231)
+     - ECO repair to +2.9 ps and 1,127 hold buffers; its route of the changed nets stopped twice (DRT-1231), then stalled at 17,072 violations
      - 
      - 
      - 

@@ -45,9 +45,10 @@ Since that pass the design has changed, with a reason named in each commit:
   64 from repair on, setup repair is called again while a call gains 5 ps,
   the clock-tree stage clones every clock gate of more than 64 registers per
   placement group (runs/clock_tree.rst), hold repair runs one pass and mends
-  what it leaves with delay cells at the endpoint pins, the ECO routes only
-  the nets it changed and repairs the slew of the new wires in a second
-  round, and make signoff's own checks start no flow stage.
+  what it leaves with delay cells at the endpoint pins, the ECO routes every
+  signal net but the clocks again after its repair and repairs the slew of
+  the new wires in a second round, and make signoff's own checks start no
+  flow stage.
 
 The fourth full pass (runs/fourth_full_pass.rst) took the 44-entry RTL before
 the restructuring to the tree stage, where hold repair inserted 14,474
@@ -59,20 +60,22 @@ that stage with 4,518 hold buffers and a clean legalization (-23.1 ps at SS
 on placement parasitics, hold +2.3 ps at FF), and routed it with no
 violation. The route stage's electrical repair left -246.6 ps on the routed
 extraction, through BUFx2 fanout buffers of 64 loads that it inserted. The
-ECO's first run repaired that to +2.9 ps with 1,127 hold buffers and then
-stopped in its detailed route on a pin without access point (`DRT-1231`);
-the ECO now removes the wires of such a pin's net and routes again. A bound
-on the scan load of the reordered chains (hops over 20 um buffered at the
-driving flop) ends the tree stage at -0.3 ps instead of -23.1 ps on the same
-database (runs/chain_leaf.rst); it waits outside the flow (commit 1d2f844)
-so that this pass's routed database stays valid. The ECO's slew round, the final database, sign-off on it
-and the run of record are the next work.
+ECO repaired that to +2.9 ps with 1,127 hold buffers (on the flow's
+extraction, before its route), but its route of the 5,160 changed nets among
+the kept wires of the others stopped twice on pins without access point
+(`DRT-1231`) and then stalled at 17,072 violations. The ECO now routes every
+signal net but the clocks again; that has not run. A bound on the scan load
+of the reordered chains (hops over 20 um buffered at the driving flop) ends
+the tree stage at -0.3 ps instead of -23.1 ps on the same database
+(runs/chain_leaf.rst); it waits outside the flow (commit 1d2f844) so that
+this pass's routed database stays valid. The ECO, the final database,
+sign-off on it and the run of record are the next work.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | restructured RTL: -1.7 ps (TNS -0.03 ns) after two setup calls at placement and legalization, fifth pass, not yet through the tree; fourth pass (44 entries): -6.2 ps after five setup calls at placement, 0.0 after the tree, not routed; third pass: -25.2 ps (TNS -4.6 ns) after repair, ideal clocks; 0.0 after the tree (placement parasitics); -31.3 ps at global route; -66.5 ps routed before the ECO, +1.1 ps after it (flow extraction) | third full pass, flow 9cc82ce |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | restructured RTL, fifth pass: -1.7 ps (TNS -0.03 ns) after placement and repair, -23.1 ps after the tree, -246.6 ps routed before the ECO, +2.9 ps after the ECO's repair (flow extraction, not routed after it); fourth pass (44 entries): -6.2 ps after five setup calls at placement, 0.0 after the tree, not routed; third pass: -25.2 ps (TNS -4.6 ns) after repair, ideal clocks; 0.0 after the tree (placement parasitics); -31.3 ps at global route; -66.5 ps routed before the ECO, +1.1 ps after it (flow extraction) | third full pass, flow 9cc82ce |
 | hold at FF | slack >= 0 | -37.9 ps after the tree, -33.9 ps at global route, -38.4 ps routed, +4.0 ps after the ECO (flow extraction) | third full pass, flow 9cc82ce |
 | clock skew and insertion delay | recorded | mclk 261.9 ps skew, 477.1 ps mean latency (418.4 to 526.0); rclk 86.6 ps and 147.2 ps, at SS on placement parasitics | `make targets` on the final database, third full pass, flow 9cc82ce |
 | cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis with the RTL restructured for setup (127,171 before, 64% placed); third pass 102,670 at 32 entries, 127,648 instances routed | placement check of 8855d50; fourth full pass, ef923bc; third full pass, flow 9cc82ce |
@@ -200,7 +203,8 @@ model checks need rumur (Debian package `rumur`).
 - The route stage's electrical repair inserts BUFx2 buffers of 64 loads for
   the fanout limit and repairs no setup after them, so the routed block
   starts the ECO far behind (-246.6 ps in the fifth pass), and the ECO's setup
-  call takes about 40 minutes.
+  call takes about 40 minutes. Without the limit the same repair left -79.5 ps
+  at global route instead of -137.0 ps on the scan hop trial's tree.
 - A `SCRUB` of a word that has waiters is not refused, and the loads that
   wait on that word then get no response and keep their waiter records until
   `mrst_n`; the same holds when the waited-on word's line returns poisoned.
