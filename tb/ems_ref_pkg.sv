@@ -118,6 +118,9 @@ package ems_ref_pkg;
   // cycles in which the bench holds no port and no woken load is unsettled
   longint open_cycles = 0;
 
+  // reads of the four line-buffer macros, counted at their pins
+  longint line_macro_reads = 0;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= error_limit)

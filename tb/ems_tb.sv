@@ -1452,6 +1452,32 @@ module ems_tb;
     drain();
   endtask
 
+  // Loads of one codeword back to back, on a clean resident line with nothing else in flight. No
+  // action writes the codeword and the write buffer does not hold it, so D1 takes it from its macro
+  // for every load, and each load costs exactly one macro read. A load that skipped its macro here
+  // would still return the right data, so only the count at the macro pins shows it.
+  task automatic loads_on_one_codeword();
+    bit [30:0] line;
+    longint    reads_before;
+    longint    reads;
+
+    restart();
+    line = line_in(55, 0);
+    send(make(OP_LOAD, word_in(line, 0)));
+    drain();
+    quiet(100);
+    for (int k = 0; k < 2; k++) begin
+      reads_before = line_macro_reads;
+      for (int i = 0; i < 16; i++) send(make(OP_LOAD, word_in(line, 4 * k + (i < 8 ? 1 : i % 4))));
+      drain();
+      quiet(20);
+      reads = line_macro_reads - reads_before;
+      if (reads != 16)
+        fail($sformatf("16 loads of codeword %0d of a clean resident line read its macro %0d times, expected 16",
+                       k, reads));
+    end
+  endtask
+
   // ECC
 
   function automatic bit [639:0] bit_mask(int k, string field, int index);
@@ -2324,6 +2350,7 @@ module ems_tb;
       rate_with_five_free();
       test_murphi();
       allocation_behind_poison();
+      loads_on_one_codeword();
       finish_run();
     end
   end
