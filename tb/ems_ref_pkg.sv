@@ -280,9 +280,9 @@ package ems_ref_pkg;
     int        pool_in_use;
     int        records_lost;
     bit [31:0] scratch;
-    longint    ecc_corrected_low, ecc_corrected_high;
-    longint    ecc_uncorrected_low, ecc_uncorrected_high;
-    bit [31:0] ecc_last_allowed[$];
+    longint    ecc_corrected;
+    longint    ecc_uncorrected;
+    bit [31:0] ecc_last;
     bit [31:0] responses;
 
     // operations in flight, by thread ID
@@ -317,12 +317,9 @@ package ems_ref_pkg;
       pool_in_use = 0;
       records_lost = 0;
       scratch = '0;
-      ecc_corrected_low = 0;
-      ecc_corrected_high = 0;
-      ecc_uncorrected_low = 0;
-      ecc_uncorrected_high = 0;
-      ecc_last_allowed.delete();
-      ecc_last_allowed.push_back(32'h0);
+      ecc_corrected = 0;
+      ecc_uncorrected = 0;
+      ecc_last = '0;
       responses = '0;
     endfunction
 
@@ -817,7 +814,7 @@ package ems_ref_pkg;
       for (int i = 0; i < found; i++) void'(history[line].pop_front());
     endfunction
 
-    // a read beat was delivered; count its errors
+    // a read beat was delivered; count its errors, codeword by codeword
     function void read_delivered(bit [30:0] line, bit [639:0] beat);
       bit [511:0] data;
       bit [31:0]  tags;
@@ -828,23 +825,13 @@ package ems_ref_pkg;
       decode_line(beat, data, tags, kind, reserved_zero);
       singles = (kind[0] == 1) + (kind[1] == 1);
       doubles = (kind[0] == 2) + (kind[1] == 2);
-      if (doubles != 0) begin
-        ecc_uncorrected_low += 1;
-        ecc_uncorrected_high += doubles;
-        ecc_corrected_high += singles;
-        ecc_last_allowed.delete();
-        ecc_last_allowed.push_back({1'b1, line});
-        if (singles != 0) ecc_last_allowed.push_back({1'b0, line});
-        // a beat of a read issued before a SCRUB of the line is overwritten by that SCRUB
-        if (!poisoned_at.exists(line) &&
-            !(scrubbed_at.exists(line) && last_read_command.exists(line) && last_read_command[line] < scrubbed_at[line]))
-          poisoned_at[line] = cycle;
-      end else if (singles != 0) begin
-        ecc_corrected_low += singles;
-        ecc_corrected_high += singles;
-        ecc_last_allowed.delete();
-        ecc_last_allowed.push_back({1'b0, line});
-      end
+      ecc_corrected += singles;
+      ecc_uncorrected += doubles;
+      if (singles + doubles != 0) ecc_last = {doubles != 0, line};
+      // a beat of a read issued before a SCRUB of the line is overwritten by that SCRUB
+      if (doubles != 0 && !poisoned_at.exists(line) &&
+          !(scrubbed_at.exists(line) && last_read_command.exists(line) && last_read_command[line] < scrubbed_at[line]))
+        poisoned_at[line] = cycle;
     endfunction
 
     // SCRUB acknowledged

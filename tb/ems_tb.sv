@@ -401,8 +401,8 @@ module ems_tb;
       REG_POOL_BASE_LO:    model.pool_base[31:0] = data;
       REG_POOL_BASE_HI:    model.pool_base[33:32] = data[1:0];
       REG_POOL_SIZE:       model.pool_size = data[8:0];
-      REG_ECC_CORRECTED:   begin model.ecc_corrected_low = 0; model.ecc_corrected_high = 0; end
-      REG_ECC_UNCORRECTED: begin model.ecc_uncorrected_low = 0; model.ecc_uncorrected_high = 0; end
+      REG_ECC_CORRECTED:   model.ecc_corrected = 0;
+      REG_ECC_UNCORRECTED: model.ecc_uncorrected = 0;
       REG_RESPONSES:       model.responses = 0;
       REG_SCRATCH:         model.scratch = data;
       default: ;
@@ -434,7 +434,6 @@ module ems_tb;
 
   task automatic compare_registers();
     bit [31:0] value;
-    bit        allowed;
     expect_register(REG_ID, ID_VALUE, "ID");
     read_register(REG_STATUS, value);
     if (value[0] != 1 || value[31:14] != 0 || value[7:1] != 0 || value[13:8] > 48)
@@ -447,18 +446,9 @@ module ems_tb;
     if (value > 32'(model.free_records()) || value + 32'(model.records_lost) < 32'(model.free_records()))
       fail($sformatf("POOL_FREE reads %0d, expected %0d (%0d records lost)", value, model.free_records(),
                      model.records_lost));
-    read_register(REG_ECC_CORRECTED, value);
-    if (value < model.ecc_corrected_low || value > model.ecc_corrected_high)
-      fail($sformatf("ECC_CORRECTED reads %0d, expected %0d to %0d", value, model.ecc_corrected_low,
-                     model.ecc_corrected_high));
-    read_register(REG_ECC_UNCORRECTED, value);
-    if (value < model.ecc_uncorrected_low || value > model.ecc_uncorrected_high)
-      fail($sformatf("ECC_UNCORRECTED reads %0d, expected %0d to %0d", value, model.ecc_uncorrected_low,
-                     model.ecc_uncorrected_high));
-    read_register(REG_ECC_LAST, value);
-    allowed = 0;
-    foreach (model.ecc_last_allowed[i]) if (model.ecc_last_allowed[i] == value) allowed = 1;
-    if (!allowed) fail($sformatf("ECC_LAST reads %h, expected %h", value, model.ecc_last_allowed[0]));
+    expect_register(REG_ECC_CORRECTED, 32'(model.ecc_corrected), "ECC_CORRECTED");
+    expect_register(REG_ECC_UNCORRECTED, 32'(model.ecc_uncorrected), "ECC_UNCORRECTED");
+    expect_register(REG_ECC_LAST, model.ecc_last, "ECC_LAST");
     expect_register(REG_RESPONSES, model.responses, "RESPONSES");
     expect_register(REG_SCRATCH, model.scratch, "SCRATCH");
   endtask
@@ -1480,7 +1470,7 @@ module ems_tb;
 
   // ECC
 
-  function automatic bit [639:0] bit_mask(int k, string field, int index);
+  function automatic bit [639:0] bit_mask(int k, string field, int unsigned index);
     bit [639:0] m;
     m = '0;
     case (field)
@@ -1520,9 +1510,9 @@ module ems_tb;
         expect_register(REG_ECC_LAST, {1'b0, line}, $sformatf("after a single error at bit %0d of codeword %0d", position, k));
         if (position % 32 == 31) begin
           read_register(REG_ECC_CORRECTED, value);
-          if (value != model.ecc_corrected_high)
+          if (value != model.ecc_corrected)
             fail($sformatf("ECC_CORRECTED reads %0d after %0d single errors, expected %0d", value,
-                           320 * k + position + 1, model.ecc_corrected_high));
+                           320 * k + position + 1, model.ecc_corrected));
           expect_register(REG_ECC_UNCORRECTED, 32'h0, "after single errors");
         end
       end
@@ -1649,14 +1639,25 @@ module ems_tb;
       end
     end
 
-    // uncorrectable errors in both codewords of one beat, and a single error beside a double
+    // uncorrectable errors in both codewords of one beat, then a single error beside a double, with
+    // every codeword counted and ECC_LAST written once for each beat
     sched.corrupt(line_in(63, 0), bit_mask(0, "data", 1) ^ bit_mask(0, "data", 2) ^
                                   bit_mask(1, "tag", 1) ^ bit_mask(1, "check", 2));
     sched.corrupt(line_in(63, 1), bit_mask(0, "data", 7) ^ bit_mask(1, "reserved", 1) ^ bit_mask(1, "data", 9));
+    write_register(REG_ECC_CORRECTED, 32'd0);
+    write_register(REG_ECC_UNCORRECTED, 32'd0);
     send(make(OP_LOAD, word_in(line_in(63, 0), 0)));
+    drain();
+    quiet(50);
+    expect_register(REG_ECC_UNCORRECTED, 32'd2, "after two uncorrectable codewords in one beat");
+    expect_register(REG_ECC_CORRECTED, 32'd0, "after two uncorrectable codewords in one beat");
+    expect_register(REG_ECC_LAST, {1'b1, line_in(63, 0)}, "after two uncorrectable codewords in one beat");
     send(make(OP_LOAD, word_in(line_in(63, 1), 4)));
     drain();
     quiet(50);
+    expect_register(REG_ECC_UNCORRECTED, 32'd3, "after a corrected and an uncorrectable codeword in one beat");
+    expect_register(REG_ECC_CORRECTED, 32'd1, "after a corrected and an uncorrectable codeword in one beat");
+    expect_register(REG_ECC_LAST, {1'b1, line_in(63, 1)}, "after a corrected and an uncorrectable codeword in one beat");
     check_registers();
     write_register(REG_ECC_UNCORRECTED, 32'd0);
     write_register(REG_SCRUB, {1'b0, line_in(63, 0)});
