@@ -1771,6 +1771,93 @@ module ems_tb;
 
   // register port
 
+  function automatic longint counted_events(bit [11:0] addr);
+    case (addr)
+      REG_ECC_CORRECTED:   return model.ecc_corrected;
+      REG_ECC_UNCORRECTED: return model.ecc_uncorrected;
+      default:             return longint'(model.responses);
+    endcase
+  endfunction
+
+  // events for one counter at about one a cycle: responses, corrected codewords on read beats, or
+  // uncorrectable codewords on fresh lines
+  task automatic counter_traffic(bit [11:0] addr, int trial);
+    string fields[4] = '{"data", "tag", "reserved", "check"};
+    case (addr)
+      REG_ECC_CORRECTED: begin
+        for (int i = 0; i < 300; i++) begin
+          bit [30:0] line;
+          line = line_in(83, 300 * trial + i);
+          sched.inject_next[line].push_back(bit_mask(0, fields[$urandom_range(3)], $urandom) ^
+                                            bit_mask(1, fields[$urandom_range(3)], $urandom));
+          stream_wait();
+          send(make(OP_LOAD, word_in(line, i % 8)));
+        end
+      end
+      REG_ECC_UNCORRECTED: begin
+        for (int i = 0; i < 100; i++) begin
+          bit [30:0] line;
+          bit [639:0] mask;
+          line = line_in(84, 100 * trial + i);
+          mask = bit_mask(0, "data", 2 * i) ^ bit_mask(0, "data", 2 * i + 1);
+          if (i % 2 == 0) mask ^= bit_mask(1, "tag", i) ^ bit_mask(1, "check", i);
+          sched.corrupt(line, mask);
+          stream_wait();
+          send(make(OP_LOAD, word_in(line, i % 8)));
+        end
+      end
+      default: random_traffic(500, 82, 8, 0, 0);
+    endcase
+  endtask
+
+  // A write that clears a counter while its events land. The interface fixes that an event in the
+  // clear's own cycle is not counted, but that cycle is not seen at the ports, so an event between the
+  // request and the acknowledge may or may not count. What the ports show is fixed: nothing from
+  // before the request is left, and every event after the acknowledge is counted. The events come
+  // in nearly every cycle, so some land in the cycle of the clear.
+  task automatic clear_in_traffic(bit [11:0] addr, int trial);
+    bit [31:0] unused;
+    bit [31:0] value;
+    bit        done;
+    longint    before_request;
+    longint    before_ack;
+    longint    after_request;
+    longint    after_ack;
+
+    fork
+      counter_traffic(addr, trial);
+      begin
+        cycles(60 + $urandom_range(40));
+        fork
+          register_access(1, addr, $urandom, unused, done);
+          begin
+            @(posedge reg_req);
+            before_request = counted_events(addr);
+            @(posedge reg_ack);
+            before_ack = counted_events(addr);
+          end
+        join
+      end
+    join
+    drain();
+    quiet(50);
+    after_request = counted_events(addr) - before_request;
+    after_ack = counted_events(addr) - before_ack;
+    read_register(addr, value);
+    if (!done)
+      fail($sformatf("clear of register %h in traffic cut short", addr));
+    else if (longint'(value) < after_ack || longint'(value) > after_request)
+      fail($sformatf("register %h reads %0d after a clear in traffic, expected %0d to %0d (events after its acknowledge and after its request)",
+                     addr, value, after_ack, after_request));
+    note($sformatf("clear of register %h in traffic: %0d events after the request, %0d after the acknowledge, %0d counted",
+                   addr, after_request, after_ack, value));
+    case (addr)
+      REG_ECC_CORRECTED:   model.ecc_corrected = value;
+      REG_ECC_UNCORRECTED: model.ecc_uncorrected = value;
+      default:             model.responses = value;
+    endcase
+  endtask
+
   task automatic test_regport();
     bit [31:0] value;
     realtime   skews[4][2] = '{'{0.5ns, 4.5ns}, '{4.4ns, 4.5ns}, '{0.1ns, 0.1ns}, '{4.5ns, 0.2ns}};
@@ -1815,6 +1902,16 @@ module ems_tb;
     write_register(REG_RESPONSES, 32'h1234);
     random_traffic(100, 80, 16, 100, 0);
     drain();
+    check_registers();
+
+    // counter clears in traffic, with the request placed at several points of the rclk cycle
+    for (int trial = 0; trial < 3; trial++) begin
+      regs.request_delay = (trial == 0) ? 0.5ns : (trial == 1) ? 2.6ns : 4.4ns;
+      clear_in_traffic(REG_RESPONSES, trial);
+      clear_in_traffic(REG_ECC_CORRECTED, trial);
+      clear_in_traffic(REG_ECC_UNCORRECTED, trial);
+    end
+    regs.request_delay = 0.5ns;
     check_registers();
 
     // rrst_n alone in each cycle of a transfer, mesh traffic running
