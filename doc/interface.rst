@@ -429,12 +429,22 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
    * - a write that clears a counter and an event that it counts, in one
        cycle
      - the clear wins, and the event is not counted
-     - none (``regport`` clears ``RESPONSES`` with the block quiet)
+     - ``regport``, as far as the ports show it (next row)
+   * - a write that clears a counter, and events that it counts while the
+       write is in flight
+     - the counter then holds every event after the write's acknowledge and
+       none from before its request. Of the events in between, it holds
+       those after the cycle in which the clear takes effect.
+     - ``regport`` clears ``RESPONSES``, ``ECC_CORRECTED`` and
+       ``ECC_UNCORRECTED`` three times each while their events come in
+       nearly every cycle. The ports do not show the cycle of the clear, so
+       the run checks only the bounds set by the request and the
+       acknowledge.
    * - errors in both codewords of one beat
      - each codeword is counted, and ``ECC_LAST`` is written once, with bit 31
        set if either codeword was uncorrectable
-     - ``ecc`` for two corrected codewords. When a codeword is uncorrectable,
-       the run accepts a count of one or two and either value of bit 31.
+     - ``ecc``, exactly, for two corrected codewords, two uncorrectable
+       codewords, and a corrected codeword beside an uncorrectable one
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
