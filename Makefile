@@ -123,14 +123,17 @@ clean-flow:
 BENCH_DIR := build/bench
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]).replace(" ", ","))')
+# the sign-off configuration's extra bench adds the line-buffer read count and its run
+EXTRA_BENCH_FILES := tb/ems_line_reads.sv
+EXTRA_RUNS = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print("\n".join(p for b in c.get("extra_bench", []) for p in b["plusargs"]).replace(" ", ","))')
 
 .PHONY: sim probe model lint ci ci-signoff ci-early signoff
 
 sim:
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module ems_tb \
-	  -Irtl -Mdir $(BENCH_DIR) model/macros/*.sv $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
-	@status=0; for run in $(BENCH_RUNS); do \
+	  -Irtl -Mdir $(BENCH_DIR) model/macros/*.sv $(BENCH_FILES) $(EXTRA_BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	@status=0; for run in $(BENCH_RUNS) $(EXTRA_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  $(BENCH_DIR)/Vems_tb $$(echo $$run | tr ',' ' ') +period_ns=1.25 > $$log 2>&1; code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \

@@ -69,7 +69,6 @@
       "tb/ems_mesh_agent.sv",
       "tb/ems_reg_driver.sv",
       "tb/ems_sched_model.sv",
-      "tb/ems_line_reads.sv",
       "tb/ems_tb.sv"
     ],
     "inc": [],

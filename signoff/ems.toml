@@ -30,6 +30,15 @@ model = ["model/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# Line-buffer macro reads are counted by a module bound into the 64x256
+# macro. The bench of record may not reach into the design, so that count
+# runs as a bench of its own.
+[[extra_bench]]
+top = "ems_tb"
+files = ["tb/ems_ref_pkg.sv", "tb/ems_mesh_agent.sv", "tb/ems_reg_driver.sv", "tb/ems_sched_model.sv", "tb/ems_line_reads.sv", "tb/ems_tb.sv"]
+plusargs = ["+test=line_reads +seed=1"]
+timescale = "1ns/1ps"
+
 [[crossing]]
 scheme = "reset"
 from = ["mrst_n", "rrst_n"]

@@ -120,6 +120,7 @@ package ems_ref_pkg;
 
   // reads of the four line-buffer macros, counted at their pins
   longint line_macro_reads = 0;
+  bit     line_reads_bound = 0;
 
   function automatic void fail(string message);
     error_count++;

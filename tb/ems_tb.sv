@@ -1445,12 +1445,17 @@ module ems_tb;
   // Loads of one codeword back to back, on a clean resident line with nothing else in flight. No
   // action writes the codeword and the write buffer does not hold it, so D1 takes it from its macro
   // for every load, and each load costs exactly one macro read. A load that skipped its macro here
-  // would still return the right data, so only the count at the macro pins shows it.
+  // would still return the right data, so only the count at the macro pins shows it. The count
+  // needs tb/ems_line_reads.sv, which only the line_reads bench compiles.
   task automatic loads_on_one_codeword();
     bit [30:0] line;
     longint    reads_before;
     longint    reads;
 
+    if (!line_reads_bound) begin
+      fail("line_reads: no read counter is bound into the line-buffer macros");
+      return;
+    end
     restart();
     line = line_in(55, 0);
     send(make(OP_LOAD, word_in(line, 0)));
@@ -2448,7 +2453,6 @@ module ems_tb;
       rate_with_five_free();
       test_murphi();
       allocation_behind_poison();
-      loads_on_one_codeword();
       finish_run();
     end
   end
@@ -2502,6 +2506,14 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "line_reads") begin
+      loads_on_one_codeword();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2548,7 +2560,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery"})) begin
+                           "recovery", "line_reads"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
