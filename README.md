@@ -39,8 +39,10 @@ Since that pass the design has changed, with a reason named in each commit:
   equal to the older modules (3a32a05); synthesis gives 128,811 cells. On that
   RTL sign-off's lock, design, bench (16 of 16), coverage and mutants checks
   pass. The one mutant of the restructured logic that survived, in the tracker's
-  allocation prefix, is now caught by a directed case of the review run, and
-  one mutant in the data pipe survives (Known weaknesses).
+  allocation prefix, is now caught by a directed case of the review run. The
+  data pipe's survivor is caught only by an extra bench that counts the
+  line-buffer macro reads, which does not count at a release (Known
+  weaknesses).
 - Flow: each `scan_out` is held low outside scan mode, fanout is limited to
   64 from repair on, setup repair is called again while a call gains 5 ps,
   the clock-tree stage clones every clock gate of more than 64 registers per
@@ -90,9 +92,9 @@ sign-off on it and the run of record are the next work.
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL (sign-off bench 16 of 16, also on the bench of 65d7bff); gatesim 12 of 12 on the synthesized netlist of the restructured RTL (128,811 cells) from three random starts and all ones, its final-netlist item in error since no final database exists; no final netlist since the third pass | signoff bench, 8855d50; signoff gatesim on the synthesis of 9663f5e |
-| coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651) | signoff coverage on the bench of 65d7bff (restructured RTL) |
-| mutants | 26 of 30 over all, 14 of 20 in control | 29 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; survivor 21 is listed under Known weaknesses, and 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 65d7bff (restructured RTL; the mutants differ from those of 5b4f326) |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16 on the bench of 5796afa, also on that of 65d7bff); gatesim 12 of 12 on the synthesized netlist of the restructured RTL (128,811 cells) from three random starts and all ones, its final-netlist item in error since no final database exists; no final netlist since the third pass | signoff bench, 8855d50; signoff gatesim on the synthesis of 9663f5e |
+| coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651), the same by the bench of record alone | signoff coverage on the bench of 5796afa (restructured RTL) |
+| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 5796afa (restructured RTL; the mutants differ from those of 5b4f326) |
 | four-state simulation | no unknown control output after reset | none in 417 cycles on the stitched netlist with the `scan_out` gates; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4, and no final netlist has been run since | `make fourstate`, closure flow trial; third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
 | routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; signoff routing passes | third full pass, flow 9cc82ce |
@@ -138,7 +140,7 @@ model checks need rumur (Debian package `rumur`).
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
 | `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
-| `make sim` | builds the bench with Verilator, runs every run of `design.json` and prints each run's verdict line; it fails when a run fails |
+| `make sim` | builds the bench with Verilator and the line-buffer read counter of the extra sign-off bench, runs every run of `design.json` and that bench's run, and prints each run's verdict line; it fails when a run fails |
 | `make model` | runs both Murphi models and every counterexample variant (about 18 minutes with `THREADS=2`, outside CI) |
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
 | `make handoff HANDOFF_RUN=NAME` | writes the hand-off views (GDS, abstract LEF, Liberty models, netlist, SPEF, SDC, pin order, scan chains, database) and their manifest into `build/handoff/` from the final database as it stands; it starts no flow stage |
@@ -176,11 +178,21 @@ model checks need rumur (Debian package `rumur`).
   (such operations now mostly park behind the line's pending re-decisions and
   get poison from the drain), nor a `SCRUB` whose request `rrst_n` takes away
   while it waits.
-- One mutant survives. With `d1_writes` stuck at 1 in the data pipe, a read
-  forwards a codeword that already holds every write ahead of it, so no value
-  changes, although the D0 read then skips its macro access and later grants
-  move by cycles. The interface states no cycle timing that the moved grants
-  would break, so no test aims at it.
+- With `d1_writes` stuck at 1 in the data pipe, a read forwards a codeword
+  that already holds every write ahead of it, so no value changes, although
+  the D0 read then skips its macro access and later grants move by cycles.
+  The interface states no cycle timing that the moved grants would break, so
+  the mutant is caught only by counting reads at the pins of the 64x256
+  macros: 16 back-to-back loads of one codeword of a clean resident line must
+  read its macro 16 times (1 with the mutant). The counter is bound into the
+  macro model, and sign-off allows no bind in the bench of record, so the
+  case runs as an extra bench (`test=line_reads` in `signoff/ems.toml`),
+  which sign-off does not count at a release. There the mutant survives.
+- The interface fixes that a counter clear wins over an event in its own
+  cycle, but the ports do not show that cycle. The regport run's clears in
+  traffic check only what the ports bound: no event from before the write's
+  request and every event after its acknowledge. A counter that also counted
+  the event of the clear's cycle would pass them.
 - The allocation-prefix mutant (the level-4 merge at bit 42 of
   `u_second_below` stuck at 0, which ORs the offers of entry 43 and of an
   entry among 27 to 42 into one allocation) is caught only by the review
