@@ -233,7 +233,8 @@ Each macro serves one access a cycle. A fill writes both macros of its slot's
 bank, and claims take slots in alternate banks. The data pipe reads one
 codeword per operation. Its writes go through a write buffer of five codewords
 that drains into idle macro cycles and forwards to every later read, so a run
-of operations on one codeword costs one read. A writeback read takes both
+of writing operations on one codeword costs one read, and each load reads its
+macro. A writeback read takes both
 macros of a bank for the write beat.
 
 A D0 read takes its bank from a fill that arrives in the same cycle. The fill
@@ -249,8 +250,9 @@ writeback read may address a held slot.
 Each bank serves the clients below, and each client yields to those named
 beside it. An arriving fill yields to the D0 read, which a writeback read that
 has waited may then take over, so the three never go round in a circle. A D0
-read whose codeword is in the write buffer, in D1 or in D2 needs no macro and
-is never refused for one.
+read whose codeword is in the write buffer, or is written by the action in D1
+or D2, needs no macro and is never refused for one. A codeword that D1 or D2
+only reads gives no such skip.
 
 .. list-table:: Bank arbitration
    :header-rows: 1
