@@ -125,5 +125,5 @@ reason = "reserved request bits, ignored by the specification"
 
 [[allow]]
 what = "constant_output"
-names = ["mrsp_data[95]", "scmd_id[5]"]
-reason = "the top status bit is zero for every status code the interface defines, and tracker IDs are 6 bits wide on the port while 32 entries use 5"
+names = ["mrsp_data[95]"]
+reason = "the top status bit is zero for every status code the interface defines"
