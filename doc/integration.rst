@@ -8,11 +8,11 @@ port that carries data is a flop at the pin. The behaviour at the ports is
 specified in the interface document (*Mawlamyine-EMS interface*). These notes
 give what the chip receives and what it must provide.
 
-The block is not signed off. Figures marked *third full pass* come from that
-run record (flow 9cc82ce, RTL 9b686db) and have not yet been measured again on
-the views that ``make handoff`` writes. ``make handoff`` itself has so far run
-only on stand-in databases from before routing (run record *Hand-off trial on
-stand-in databases*).
+The block is not signed off. The figures here come from the first attempt
+at the run of record (RTL 3a32a05, flow cc34e69, run record *Run of record,
+first attempt*), whose routed database the hand-off views were built from.
+That database misses setup by 160.9 ps at SS and hold by up to 30.9 ps on
+three scan inputs, so the views describe a block that will still change.
 
 Views
 -----
@@ -239,7 +239,7 @@ seven-metal kit does not have.
 The static IR-drop limit of 2.5% per rail is shared between the block and the
 chip grid, since their drops add.
 
-.. list-table:: Static IR drop at TT (0.7 V), third full pass
+.. list-table:: Static IR drop at TT (0.7 V), run of record, first attempt
    :header-rows: 1
 
    * - rail
@@ -255,7 +255,7 @@ chip grid, since their drops add.
      - 17.5 mV (2.5%)
      - 9.53 mV (1.36%)
 
-The block's figure is sign-off's, at 88.7 mW on the workload run with 2.0 mW
+The block's figure is sign-off's, at 92.1 mW on the workload run with 2.0 mW
 added for each 64x256 macro and 1.0 mW for each other macro, and with every M7
 strap held at the supply over its whole length. The chip's share must cover
 its own grid and any drop along the block's M7 straps that this assumption
@@ -298,26 +298,30 @@ compared here.
 Clocks
 ------
 
-.. list-table:: Clocks at SS, third full pass
+.. list-table:: Clocks on the routed extraction, run of record, first attempt
    :header-rows: 1
 
    * - clock
      - period
-     - insertion delay to the registers, mean (range)
-     - skew
+     - insertion delay to the registers at SS, mean (range)
+     - at FF, mean (range)
+     - setup skew at SS / FF
    * - ``mclk``
      - 1.25 ns, 10 ns in shift
-     - 477.1 ps (418.4 to 526.0)
-     - 261.9 ps
+     - 434.5 ps (360.2 to 490.2)
+     - 281.3 ps (241.2 to 322.4)
+     - 261.8 / 163.0 ps
    * - ``rclk``
      - 10 ns
-     - 147.2 ps
-     - 86.6 ps
+     - 105.1 ps (100.8 to 109.4)
+     - 66.6 ps (64.7 to 68.1)
+     - 103.2 / 73.1 ps
 
-These figures were taken on placement parasitics of the final database and are
-not yet re-measured on extracted parasitics. Each model session of ``make
-handoff`` prints them again for its corner, with the arrival at the registers
-behind each interface and at the reference register of the SDC.
+The registers behind the ports of one interface spread by 36 to 89 ps at SS
+(``srb`` the widest) and 28 to 57 ps at FF. Each model session of ``make
+handoff`` prints these figures for its corner, with the arrival at the
+reference register of the SDC (``mclk`` 422.4 ps early and 445.5 ps late at
+SS, 274.9 and 287.0 ps at FF).
 
 ``mclk`` must be the channel controller clock, shared with the scheduler, and
 ``rclk`` the register network's clock. They are asynchronous and may come from
@@ -509,10 +513,12 @@ top places the abstract and times ``ems`` from ``ems_func_ss.lib`` (from
 ``ems_func_ff.lib`` with ``READBACK_CORNER=fast``) with propagated clocks and
 the same budgets, counted from the reference register. It fails when the
 worst slack at any interface differs from the block's own at no derate by more
-than 10 ps, and prints the figures with the 5% derate beside them. It has run
-only on stand-ins from before routing, on placement parasitics. On the two
-with a clock tree (32 and 44 tracker entries) it passed every check at SS and
-FF, with every input within 0.1 ps and every output within 0.9 ps.
+than 10 ps, and prints the figures with the 5% derate beside them. On the
+routed database of the run of record's first attempt it passed all 22 checks
+at SS and at FF. Every input agreed within 0.1 ps. The outputs agreed within
+2.1 ps except the hold of ``scmd``, where the top reads 8.5 ps (SS) and 8.4 ps
+(FF) less slack than the block, so the model is pessimistic there. On the
+stand-ins from before routing every output was within 0.9 ps.
 
 Abstract
 --------
@@ -539,8 +545,6 @@ What the views leave out
 - The GDS holds the SRAMs as empty cells, because the kit has no layout for
   them. LVS treats them as black boxes.
 - The netlist has no supply connections and no filler cells.
-- The block misses the slew limit on 34 to 42 pins and the read and channel
-  line rates at 32 tracker entries (third full pass), which stand with the
-  block's open items. On that pass ``scan_out[0]`` was unknown after reset;
-  the ``scan_out`` gate of flow c705b40 addresses it, and no routed run has
-  shown it yet.
+- The database behind the views misses setup at SS and hold on three scan
+  inputs, and three register clock pins exceed the clock slew limit at TT
+  (README, Status). These stand with the block's open items.

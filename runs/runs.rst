@@ -337,3 +337,39 @@ Runs
      - 
      - 
      - 
+   * - run of record, first attempt: ECO, timing round
+     - 3a32a05, flow cc34e69
+     - ECO repair (+2.9 ps on its estimate), every signal net routed again
+     - -195.9 on the extraction
+     - -101.2
+     - -29.7
+     - 
+     - 0 (router)
+     - 
+   * - run of record, first attempt: ECO slew round and final database
+     - 3a32a05, flow cc34e69
+     - slew repair, every signal net routed again, finish, GDS
+     - -178.7 on the extraction
+     - -83.2
+     - -30.6
+     - 
+     - 0 (router)
+     - 32,288 (68%)
+   * - run of record, first attempt: sign-off
+     - 3a32a05, flow cc34e69
+     - SIGNOFF FAIL (23 passed; failed: structure, slack, clocks, electrical; open: rtl)
+     - -160.9 (SS, func)
+     - 
+     - -30.9 (FF), -20.6 (SS)
+     - 
+     - passes
+     - 22,675 cells
+   * - sizing-only setup repair, scratch, on the routed database of the timing round
+     - 3a32a05, flow cc34e69
+     - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed
+     - -38.6 (from -195.9)
+     - -2.8
+     - 
+     - 
+     - 
+     - 589 cells resized

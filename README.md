@@ -10,100 +10,75 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
 ![Routed block, M2 to M7](doc/img/routed.png)
 
-The routed block of the third full pass (RTL 9b686db, flow 9cc82ce), drawn
-from its GDS by `make picture`: M7 straps and signal wires in magenta over the
-line-buffer macros at the north-east, M6 in lilac, M5 in orange, M4 in green.
-The placed picture with flops coloured by unit is in `doc/img/placed.png`.
+The routed block of the run of record's first attempt (RTL 3a32a05, flow
+cc34e69), drawn from its GDS by `make picture`: M7 straps and signal wires in
+magenta over the line-buffer macros at the north-east, M6 in lilac, M5 in
+orange, M4 in green. The placed picture with flops coloured by unit is in
+`doc/img/placed.png`.
 
-**RTL freeze:** commit 9b686db. The die is 325.89 x 149.31 um (core 323.73 x
-147.15 um, 2.2:1, long edge south), from the frozen netlist's area at 51.3%
-starting utilization (doc/plan.rst, Outline and RTL freeze).
+**RTL freeze:** commit 3a32a05 (44 tracker entries, restructured for setup).
+The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
+south), from the frozen netlist's area at 51.3% starting utilization
+(doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The last full pass, the third (`make signoff`
-from a clean checkout, flow 9cc82ce, runs/third_full_pass.rst), reached GDS
-and gave `SIGNOFF OPEN ems (not signed off): 25 passed; open: rtl,
-electrical, goals`. Setup and hold were met in both modes at every corner. It
-missed the slew limit on 34 to 42 pins, the RTL proof and the two line rates,
-and the own four-state run failed on its final netlist. The open items are
-listed in `signoff/pending`.
+**Status: not signed off.** The first attempt at the run of record
+(`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"` from a clean clone of
+cc34e69, runs/run_of_record_1.rst) reached GDS and gave `SIGNOFF FAIL ems (not
+signed off): 23 passed; failed: structure, slack, clocks, electrical; open:
+rtl`. The open items, each with its figure and cause, are in `signoff/pending`:
 
-Since that pass the design has changed, with a reason named in each commit:
+- Setup misses by 160.9 ps at SS in func (met at TT and FF and in shift), and
+  hold by 20.6 to 30.9 ps at every corner on three scan inputs of the fill
+  path. The ECO repaired setup against nets that it had just created and that
+  had no parasitics in its session, so its +2.9 ps became -195.9 ps once
+  routed. The ECO now repairs setup by sizing alone, which took the same routed
+  database to -38.6 ps in a trial; it has not run in the flow.
+- Three register clock pins have 67.0 ps of slew at TT against 60, behind
+  clock buffers that the ECO adds on the same estimate.
+- The RTL proof leaves 170 of 27,614 registers different, all through one RTL
+  register without a partner (`u_tracker.candidate[7]`, a constant bank bit
+  that synthesis removes). The third pass had 10,189.
+- The structure check failed on a stale allow entry (`scmd_id[5]`, no longer
+  constant at 44 entries), removed since. The electrical check failed only
+  because its pending row had nothing left to cover: no slew, load or fanout
+  miss remains, and the row is gone.
 
-- RTL: line-buffer slots allocated apart from tracker entries, fills held a
-  cycle behind D0 reads, and 44 tracker entries. The bench meets all five
-  throughput goals (runs/line_rates.rst). Four faults found by the new
-  recovery run are fixed (a `SCRUB` on a poisoned line, a poisoned waiter
-  record, a `SCRUB` behind a `SCRUB`, and a stale waiters bit). The command
-  picker, tracker allocation, retry queue, chain walker and data-pipe adder
-  were then restructured for setup at 44 entries, cycle for cycle and proven
-  equal to the older modules (3a32a05); synthesis gives 128,811 cells. On that
-  RTL sign-off's lock, design, bench (16 of 16), coverage and mutants checks
-  pass. The one mutant of the restructured logic that survived, in the tracker's
-  allocation prefix, is now caught by a directed case of the review run. The
-  data pipe's survivor is caught only by an extra bench that counts the
-  line-buffer macro reads, which does not count at a release (Known
-  weaknesses).
-- Flow: each `scan_out` is held low outside scan mode, fanout is limited to
-  64 from repair on, setup repair is called again while a call gains 5 ps,
-  the clock-tree stage clones every clock gate of more than 64 registers per
-  placement group (runs/clock_tree.rst), hold repair runs one pass and mends
-  what it leaves with delay cells at the endpoint pins, the ECO routes every
-  signal net but the clocks again after its repair and repairs the slew of
-  the new wires in a second round, and make signoff's own checks start no
-  flow stage.
-
-The fourth full pass (runs/fourth_full_pass.rst) took the 44-entry RTL before
-the restructuring to the tree stage, where hold repair inserted 14,474
-buffers, mostly on shift hops between chain neighbours on different clock
-leaves, and legalization failed on 772 cells. The tree stage now reorders
-each chain by clock leaf once the tree is built (runs/chain_leaf.rst). The
-fifth full pass (runs/fifth_full_pass.rst) took the restructured RTL through
-that stage with 4,518 hold buffers and a clean legalization (-23.1 ps at SS
-on placement parasitics, hold +2.3 ps at FF), and routed it with no
-violation. The route stage's electrical repair left -246.6 ps on the routed
-extraction, through BUFx2 fanout buffers of 64 loads that it inserted. The
-ECO repaired that to +2.9 ps with 1,127 hold buffers (on the flow's
-extraction, before its route), but its route of the 5,160 changed nets among
-the kept wires of the others stopped twice on pins without access point
-(`DRT-1231`) and then stalled at 17,072 violations. The ECO now routes every
-signal net but the clocks again; that has not run. A bound on the scan load
-of the reordered chains (hops over 20 um buffered at the driving flop) ends
-the tree stage at -0.3 ps instead of -23.1 ps on the same database
-(runs/chain_leaf.rst); it waits outside the flow (commit 1d2f844) so that
-this pass's routed database stays valid. The ECO, the final database,
-sign-off on it and the run of record are the next work.
+The bench (16 of 16), gate-level simulation of the final netlist (24 of 24),
+equivalence, LVS, DRC, routing, IR drop, power, mutants and the five
+throughput goals pass. The hand-off views were built from this database
+(`make handoff`), which is the best routed database so far.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | restructured RTL, fifth pass: -1.7 ps (TNS -0.03 ns) after placement and repair, -23.1 ps after the tree, -246.6 ps routed before the ECO, +2.9 ps after the ECO's repair (flow extraction, not routed after it); fourth pass (44 entries): -6.2 ps after five setup calls at placement, 0.0 after the tree, not routed; third pass: -25.2 ps (TNS -4.6 ns) after repair, ideal clocks; 0.0 after the tree (placement parasitics); -31.3 ps at global route; -66.5 ps routed before the ECO, +1.1 ps after it (flow extraction) | third full pass, flow 9cc82ce |
-| hold at FF | slack >= 0 | -37.9 ps after the tree, -33.9 ps at global route, -38.4 ps routed, +4.0 ps after the ECO (flow extraction) | third full pass, flow 9cc82ce |
-| clock skew and insertion delay | recorded | mclk 261.9 ps skew, 477.1 ps mean latency (418.4 to 526.0); rclk 86.6 ps and 147.2 ps, at SS on placement parasitics | `make targets` on the final database, third full pass, flow 9cc82ce |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -160.9 ps in func at sign-off (1,572 endpoints), missed; on the flow's extraction -246.6 ps routed before the ECO, +2.9 ps on the ECO's own estimate, -195.9 ps routed after it, -178.7 ps on the final database; a sizing-only repair on the routed extraction reached -38.6 ps (scratch, not routed) | signoff slack and runs/run_of_record_1.rst, run of record, first attempt, flow cc34e69 |
+| hold at FF | slack >= 0 | -30.9 ps at sign-off on three fill-path scan inputs (7 endpoints), missed; -32.3 ps routed before the ECO, -0.4 ps on its estimate, -30.6 ps on the final database | run of record, first attempt, flow cc34e69 |
+| clock skew and insertion delay | recorded | mclk 261.8 ps setup skew, 434.5 ps mean latency (360.2 to 490.2) at SS, 163.0 ps and 281.3 ps (241.2 to 322.4) at FF; rclk 103.2 ps and 105.1 ps at SS, on the routed extraction | hand-off model sessions, run of record, first attempt, flow cc34e69 |
 | cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis with the RTL restructured for setup (127,171 before, 64% placed); third pass 102,670 at 32 entries, 127,648 instances routed | placement check of 8855d50; fourth full pass, ef923bc; third full pass, flow 9cc82ce |
 | `TRACKER_ENTRIES` | 16 to 48 | 44, for a load round trip of 39.8 cycles | bench workload run with `make probe`, 878f6bb |
 | outline | 2.2:1, long edge south, 50%; die at most 48,659 um2 (goal) | die 325.89 x 149.31 um (48,659 um2), core 323.73 x 147.15 um; 51.3% at floorplan, 62.4% routed in the third pass; the 44-entry RTL places at 64% | `make targets`, third full pass, flow 9cc82ce; closure flow trial, 2979a18 |
 | SLVT share | at most 28% | 3.8% of instances | `make targets` on the final database, third full pass, flow 9cc82ce |
-| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.97 mV); first pass 2.99% and 2.98% on the old grid | signoff ir, third full pass, flow 9cc82ce |
-| power | recorded | 88.7 mW on the workload run (macros 63.2, clock 9.7, leakage 2.0 at TT); macro power is an estimate from Liberty | signoff power, third full pass, flow 9cc82ce |
+| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.97 mV), the same to the digit as the third pass at 88.7 mW; first pass 2.99% and 2.98% on the old grid | signoff ir, run of record, first attempt, flow cc34e69 |
+| power | recorded | 92.1 mW on the workload run at TT; macro power is an estimate from Liberty | signoff power, run of record, first attempt, flow cc34e69 |
 | grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, third full pass, flow 9cc82ce |
 | `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 878f6bb |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16 on the bench of 5796afa, also on that of 65d7bff); gatesim 12 of 12 on the synthesized netlist of the restructured RTL (128,811 cells) from three random starts and all ones, its final-netlist item in error since no final database exists; no final netlist since the third pass | signoff bench, 8855d50; signoff gatesim on the synthesis of 9663f5e |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16 on the bench of 5796afa and on that of cc34e69); gatesim 24 of 24 on the final netlist of the run of record's first attempt | signoff bench and gatesim, run of record, first attempt, flow cc34e69 |
 | coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651), the same by the bench of record alone | signoff coverage on the bench of 5796afa (restructured RTL) |
 | mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 5796afa (restructured RTL; the mutants differ from those of 5b4f326) |
 | four-state simulation | no unknown control output after reset | none in 417 cycles on the stitched netlist with the `scan_out` gates; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4, and no final netlist has been run since | `make fourstate`, closure flow trial; third full pass, flow 9cc82ce |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
-| routing | no violation | 0 after the ECO's route (router), 1.30 m of wire; signoff routing passes | third full pass, flow 9cc82ce |
-| DRC | no class beyond a stock block's | passes | signoff drc, third full pass, flow 9cc82ce |
-| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, third full pass, flow 9cc82ce |
-| setup, func, SS / TT / FF | slack >= 0 | worst 8.8 / 199.4 / 291.0 ps in func, 740.5 / 829.8 / 876.1 ps in shift (second pass -0.5 ps at SS in func) | signoff slack, third full pass, flow 9cc82ce |
-| hold, func, SS / TT / FF | slack >= 0 | worst 10.1 / 7.9 / 0.05 ps, the same in shift | same |
-| hold, shift, SS / TT / FF | slack >= 0 | met at every corner | same |
-| slew | at most 320 ps | 37 / 34 / 42 pins over at SS / TT / FF in each mode, worst 349.6 ps at FF (`_144299_/B`), missed | signoff electrical, third full pass, flow 9cc82ce |
+| routing | no violation | 0 after both of the ECO's whole-block routes (router), 1.66 m of wire; signoff routing passes | run of record, first attempt, flow cc34e69 |
+| DRC | no class beyond a stock block's | passes | signoff drc, run of record, first attempt, flow cc34e69 |
+| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, run of record, first attempt, flow cc34e69 |
+| setup, SS / TT / FF | slack >= 0 | worst -160.9 / +206.3 / +313.7 ps in func, missed at SS; +443.8 / +613.1 / +708.8 ps in shift | signoff slack, run of record, first attempt, flow cc34e69 |
+| hold, func, SS / TT / FF | slack >= 0 | worst -20.6 / -26.6 / -30.9 ps on `u_fill_path/stage1_entry[4]_reg/SI`, missed | same |
+| hold, shift, SS / TT / FF | slack >= 0 | the same path and figures as in func, missed | same |
+| slew | at most 320 ps | met at every corner in both modes; clock slew 67.0 ps on 3 register clock pins at TT against 60 ps, missed | signoff electrical and clocks, run of record, first attempt, flow cc34e69 |
 | GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, third full pass, flow 9cc82ce |
 
 The run records are in `runs/`.
@@ -223,12 +198,20 @@ model checks need rumur (Debian package `rumur`).
   The interface states this from the RTL, and no bench run reaches it.
 - No bench test aims at the line buffer's order between a D0 read and a
   writeback read in one bank; the workload run's load window meets it once.
-- The hand-off's read-back (`make handoff-readback`) has run only on
-  stand-ins with a clock tree and placement parasitics, where it passes at SS
-  and FF. OpenSTA writes each clock-to-output arc from the late arrival
-  alone, so the model sessions rewrite those arcs from the block's own late
-  timing and add an early copy for hold. The models carry no derate, and a
-  chip's derate does not reach their input checks.
+- The hand-off's read-back (`make handoff-readback`) passed 22 of 22 checks
+  at SS and FF on the routed database of the run of record's first attempt,
+  with the model pessimistic by 8.5 ps on the hold of `scmd`. OpenSTA writes
+  each clock-to-output arc from the late arrival alone, so the model sessions
+  rewrite those arcs from the block's own late timing and add an early copy
+  for hold. The models carry no derate, and a chip's derate does not reach
+  their input checks.
+- The ECO times every net that its repair creates (clones, slew and hold
+  buffers, split clock nets) with no wire, since its session keeps the routed
+  extraction and OpenROAD then has no estimate for a new net (EST-0027). That
+  is why the run of record's first attempt lost its setup repair and missed
+  hold and clock slew behind the split clock buffers. The ECO on the next-pass
+  line repairs setup by sizing alone; slew buffers, hold buffers and split
+  clock nets are still estimated with no wire.
 - Fed only at the ends of its M7 straps, as a chip grid that reaches them only
   at the block's north and south edges would feed them, the block's average
   static drop rose from 2.8 to 49 mV in an own estimate at 139 mW (hand-off
