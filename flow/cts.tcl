@@ -190,6 +190,7 @@ dict for {key iterms} $macro_pins {
 
 # chains reordered by clock leaf
 source $::env(FLOW_DIR)/scripts/restitch.tcl
+global_connect
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -30,8 +30,15 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # repair on routed parasitics
+# Slew and capacitance only. With the fanout limit of 64 here, repair_design
+# split the nets that had grown past it since placement (a BUFx5 of about 95
+# loads, for one) with BUFx2 cells of 64 loads and 330 to 345 ps of slew, and
+# this stage repairs no setup after them: the fifth full pass went from -73.7
+# to -186.6 ps at global route and reached -246.6 ps routed. On the scan hop
+# trial's tree the same repair left -79.5 ps without the limit and -137.0 ps
+# with it (-82.1 ps before). The repair stage and the ECO keep the limit, and
+# the ECO repairs setup after its own electrical repair.
 global_route -start_incremental
-set_max_fanout 64 [current_design]
 repair_design
 
 # Timing repair waits for the ECO on the routed database. At global route on

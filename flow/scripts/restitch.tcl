@@ -14,6 +14,12 @@ proc restitch_center {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $restitch_dbu}]]
 }
 
+proc restitch_pin {iterm} {
+  global restitch_dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($restitch_dbu)}] [expr {$y / double($restitch_dbu)}]]
+}
+
 proc restitch_distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -55,6 +61,16 @@ set chains_out [open $::env(RESULTS)/cts_chains.txt w]
 puts $chains_out "# chain index, clock, length, inversion parity (1: scan_out shows the complement of scan_in), then flops from scan_in to scan_out"
 set totals {0.0 0 0.0 0 0}
 set buffers_removed 0
+
+# Hops longer than 20 um get a buffer: the longest 1.4% after the reorder,
+# every last hop to a scan_out gate (32 to 341 um) among them. Twenty um of
+# wire is 3.5 fF, about 12 ps on the QN of an x1 scan flop at SS. A 10 um
+# limit took five times the buffers for 0.5 ns more TNS before repair, and at
+# 5 um the detailed placement failed. The buffer is RVT, since its delay adds
+# to the shift hold margin.
+set restitch_hop_limit 20.0
+set restitch_hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hop_buffers 0
 
 foreach chain $restitch_chains {
   lassign $chain index clock
@@ -178,6 +194,26 @@ foreach chain $restitch_chains {
     incr buffers_removed
   }
 
+  # scan branch buffers
+  # A hop longer than the limit gets a buffer beside the flop that drives it,
+  # so that the functional net on QN carries one buffer pin, not the scan wire.
+  set sinks [lmap inst [lrange $members 1 end] {$inst findITerm SI}]
+  lappend sinks $gate_input
+  foreach inst $members sink $sinks {
+    set qn [$inst findITerm QN]
+    if {[restitch_distance [restitch_pin $qn] [restitch_pin $sink]] <= $restitch_hop_limit} continue
+    set name "scan_hop_buffer_[incr hop_buffers]"
+    set buffer [odb::dbInst_create $restitch_block $restitch_hop_master $name]
+    set net [odb::dbNet_create $restitch_block "${name}_out"]
+    $sink disconnect
+    $sink connect $net
+    [$buffer findITerm A] connect [$qn getNet]
+    [$buffer findITerm Y] connect $net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
   set length [llength $members]
   puts $chains_out "chain $index $clock $length [expr {$length % 2}]"
   foreach inst $members {
@@ -197,3 +233,4 @@ lassign $totals old_wire old_shared new_wire new_shared hops
 puts [format "restitch: %d shift hops, on one leaf %d before and %d after, scan wire %.0f um before and %.0f um after" \
   $hops $old_shared $new_shared $old_wire $new_wire]
 puts "restitch: $buffers_removed buffers left without load removed"
+puts [format "restitch: %d hops longer than %.0f um buffered" $hop_buffers $restitch_hop_limit]
