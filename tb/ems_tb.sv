@@ -401,8 +401,8 @@ module ems_tb;
       REG_POOL_BASE_LO:    model.pool_base[31:0] = data;
       REG_POOL_BASE_HI:    model.pool_base[33:32] = data[1:0];
       REG_POOL_SIZE:       model.pool_size = data[8:0];
-      REG_ECC_CORRECTED:   begin model.ecc_corrected_low = 0; model.ecc_corrected_high = 0; end
-      REG_ECC_UNCORRECTED: begin model.ecc_uncorrected_low = 0; model.ecc_uncorrected_high = 0; end
+      REG_ECC_CORRECTED:   model.ecc_corrected = 0;
+      REG_ECC_UNCORRECTED: model.ecc_uncorrected = 0;
       REG_RESPONSES:       model.responses = 0;
       REG_SCRATCH:         model.scratch = data;
       default: ;
@@ -434,7 +434,6 @@ module ems_tb;
 
   task automatic compare_registers();
     bit [31:0] value;
-    bit        allowed;
     expect_register(REG_ID, ID_VALUE, "ID");
     read_register(REG_STATUS, value);
     if (value[0] != 1 || value[31:14] != 0 || value[7:1] != 0 || value[13:8] > 48)
@@ -447,18 +446,9 @@ module ems_tb;
     if (value > 32'(model.free_records()) || value + 32'(model.records_lost) < 32'(model.free_records()))
       fail($sformatf("POOL_FREE reads %0d, expected %0d (%0d records lost)", value, model.free_records(),
                      model.records_lost));
-    read_register(REG_ECC_CORRECTED, value);
-    if (value < model.ecc_corrected_low || value > model.ecc_corrected_high)
-      fail($sformatf("ECC_CORRECTED reads %0d, expected %0d to %0d", value, model.ecc_corrected_low,
-                     model.ecc_corrected_high));
-    read_register(REG_ECC_UNCORRECTED, value);
-    if (value < model.ecc_uncorrected_low || value > model.ecc_uncorrected_high)
-      fail($sformatf("ECC_UNCORRECTED reads %0d, expected %0d to %0d", value, model.ecc_uncorrected_low,
-                     model.ecc_uncorrected_high));
-    read_register(REG_ECC_LAST, value);
-    allowed = 0;
-    foreach (model.ecc_last_allowed[i]) if (model.ecc_last_allowed[i] == value) allowed = 1;
-    if (!allowed) fail($sformatf("ECC_LAST reads %h, expected %h", value, model.ecc_last_allowed[0]));
+    expect_register(REG_ECC_CORRECTED, 32'(model.ecc_corrected), "ECC_CORRECTED");
+    expect_register(REG_ECC_UNCORRECTED, 32'(model.ecc_uncorrected), "ECC_UNCORRECTED");
+    expect_register(REG_ECC_LAST, model.ecc_last, "ECC_LAST");
     expect_register(REG_RESPONSES, model.responses, "RESPONSES");
     expect_register(REG_SCRATCH, model.scratch, "SCRATCH");
   endtask
@@ -1452,9 +1442,40 @@ module ems_tb;
     drain();
   endtask
 
+  // Loads of one codeword back to back, on a clean resident line with nothing else in flight. No
+  // action writes the codeword and the write buffer does not hold it, so D1 takes it from its macro
+  // for every load, and each load costs exactly one macro read. A load that skipped its macro here
+  // would still return the right data, so only the count at the macro pins shows it. The count
+  // needs tb/ems_line_reads.sv, which only the line_reads bench compiles.
+  task automatic loads_on_one_codeword();
+    bit [30:0] line;
+    longint    reads_before;
+    longint    reads;
+
+    if (!line_reads_bound) begin
+      fail("line_reads: no read counter is bound into the line-buffer macros");
+      return;
+    end
+    restart();
+    line = line_in(55, 0);
+    send(make(OP_LOAD, word_in(line, 0)));
+    drain();
+    quiet(100);
+    for (int k = 0; k < 2; k++) begin
+      reads_before = line_macro_reads;
+      for (int i = 0; i < 16; i++) send(make(OP_LOAD, word_in(line, 4 * k + (i < 8 ? 1 : i % 4))));
+      drain();
+      quiet(20);
+      reads = line_macro_reads - reads_before;
+      if (reads != 16)
+        fail($sformatf("16 loads of codeword %0d of a clean resident line read its macro %0d times, expected 16",
+                       k, reads));
+    end
+  endtask
+
   // ECC
 
-  function automatic bit [639:0] bit_mask(int k, string field, int index);
+  function automatic bit [639:0] bit_mask(int k, string field, int unsigned index);
     bit [639:0] m;
     m = '0;
     case (field)
@@ -1494,9 +1515,9 @@ module ems_tb;
         expect_register(REG_ECC_LAST, {1'b0, line}, $sformatf("after a single error at bit %0d of codeword %0d", position, k));
         if (position % 32 == 31) begin
           read_register(REG_ECC_CORRECTED, value);
-          if (value != model.ecc_corrected_high)
+          if (value != model.ecc_corrected)
             fail($sformatf("ECC_CORRECTED reads %0d after %0d single errors, expected %0d", value,
-                           320 * k + position + 1, model.ecc_corrected_high));
+                           320 * k + position + 1, model.ecc_corrected));
           expect_register(REG_ECC_UNCORRECTED, 32'h0, "after single errors");
         end
       end
@@ -1623,14 +1644,25 @@ module ems_tb;
       end
     end
 
-    // uncorrectable errors in both codewords of one beat, and a single error beside a double
+    // uncorrectable errors in both codewords of one beat, then a single error beside a double, with
+    // every codeword counted and ECC_LAST written once for each beat
     sched.corrupt(line_in(63, 0), bit_mask(0, "data", 1) ^ bit_mask(0, "data", 2) ^
                                   bit_mask(1, "tag", 1) ^ bit_mask(1, "check", 2));
     sched.corrupt(line_in(63, 1), bit_mask(0, "data", 7) ^ bit_mask(1, "reserved", 1) ^ bit_mask(1, "data", 9));
+    write_register(REG_ECC_CORRECTED, 32'd0);
+    write_register(REG_ECC_UNCORRECTED, 32'd0);
     send(make(OP_LOAD, word_in(line_in(63, 0), 0)));
+    drain();
+    quiet(50);
+    expect_register(REG_ECC_UNCORRECTED, 32'd2, "after two uncorrectable codewords in one beat");
+    expect_register(REG_ECC_CORRECTED, 32'd0, "after two uncorrectable codewords in one beat");
+    expect_register(REG_ECC_LAST, {1'b1, line_in(63, 0)}, "after two uncorrectable codewords in one beat");
     send(make(OP_LOAD, word_in(line_in(63, 1), 4)));
     drain();
     quiet(50);
+    expect_register(REG_ECC_UNCORRECTED, 32'd3, "after a corrected and an uncorrectable codeword in one beat");
+    expect_register(REG_ECC_CORRECTED, 32'd1, "after a corrected and an uncorrectable codeword in one beat");
+    expect_register(REG_ECC_LAST, {1'b1, line_in(63, 1)}, "after a corrected and an uncorrectable codeword in one beat");
     check_registers();
     write_register(REG_ECC_UNCORRECTED, 32'd0);
     write_register(REG_SCRUB, {1'b0, line_in(63, 0)});
@@ -1744,6 +1776,93 @@ module ems_tb;
 
   // register port
 
+  function automatic longint counted_events(bit [11:0] addr);
+    case (addr)
+      REG_ECC_CORRECTED:   return model.ecc_corrected;
+      REG_ECC_UNCORRECTED: return model.ecc_uncorrected;
+      default:             return longint'(model.responses);
+    endcase
+  endfunction
+
+  // events for one counter at about one a cycle: responses, corrected codewords on read beats, or
+  // uncorrectable codewords on fresh lines
+  task automatic counter_traffic(bit [11:0] addr, int trial);
+    string fields[4] = '{"data", "tag", "reserved", "check"};
+    case (addr)
+      REG_ECC_CORRECTED: begin
+        for (int i = 0; i < 300; i++) begin
+          bit [30:0] line;
+          line = line_in(83, 300 * trial + i);
+          sched.inject_next[line].push_back(bit_mask(0, fields[$urandom_range(3)], $urandom) ^
+                                            bit_mask(1, fields[$urandom_range(3)], $urandom));
+          stream_wait();
+          send(make(OP_LOAD, word_in(line, i % 8)));
+        end
+      end
+      REG_ECC_UNCORRECTED: begin
+        for (int i = 0; i < 100; i++) begin
+          bit [30:0] line;
+          bit [639:0] mask;
+          line = line_in(84, 100 * trial + i);
+          mask = bit_mask(0, "data", 2 * i) ^ bit_mask(0, "data", 2 * i + 1);
+          if (i % 2 == 0) mask ^= bit_mask(1, "tag", i) ^ bit_mask(1, "check", i);
+          sched.corrupt(line, mask);
+          stream_wait();
+          send(make(OP_LOAD, word_in(line, i % 8)));
+        end
+      end
+      default: random_traffic(500, 82, 8, 0, 0);
+    endcase
+  endtask
+
+  // A write that clears a counter while its events land. The interface fixes that an event in the
+  // clear's own cycle is not counted, but that cycle is not seen at the ports, so an event between the
+  // request and the acknowledge may or may not count. What the ports show is fixed: nothing from
+  // before the request is left, and every event after the acknowledge is counted. The events come
+  // in nearly every cycle, so some land in the cycle of the clear.
+  task automatic clear_in_traffic(bit [11:0] addr, int trial);
+    bit [31:0] unused;
+    bit [31:0] value;
+    bit        done;
+    longint    before_request;
+    longint    before_ack;
+    longint    after_request;
+    longint    after_ack;
+
+    fork
+      counter_traffic(addr, trial);
+      begin
+        cycles(60 + $urandom_range(40));
+        fork
+          register_access(1, addr, $urandom, unused, done);
+          begin
+            @(posedge reg_req);
+            before_request = counted_events(addr);
+            @(posedge reg_ack);
+            before_ack = counted_events(addr);
+          end
+        join
+      end
+    join
+    drain();
+    quiet(50);
+    after_request = counted_events(addr) - before_request;
+    after_ack = counted_events(addr) - before_ack;
+    read_register(addr, value);
+    if (!done)
+      fail($sformatf("clear of register %h in traffic cut short", addr));
+    else if (longint'(value) < after_ack || longint'(value) > after_request)
+      fail($sformatf("register %h reads %0d after a clear in traffic, expected %0d to %0d (events after its acknowledge and after its request)",
+                     addr, value, after_ack, after_request));
+    note($sformatf("clear of register %h in traffic: %0d events after the request, %0d after the acknowledge, %0d counted",
+                   addr, after_request, after_ack, value));
+    case (addr)
+      REG_ECC_CORRECTED:   model.ecc_corrected = value;
+      REG_ECC_UNCORRECTED: model.ecc_uncorrected = value;
+      default:             model.responses = value;
+    endcase
+  endtask
+
   task automatic test_regport();
     bit [31:0] value;
     realtime   skews[4][2] = '{'{0.5ns, 4.5ns}, '{4.4ns, 4.5ns}, '{0.1ns, 0.1ns}, '{4.5ns, 0.2ns}};
@@ -1788,6 +1907,16 @@ module ems_tb;
     write_register(REG_RESPONSES, 32'h1234);
     random_traffic(100, 80, 16, 100, 0);
     drain();
+    check_registers();
+
+    // counter clears in traffic, with the request placed at several points of the rclk cycle
+    for (int trial = 0; trial < 3; trial++) begin
+      regs.request_delay = (trial == 0) ? 0.5ns : (trial == 1) ? 2.6ns : 4.4ns;
+      clear_in_traffic(REG_RESPONSES, trial);
+      clear_in_traffic(REG_ECC_CORRECTED, trial);
+      clear_in_traffic(REG_ECC_UNCORRECTED, trial);
+    end
+    regs.request_delay = 0.5ns;
     check_registers();
 
     // rrst_n alone in each cycle of a transfer, mesh traffic running
@@ -2377,6 +2506,14 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "line_reads") begin
+      loads_on_one_codeword();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2423,7 +2560,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery"})) begin
+                           "recovery", "line_reads"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
