@@ -185,7 +185,16 @@ if {$round eq "timing"} {
   # differ from their global routes.
   repair_design -slew_margin 15
   source $::env(FLOW_DIR)/scripts/setup_repair.tcl
-  repair_setup_calls 3 -setup_margin 10 -repair_tns 100 -verbose
+
+  # Setup is repaired by sizing, threshold swap and pin swap alone. This
+  # session keeps the extracted parasitics of every net whose wires stay, and
+  # a net that a repair creates has none (EST-0027), so its wire counts as
+  # zero. In the run of record the setup call, with 33 clones among its moves,
+  # read +2.9 ps, and the same database read -195.9 ps once routed and
+  # extracted. Sizing alone, on that routed extraction, took -195.9 ps to
+  # -38.6 ps (589 cells resized, 63 pin swaps).
+  repair_setup_calls 3 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 12 -max_passes 2 -verbose
   source $::env(FLOW_DIR)/scripts/hold_mend.tcl
