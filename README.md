@@ -183,15 +183,16 @@ model checks need rumur (Debian package `rumur`).
   gap of 4.
 - The chains reordered by clock leaf carry three times the scan wire of the
   stitched order (a leaf spans about 21 um for nine flops), and long hops load
-  the launching flops' outputs. In the fifth pass the tree stage ended at
-  -23.1 ps after its repairs for that reason; with hops over 20 um buffered
-  (commit 1d2f844, not yet in the flow) it ended at -0.3 ps on the same
-  database.
-- The route stage's electrical repair inserts BUFx2 buffers of 64 loads for
-  the fanout limit and repairs no setup after them, so the routed block
-  starts the ECO far behind (-246.6 ps in the fifth pass), and the ECO's setup
-  call takes about 40 minutes. Without the limit the same repair left -79.5 ps
-  at global route instead of -137.0 ps on the scan hop trial's tree.
+  the launching flops' outputs. The tree stage now buffers hops over 20 um at
+  the driving flop, which ended that stage at -0.3 ps instead of -23.1 ps on
+  the fifth pass's database. The run of record's first attempt was built
+  without it.
+- The flow after the run of record's first attempt differs from it in three
+  places, none yet run through a full pass: the hop buffers above, the route
+  stage's electrical repair without the fanout limit (its BUFx2 buffers of 64
+  loads took the fifth pass from -73.7 to -186.6 ps at global route, and the
+  repair without the limit left -79.5 ps instead of -137.0 ps on the hop
+  trial's tree), and the ECO's setup repair by sizing alone.
 - A `SCRUB` of a word that has waiters is not refused, and the loads that
   wait on that word then get no response and keep their waiter records until
   `mrst_n`; the same holds when the waited-on word's line returns poisoned.
