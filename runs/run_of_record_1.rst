@@ -172,6 +172,18 @@ single-threaded timing audits at SS (about 60 minutes each, side by side).
 Its ``--record`` figures are in runs/signoff.csv, written by sign-off in the
 clone and copied here unchanged.
 
+Own checks
+----------
+
+make signoff's own checks read the final database and netlist without
+starting a stage, and all 14 passed: check-floorplan, check-chains, scan-sim,
+fourstate, targets and gds-check, each with its damaged copy failing as it
+must. The four-state run of the final netlist passed, so the third pass's
+``scan_out[0]`` miss is gone. ``make targets`` read 5.4% SLVT (7,682 of
+143,111 instances), 67.8% utilization and grid shares of 8.2%, 7.7% and 12.5%
+of the M5, M6 and M7 tracks. Sign-off's status file held 1, and make signoff
+ended with ``make: *** [Makefile:188: signoff] Error 1``.
+
 Hand-off
 --------
 

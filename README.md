@@ -55,13 +55,13 @@ throughput goals pass. The hand-off views were built from this database
 | mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -160.9 ps in func at sign-off (1,572 endpoints), missed; on the flow's extraction -246.6 ps routed before the ECO, +2.9 ps on the ECO's own estimate, -195.9 ps routed after it, -178.7 ps on the final database; a sizing-only repair on the routed extraction reached -38.6 ps (scratch, not routed) | signoff slack and runs/run_of_record_1.rst, run of record, first attempt, flow cc34e69 |
 | hold at FF | slack >= 0 | -30.9 ps at sign-off on three fill-path scan inputs (7 endpoints), missed; -32.3 ps routed before the ECO, -0.4 ps on its estimate, -30.6 ps on the final database | run of record, first attempt, flow cc34e69 |
 | clock skew and insertion delay | recorded | mclk 261.8 ps setup skew, 434.5 ps mean latency (360.2 to 490.2) at SS, 163.0 ps and 281.3 ps (241.2 to 322.4) at FF; rclk 103.2 ps and 105.1 ps at SS, on the routed extraction | hand-off model sessions, run of record, first attempt, flow cc34e69 |
-| cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis with the RTL restructured for setup (127,171 before, 64% placed); third pass 102,670 at 32 entries, 127,648 instances routed | placement check of 8855d50; fourth full pass, ef923bc; third full pass, flow 9cc82ce |
+| cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis (sign-off counts 128,800) with the RTL restructured for setup, 143,111 instances routed | signoff size and `make targets`, run of record, first attempt, flow cc34e69 |
 | `TRACKER_ENTRIES` | 16 to 48 | 44, for a load round trip of 39.8 cycles | bench workload run with `make probe`, 878f6bb |
-| outline | 2.2:1, long edge south, 50%; die at most 48,659 um2 (goal) | die 325.89 x 149.31 um (48,659 um2), core 323.73 x 147.15 um; 51.3% at floorplan, 62.4% routed in the third pass; the 44-entry RTL places at 64% | `make targets`, third full pass, flow 9cc82ce; closure flow trial, 2979a18 |
-| SLVT share | at most 28% | 3.8% of instances | `make targets` on the final database, third full pass, flow 9cc82ce |
+| outline | 2.2:1, long edge south, 50%; die at most 48,659 um2 (goal) | die 325.89 x 149.31 um (48,659 um2), core 323.73 x 147.15 um; 51.3% at floorplan, 67.8% routed | `make targets`, run of record, first attempt, flow cc34e69 |
+| SLVT share | at most 28% | 5.4% of instances (7,682 of 143,111) | `make targets` on the final database, run of record, first attempt, flow cc34e69 |
 | static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.97 mV), the same to the digit as the third pass at 88.7 mW; first pass 2.99% and 2.98% on the old grid | signoff ir, run of record, first attempt, flow cc34e69 |
 | power | recorded | 92.1 mW on the workload run at TT; macro power is an estimate from Liberty | signoff power, run of record, first attempt, flow cc34e69 |
-| grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, third full pass, flow 9cc82ce |
+| grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, run of record, first attempt, flow cc34e69 |
 | `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 878f6bb |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
@@ -70,7 +70,7 @@ throughput goals pass. The hand-off views were built from this database
 | bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16 on the bench of 5796afa and on that of cc34e69); gatesim 24 of 24 on the final netlist of the run of record's first attempt | signoff bench and gatesim, run of record, first attempt, flow cc34e69 |
 | coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651), the same by the bench of record alone | signoff coverage on the bench of 5796afa (restructured RTL) |
 | mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 5796afa (restructured RTL; the mutants differ from those of 5b4f326) |
-| four-state simulation | no unknown control output after reset | none in 417 cycles on the stitched netlist with the `scan_out` gates; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4, and no final netlist has been run since | `make fourstate`, closure flow trial; third full pass, flow 9cc82ce |
+| four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4 | `make fourstate` in make signoff's own checks, run of record, first attempt, flow cc34e69 |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
 | routing | no violation | 0 after both of the ECO's whole-block routes (router), 1.66 m of wire; signoff routing passes | run of record, first attempt, flow cc34e69 |
 | DRC | no class beyond a stock block's | passes | signoff drc, run of record, first attempt, flow cc34e69 |
@@ -79,7 +79,7 @@ throughput goals pass. The hand-off views were built from this database
 | hold, func, SS / TT / FF | slack >= 0 | worst -20.6 / -26.6 / -30.9 ps on `u_fill_path/stage1_entry[4]_reg/SI`, missed | same |
 | hold, shift, SS / TT / FF | slack >= 0 | the same path and figures as in func, missed | same |
 | slew | at most 320 ps | met at every corner in both modes; clock slew 67.0 ps on 3 register clock pins at TT against 60 ps, missed | signoff electrical and clocks, run of record, first attempt, flow cc34e69 |
-| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, third full pass, flow 9cc82ce |
+| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, run of record, first attempt, flow cc34e69 |
 
 The run records are in `runs/`.
 
