@@ -700,7 +700,19 @@ and test). On a copy of the same tree the reorder left 2,462 scan inputs
 below the margin, but made setup before repair worse, -366.4 ps against
 -290.2 ps, through the longer scan wire on the outputs of flops that also
 launch functional paths (run record *Scan chains reordered by clock leaf*).
-No run record yet covers the stage's repairs on the reordered chains.
+Hops over 20 um are therefore buffered at the driving flop.
+
+On the routed extraction of the run of record's first attempt (tree without
+the hop buffers), the mean register latency is 434.5 ps at SS (360.2 to
+490.2) and 281.3 ps at FF, inside the 500 ps item. The setup skew that
+OpenSTA reports is 261.8 ps at SS, against the 60 ps budget for a path. The
+paths that bind there show it: the tracker's slot-pool registers
+(``u_tracker/slot_owned``) are clocked 74 to 80 ps before the flops that feed
+them through about 30 cells, while the paths out of them have 476 ps to
+spare, so the budget is met by a later clock on those registers, not by a
+tighter tree. The ECO's split clock buffers add up to 68 ps on a few fill-path
+registers, which is where the block misses hold at FF by 30.9 ps (run record
+*Run of record, first attempt*).
 
 Model checking
 --------------

@@ -167,8 +167,9 @@ differ are the slot pool's (``slot_owned``, bit 0 of each entry's ``slot``,
 ``candidate``, ``park_action[0]``), all downstream of it. Keeping the bank bit
 out of the register, or keeping its name, is the fix; neither is done.
 
-Sign-off took 1 hour 35 minutes with ``-j 12``, most of it in the two
-single-threaded timing audits at SS (about 60 minutes each, side by side).
+Sign-off took about 1 hour 34 minutes with ``-j 12`` (the routing check
+ended at 5,654 s), most of it in the two single-threaded timing audits at SS,
+which ran side by side for about 55 minutes.
 Its ``--record`` figures are in runs/signoff.csv, written by sign-off in the
 clone and copied here unchanged.
 
@@ -193,3 +194,13 @@ SS and at FF: every input within 0.1 ps of the block's own slack at no
 derate, every output within 2.1 ps, except the hold of ``scmd``, where the
 top reads 8.5 ps (SS) and 8.4 ps (FF) less than the block. The GDS check of
 the hand-off passed (nothing on M8, M9, V7, V8 or V9).
+
+Not run
+-------
+
+No ECO round followed the sign-off: the sizing-only setup repair, a later
+clock on the slot pool's registers and the hold of the three fill-path scan
+inputs wait for the next pass. The RTL fix for the unpartnered register is on
+its own line (3801967) and has run through lint only. ``make ci`` was not run
+by hand on the commit that closes this record; its sign-off part
+(``make ci-signoff``) was.
