@@ -709,8 +709,8 @@ OpenSTA reports is 261.8 ps at SS, against the 60 ps budget for a path. The
 paths that bind there show it: the tracker's slot-pool registers
 (``u_tracker/slot_owned``) are clocked 74 to 80 ps before the flops that feed
 them through about 30 cells, while the paths out of them have 476 ps to
-spare, so the budget is met by a later clock on those registers, not by a
-tighter tree. The ECO's split clock buffers add up to 68 ps on a few fill-path
+spare and hold into them has 57.9 ps at FF. A later clock on those registers
+would pay for itself there; it has not been tried. The ECO's split clock buffers add up to 68 ps on a few fill-path
 registers, which is where the block misses hold at FF by 30.9 ps (run record
 *Run of record, first attempt*).
 
