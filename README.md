@@ -45,8 +45,11 @@ rtl`. The open items, each with its figure and cause, are in `signoff/pending`:
 
 The bench (16 of 16), gate-level simulation of the final netlist (24 of 24),
 equivalence, LVS, DRC, routing, IR drop, power, mutants and the five
-throughput goals pass. The hand-off views were built from this database
-(`make handoff`), which is the best routed database so far.
+throughput goals pass, and so do all 14 of make signoff's own checks on the
+final database and netlist (the four-state run among them). The hand-off
+views were built from this database (`make handoff`), the best routed
+database so far, and read back within 8.5 ps at SS and FF
+(`make handoff-readback`). No release is tagged, since items are open.
 
 ## Targets and results
 
