@@ -78,7 +78,8 @@ setup repair limited to threshold swap, sizing and pin swap (``-sequence
 "vt_swap,sizeup,swap"``, no buffering, cloning or buffer removal) took that
 database from -195.9 to -38.6 ps (TNS -101.2 to -2.8 ns), with 589 cells
 resized (138 up, 451 threshold swaps) and 63 pin swaps. Threshold swap alone,
-on the final database, stopped at -111.2 ps after 318 swaps. The ECO of the
+on the final database, reached -111.2 ps after 36 swaps and gained nothing
+more up to iteration 1,200 (318 swaps), where that session was ended. The ECO of the
 next pass repairs setup by sizing alone (next-pass line, c06f45f); it has not
 run in the flow.
 
