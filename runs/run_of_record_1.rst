@@ -73,7 +73,9 @@ net (wire 0.00 fF), and 4 ps faster with the placement estimate
 (``est::set_parasitics_src placement``). With the global-route estimate the
 setup repair stopped on RSZ-0074 after 60 iterations.
 
-Sizing keeps every net's wires, so its result is exact on the extraction. A
+Sizing creates no net, so every net keeps its extracted wire in the repair's
+timing. Upsized cells still move in legalization, which the trial did not
+run. A
 setup repair limited to threshold swap, sizing and pin swap (``-sequence
 "vt_swap,sizeup,swap"``, no buffering, cloning or buffer removal) took that
 database from -195.9 to -38.6 ps (TNS -101.2 to -2.8 ns), with 589 cells
