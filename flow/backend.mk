@@ -18,16 +18,29 @@ route: cts
 	  $(RESULTS)/route.odb,$(TIMED) $(OPENROAD) flow/route.tcl)
 
 # repair on the extracted routed database, and a detailed route of what
-# changed; a second round repairs the slew that the new wires leave, and the
-# last session reports on the final extraction
+# changed; a second round repairs what the new wires leave (slew, clock pin
+# slew, hold, setup) and routes again only if something is left; a threshold
+# swap for setup keeps the wires; the last session reports on the final
+# extraction. Each routed round is a stage of its own, so that a run that is
+# stopped resumes after the last round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \
+  flow/scripts/useful_skew.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules
 
-eco: route
-	$(call stage,eco,flow/eco.tcl flow/extract.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
-	  $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/route.odb,$(RESULTS)/eco.odb,\
-	  $(call ECO_RUN,route,timing,eco_timing) && $(call ECO_RUN,eco_timing,slew,eco) && \
-	  $(call ECO_RUN,eco,report,eco))
+.PHONY: eco-timing eco-slew
+eco-timing: route
+	$(call stage,eco_timing,$(ECO_INPUTS) $(RESULTS)/route.odb,$(RESULTS)/eco_timing.odb,\
+	  $(call ECO_RUN,route,timing,eco_timing))
+
+eco-slew: eco-timing
+	$(call stage,eco_slew,$(ECO_INPUTS) $(RESULTS)/eco_timing.odb,$(RESULTS)/eco_slew.odb,\
+	  $(call ECO_RUN,eco_timing,slew,eco_slew))
+
+eco: eco-slew
+	$(call stage,eco,$(ECO_INPUTS) $(RESULTS)/eco_slew.odb,$(RESULTS)/eco.odb,\
+	  $(call ECO_RUN,eco_slew,touch,eco) && $(call ECO_RUN,eco,report,eco))
 
 # fill and the final database; the views are written by make handoff
 finish: eco

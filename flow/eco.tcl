@@ -8,9 +8,16 @@
 # round reads a SPEF written by a session of its own (flow/extract.tcl) and
 # writes its database without extracting.
 #
-# ECO_ROUND is timing (clock split, electrical, setup and hold repair) or
-# slew (electrical repair of what the first round's wires left over the
-# limit); ECO_FROM and ECO_TO name the databases, ECO_SPEF the parasitics.
+# ECO_ROUND is
+#   timing: clock split, useful skew, electrical, setup and hold repair, and
+#     a route;
+#   slew: on the extraction of the first round's wires, the same repairs
+#     again where a miss is left (slew, clock pin slew, hold, setup), and a
+#     route; with no miss it writes the database unchanged;
+#   touch: threshold swap alone for setup, which keeps every cell's outline
+#     and pins, so the wires stay as routed and no route follows;
+#   report: the figures of the final extraction.
+# ECO_FROM and ECO_TO name the databases, ECO_SPEF the parasitics.
 set results $::env(RESULTS)
 set round $::env(ECO_ROUND)
 read_db $results/$::env(ECO_FROM).odb
@@ -39,10 +46,6 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set slew_violations [sta::max_slew_violation_count]
 puts "slew violations: $slew_violations"
-if {$round eq "slew" && $slew_violations == 0} {
-  write_db $results/$::env(ECO_TO).odb
-  exit
-}
 
 # What each signal net connects to, and where: the nets whose entry differs
 # after the repair lose their wires and are routed again.
@@ -147,6 +150,75 @@ proc split_clock_nets {limit} {
   puts "clock nets split: [llength $nets]"
 }
 
+# The second round runs only where the first round's wires left a miss.
+if {$round eq "slew"} {
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set clock_worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set slew [clock_pin_slew $net]
+    if {$slew > $clock_worst} { set clock_worst $slew }
+  }
+  puts [format "ECO slew: setup %.1f ps, hold %.1f ps, %d slew violations, worst clock pin slew %.1f ps at SS" \
+    $setup_wns $hold_wns $slew_violations $clock_worst]
+  # Hold needs 5 ps here: in the third full pass +4.0 ps on this extraction
+  # was +0.05 ps at FF in sign-off.
+  if {$slew_violations == 0 && $hold_wns >= 5 && $setup_wns >= 0 && $clock_worst <= $clock_slew_split} {
+    puts "ECO slew: no miss left, the database is written unchanged"
+    write_db $results/$::env(ECO_TO).odb
+    exit
+  }
+}
+
+# Threshold swap alone: the kit's threshold flavours of a cell differ only in
+# their implant layers, so outlines and pins stay and the routed wires with
+# them. A cell changed in any other way gets its old cell back; a cell added
+# or removed stops the round. A session that swaps masters needs the
+# incremental global route started, or it stops in the router's callback.
+if {$round eq "touch"} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -match_cell_footprint \
+    -max_iterations 1500 -verbose
+  set swapped 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "ECO touch: $name was added by the threshold swap"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] {} old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} [$new getName] {} new_base
+    if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      # not a threshold swap: the routed wires would not fit it
+      $inst swapMaster $old
+      incr restored
+      continue
+    }
+    incr swapped
+  }
+  if {$restored} {
+    puts "ECO touch: $restored cells changed other than in threshold flavour were given their old cell back"
+  }
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "ECO touch: the threshold swap removed cells"
+  }
+  puts "ECO touch: $swapped cells swapped to another threshold flavour, wires kept"
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+  write_db $results/$::env(ECO_TO).odb
+  exit
+}
+
 # after the last round, on its extraction
 if {$round eq "report"} {
   report_design_area
@@ -171,8 +243,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_max_fanout 64 [current_design]
-if {$round eq "timing"} {
+if {$round eq "timing" || $round eq "slew"} {
   split_clock_nets $clock_slew_split
+  if {$round eq "timing"} {
+    # A BUFx4 adds about 25 ps at SS, so 60 ps on the paths that a moved
+    # register starts leaves them about 30 ps. On the first attempt's
+    # database (trial, 4 threads) this moved 608 registers onto 230 buffers
+    # and took setup from -195.9 to -172.5 ps before sizing (TNS -101.2 to
+    # -90.6 ns); after 80 sizing moves it stood at -32.5 ps against
+    # -50.6 ps without the buffers. Hold at their D pins keeps 35 ps.
+    source $::env(FLOW_DIR)/scripts/useful_skew.tcl
+    useful_skew BUFx4_ASAP7_75t_L 60 35
+  }
 
   # electrical rules, then setup, then hold with the delay cells freed: the
   # HB cells give a hold fix in one cell where plain buffers take several.
@@ -193,15 +275,19 @@ if {$round eq "timing"} {
   # read +2.9 ps, and the same database read -195.9 ps once routed and
   # extracted. Sizing alone, on that routed extraction, took -195.9 ps to
   # -38.6 ps (589 cells resized, 63 pin swaps).
-  repair_setup_calls 3 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  # One call, bounded at 1,500 moves: in that trial the worst slack stopped
+  # improving by move 200 and the rest took the violating endpoints from
+  # 2,362 to 140 in about half an hour. The next round sizes again on the
+  # routed extraction.
+  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 12 -max_passes 2 -verbose
   source $::env(FLOW_DIR)/scripts/hold_mend.tcl
   mend_hold 0 3 HB4xp67_ASAP7_75t_R 150 0
   set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 } else {
-  repair_design -slew_margin 15
+  error "ECO: unknown round $round"
 }
 global_connect
 
