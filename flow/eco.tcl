@@ -183,7 +183,7 @@ if {$round eq "touch"} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -match_cell_footprint \
+    -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp \
     -max_iterations 1500 -verbose
   set swapped 0
   set restored 0
