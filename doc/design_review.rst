@@ -4,44 +4,58 @@ Mawlamyine-EMS design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second review of the
-plan added six cases, a closure review of the slot pool added three, and a
-closure review of the fill hold added four. Each table gives the fault, its
-fix, its status and the bench run (``+test=NAME`` of the top-level bench),
-model run or flow run that covers it. The findings of both plan reviews were
-fixed in the plan before the RTL was written, and the status names the commit
-from which the design has the fix. Every bench run passes on the RTL
-(sign-off's bench check at b772e35, again at 8855d50 after the restructuring
-for setup, and on the bench of 65d7bff). The gate-level runs, 12 of 12, were
-last made on the synthesized netlist of the restructured RTL (the synthesis
-of 9663f5e). The model runs are named in the plan (Model checking) and pass
-with every fix in place, the fill hold included.
+plan added six cases, the two protocol models found three more, a closure
+review of the slot pool added three, and a closure review of the fill hold
+added four. The findings of both plan reviews were fixed in the plan before
+the RTL was written. Each table gives the failing case, its severity, the fix,
+its status and what shows it. The status names the commit from which the
+design has the fix. A run of the top-level bench is named as ``+test=NAME``, a
+model check by the variant of ``make model`` that turns the fix off and must
+fail, and a run record by its title.
+
+The bench has not changed since 5796afa, nor the RTL since 3a32a05, the RTL
+of the run of record's first attempt. Sign-off's bench check passed 16 of 16
+on that bench, and also in the run of record's first attempt on the bench of
+cc34e69. ``make sim`` passed 13 of 13 on 7ea1a8b, which are the 12 runs of the
+bench and the extra bench's ``+test=line_reads``. Gate-level simulation passed
+24 of 24 on that attempt's final netlist, and the four-state run of that
+netlist passed. The workload run itself checks only the two word rates and the
+refusal latency. Its two line rates are held at 990 by sign-off's goals, which
+passed in that attempt at 994 and 1,000 lines per 1,000 cycles. The models
+last ran on 4052b19 and have not changed since. There the four runs passed and
+all 24 variants failed as they must (run record *Fill hold in the pipeline
+model*). The block is not signed off. The run of record's first attempt ended
+in SIGNOFF FAIL on structure, slack, clocks and electrical, with the RTL proof
+open, so no finding is yet shown by a passing sign-off timing check (run
+record *Run of record, first attempt*).
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 8 27 13 21
+   :widths: 4 25 8 24 12 27
 
    * - #
      - failing case
      - severity
      - fix
      - status
-     - covered by
+     - shown by
    * - 1
-     - Parked operations were decided twice: loads on distinct cached lines
+     - Parked operations were decided twice. Loads on distinct cached lines
        took two tag-pipe slots each (500 lines per 1,000 cycles), a consuming
        load-when-full parked behind a fill met its own empty tag and lost its
        value, and a load whose tags hit but had no entry issued no read.
      - serious
-     - An operation with known tags commits in its first T2 pass; only its data
-       action parks. Any operation that needs data or changes a tag claims an
-       entry and issues the read.
+     - An operation with known tags commits in its first T2 pass, and only
+       its data action parks. Any operation that needs data or changes a tag
+       claims an entry and issues the read.
      - fixed, 9f978ba
-     - ``workload`` (``read_lines_per_kcycle``, ``channel_lines_per_kcycle``);
-       ``review`` (consuming load-when-full parked behind a fill); the pipeline
-       model
+     - ``+test=review`` (consuming load-when-full parked behind a fill).
+       ``+test=workload`` gives 994 and 1,000 lines per 1,000 cycles, held by
+       sign-off's goals. The pipeline model checks the data of every action,
+       but no variant turns this fix off.
    * - 2
      - Three fetch-adds of 1 on one word in consecutive cycles read stale data,
        leaving 1 or 2 instead of 3.
@@ -50,26 +64,30 @@ First review
        codeword match.
      - fixed, 9f978ba (D2's result forwards into the D1 operand, and the
        write buffer takes the D2 write)
-     - ``workload`` (``same_word_ops_per_kcycle``); ``review`` (back-to-back
-       fetch-adds, load-when-full after store-when-empty); the pipeline model
+     - ``+test=review`` (three back-to-back fetch-adds, then load-when-full
+       after store-when-empty). ``+test=workload`` gives 1,000 operations per
+       1,000 cycles on one word. Variant ``pipeline_review2``.
    * - 3
      - An operation one cycle behind a claim was decided on the entry's stale
        tags, appended as a waiter on a full word, and slept for ever.
      - serious
-     - A tags-valid bit per entry; a hit on an entry without valid tags parks
+     - A tags-valid bit per entry. A hit on an entry without valid tags parks
        for re-decision.
      - fixed, 9f978ba
-     - ``review`` (two operations on one line one cycle apart during a fill);
-       ``random``; the pipeline model
+     - ``+test=review`` (a second operation one cycle behind the claim while
+       the fill is out, of random kind on 12 of its 24 lines). ``+test=random``
+       can meet the case, but no count shows that it does. Variant
+       ``pipeline_review3``.
    * - 4
      - A store to a line whose writeback waited on ``scmd_ready`` completed,
        and the beat carried the old data.
      - serious
-     - An entry chosen for eviction takes no further operations; they park and
+     - An entry chosen for eviction takes no further operations. They park and
        are re-decided after the write.
      - fixed, 9f978ba
-     - ``review`` (store during a held writeback, then read back); the message
-       model
+     - ``+test=review`` (stores to a line while write commands are held, then
+       a read back). The message model checks single ownership and data, but
+       no variant turns this fix off.
    * - 5
      - A fill and T2 wrote one word-tag macro in the same cycle, dropping one
        write.
@@ -78,73 +96,86 @@ First review
        or a T1 bubble.
      - fixed, 9f978ba (the line tag rides a T0 slot)
      - Assertions in the tag cache that no line-tag macro is read and written
-       in one cycle and none is used during the sweep, in every bench run
-       (T2 is the only writer of the word-tag macros), and the pipeline model
+       in one cycle and none is used during the sweep, checked in every bench
+       run, the review run's fill-heavy case among them. T2 is the only writer
+       of the word-tag macros. Variant ``pipeline_review5``.
    * - 6
      - Register-port inputs captured on ``mclk`` from the pins were sampled
-       before they were valid; a request made during ``rrst_n`` was carried
-       out.
+       before they were valid, and a request made during ``rrst_n`` was
+       carried out.
      - serious
-     - ``rclk`` pin flops, request cleared by ``rrst_n``, only the request
-       synchronized, a bounded path for address and data.
+     - ``rclk`` pin flops, a request cleared by ``rrst_n``, only the request
+       synchronized, and a bounded path for address and data.
      - fixed, 9f978ba
-     - ``regport`` (skewed request and data, ``rrst_n`` mid-transfer);
-       ``signoff`` crossings and constrained checks
+     - ``+test=regport`` (request and data skewed at four settings inside the
+       4.5 ns budget, ``rrst_n`` alone in each cycle of a transfer). Sign-off's
+       crossings check passed in the run of record's first attempt. Whether
+       the bounded path met its bound in that attempt's slack check is not
+       recorded.
    * - 7
      - The line-tag macros held random contents after power-up.
      - serious
      - A sweep of all 256 sets after every ``mrst_n`` with ``mreq_ready`` low.
      - fixed, 9f978ba
-     - Four-state simulation after reset; ``reset`` (access in the first
-       cycle after reset, random start)
+     - The four-state run of the final netlist of the run of record's first
+       attempt. ``+test=reset`` (``mrst_n`` in mid-traffic from random phases,
+       and a request taken in the first cycle of ``mreq_ready``).
    * - 8
      - A write beat held back by ``swb_ready`` lost its tags when its set was
        refilled.
      - serious
      - The write order FIFO carries the slot and the line's 32 tag bits.
      - fixed, 9f978ba
-     - ``review`` (``swb_ready`` held low while the set is refilled, then read
-       back)
+     - ``+test=review`` (``swb_ready`` held low while six lines fill the
+       evicted line's set, then a read back). Variant ``pipeline_review8``.
    * - 9
      - A double-bit error left garbage tags cached or an entry stuck.
      - serious
-     - A poison bit in the line-tag entry, poison answers from T3, entry and
-       slot freed after the parked actions are drained.
+     - A poison bit in the line-tag entry and poison answers from T3. The
+       entry and slot are freed after the parked actions are drained.
      - fixed, 9f978ba
-     - ``ecc`` (single and double errors in each codeword, later operations on
-       the poisoned line, scrub)
+     - ``+test=ecc`` (single and double errors in each codeword, later
+       operations on the poisoned line, ``SCRUB``).
    * - 10
      - 32 entries give no margin over the 31-cycle round trip.
      - serious
      - The round trip is derived in the plan, dirty idle entries are written
        back early, and a line rate below target is reported as a miss.
-     - fixed: early writeback 9f978ba, 44 entries 878f6bb, round trip 4c44c57
-     - ``workload`` at the chosen ``TRACKER_ENTRIES`` (994 and 1,000 lines
-       per 1,000 cycles at 44)
+     - fixed (early writeback 9f978ba, 44 entries 878f6bb, round trip
+       4c44c57)
+     - ``+test=workload`` at 44 entries (994 and 1,000 lines per 1,000
+       cycles), held by sign-off's goals. ``make probe`` gives the entry
+       lives (plan, Sizes and margins).
    * - 11
      - A one-codeword write buffer stalled mixed traffic in 12.5% of cycles.
      - serious
      - A four-codeword write buffer that drains into idle cycles, and codewords
        swapped between macros on alternate slots.
      - fixed, 9f978ba (five codewords)
-     - ``workload`` (``word_ops_per_kcycle`` with stores rotating over lines of
-       one bank)
+     - ``+test=workload`` (995 operations per 1,000 cycles on resident lines,
+       every fourth a store to one of four lines in turn). ``+test=review``
+       (stores rotating over lines of one bank, with loads between).
    * - 12
      - The channels between line-buffer macros could not hold the logic planned
        for them.
      - serious
-     - Channels hold only pin access and hold buffers; registers sit below each
-       bank.
+     - Channels hold only pin access and hold buffers, and registers sit below
+       each bank.
      - fixed, a6dd26a
-     - Trial placement and the floorplan check in CI
+     - The floorplan check in CI, which holds each of the seven pin channels
+       under a soft blockage. It passed on the final database of the run of
+       record's first attempt, which routed with no violation.
    * - 13
      - A parked operation without an entry needed about 144 bits, more than a
        retry entry.
      - minor
-     - A parked operation always holds an entry; T0 issues a mesh operation
-       only when an entry can be claimed.
+     - A parked operation always holds an entry, and T0 issues a mesh
+       operation only when an entry can be claimed.
      - fixed, 9f978ba
-     - Retry-queue entry layout; ``random`` with backpressure (tracker full)
+     - The plan states the rule (Pipeline) but gives no retry-queue entry
+       layout. ``+test=review`` (held commands let the mesh claim entries 0 to
+       42) and ``+test=recovery`` (``SCRUB`` while held reads take every
+       entry) run with the tracker full.
    * - 14
      - An ``mclk`` reset during a register read could still acknowledge with
        reset-value data.
@@ -152,46 +183,55 @@ First review
      - The ``rclk`` side holds a synchronized ``mclk`` reset and withholds the
        acknowledge.
      - fixed, 9f978ba
-     - ``reset`` (``mrst_n`` in each cycle of a register transfer)
+     - ``+test=reset`` (``mrst_n`` in each of ten ``rclk`` cycles of a
+       register write and of a register read).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 8 27 13 21
+   :widths: 4 25 8 24 12 27
 
    * - #
      - failing case
      - severity
      - fix
      - status
-     - covered by
+     - shown by
    * - 1
      - Two store-when-empty operations to one empty word of a cached, untracked
-       line, one cycle apart: the second parked on the new entry's invalid tags,
-       and the fill's old tags let it succeed too.
+       line, one cycle apart. The second parked on the new entry's invalid
+       tags, and the fill's old tags let it succeed too.
      - serious
      - An entry claimed on a tag-cache hit is loaded with the cached tags and
-       the operation's change, valid at once; a fill writes tags only into an
+       the operation's change, valid at once. A fill writes tags only into an
        entry whose tags are not valid.
      - fixed, 9f978ba
-     - ``review``; the pipeline model
+     - ``+test=review`` (the case on six lines, and every pair of nine
+       operation kinds on one word). Variants ``messages_case1`` and
+       ``pipeline_case1``.
    * - 2
      - An early writeback freed the slot of a line that stayed resident, so a
        later fill of another line overwrote it.
      - serious
-     - The entry and slot stay after an early writeback; a slot is freed only
-       when no entry and no pending beat use it; the beat is a snapshot.
+     - The entry and slot stay after an early writeback. A slot is freed only
+       when no entry and no pending beat use it, and the beat is a snapshot.
      - fixed, 9f978ba
-     - ``review``; the pipeline model
+     - ``+test=review`` (a line written back early keeps its data after 40
+       other fills). The case only notes, and does not fail, when no early
+       writeback took place. Variants ``messages_case2`` and
+       ``pipeline_case2``, and ``messages_snapshot`` and
+       ``pipeline_snapshot`` for the snapshot.
    * - 3
      - A double-bit error freed the entry while committed data actions were
        parked, so they hung or were released into another line.
      - serious
      - The entry stays until every parked action is answered with poison.
      - fixed, 9f978ba
-     - ``ecc``; the pipeline model
+     - ``+test=ecc``. ``+test=recovery`` (data actions parked in late entries
+       answered with poison). Variants ``messages_case3_free`` and
+       ``pipeline_case3_free``.
    * - 4
      - Operations parked on an evicting entry lost their line address when the
        entry was claimed again right after the write command.
@@ -199,14 +239,17 @@ Second review
      - An entry with parked operations is reused in place after its write,
        with its address, slot and a new read.
      - fixed, 9f978ba
-     - ``review``; the pipeline model
+     - ``+test=review`` (24 fetch-adds on a line being evicted while stores
+       claim other entries with commands held). Variants ``messages_case4`` and
+       ``pipeline_case4``.
    * - 5
      - A codeword in the write buffer outlived its slot and was forwarded to,
        then drained into, the next line placed there.
      - serious
      - A fill invalidates the write-buffer codewords of its slot.
      - fixed, 9f978ba
-     - ``review``; the pipeline model
+     - ``+test=review`` (a buffered store, loads on two other lines, then new
+       lines). Variant ``pipeline_case5``.
    * - 6
      - An asynchronous reset edge reached the ``mrsp_data`` flops and the
        ``mrsp_valid`` flop on different edges.
@@ -214,28 +257,33 @@ Second review
      - Two plain flops after each reset synchronizer drive the synchronous
        resets, so both edges are timed.
      - fixed, 58e4747
-     - ``reset``; setup and hold on the reset flops in ``signoff`` timing
+     - ``+test=reset`` (both resets at the minimum length, alone and
+       together). Both edges are timed in sign-off's slack check, which
+       failed in the run of record's first attempt. Whether a reset path was
+       among its failing endpoints is not recorded. The models leave out
+       resets.
 
 Model findings
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 8 27 13 21
+   :widths: 4 25 8 24 12 27
 
    * - #
      - failing case
      - severity
      - fix
      - status
-     - covered by
+     - shown by
    * - M1
      - A fetch-add or store on a word with waiters overwrote the chain head, so
        the waiters were never woken.
      - serious
      - Store and fetch-add on a word with waiters are answered with retry.
      - fixed, 7cc1add
-     - the message model (``messages_waiter_head`` fails with the fix off)
+     - Variant ``messages_waiter_head``. ``+test=review`` (every pair of nine
+       operation kinds on one word).
    * - M2
      - On a double-bit error, a parked re-decision was released into another
        line, because only data actions were drained.
@@ -243,14 +291,16 @@ Model findings
      - Every parked operation, re-decisions included, is answered with poison
        before the entry is freed.
      - fixed, 9f978ba (plan 7cc1add)
-     - both models (``case3_data`` variants); ``ecc``
+     - Variants ``messages_case3_data`` and ``pipeline_case3_data``.
+       ``+test=ecc``.
    * - M3
      - A re-decision on its way from the retry queue through T0 and T1 stopped
        counting as parked, and a mesh operation already in T1 overtook it.
      - serious
      - A re-decision counts as parked until it is decided again in T2.
      - fixed, 9f978ba (plan 7cc1add)
-     - the pipeline model (``pipeline_order_inflight``)
+     - Variant ``pipeline_order_inflight``. ``+test=review`` (every pair of
+       nine operation kinds on one word while its fill is out).
 
 Closure review
 --------------
@@ -268,9 +318,12 @@ at most one entry and one beat, because a line's next beat can only follow a
 fill that the scheduler returns after the previous beat. Every use of a
 reallocated slot follows a fill that invalidates the old codewords. An entry
 with anything parked, re-decisions in flight included, is reused in place, so
-a line's parked operations never split across two lists. Note that the stale
-codeword case relies on the writeback read seeing the write buffer, which the
-plan gives only as "forwards to every later read".
+a line's parked operations never split across two lists. The stale codeword
+case relies on the writeback read seeing the write buffer, which the plan then
+gave only as "forwards to every later read". The plan now says that the
+writeback read takes the slot's newer codewords by forwarding (Line buffer
+ports). The model variants ``pipeline_slot_beat`` and
+``pipeline_beat_owner`` fail with the slot pool's two rules turned off.
 
 The budgets touched by the change were recomputed. At 32 entries at most 64 of
 the 128 slots are busy (32 entries and 32 beats), so a claim always finds a
@@ -278,7 +331,7 @@ free slot, and the store stream holds about 28 entries and 3 beats. The write
 order FIFO holds about 2.5 items on the store stream (0.5 write commands a
 cycle for 4.9 cycles to the slot read), and about 12 if the scheduler held
 every beat for its 24-cycle latency, against the 29 items at which write
-commands wait. The plan does not give how many write commands can lie between
+commands wait. The plan did not give how many write commands can lie between
 the pick and the push, so the four-place margin could not be checked, and the
 pipeline model's FIFO of two cannot carry the same threshold. The refusal
 latency and the T2 path are unchanged. Since the review, the plan names the
@@ -289,14 +342,14 @@ not been counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 8 27 13 21
+   :widths: 4 25 8 24 12 27
 
    * - #
      - failing case
      - severity
      - fix
      - status
-     - covered by
+     - shown by
    * - 1
      - Loads on distinct cached lines at the bench's 24-cycle scheduler latency.
        Each line needs one fill, which takes both macros of a bank for a cycle
@@ -320,10 +373,11 @@ not been counted.
        that architecture accepts. The 32- and 40-entry syntheses differ by
        about 2,050 cells an entry, so this costs about 20,000 cells.
      - fixed, 878f6bb
-     - ``workload`` (``read_lines_per_kcycle``): 994 at 44 entries with the
-       fill hold, a one-line hold register instead of the two beats proposed
-       (run record *Line rates at the bench's scheduler latency*; see Closure
-       review, fill hold)
+     - ``+test=workload`` gives 994 lines per 1,000 cycles at 44 entries with
+       the fill hold, a hold register of one line instead of the two beats
+       proposed (run record *Line rates at the bench's scheduler latency*, and
+       Closure review, fill hold below). Sign-off's goals passed at 994 in the
+       run of record's first attempt.
    * - 2
      - The entry-life table in Sizes and margins cannot be used to derive the
        round trip. The store stages add up to 60.7 cycles against the 57.3
@@ -342,8 +396,9 @@ not been counted.
        The stages were means over different sets of lives, so they could not
        add up. The probe now cuts every life at its own marks.
      - fixed, 4c44c57
-     - ``make probe`` (Sizes and margins, 44 entries). The 32-entry columns,
-       measured before the slot pool and the fill hold, left the plan.
+     - ``make probe`` (plan, Sizes and margins, 44 entries). The 32-entry
+       columns, measured before the slot pool and the fill hold, left the plan
+       for the run record *Line rates at the bench's scheduler latency*.
    * - 3
      - ``SCRUB`` of a line whose stored codeword has a double-bit error, which
        is the fault that ``SCRUB`` exists to clear. The poisoned fill frees the
@@ -369,10 +424,10 @@ not been counted.
        rule was worded for other operations only, and the plan and the
        interface now say that a scrub never reads the line.
      - fixed, 198c057 (plan and interface 6446041)
-     - ``ecc``, whose scheduler keeps each double-bit error in memory until
-       the line is written and which fails when a ``SCRUB`` writes nothing; a
-       copy of the RTL whose scrub claims issue the read fails it ten times
-       (run record *SCRUB of a line whose error stays in memory*)
+     - ``+test=ecc``, whose scheduler keeps each double-bit error in memory
+       until the line is written and which fails when a ``SCRUB`` writes
+       nothing. A copy of the RTL whose scrub claims issue the read fails it
+       ten times (run record *SCRUB of a line whose error stays in memory*).
 
 Closure review, fill hold
 -------------------------
@@ -406,8 +461,8 @@ back while its fill is held. A poisoned fill frees its slot only when its
 parked items have been drained, which ends one cycle after the report at the
 earliest, and a slot claimed again is next written by its own fill, at least
 six cycles after the claim (two to the command pin, one in the scheduler and
-three to arrive). ``mrst_n`` clears the hold with the rest of the block, and a held
-write in the first cycle of reset only changes a slot whose line is lost.
+three to arrive). ``mrst_n`` clears the hold with the rest of the block, and a
+held write in the first cycle of reset only changes a slot whose line is lost.
 
 At one load a cycle the line buffer spends three of its four macro cycles a
 cycle (two for the fill, one for the D0 read), but both banks are taken in
@@ -416,7 +471,7 @@ beside the read can take a drain and never a writeback read. Stores on
 distinct lines take six macro cycles a line (fill 2, D0 read 1, drain 1,
 writeback read 2), three a cycle at 0.5 lines a cycle. The hold adds nothing to
 T2. The 44 entries add one level to T2's select of the word tags and 38% more
-loads to the new-tag bus, and the T2 budget in the plan still describes 32
+loads to the new-tag bus, and the T2 budget in the plan then described 32
 entries. With no placement at 44 entries, no T2 fault could be shown either
 way. The bank's write data select the hold register by a registered bit, and
 only the macro enables, the hold register's load enable and the choice between
@@ -428,14 +483,14 @@ that can be out before ``mreq_ready`` falls.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 27 8 27 13 21
+   :widths: 4 25 8 24 12 27
 
    * - #
      - failing case
      - severity
      - fix
      - status
-     - covered by
+     - shown by
    * - 1
      - The 44-entry netlist with the hold in the frozen outline. Synthesis
        gives 27,306 um2 with macros, 57.3% of the 47,637 um2 core, against the
@@ -456,11 +511,14 @@ that can be out before ``mreq_ready`` falls.
        figure. The hold can be halved by writing at arrival the codeword whose
        macro the D0 read leaves free and holding only the other, 256 data bits
        instead of 512.
-     - open (global routing not yet run at 44 entries)
-     - Placement at 44 entries: 64% of the core after repair in the
-       placement checks of 2979a18 and 8855d50 and in the fourth full pass
-       (run table). The floorplan check in CI holds the frozen die and prints
-       the utilization. Global routing has not run at this size.
+     - closed, routed at 44 entries
+     - Placed at 64% after repair in the placement checks of 2979a18 and
+       8855d50 and in the fourth full pass (run table *Runs*). Routed at 44
+       entries with no violation in the fifth full pass and in the run of
+       record's first attempt, whose final database is at 67.8% with the die
+       within its 48,659 um2 goal (run record *Run of record, first
+       attempt*). The floorplan check in CI holds the frozen die and prints
+       the utilization. The hold was not halved.
    * - 2
      - Loads on distinct cached lines at one a cycle while an early writeback
        waits for its slot read. In every cycle one bank carries a fill, arriving
@@ -491,9 +549,9 @@ that can be out before ``mreq_ready`` falls.
      - fixed, plan 7d56129 (order in the RTL since 9f978ba)
      - No bench test aims at the case. The workload run's load window has one
        D0 read refused by a writeback read (port probe of ``make probe``), and
-       no probe counts the cycle of all three. The pipeline model has the order
-       but does not reach that cycle (run record *Fill hold in the pipeline
-       model*).
+       no probe counts the cycle of all three. The pipeline model has the
+       order but does not reach that cycle (run record *Fill hold in the
+       pipeline model*).
    * - 3
      - The 44-entry columns of the entry-life table do not add up and do not
        give the size that the plan takes. The load stages add up to 38.8
@@ -519,8 +577,8 @@ that can be out before ``mreq_ready`` falls.
        against 41.5. 44 entries carry 994 loads per 1,000 cycles, a margin of
        4, and one more cycle in a load's life would need a 45th entry.
      - fixed, 4c44c57
-     - ``make probe`` (Sizes and margins); ``workload``
-       (``read_lines_per_kcycle``) measures the rate
+     - ``make probe`` (plan, Sizes and margins). ``+test=workload`` measures
+       the rate (``read_lines_per_kcycle``).
    * - 4
      - A D0 read and a fill in one bank in one cycle. The plan holds the fill
        and writes it a cycle later, but the pipeline model writes every fill
@@ -539,9 +597,16 @@ that can be out before ``mreq_ready`` falls.
        model's size, since it needs a second D0 read of the bank in the next
        cycle, so the variant kept turns the hold off.
      - fixed, 41fc9ed
-     - the pipeline model (``pipeline_fill_hold`` fails with the hold off;
-       run record *Fill hold in the pipeline model*)
+     - Variant ``pipeline_fill_hold`` (run record *Fill hold in the pipeline
+       model*). The line buffer's assertion that no access meets a held slot
+       is checked in every bench run.
 
 Since this review, the plan gives the T2 path at 44 entries (Sizes and
 margins) and the area and utilization of the 44-entry RTL (Outline and RTL
-freeze).
+freeze). The T2 path has not yet been shown to close at 44 entries. On the
+routed extraction of the run of record's first attempt, a scratch setup
+repair by threshold swap, sizing and pin swap alone left -38.6 ps at SS. The
+worst endpoints were then the tracker's ``slot_owned`` and ``tags`` registers,
+fed from the registered hit vector (``lookup_hit``) through about 30 cells,
+and clocked 74 to 80 ps before the launching flop (run record *Run of record,
+first attempt*).
