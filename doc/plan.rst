@@ -505,13 +505,14 @@ straps are therefore at a 10.8 um pitch, like M5 and M6. In an
 analyze_power_grid run of the project's own with that run's macro currents,
 the macro part of the drop fell from 20.7 to 7.6 mV.
 
-Sign-off's drop in the third full pass was 7.65 mV on VDD (1.09%) and
-7.97 mV on VSS (1.14%), with every M7 strap held at the supply over its
-length, so the block takes a little more than its 1% and leaves 1.36% to the
-chip (integration notes, Power). That pass ran the 32-entry RTL, and the
-44-entry block has not been analysed. The share of M5, M6 and M7 tracks
-taken by the grid is measured on every routed run (8.2%, 7.7% and 12.5% in
-the third full pass).
+Sign-off's drop in the run of record's first attempt (44 entries, 92.1 mW)
+was 7.65 mV on VDD (1.09%) and 7.97 mV on VSS (1.14%), with every M7 strap
+held at the supply over its length, so the block takes a little more than its
+1% and leaves 1.36% to the chip (integration notes, Power). The third full
+pass, with the 32-entry RTL at 88.7 mW, gave the same figures to the digit,
+which has not been looked into. The share of M5, M6 and M7 tracks taken by the
+grid is measured on every routed run (8.2%, 7.7% and 12.5% in the run of
+record's first attempt).
 
 Sizes and margins
 -----------------
@@ -806,9 +807,9 @@ cuts do remove behaviour:
   not wait, and starts with word 1 empty. These are checked with one
   operation a thread only.
 
-Each fix of the design reviews can be turned off by a model constant, and
+Many fixes of the design reviews can be turned off by a model constant, and
 ``make model`` checks, after the four runs above, that each of the 24 variants
-fails. The trace summaries are in ``tests/cases/murphi_*.txt``. The fill hold's
+fails. The design review names the findings that have no such variant. The trace summaries are in ``tests/cases/murphi_*.txt``. The fill hold's
 variant writes every fill on arrival, so that a D0 read waits for it. A held
 fill that yields to a D0 read of its bank, instead of writing ahead of it,
 fails no check at this size, because a second D0 read of that bank in the next
@@ -820,8 +821,9 @@ store or fetch-add on a word with waiters must be refused.
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit 9b686db. From then on an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit 9b686db. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
+The RTL of the run of record is that of 3a32a05.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -850,8 +852,9 @@ The RTL with the slot pool, the fill hold and 44 tracker entries synthesizes
 to 27,306 um2 with macros, 57.3% of the core, and is 64% after placement and
 repair (closure flow trial, placed timing at 44 entries). The RTL restructured
 for setup synthesizes to 128,811 cells and is also 64% after placement and
-repair (30,552 um2, placement check of 8855d50 in the run table). Neither has
-been routed.
+repair (30,552 um2, placement check of 8855d50 in the run table). The fifth
+full pass and the run of record's first attempt routed it at 67.8% of the
+core with no violation.
 
 Run records
 -----------

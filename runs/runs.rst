@@ -363,7 +363,7 @@ Runs
      - -30.9 (FF), -20.6 (SS)
      - 
      - passes
-     - 22,675 cells
+     - 22,675 (cell area)
    * - sizing-only setup repair, scratch, on the routed database of the timing round
      - 3a32a05, flow cc34e69
      - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed
