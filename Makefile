@@ -79,11 +79,11 @@ REPAIR_FROM ?= place
 export PLACE_FROM REPAIR_FROM
 
 place: $(PLACE_FROM)
-	$(call stage,place,flow/place.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(PLACE_FROM).odb,\
+	$(call stage,place,flow/place.tcl flow/scripts/wire_rc.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(PLACE_FROM).odb,\
 	  $(RESULTS)/place.odb,$(OPENROAD) flow/place.tcl)
 
 repair: $(REPAIR_FROM)
-	$(call stage,repair,flow/repair.tcl flow/scripts/setup_repair.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(REPAIR_FROM).odb,\
+	$(call stage,repair,flow/repair.tcl flow/scripts/wire_rc.tcl flow/scripts/setup_repair.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(REPAIR_FROM).odb,\
 	  $(RESULTS)/repair.odb,$(OPENROAD) flow/repair.tcl)
 
 # checks

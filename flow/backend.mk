@@ -3,7 +3,7 @@ KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
 
 .PHONY: cts cts-tree route eco finish gds gds-check gds-check-bad gds-check-bad-fails
 
-CTS_INPUTS = flow/cts.tcl flow/scripts/restitch.tcl flow/scripts/hold_mend.tcl flow/scripts/setup_repair.tcl flow/scan_en.tcl \
+CTS_INPUTS = flow/cts.tcl flow/scripts/wire_rc.tcl flow/scripts/restitch.tcl flow/scripts/hold_mend.tcl flow/scripts/setup_repair.tcl flow/scan_en.tcl \
   $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/repair.odb $(RESULTS)/chains.txt
 
 cts: repair
@@ -19,7 +19,7 @@ route: cts
 
 # repair on the extracted routed database, and a detailed route of what
 # changed; a second round repairs what the new wires leave (slew, clock pin
-# slew, hold, setup) and routes again only if something is left; a threshold
+# slew, hold) and routes again only if something is left; a threshold
 # swap for setup keeps the wires; the last session reports on the final
 # extraction. Each routed round is a stage of its own, so that a run that is
 # stopped resumes after the last round that finished.

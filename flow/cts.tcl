@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/scan_en.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set block [ord::get_db_block]

@@ -15,6 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform estimates clock wires at 51 ohm/um, but the tree will run on M5.
 set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
 # one tie cell per constant pin, since synthesis shares a single one
