@@ -12,8 +12,8 @@
 #   timing: clock split, useful skew, electrical, setup and hold repair, and
 #     a route;
 #   slew: on the extraction of the first round's wires, the same repairs
-#     again where a miss is left (slew, clock pin slew, hold, setup), and a
-#     route; with no miss it writes the database unchanged;
+#     again where a slew, clock pin slew or hold miss is left, and a route;
+#     with none it writes the database unchanged;
 #   touch: threshold swap alone for setup, which keeps every cell's outline
 #     and pins, so the wires stay as routed and no route follows;
 #   report: the figures of the final extraction.
@@ -163,8 +163,9 @@ if {$round eq "slew"} {
   puts [format "ECO slew: setup %.1f ps, hold %.1f ps, %d slew violations, worst clock pin slew %.1f ps at SS" \
     $setup_wns $hold_wns $slew_violations $clock_worst]
   # Hold needs 5 ps here: in the third full pass +4.0 ps on this extraction
-  # was +0.05 ps at FF in sign-off.
-  if {$slew_violations == 0 && $hold_wns >= 5 && $setup_wns >= 0 && $clock_worst <= $clock_slew_split} {
+  # was +0.05 ps at FF in sign-off. A setup miss alone needs no route, since
+  # setup is repaired by threshold swap, which the next round makes.
+  if {$slew_violations == 0 && $hold_wns >= 5 && $clock_worst <= $clock_slew_split} {
     puts "ECO slew: no miss left, the database is written unchanged"
     write_db $results/$::env(ECO_TO).odb
     exit
@@ -268,19 +269,19 @@ if {$round eq "timing" || $round eq "slew"} {
   repair_design -slew_margin 15
   source $::env(FLOW_DIR)/scripts/setup_repair.tcl
 
-  # Setup is repaired by sizing, threshold swap and pin swap alone. This
-  # session keeps the extracted parasitics of every net whose wires stay, and
-  # a net that a repair creates has none (EST-0027), so its wire counts as
-  # zero. In the run of record the setup call, with 33 clones among its moves,
-  # read +2.9 ps, and the same database read -195.9 ps once routed and
-  # extracted. Sizing alone, on that routed extraction, took -195.9 ps to
-  # -38.6 ps (589 cells resized, 63 pin swaps).
-  # One call, bounded at 1,500 moves: in that trial the worst slack stopped
-  # improving by move 200 and the rest took the violating endpoints from
-  # 2,362 to 140 in about half an hour. The next round sizes again on the
-  # routed extraction.
-  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
+  # Setup is repaired by threshold swap alone. This session keeps the
+  # extracted parasitics of every net whose wires stay, and a net that a
+  # repair creates or whose cells change outline has none (EST-0027), so its
+  # wire counts as zero. In the run of record's first attempt the setup call,
+  # with 33 clones among its moves, read +2.9 ps and the routed result
+  # -195.9 ps. In the second attempt sizing alone read +10.1 ps against
+  # -111.8 ps before it, and -104.6 ps once routed; on that extraction 168
+  # resized cells (64 up) and 60 pin swaps read +10.3 ps again. A threshold
+  # swap keeps the outline and the parasitics: on the first attempt's final
+  # database it read -111.2 ps, and -97.5 ps once extracted again.
+  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap" \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_size_down \
+    -skip_last_gasp -max_iterations 1500 -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 12 -max_passes 2 -verbose
   source $::env(FLOW_DIR)/scripts/hold_mend.tcl
