@@ -19,14 +19,14 @@ route: cts
 
 # repair on the extracted routed database, and a detailed route of what
 # changed; a second round repairs what the new wires leave (slew, clock pin
-# slew, hold) and routes again only if something is left; a threshold
-# swap for setup keeps the wires; the last session reports on the final
-# extraction. Each routed round is a stage of its own, so that a run that is
+# slew, hold, setup over 20 ps) and routes again only if something is left; a
+# threshold swap for setup keeps the wires, and is made in a session of its
+# own; the last session reports on the final extraction. Each routed round is a stage of its own, so that a run that is
 # stopped resumes after the last round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
 ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \
-  flow/scripts/useful_skew.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
+  flow/scripts/useful_skew.tcl flow/scripts/apply_swaps.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: eco-timing eco-slew
@@ -40,7 +40,9 @@ eco-slew: eco-timing
 
 eco: eco-slew
 	$(call stage,eco,$(ECO_INPUTS) $(RESULTS)/eco_slew.odb,$(RESULTS)/eco.odb,\
-	  $(call ECO_RUN,eco_slew,touch,eco) && $(call ECO_RUN,eco,report,eco))
+	  $(call ECO_RUN,eco_slew,touch,eco) && \
+	  RESULTS=$(RESULTS) ECO_FROM=eco_slew ECO_TO=eco $(OPENROAD) flow/scripts/apply_swaps.tcl && \
+	  $(call ECO_RUN,eco,report,eco))
 
 # fill and the final database; the views are written by make handoff
 finish: eco

@@ -12,10 +12,11 @@
 #   timing: clock split, useful skew, electrical, setup and hold repair, and
 #     a route;
 #   slew: on the extraction of the first round's wires, the same repairs
-#     again where a slew, clock pin slew or hold miss is left, and a route;
-#     with none it writes the database unchanged;
+#     again where a slew, clock pin slew or hold miss, or a setup miss over
+#     20 ps, is left, and a route; with none it writes the database unchanged;
 #   touch: threshold swap alone for setup, which keeps every cell's outline
-#     and pins, so the wires stay as routed and no route follows;
+#     and pins; it writes the swaps, which flow/scripts/apply_swaps.tcl makes
+#     on the routed database, and no route follows;
 #   report: the figures of the final extraction.
 # ECO_FROM and ECO_TO name the databases, ECO_SPEF the parasitics.
 set results $::env(RESULTS)
@@ -163,9 +164,10 @@ if {$round eq "slew"} {
   puts [format "ECO slew: setup %.1f ps, hold %.1f ps, %d slew violations, worst clock pin slew %.1f ps at SS" \
     $setup_wns $hold_wns $slew_violations $clock_worst]
   # Hold needs 5 ps here: in the third full pass +4.0 ps on this extraction
-  # was +0.05 ps at FF in sign-off. A setup miss alone needs no route, since
-  # setup is repaired by threshold swap, which the next round makes.
-  if {$slew_violations == 0 && $hold_wns >= 5 && $clock_worst <= $clock_slew_split} {
+  # was +0.05 ps at FF in sign-off. A setup miss within 20 ps is left to the
+  # threshold swap of the touch round, which needs no route and took the
+  # second attempt from -65.1 to -46.1 ps.
+  if {$slew_violations == 0 && $hold_wns >= 5 && $setup_wns >= -20 && $clock_worst <= $clock_slew_split} {
     puts "ECO slew: no miss left, the database is written unchanged"
     write_db $results/$::env(ECO_TO).odb
     exit
@@ -173,10 +175,14 @@ if {$round eq "slew"} {
 }
 
 # Threshold swap alone: the kit's threshold flavours of a cell differ only in
-# their implant layers, so outlines and pins stay and the routed wires with
-# them. A cell changed in any other way gets its old cell back; a cell added
-# or removed stops the round. A session that swaps masters needs the
-# incremental global route started, or it stops in the router's callback.
+# their implant layers, so outlines and pins stay, and so do the routed wires
+# and this session's extracted parasitics. A session that swaps masters needs
+# the incremental global route started, or it stops in the router's callback,
+# and that router then drops the detailed wires of every net on a swapped cell
+# (754 nets for 341 swaps in the second attempt, whose final database went to
+# sign-off unrouted there). So this round only writes the swaps, and
+# flow/scripts/apply_swaps.tcl makes them on the routed database in a session
+# without the router.
 if {$round eq "touch"} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -186,8 +192,11 @@ if {$round eq "touch"} {
   repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp \
     -max_iterations 1500 -verbose
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "ECO touch: the threshold swap added or removed cells"
+  }
+  set swaps [open $results/$::env(ECO_TO).swaps w]
   set swapped 0
-  set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -199,24 +208,16 @@ if {$round eq "touch"} {
     regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] {} old_base
     regsub {_ASAP7_75t_(R|L|SL)$} [$new getName] {} new_base
     if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      # not a threshold swap: the routed wires would not fit it
-      $inst swapMaster $old
-      incr restored
-      continue
+      error "ECO touch: $name changed from [$old getName] to [$new getName], not a threshold swap"
     }
+    puts $swaps [list $name [$new getName]]
     incr swapped
   }
-  if {$restored} {
-    puts "ECO touch: $restored cells changed other than in threshold flavour were given their old cell back"
-  }
-  if {[dict size $masters] != [llength [$block getInsts]]} {
-    error "ECO touch: the threshold swap removed cells"
-  }
-  puts "ECO touch: $swapped cells swapped to another threshold flavour, wires kept"
+  close $swaps
+  puts "ECO touch: $swapped cells to another threshold flavour"
   report_tns -digits 1
   report_wns -digits 1
   report_worst_slack -min -digits 1
-  write_db $results/$::env(ECO_TO).odb
   exit
 }
 
@@ -269,19 +270,17 @@ if {$round eq "timing" || $round eq "slew"} {
   repair_design -slew_margin 15
   source $::env(FLOW_DIR)/scripts/setup_repair.tcl
 
-  # Setup is repaired by threshold swap alone. This session keeps the
-  # extracted parasitics of every net whose wires stay, and a net that a
-  # repair creates or whose cells change outline has none (EST-0027), so its
-  # wire counts as zero. In the run of record's first attempt the setup call,
-  # with 33 clones among its moves, read +2.9 ps and the routed result
-  # -195.9 ps. In the second attempt sizing alone read +10.1 ps against
-  # -111.8 ps before it, and -104.6 ps once routed; on that extraction 168
-  # resized cells (64 up) and 60 pin swaps read +10.3 ps again. A threshold
-  # swap keeps the outline and the parasitics: on the first attempt's final
-  # database it read -111.2 ps, and -97.5 ps once extracted again.
-  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_size_down \
-    -skip_last_gasp -max_iterations 1500 -verbose
+  # Setup is repaired by sizing, threshold swap and pin swap, without new
+  # cells. This session keeps the extracted parasitics of every net whose
+  # wires stay, but a net that a repair creates, or whose cells change outline
+  # or pins, has none (EST-0027), so its wire counts as zero and the gain reads
+  # too high. In the run of record's first attempt a call with clones read
+  # +2.9 ps and routed -195.9 ps. In the second attempt sizing read +10.1 ps
+  # and routed -104.6 ps (from -111.8 ps), and on that extraction +10.3 ps and
+  # routed -65.1 ps. The route follows anyway, and the threshold swap of the
+  # touch round, whose estimate holds, comes after it.
+  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 12 -max_passes 2 -verbose
   source $::env(FLOW_DIR)/scripts/hold_mend.tcl
