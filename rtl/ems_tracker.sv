@@ -250,6 +250,7 @@ module ems_tracker
   logic       bank_turn;
   logic [1:0] candidate_valid;
   logic [1:0][SLOT_W-1:0] candidate;
+  logic [1:0][SLOT_W-2:0] candidate_row;
   logic [1:0] first_found;
   logic [1:0][SLOT_W-2:0] first_row;
   logic [1:0] second_found;
@@ -288,12 +289,16 @@ module ems_tracker
         candidate_valid[b] <= 1'b0;
       end else if (t2_claim & claim_bank == b[0]) begin
         candidate_valid[b] <= second_found[b];
-        candidate[b] <= {second_row[b], b[0]};
+        candidate_row[b] <= second_row[b];
       end else begin
         candidate_valid[b] <= first_found[b];
-        candidate[b] <= {first_row[b], b[0]};
+        candidate_row[b] <= first_row[b];
       end
     end
+
+    // the bank bit is not registered, since a constant flop has no partner
+    // in the RTL proof once synthesis removes it
+    assign candidate[b] = {candidate_row[b], b[0]};
   end
 
   assign claim_bank = candidate_valid[bank_turn] ? bank_turn : ~bank_turn;
