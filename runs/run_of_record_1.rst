@@ -73,12 +73,15 @@ net (wire 0.00 fF), and 4 ps faster with the placement estimate
 (``est::set_parasitics_src placement``). With the global-route estimate the
 setup repair stopped on RSZ-0074 after 60 iterations.
 
-Sizing keeps every net's wires, so its result is exact on the extraction. A
+Sizing creates no net, so every net keeps its extracted wire in the repair's
+timing. Upsized cells still move in legalization, which the trial did not
+run. A
 setup repair limited to threshold swap, sizing and pin swap (``-sequence
 "vt_swap,sizeup,swap"``, no buffering, cloning or buffer removal) took that
 database from -195.9 to -38.6 ps (TNS -101.2 to -2.8 ns), with 589 cells
 resized (138 up, 451 threshold swaps) and 63 pin swaps. Threshold swap alone,
-on the final database, stopped at -111.2 ps after 318 swaps. The ECO of the
+on the final database, reached -111.2 ps after 36 swaps and gained nothing
+more up to iteration 1,200 (318 swaps), where that session was ended. The ECO of the
 next pass repairs setup by sizing alone (next-pass line, c06f45f); it has not
 run in the flow.
 
@@ -167,10 +170,23 @@ differ are the slot pool's (``slot_owned``, bit 0 of each entry's ``slot``,
 ``candidate``, ``park_action[0]``), all downstream of it. Keeping the bank bit
 out of the register, or keeping its name, is the fix; neither is done.
 
-Sign-off took 1 hour 35 minutes with ``-j 12``, most of it in the two
-single-threaded timing audits at SS (about 60 minutes each, side by side).
+Sign-off took about 1 hour 34 minutes with ``-j 12`` (the routing check
+ended at 5,654 s), most of it in the two single-threaded timing audits at SS,
+which ran side by side for about 55 minutes.
 Its ``--record`` figures are in runs/signoff.csv, written by sign-off in the
 clone and copied here unchanged.
+
+Own checks
+----------
+
+make signoff's own checks read the final database and netlist without
+starting a stage, and all 14 passed: check-floorplan, check-chains, scan-sim,
+fourstate, targets and gds-check, each with its damaged copy failing as it
+must. The four-state run of the final netlist passed, so the third pass's
+``scan_out[0]`` miss is gone. ``make targets`` read 5.4% SLVT (7,682 of
+143,111 instances), 67.8% utilization and grid shares of 8.2%, 7.7% and 12.5%
+of the M5, M6 and M7 tracks. Sign-off's status file held 1, and make signoff
+ended with ``make: *** [Makefile:188: signoff] Error 1``.
 
 Hand-off
 --------
@@ -181,3 +197,13 @@ SS and at FF: every input within 0.1 ps of the block's own slack at no
 derate, every output within 2.1 ps, except the hold of ``scmd``, where the
 top reads 8.5 ps (SS) and 8.4 ps (FF) less than the block. The GDS check of
 the hand-off passed (nothing on M8, M9, V7, V8 or V9).
+
+Not run
+-------
+
+No ECO round followed the sign-off: the sizing-only setup repair, a later
+clock on the slot pool's registers and the hold of the three fill-path scan
+inputs wait for the next pass. The RTL fix for the unpartnered register is on
+its own line (3801967) and has run through lint only. ``make ci`` was not run
+by hand on the commit that closes this record; its sign-off part
+(``make ci-signoff``) was.
