@@ -127,7 +127,7 @@ BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("
 EXTRA_BENCH_FILES = $(filter-out $(BENCH_FILES),$(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print(" ".join(f for b in c.get("extra_bench", []) for f in b["files"]))'))
 EXTRA_RUNS = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print("\n".join(p for b in c.get("extra_bench", []) for p in b["plusargs"]).replace(" ", ","))')
 
-.PHONY: sim probe model lint ci ci-signoff ci-early signoff
+.PHONY: sim sim-pending probe model lint ci ci-signoff ci-early signoff
 
 sim:
 	@mkdir -p $(BENCH_DIR)
@@ -142,6 +142,15 @@ sim:
 	    grep -E '^BENCH ERROR|%Error|Assertion failed' $$log | head -5 | sed 's/^/    /'; status=1; \
 	  fi; \
 	done; exit $$status
+
+# the bench's listed misses, on the bench that make sim built; each still fails
+sim-pending:
+	@test -x $(BENCH_DIR)/Vems_tb || { echo "sim-pending: no bench in $(BENCH_DIR), run make sim first"; exit 1; }
+	@for test in $$(cut -d' ' -f1 tb/pending); do \
+	  log=$(BENCH_DIR)/pending-$$test.log; \
+	  $(BENCH_DIR)/Vems_tb +test=$$test +seed=1 +period_ns=1.25 > $$log 2>&1; \
+	  printf '%-40s %s\n' "+test=$$test" "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	done
 
 # tracker entry lives and line-buffer ports on the workload's line streams, outside CI
 probe:

@@ -835,6 +835,28 @@ package ems_ref_pkg;
         poisoned_at[line] = cycle;
     endfunction
 
+    // the loads waiting on the words of a line are answered once each, and their records freed
+    function void answer_waiters(bit [30:0] line, bit [3:0] status);
+      bit [33:0] words[$];
+      foreach (waiters[addr]) if (addr[33:3] == line) words.push_back(addr);
+      foreach (words[k]) begin
+        foreach (waiters[words[k]][i]) begin
+          bit [21:0] t;
+          t = waiters[words[k]][i].thread;
+          if (!pending.exists(t)) continue;
+          pending[t].waiting = 0;
+          pending[t].status = status;
+          pending[t].data = '0;
+          pending[t].care = '1;
+          pending[t].hops = 0;
+          pending[t].accept_cycle = cycle;
+          pending[t].accept_open = open_cycles;
+        end
+        pool_in_use -= waiters[words[k]].size();
+        waiters.delete(words[k]);
+      end
+    endfunction
+
     // SCRUB acknowledged
     function void scrub(bit [30:0] line);
       line_t l;

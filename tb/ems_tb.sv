@@ -2404,6 +2404,35 @@ module ems_tb;
     stale_waiters();
   endtask
 
+  // Loads wait on a word whose line is written back and read again with an uncorrectable error in the
+  // word's codeword. Each should be answered once, with poison, and its record freed. The chain head
+  // is in the bad codeword, so the block cannot find the chain, and the run is a listed miss.
+  task automatic poisoned_waiters();
+    bit [30:0] line;
+    bit [33:0] word;
+    bit [31:0] free_before;
+    int        writes_before;
+    line = line_in(119, 0);
+    word = word_in(line, 2);
+    setup_pool(16);
+    send(priv_write(word, 64'd0, 3'b000));
+    drain();
+    read_register(REG_POOL_FREE, free_before);
+    writes_before = sched.writes_of_line.exists(line) ? sched.writes_of_line[line] : 0;
+    for (int k = 0; k < 4; k++) send(load_full(word, 1, 1'(k == 1)));
+    drain();
+    check_registers();
+    evict_tracker();
+    if (!sched.writes_of_line.exists(line) || sched.writes_of_line[line] == writes_before)
+      fail($sformatf("bench: line %h was not written back before its corruption", line));
+    sched.corrupt(line, bit_mask(0, "data", 130) ^ bit_mask(0, "data", 131));
+    send(make(OP_LOAD, word_in(line, 5)));
+    drain();
+    model.answer_waiters(line, ST_POISON);
+    drain(2000);
+    expect_register(REG_POOL_FREE, free_before, "after the line of a word with waiting loads was poisoned");
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2507,6 +2536,14 @@ module ems_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "poisoned_waiters") begin
+      poisoned_waiters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "line_reads") begin
       loads_on_one_codeword();
       finish_run();
@@ -2560,7 +2597,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads"})) begin
+                           "recovery", "line_reads", "poisoned_waiters"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
