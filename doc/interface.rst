@@ -411,7 +411,9 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
      - operations accepted after its acknowledge see the write, and those
        accepted before may see the old or the new value
      - ``chain`` and ``ops`` for operations accepted after the acknowledge,
-       none for those accepted before
+       and ``recovery`` for a load accepted just after a ``SCRUB``
+       acknowledge while the line's poisoned beat is still out; none for
+       those accepted before
    * - ``SCRUB`` and operations on its line accepted before its acknowledge
      - take effect before or after the scrub, and on a poisoned line they may
        be answered with poison

@@ -340,10 +340,12 @@ a re-decision keeps a kind of its own in the retry queue, so the drain stops at
 it and sends it back to T2. Once the scrub is decided, a scrubbing flag of the
 entry hides the poison from T2 and lets the line's later re-decisions through,
 while the data actions decided before the scrub are still answered with poison.
-A fresh operation on a poisoned entry with re-decisions pending parks behind
-them, since one of them may be a scrub. The scrub start clears the poison, and
-the scrub's fill writes the line tag again, which clears its poison bit in the
-tag cache.
+The flag is set three cycles after the scrub's re-decision leaves the retry
+queue, and the queue drains nothing in those cycles, so that the item behind
+the scrub is not answered with poison. A fresh operation on a poisoned entry
+with re-decisions pending parks behind them, since one of them may be a scrub.
+The scrub start clears the poison, and the scrub's fill writes the line tag
+again, which clears its poison bit in the tag cache.
 
 The register block acknowledges a ``SCRUB`` write only when T2 has taken the
 scrub, so every operation accepted after the acknowledge follows it. The walker

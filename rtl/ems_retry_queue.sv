@@ -127,6 +127,7 @@ module ems_retry_queue
   logic                       fire;
 
   // a list whose head moves this cycle sits out
+  logic                       drain_hold;
   logic                       popped_valid;
   logic [ENTRY_W-1:0]         popped_entry;
   logic [QSLOT_W-1:0]         popped_slot;
@@ -136,7 +137,7 @@ module ems_retry_queue
   always_comb begin
     for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
       ready_list[entry] = nonempty[entry] & ~(popped_valid & (popped_entry == entry[ENTRY_W-1:0]));
-      want_drain[entry] = ready_list[entry] & drain_allowed[entry] &
+      want_drain[entry] = ready_list[entry] & drain_allowed[entry] & ~drain_hold &
                           ((head_kind[entry] == KIND_DATA) |
                            ((head_kind[entry] == KIND_REDECIDE) & ~redecide_allowed[entry]));
       want_redecide[entry] = ready_list[entry] &
@@ -177,6 +178,22 @@ module ems_retry_queue
                                   ((out_kind == KIND_DATA) & release_ready));
   assign advance = ~out_valid | out_taken;
   assign fire = advance & pick_valid;
+
+  // A scrub re-decision sets the entry's scrubbing flag three cycles after it
+  // leaves here. Drains wait until then, since the item behind it in its list
+  // would otherwise still be answered with poison.
+  logic [1:0] scrub_settle;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      scrub_settle <= '0;
+    else if (out_valid & ~out_drain & (out_kind == KIND_SCRUB_REDECIDE) & redecide_ready)
+      scrub_settle <= 2'd3;
+    else if (scrub_settle != '0)
+      scrub_settle <= scrub_settle - 2'd1;
+  end
+
+  assign drain_hold = scrub_settle != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

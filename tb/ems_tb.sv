@@ -2206,6 +2206,8 @@ module ems_tb;
       if (i == 2) cycles(latency - 14);
       if (i == 3) cycles(latency - 2);
       write_register(REG_SCRUB, {1'b0, line});
+      // accepted after the acknowledge, so it follows the scrub although the poisoned beat is still out
+      if (i < 2) send(make(OP_LOAD, word_in(line, 5)));
       drain();
       set_latency(24);
       send(make(OP_LOAD, word_in(line, 3)));
