@@ -143,7 +143,7 @@ Valid/ready on ``mclk``. ``mrsp_valid`` stays high with ``mrsp_data`` stable
 until the response is taken. Exactly one response is given for every accepted
 request, except for requests lost to ``mrst_n``, waiting loads whose waiter
 records are lost to an uncorrectable error, and waiting loads on a word whose
-line is poisoned or scrubbed before they are woken (see Waiting and waking).
+line is poisoned before they are woken (see Waiting and waking).
 
 .. list-table:: Response packet (``mrsp_data``)
    :header-rows: 1
@@ -370,11 +370,19 @@ chain ends at that record, and the loads waiting in it and in the records
 behind it get no response. Their records may stay taken until ``mrst_n``, so
 ``POOL_FREE`` can be short by that many. Wakes of other words are not held up.
 
+A ``SCRUB`` cancels the waits on the words of its line before it clears the
+line. Each waiting load is performed again as a load-when-full without
+waiting, and its record is freed. It finds the word empty and is answered with
+retry, unless an operation that came between filled the word. To find these
+loads the block reads the line from the channel before the acknowledge, as for
+any operation on it, unless it holds the line or holds it as poisoned.
+
 The chain head of a word with waiters is lost when its line is poisoned (the
-line was written back and read again with an uncorrectable error) or scrubbed.
-``SCRUB`` is not refused on a word with waiters. The loads waiting on that word
-then get no response, and their records stay taken until ``mrst_n``. No bench
-run reaches either case.
+line was written back and read again with an uncorrectable error). The loads
+waiting on that word then get no response, also after a ``SCRUB`` of the line,
+and their records stay taken until ``mrst_n``. The head may sit in the bad
+codeword, so the words of a poisoned line are not used, and the block keeps no
+other copy of a chain head.
 
 Ordering
 ~~~~~~~~
@@ -424,6 +432,10 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
      - acknowledged without waiting for the beat, performed after the fill in
        the line's order
      - ``recovery``
+   * - ``SCRUB`` of a line with waiting loads
+     - each waiting load is answered once (see Waiting and waking)
+     - ``recovery`` (loads waiting on two words, with the line held, with only
+       its tags held, and with neither)
    * - ``SCRUB`` of a line that the block does not hold, while every tracker
        entry is in use
      - acknowledged once an entry is free
@@ -552,11 +564,13 @@ corrected and counted. Any other syndrome is an uncorrectable error: the line
 is poisoned, counted, and every operation on it is answered with poison until
 software clears it through ``SCRUB``. A poisoned line is never written back.
 
-``SCRUB`` never reads the line from the channel. An uncorrectable error that
-stays in memory is therefore not met again: from the acknowledge on, the line
-reads as eight zero words with zero tags, no poison answer and no count in
-``ECC_UNCORRECTED`` follows from it, and the line's next write command, which
-always comes since the scrubbed line is dirty, overwrites the bad codewords.
+``SCRUB`` reads the line from the channel only to find waiting loads, before
+its acknowledge (see Waiting and waking), and an error in that read is counted
+as in any other. An uncorrectable error that stays in memory is not met again
+after the acknowledge: from then on the line reads as eight zero words with
+zero tags, no poison answer and no count in ``ECC_UNCORRECTED`` follows from
+it, and the line's next write command, which always comes since the scrubbed
+line is dirty, overwrites the bad codewords.
 
 Register port
 -------------
@@ -623,7 +637,7 @@ Reads of other addresses return zero and writes to them are ignored.
      - 
      - a write of a line address (bits 30:0) clears that line's poison: the
        line becomes eight zero words with zero tags, and is written to memory.
-       Reads return zero.
+       Loads waiting on its words are answered first. Reads return zero.
    * - 0x020
      - ``ECC_CORRECTED``
      - read, write clears

@@ -320,19 +320,19 @@ Each codeword protects 256 data bits, 16 tag bits and 38 reserved bits with the
 10-bit Hsiao code given in the interface document. The fill path computes the
 syndrome in its first stage, and corrects and classifies in its second. A
 single-bit error is corrected and counted. A double-bit error poisons the line:
-its line-tag entry is written valid with poison set, every later operation on it
-is answered with poison from T3, and every operation already parked for it,
+its line-tag entry is written valid with poison set, every later operation on
+it is answered with poison from T3, and every operation already parked for it,
 data actions and re-decisions alike, is drained from the retry queue and
-answered with poison. Only then are the
-tracker entry and slot freed. The line is never written back. A write to
-``SCRUB`` makes the line eight zero words with zero tags through the chain
-walker's scrub operation, clears the poison, and marks the line dirty. The
-scrub never issues a read, so an error that stays in memory cannot poison the
-line again. A scrub that misses the tracker claims an entry and a slot without
-a read command, with zero tags, valid and dirty. When its parked scrub action
-is released, the fill path writes the zero line into the slot in a cycle
-without a read beat, as a fill does, which drops the slot's codewords left in
-the write buffer, and the line tag is written again without poison.
+answered with poison. Only then are the tracker entry and slot freed. The line
+is never written back. A write to ``SCRUB`` makes the line eight zero words
+with zero tags through the chain walker's scrub operation, clears the poison,
+and marks the line dirty. The scrub itself never issues a read, so an error
+that stays in memory cannot poison the line again. A scrub that misses the
+tracker (on a line that the tag cache holds as poisoned) claims an entry and a
+slot without a read command, with zero tags, valid and dirty. When its parked
+scrub action is released, the fill path writes the zero line into the slot in a
+cycle without a read beat, as a fill does, which drops the slot's codewords
+left in the write buffer, and the line tag is written again without poison.
 
 The scrub is decided in T2 like a privileged write of the whole line, on a
 poisoned entry as on any other, and it is never drained. A scrub that parks as
@@ -349,10 +349,30 @@ again, which clears its poison bit in the tag cache.
 
 The register block acknowledges a ``SCRUB`` write only when T2 has taken the
 scrub, so every operation accepted after the acknowledge follows it. The walker
-sends a scrub into T0 even when no tracker entry is free, because a scrub
-usually hits a line whose read is out. Such a scrub counts no claim, and T2
-hands it back to the walker if it misses the tracker while no entry may be
-claimed.
+sends a scrub into T0 even when no tracker entry is free, because the cancels
+ahead of it have brought its line into the tracker. Such a scrub counts no
+claim.
+
+Ahead of the scrub the walker sends a cancel to each of the line's eight
+words, word 0 first. On a word with waiters a cancel clears the waiters bit and
+swaps the chain head out of the word, as a wake does, and the walker walks the
+chain with the waiting loads reissued without the wait flag, so each is
+answered once. On any other word it reads the word. The data pipe answers no
+thread for either. The cancel of word 0 waits for a free entry like any walker
+operation, and since it is a data action it claims the line when the tracker
+does not hold it, with a read unless the tag cache holds the line as poisoned.
+The other cancels and the scrub then hit that entry, so they go without a free
+entry. One of them that misses the tracker all the same (the line was evicted
+meanwhile, or is poisoned and not held) claims nothing: a cancel is dropped,
+and the scrub is refused unless the tag cache holds the poison, in which case
+it claims as before. The cancels and the scrub leave the walker back to back,
+and mesh operations do not issue between them, because the walker goes first
+in T0 and a walker operation that cannot claim holds the mesh out as well. If
+another walker operation comes between them (while the event queue is nearly
+full) or the scrub is refused, the walker starts again from the first cancel.
+So a scrub of a line that the block does not hold reads it once before the
+acknowledge, and a bad line is met and counted once more. The cancels of a
+poisoned line do nothing, and its waiting loads stay lost.
 
 Chain walker
 ------------

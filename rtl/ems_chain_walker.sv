@@ -66,8 +66,10 @@ module ems_chain_walker
     logic [3:0]  hops;
   } pending_t;
 
+  // a cancelled chain is reissued without waiting
   typedef struct packed {
     logic [33:0] addr;
+    logic        cancel;
     logic [7:0]  head;
   } wake_t;
 
@@ -112,9 +114,11 @@ module ems_chain_walker
   logic [5:0]               chain_request;
   logic                     chain_consume;
   logic                     chain_link_valid;
+  logic                     chain_cancel;
   logic                     chain_held;
 
   logic                     scrub_sent;
+  logic [3:0]               scrub_step;
 
   logic                     output_load;
   logic                     request_scrub;
@@ -168,7 +172,7 @@ module ems_chain_walker
       event_in.addr = record_address(pool_base, pool_upper_carry, walker_event.op.data[7:0]);
     end else if (walker_event.dest == DEST_WAKE) begin
       event_in.kind = KIND_WAKE;
-      event_in.data = 64'(walker_event.old_value[7:0]);
+      event_in.data = 64'({walker_event.op.source == SRC_CANCEL, walker_event.old_value[7:0]});
       event_in.addr = walker_event.op.addr;
     end
   end
@@ -210,7 +214,7 @@ module ems_chain_walker
     .clk        (clk),
     .reset      (reset),
     .push       (wake_push),
-    .push_data  ({event_head.addr, event_head.data[7:0]}),
+    .push_data  ({event_head.addr, event_head.data[8:0]}),
     .pop        (wake_pop),
     .head       (wake_head),
     .count      (wake_count)
@@ -275,6 +279,7 @@ module ems_chain_walker
   always_ff @(posedge clk) begin
     if (wake_pop) begin
       chain_word <= wake_head.addr;
+      chain_cancel <= wake_head.cancel;
       chain_index <= wake_head.head;
       chain_record_addr <= record_address(pool_base, pool_upper_carry, wake_head.head);
     end else if (record_valid) begin
@@ -306,17 +311,30 @@ module ems_chain_walker
 
   // scrub request
   // The register block holds the request and its line until T2 has taken the
-  // scrub, so the acknowledge of the SCRUB write follows it. A scrub refused
-  // for want of a tracker entry is sent again.
+  // scrub, so the acknowledge of the SCRUB write follows it. A cancel goes
+  // ahead of the scrub to each word of the line, so that its waiting loads are
+  // answered before their chain heads are cleared. A cancel may bring a wake
+  // event, so it waits while the event queue is nearly full, as a reissue
+  // does. Another walker operation between the cancels and the scrub, or a
+  // refused scrub, starts the sequence again, since a waiter may have been
+  // appended to a cancelled word meanwhile.
   assign scrub_ready = scrub_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       scrub_sent <= 1'b0;
+      scrub_step <= '0;
     end else if (scrub_taken | scrub_refused) begin
       scrub_sent <= 1'b0;
+      scrub_step <= '0;
     end else if (output_load & grant_scrub) begin
-      scrub_sent <= 1'b1;
+      if (scrub_step[3]) begin
+        scrub_sent <= 1'b1;
+      end else begin
+        scrub_step <= scrub_step + 4'd1;
+      end
+    end else if (output_load & (grant_event | grant_chain) & ~scrub_sent) begin
+      scrub_step <= '0;
     end
   end
 
@@ -352,7 +370,7 @@ module ems_chain_walker
       chain_op.opcode = OP_LOAD_FULL;
       chain_op.thread = chain_thread;
       chain_op.request = chain_request;
-      chain_op.wait_flag = 1'b1;
+      chain_op.wait_flag = ~chain_cancel;
       chain_op.consume = chain_consume;
       chain_op.source = SRC_REISSUE;
     end
@@ -360,16 +378,16 @@ module ems_chain_walker
 
   always_comb begin
     scrub_op = '0;
-    scrub_op.addr = {scrub_line, 3'b000};
+    scrub_op.addr = {scrub_line, scrub_step[2:0]};
     scrub_op.opcode = OP_PRIV_WRITE;
     scrub_op.privileged = 1'b1;
-    scrub_op.source = SRC_SCRUB;
+    scrub_op.source = scrub_step[3] ? SRC_SCRUB : SRC_CANCEL;
   end
 
   // output arbitration
   // A woken load takes a response credit, and may come back as an append,
   // so it waits for both a credit and room in the event queue.
-  assign request_scrub = scrub_valid & ~scrub_sent;
+  assign request_scrub = scrub_valid & ~scrub_sent & (scrub_step[3] | ~event_busy);
   assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE);
   assign request_chain = ((chain_state == CHAIN_READ) & chain_held)
                        | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy);

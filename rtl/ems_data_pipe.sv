@@ -230,8 +230,9 @@ module ems_data_pipe
     endcase
   end
 
-  // a store-when-empty that wakes waiters is answered here as well
-  assign d2_rsp_valid = d2_valid & (d2_action.dest == DEST_MESH | d2_action.dest == DEST_WAKE);
+  // a store-when-empty that wakes waiters is answered here as well, a scrub's cancel is not
+  assign d2_rsp_valid = d2_valid & (d2_action.dest == DEST_MESH | d2_action.dest == DEST_WAKE) &
+                        (d2_action.op.source != SRC_CANCEL);
   assign d2_rsp.data = returns_value ? d2_old_word : 64'd0;
   assign d2_rsp.thread = d2_action.op.thread;
   assign d2_rsp.request = d2_action.op.request;

@@ -33,6 +33,10 @@ module ems_next_state
     end else if (source == SRC_SCRUB) begin
       outcome = OUT_STORE;
       new_tag = 4'b0000;
+    // a cancel is a data action either way, so that the first one claims the line
+    end else if (source == SRC_CANCEL) begin
+      outcome = waiters ? OUT_WAKE : OUT_LOAD;
+      new_tag[TAG_WAITERS] = 1'b0;
     end else if (opcode[3] | (privileged_opcode & ~privileged)) begin
       outcome = OUT_ILLEGAL;
     end else if (~privileged_opcode & tag[TAG_FORWARD]) begin

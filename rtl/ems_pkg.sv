@@ -66,7 +66,8 @@ package ems_pkg;
     SRC_REISSUE      = 3'd1,
     SRC_RECORD_WRITE = 3'd2,
     SRC_RECORD_READ  = 3'd3,
-    SRC_SCRUB        = 3'd4
+    SRC_SCRUB        = 3'd4,
+    SRC_CANCEL       = 3'd5
   } source_t;
 
   typedef struct packed {

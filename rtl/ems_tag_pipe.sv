@@ -127,9 +127,15 @@ module ems_tag_pipe
   logic issue_mesh;
   logic issue_valid;
   logic piggyback;
+  logic walker_unclaimed;
   op_t  issue_op;
 
   assign piggyback = redecide_valid & alloc_valid & (redecide_entry == alloc_entry);
+
+  // The cancels of a scrub after the one to word 0 hit the entry that it holds,
+  // so like the scrub they go without a free entry.
+  assign walker_unclaimed = (walker_op.source == SRC_SCRUB) |
+                            ((walker_op.source == SRC_CANCEL) & (walker_op.addr[2:0] != 3'd0));
 
   always_comb begin
     issue_redecide = 1'b0;
@@ -141,7 +147,7 @@ module ems_tag_pipe
         issue_redecide = 1'b1;
       else if (alloc_valid & ~alloc_wait)
         issue_alloc = 1'b1;
-      else if (walker_op_valid & (walker_claim_ok | (walker_op.source == SRC_SCRUB)))
+      else if (walker_op_valid & (walker_claim_ok | walker_unclaimed))
         issue_walker = 1'b1;
       else if (mesh_op_valid & claim_ok & ~walker_busy)
         issue_mesh = 1'b1;
@@ -152,8 +158,8 @@ module ems_tag_pipe
   assign walker_op_ready = issue_walker;
   assign mesh_op_ready = issue_mesh;
   assign issue_valid = issue_redecide | issue_alloc | issue_walker | issue_mesh;
-  // A scrub may go without a free entry, since it usually hits a line that the
-  // tracker holds. It then counts no claim, and T2 refuses it on a miss.
+  // A scrub may go without a free entry, since the cancel ahead of it has
+  // brought its line into the tracker. It then counts no claim.
   assign t0_may_claim = (issue_walker & walker_claim_ok) | issue_mesh;
 
   always_comb begin
@@ -366,6 +372,7 @@ module ems_tag_pipe
   // T2 current tag, tracker over tag cache
   logic [2:0]  word;
   logic        scrub;
+  logic        cancel;
   logic        answerable;
   logic        fresh;
   logic [3:0]  current_tag;
@@ -378,6 +385,7 @@ module ems_tag_pipe
 
   assign word = t2_op.addr[2:0];
   assign scrub = t2_op.source == SRC_SCRUB;
+  assign cancel = t2_op.source == SRC_CANCEL;
   assign answerable = (t2_op.source == SRC_MESH) | (t2_op.source == SRC_REISSUE);
   assign fresh = ~t2_redecide & ~t2_alloc_only;
   assign lookup_valid = t2_valid;
@@ -441,9 +449,14 @@ module ems_tag_pipe
         end else begin
           known = 1'b1;
         end
+      // A scrub or a later cancel that misses the tracker has lost the line that
+      // the cancel of word 0 brought in, or the line is poisoned. Neither claims
+      // then, and the scrub is refused unless the tag cache holds the poison.
       end else if (scrub) begin
-        known = t2_may_claim;
-        scrub_refuse = ~t2_may_claim;
+        known = t2_may_claim & t2_cache_hit & t2_cache_poison;
+        scrub_refuse = ~known;
+      end else if (cancel & (word != 3'd0)) begin
+        known = 1'b0;
       end else if (t2_cache_hit & t2_cache_poison) begin
         poisoned = 1'b1;
         respond = answerable;

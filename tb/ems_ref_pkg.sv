@@ -273,6 +273,7 @@ package ems_ref_pkg;
     bit     armed[bit [30:0]];
     longint poisoned_at[bit [30:0]];
     longint scrubbed_at[bit [30:0]];
+    longint scrub_acked_at[bit [30:0]];
 
     // registers
     bit [3:0]  hop_limit;
@@ -330,6 +331,7 @@ package ems_ref_pkg;
       history.delete();
       poisoned_at.delete();
       scrubbed_at.delete();
+      scrub_acked_at.delete();
       pending.delete();
       waiters.delete();
       groups.delete();
@@ -829,10 +831,15 @@ package ems_ref_pkg;
       ecc_corrected += singles;
       ecc_uncorrected += doubles;
       if (singles + doubles != 0) ecc_last = {doubles != 0, line};
-      // a beat of a read issued before a SCRUB of the line is overwritten by that SCRUB
-      if (doubles != 0 && !poisoned_at.exists(line) &&
-          !(scrubbed_at.exists(line) && last_read_command.exists(line) && last_read_command[line] < scrubbed_at[line]))
+      if (doubles != 0 && !poisoned_at.exists(line) && !read_before_scrub(line))
         poisoned_at[line] = cycle;
+    endfunction
+
+    // a beat of a read issued before the acknowledge of a SCRUB of the line is overwritten by that SCRUB
+    function bit read_before_scrub(bit [30:0] line);
+      if (!scrubbed_at.exists(line) || !last_read_command.exists(line)) return 0;
+      if (last_read_command[line] < scrubbed_at[line]) return 1;
+      return !scrub_acked_at.exists(line) || last_read_command[line] < scrub_acked_at[line];
     endfunction
 
     // the loads waiting on the words of a line are answered once each, and their records freed
@@ -857,13 +864,15 @@ package ems_ref_pkg;
       end
     endfunction
 
-    // SCRUB acknowledged
+    // SCRUB written: its waiting loads are performed again without waiting, on the cleared word
     function void scrub(bit [30:0] line);
       line_t l;
       void'(get_line(line));
       l = '0;
+      if (!poison_possible(line)) answer_waiters(line, ST_RETRY);
       poisoned_at.delete(line);
       scrubbed_at[line] = cycle;
+      scrub_acked_at.delete(line);
       foreach (pending[t]) begin
         if (pending[t].req.addr[33:3] == line) pending[t].before_scrub = 1;
         foreach (pending[t].poison_lines[i])
@@ -871,6 +880,10 @@ package ems_ref_pkg;
       end
       lines[line] = l;
       history[line].push_back(l);
+    endfunction
+
+    function void scrub_acknowledged(bit [30:0] line);
+      scrub_acked_at[line] = cycle;
     endfunction
 
   endclass

@@ -397,6 +397,7 @@ module ems_tb;
       return;
     end
     case (addr)
+      REG_SCRUB:           model.scrub_acknowledged(data[30:0]);
       REG_HOP_LIMIT:       model.hop_limit = data[3:0];
       REG_POOL_BASE_LO:    model.pool_base[31:0] = data;
       REG_POOL_BASE_HI:    model.pool_base[33:32] = data[1:0];
@@ -2394,6 +2395,41 @@ module ems_tb;
     drain();
   endtask
 
+  // SCRUB of a line whose words have waiting loads, with the line resident, with only its tags cached,
+  // and with neither: each waiting load is answered once, with retry, and its record is freed
+  task automatic scrub_waiters();
+    // away from the pool line that the poisoned-record case left corrupt in memory
+    setup_pool(16);
+    write_register(REG_POOL_BASE_LO, 32'h0000_2000);
+    for (int i = 0; i < 3; i++) begin
+      bit [30:0] line;
+      bit [33:0] words[2];
+      bit [31:0] free_before;
+      line = line_in(116, i);
+      words[0] = word_in(line, 1 + i);
+      words[1] = word_in(line, 6);
+      foreach (words[k]) send(priv_write(words[k], 64'd0, 3'b000));
+      drain();
+      read_register(REG_POOL_FREE, free_before);
+      for (int k = 0; k < 5; k++) send(load_full(words[k % 2], 1, 1'(k == 2)));
+      drain();
+      check_registers();
+      if (i > 0) evict_tracker();
+      // lines of the same tag-cache set take every way
+      if (i == 2) begin
+        for (int k = 1; k <= 8; k++) send(make(OP_LOAD, word_in(line_in(116, 256 * k + i), k % 8)));
+        drain();
+      end
+      write_register(REG_SCRUB, {1'b0, line});
+      drain(2000);
+      expect_register(REG_POOL_FREE, free_before, "after SCRUB of a line with waiting loads");
+      foreach (words[k]) send(make(OP_TAG_READ, words[k]));
+      send(load_full(words[0], 0, 0));
+      drain();
+    end
+    check_registers();
+  endtask
+
   task automatic test_recovery();
     scrub_while_poisoned();
     restart();
@@ -2404,6 +2440,8 @@ module ems_tb;
     scrub_on_full_tracker();
     restart();
     stale_waiters();
+    restart();
+    scrub_waiters();
   endtask
 
   // Loads wait on a word whose line is written back and read again with an uncorrectable error in the
