@@ -2430,6 +2430,57 @@ module ems_tb;
     check_registers();
   endtask
 
+  // SCRUB of a line with waiting loads while loads bounce in a forwarding loop and a wake of another
+  // word reissues its loads, so that forwards queue up in the walker in the middle of the cancels
+  task automatic scrub_under_events(int rounds);
+    bit [33:0] loop_words[2];
+    setup_pool(32);
+    write_register(REG_POOL_BASE_LO, 32'h0000_3000);
+    write_register(REG_HOP_LIMIT, 32'd15);
+    loop_words[0] = word_in(line_in(117, 0), 1);
+    loop_words[1] = word_in(line_in(117, 1), 2);
+    send(priv_write(loop_words[0], {30'b0, loop_words[1]}, 3'b010));
+    send(priv_write(loop_words[1], {30'b0, loop_words[0]}, 3'b010));
+    drain();
+    for (int i = 0; i < rounds; i++) begin
+      bit [30:0] line;
+      bit [33:0] words[2];
+      bit [33:0] woken;
+      bit [31:0] free_before;
+      line = line_in(118, i);
+      words[0] = word_in(line, i % 8);
+      words[1] = word_in(line, (i + 3) % 8);
+      woken = word_in(line_in(118, 100 + i), 4);
+      foreach (words[k]) send(priv_write(words[k], 64'd0, 3'b000));
+      send(priv_write(woken, 64'd0, 3'b000));
+      drain();
+      read_register(REG_POOL_FREE, free_before);
+      for (int k = 0; k < 6; k++) send(load_full(words[k % 2], 1, 1'(k == 3)));
+      for (int k = 0; k < 6; k++) send(load_full(woken, 1, 0));
+      drain();
+      fork
+        for (int k = 0; k < 24; k++) send(make(OP_LOAD, loop_words[k % 2]));
+        begin
+          cycles(i % 4);
+          send(make(OP_STORE_EMPTY, woken, 64'h600D + 64'(i)));
+        end
+        begin
+          cycles(2 * i);
+          write_register(REG_SCRUB, {1'b0, line});
+        end
+      join
+      drain(5000);
+      settle();
+      expect_register(REG_POOL_FREE, free_before, "after SCRUB of a line with waiting loads under forwards");
+      foreach (words[k]) send(make(OP_TAG_READ, words[k]));
+      send(load_full(words[0], 0, 0));
+      send(make(OP_LOAD, woken));
+      drain();
+    end
+    write_register(REG_HOP_LIMIT, 32'd8);
+    check_registers();
+  endtask
+
   task automatic test_recovery();
     scrub_while_poisoned();
     restart();
@@ -2442,6 +2493,8 @@ module ems_tb;
     stale_waiters();
     restart();
     scrub_waiters();
+    restart();
+    scrub_under_events(16);
   endtask
 
   // Loads wait on a word whose line is written back and read again with an uncorrectable error in the
