@@ -127,6 +127,7 @@ module ems_tag_pipe
   logic issue_mesh;
   logic issue_valid;
   logic piggyback;
+  logic later_cancel;
   logic walker_unclaimed;
   op_t  issue_op;
 
@@ -134,8 +135,8 @@ module ems_tag_pipe
 
   // The cancels of a scrub after the one to word 0 hit the entry that it holds,
   // so like the scrub they go without a free entry.
-  assign walker_unclaimed = (walker_op.source == SRC_SCRUB) |
-                            ((walker_op.source == SRC_CANCEL) & (walker_op.addr[2:0] != 3'd0));
+  assign later_cancel = (walker_op.source == SRC_CANCEL) & (walker_op.addr[2:0] != 3'd0);
+  assign walker_unclaimed = (walker_op.source == SRC_SCRUB) | later_cancel;
 
   always_comb begin
     issue_redecide = 1'b0;
@@ -159,8 +160,10 @@ module ems_tag_pipe
   assign mesh_op_ready = issue_mesh;
   assign issue_valid = issue_redecide | issue_alloc | issue_walker | issue_mesh;
   // A scrub may go without a free entry, since the cancel ahead of it has
-  // brought its line into the tracker. It then counts no claim.
-  assign t0_may_claim = (issue_walker & walker_claim_ok) | issue_mesh;
+  // brought its line into the tracker. It then counts no claim. The later
+  // cancels never claim, and a claim counted for them could leave the scrub of
+  // a poisoned line without one and refuse it.
+  assign t0_may_claim = (issue_walker & walker_claim_ok & ~later_cancel) | issue_mesh;
 
   always_comb begin
     issue_op = mesh_op;
