@@ -373,9 +373,11 @@ behind it get no response. Their records may stay taken until ``mrst_n``, so
 A ``SCRUB`` cancels the waits on the words of its line before it clears the
 line. Each waiting load is performed again as a load-when-full without
 waiting, and its record is freed. It finds the word empty and is answered with
-retry, unless an operation that came between filled the word. To find these
-loads the block reads the line from the channel before the acknowledge, as for
-any operation on it, unless it holds the line or holds it as poisoned.
+retry, unless an operation that came between filled the word. These answers
+usually follow the acknowledge, since the scrub goes ahead of the reissued
+loads. To find the loads the block issues a read of the line ahead of the
+acknowledge, as for any operation on it, unless it holds the line or holds it
+as poisoned. The read's beat can still be out at the acknowledge.
 
 The chain head of a word with waiters is lost when its line is poisoned (the
 line was written back and read again with an uncorrectable error). The loads
@@ -564,9 +566,9 @@ corrected and counted. Any other syndrome is an uncorrectable error: the line
 is poisoned, counted, and every operation on it is answered with poison until
 software clears it through ``SCRUB``. A poisoned line is never written back.
 
-``SCRUB`` reads the line from the channel only to find waiting loads, before
-its acknowledge (see Waiting and waking), and an error in that read is counted
-as in any other. An uncorrectable error that stays in memory is not met again
+``SCRUB`` reads the line from the channel only to find waiting loads, with the
+read issued ahead of its acknowledge (see Waiting and waking), and an error in
+that read is counted as in any other. An uncorrectable error that stays in memory is not met again
 after the acknowledge: from then on the line reads as eight zero words with
 zero tags, no poison answer and no count in ``ECC_UNCORRECTED`` follows from
 it, and the line's next write command, which always comes since the scrubbed
@@ -637,7 +639,8 @@ Reads of other addresses return zero and writes to them are ignored.
      - 
      - a write of a line address (bits 30:0) clears that line's poison: the
        line becomes eight zero words with zero tags, and is written to memory.
-       Loads waiting on its words are answered first. Reads return zero.
+       Loads waiting on its words are answered with retry, usually after the
+       acknowledge. Reads return zero.
    * - 0x020
      - ``ECC_CORRECTED``
      - read, write clears
