@@ -397,6 +397,7 @@ module ems_tb;
       return;
     end
     case (addr)
+      REG_SCRUB:           model.scrub_acknowledged(data[30:0]);
       REG_HOP_LIMIT:       model.hop_limit = data[3:0];
       REG_POOL_BASE_LO:    model.pool_base[31:0] = data;
       REG_POOL_BASE_HI:    model.pool_base[33:32] = data[1:0];
@@ -2206,6 +2207,8 @@ module ems_tb;
       if (i == 2) cycles(latency - 14);
       if (i == 3) cycles(latency - 2);
       write_register(REG_SCRUB, {1'b0, line});
+      // accepted after the acknowledge, so it follows the scrub although the poisoned beat is still out
+      if (i < 2) send(make(OP_LOAD, word_in(line, 5)));
       drain();
       set_latency(24);
       send(make(OP_LOAD, word_in(line, 3)));
@@ -2392,6 +2395,92 @@ module ems_tb;
     drain();
   endtask
 
+  // SCRUB of a line whose words have waiting loads, with the line resident, with only its tags cached,
+  // and with neither: each waiting load is answered once, with retry, and its record is freed
+  task automatic scrub_waiters();
+    // away from the pool line that the poisoned-record case left corrupt in memory
+    setup_pool(16);
+    write_register(REG_POOL_BASE_LO, 32'h0000_2000);
+    for (int i = 0; i < 3; i++) begin
+      bit [30:0] line;
+      bit [33:0] words[2];
+      bit [31:0] free_before;
+      line = line_in(116, i);
+      words[0] = word_in(line, 1 + i);
+      words[1] = word_in(line, 6);
+      foreach (words[k]) send(priv_write(words[k], 64'd0, 3'b000));
+      drain();
+      read_register(REG_POOL_FREE, free_before);
+      for (int k = 0; k < 5; k++) send(load_full(words[k % 2], 1, 1'(k == 2)));
+      drain();
+      check_registers();
+      if (i > 0) evict_tracker();
+      // lines of the same tag-cache set take every way
+      if (i == 2) begin
+        for (int k = 1; k <= 8; k++) send(make(OP_LOAD, word_in(line_in(116, 256 * k + i), k % 8)));
+        drain();
+      end
+      write_register(REG_SCRUB, {1'b0, line});
+      drain(2000);
+      expect_register(REG_POOL_FREE, free_before, "after SCRUB of a line with waiting loads");
+      foreach (words[k]) send(make(OP_TAG_READ, words[k]));
+      send(load_full(words[0], 0, 0));
+      drain();
+    end
+    check_registers();
+  endtask
+
+  // SCRUB of a line with waiting loads while loads bounce in a forwarding loop and a wake of another
+  // word reissues its loads, so that forwards queue up in the walker in the middle of the cancels
+  task automatic scrub_under_events(int rounds);
+    bit [33:0] loop_words[2];
+    setup_pool(32);
+    write_register(REG_POOL_BASE_LO, 32'h0000_3000);
+    write_register(REG_HOP_LIMIT, 32'd15);
+    loop_words[0] = word_in(line_in(117, 0), 1);
+    loop_words[1] = word_in(line_in(117, 1), 2);
+    send(priv_write(loop_words[0], {30'b0, loop_words[1]}, 3'b010));
+    send(priv_write(loop_words[1], {30'b0, loop_words[0]}, 3'b010));
+    drain();
+    for (int i = 0; i < rounds; i++) begin
+      bit [30:0] line;
+      bit [33:0] words[2];
+      bit [33:0] woken;
+      bit [31:0] free_before;
+      line = line_in(118, i);
+      words[0] = word_in(line, i % 8);
+      words[1] = word_in(line, (i + 3) % 8);
+      woken = word_in(line_in(118, 100 + i), 4);
+      foreach (words[k]) send(priv_write(words[k], 64'd0, 3'b000));
+      send(priv_write(woken, 64'd0, 3'b000));
+      drain();
+      read_register(REG_POOL_FREE, free_before);
+      for (int k = 0; k < 6; k++) send(load_full(words[k % 2], 1, 1'(k == 3)));
+      for (int k = 0; k < 6; k++) send(load_full(woken, 1, 0));
+      drain();
+      fork
+        for (int k = 0; k < 24; k++) send(make(OP_LOAD, loop_words[k % 2]));
+        begin
+          cycles(i % 4);
+          send(make(OP_STORE_EMPTY, woken, 64'h600D + 64'(i)));
+        end
+        begin
+          cycles(2 * i);
+          write_register(REG_SCRUB, {1'b0, line});
+        end
+      join
+      drain(5000);
+      settle();
+      expect_register(REG_POOL_FREE, free_before, "after SCRUB of a line with waiting loads under forwards");
+      foreach (words[k]) send(make(OP_TAG_READ, words[k]));
+      send(load_full(words[0], 0, 0));
+      send(make(OP_LOAD, woken));
+      drain();
+    end
+    write_register(REG_HOP_LIMIT, 32'd8);
+    check_registers();
+  endtask
+
   task automatic test_recovery();
     scrub_while_poisoned();
     restart();
@@ -2402,6 +2491,39 @@ module ems_tb;
     scrub_on_full_tracker();
     restart();
     stale_waiters();
+    restart();
+    scrub_waiters();
+    restart();
+    scrub_under_events(16);
+  endtask
+
+  // Loads wait on a word whose line is written back and read again with an uncorrectable error in the
+  // word's codeword. Each should be answered once, with poison, and its record freed. The chain head
+  // is in the bad codeword, so the block cannot find the chain, and the run is a listed miss.
+  task automatic poisoned_waiters();
+    bit [30:0] line;
+    bit [33:0] word;
+    bit [31:0] free_before;
+    int        writes_before;
+    line = line_in(119, 0);
+    word = word_in(line, 2);
+    setup_pool(16);
+    send(priv_write(word, 64'd0, 3'b000));
+    drain();
+    read_register(REG_POOL_FREE, free_before);
+    writes_before = sched.writes_of_line.exists(line) ? sched.writes_of_line[line] : 0;
+    for (int k = 0; k < 4; k++) send(load_full(word, 1, 1'(k == 1)));
+    drain();
+    check_registers();
+    evict_tracker();
+    if (!sched.writes_of_line.exists(line) || sched.writes_of_line[line] == writes_before)
+      fail($sformatf("bench: line %h was not written back before its corruption", line));
+    sched.corrupt(line, bit_mask(0, "data", 130) ^ bit_mask(0, "data", 131));
+    send(make(OP_LOAD, word_in(line, 5)));
+    drain();
+    model.answer_waiters(line, ST_POISON);
+    drain(2000);
+    expect_register(REG_POOL_FREE, free_before, "after the line of a word with waiting loads was poisoned");
   endtask
 
   bit test_started;
@@ -2507,6 +2629,14 @@ module ems_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "poisoned_waiters") begin
+      poisoned_waiters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "line_reads") begin
       loads_on_one_codeword();
       finish_run();
@@ -2560,7 +2690,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads"})) begin
+                           "recovery", "line_reads", "poisoned_waiters"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
