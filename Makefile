@@ -146,7 +146,7 @@ sim:
 # the bench's listed misses, on the bench that make sim built; each still fails
 sim-pending:
 	@test -x $(BENCH_DIR)/Vems_tb || { echo "sim-pending: no bench in $(BENCH_DIR), run make sim first"; exit 1; }
-	@for test in $$(cut -d' ' -f1 tb/pending); do \
+	@for test in $$(grep '^tb:' signoff/pending | cut -d' ' -f1 | cut -d: -f2); do \
 	  log=$(BENCH_DIR)/pending-$$test.log; \
 	  $(BENCH_DIR)/Vems_tb +test=$$test +seed=1 +period_ns=1.25 > $$log 2>&1; \
 	  printf '%-40s %s\n' "+test=$$test" "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
