@@ -605,8 +605,76 @@ Since this review, the plan gives the T2 path at 44 entries (Sizes and
 margins) and the area and utilization of the 44-entry RTL (Outline and RTL
 freeze). The T2 path has not yet been shown to close at 44 entries. On the
 routed extraction of the run of record's first attempt, a scratch setup
-repair by threshold swap, sizing and pin swap alone left -38.6 ps at SS. The
-worst endpoints were then the tracker's ``slot_owned`` and ``tags`` registers,
+repair by threshold swap, sizing and pin swap alone read -38.6 ps at SS in a
+session that counts the wires of resized cells as zero, and the second
+attempt reached -46.1 ps routed (run record *Run of record, second
+attempt*). The worst endpoints were then the tracker's ``slot_owned`` and ``tags`` registers,
 fed from the registered hit vector (``lookup_hit``) through about 30 cells,
 and clocked 74 to 80 ps before the launching flop (run record *Run of record,
 first attempt*).
+
+Review of the scrub's cancels
+-----------------------------
+
+A ``SCRUB`` of a line with waiting loads left those loads without a response
+until ``mrst_n``. The change that makes the scrub cancel the waits on its
+line's eight words first, each waiting load then performed again without
+waiting and answered, was read by a reviewer who had no part in it, against
+the requirements, the interface and the RTL. The reviewer traced every path
+by which a waiter can be appended, eviction or poison between a cancel and
+the scrub, ``POOL_SIZE`` zero, event-queue back-pressure, response credits
+and record frees, and showed no lost or double response. The timing judgement
+was that no new term enters the T2 select into the tracker; no synthesis was
+run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 12 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+     - shown by
+   * - 1
+     - A load accepted just after a ``SCRUB`` acknowledge, on a line whose
+       poisoned beat was still out, was answered with poison. The entry's
+       scrubbing flag is set three cycles after the scrub's re-decision
+       leaves the retry queue, and the item behind it drained first. Found
+       while the change was written, in the RTL before it.
+     - serious
+     - The retry queue holds every drain for three cycles after a scrub
+       re-decision leaves it.
+     - fixed, 0c686e4
+     - ``+test=recovery`` (failed at cycles 685 and 960 without the fix)
+   * - 2
+     - The later cancels of a scrub counted a claim although they never
+       claim. With one tracker entry free and a bubble in T0, the scrub of a
+       poisoned line that the tracker does not hold then found no claim in T2
+       and was refused, and the sequence started again. It costs time only.
+     - minor
+     - The later cancels count no claim.
+     - fixed, 877dbe0
+     - a cycle trace in the review; no run reaches a refused scrub
+   * - 3
+     - Fresh mesh operations are kept off a cancelled word only because
+       ``walker_busy`` also counts the wake queue while the cancels pause.
+       Narrowing it would let a waiter be appended to a cancelled word.
+     - minor
+     - An assertion that no mesh operation issues between the first cancel
+       and the scrub.
+     - open
+     - none; listed in the README's weaknesses
+   * - 4
+     - The interface said the waiting loads are answered before the
+       acknowledge and that the line is read before it. The answers usually
+       follow the acknowledge, and only the read's issue comes before it.
+     - minor
+     - Interface wording.
+     - fixed, 3ded543
+     - ``+test=recovery`` (``scrub_waiters`` and ``scrub_under_events``)
+
+Loads waiting on a word whose line comes back poisoned still get no answer,
+since the chain head may sit in the bad codeword and no other copy is kept.
+That case stays a listed miss (``+test=poisoned_waiters``).

@@ -732,10 +732,14 @@ OpenSTA reports is 261.8 ps at SS, against the 60 ps budget for a path. The
 paths that bind there show it: the tracker's slot-pool registers
 (``u_tracker/slot_owned``) are clocked 74 to 80 ps before the flops that feed
 them through about 30 cells, while the paths out of them have 476 ps to
-spare and hold into them has 57.9 ps at FF. A later clock on those registers
-would pay for itself there; it has not been tried. The ECO's split clock buffers add up to 68 ps on a few fill-path
-registers, which is where the block misses hold at FF by 30.9 ps (run record
-*Run of record, first attempt*).
+spare and hold into them has 57.9 ps at FF. The ECO therefore gives every
+register that ends a failing path, starts paths with 60 ps to spare and has
+35 ps of hold at its D pin a BUFx4 of its own on its leaf net, about 25 ps
+later at SS. In the second attempt that moved 771 registers onto 259 buffers
+(run record *Run of record, second attempt*). The ECO's split clock buffers
+add up to 68 ps on a few fill-path registers, which is where the first
+attempt missed hold at FF by 30.9 ps (run record *Run of record, first
+attempt*).
 
 Model checking
 --------------

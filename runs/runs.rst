@@ -364,6 +364,33 @@ Runs
      - 
      - passes
      - 22,675 (cell area)
+   * - run of record, second attempt: route stage
+     - 3a32a05, flow 7ea1a8b (hop buffers in the tree stage)
+     - global route, electrical repair, detailed route
+     - -111.8 on the extraction (-79.5 global route)
+     - -71.3
+     - -40.4
+     - 
+     - 0 (router)
+     - 
+   * - run of record, second attempt: ECO timing and slew rounds
+     - 3a32a05, flow 33e1e60
+     - useful skew on 771 registers, sizing, hold and slew repair, two whole-block routes
+     - -104.6, then -65.1 on the extraction
+     - -20.6, then -7.2
+     - -25.9, then +4.2
+     - 
+     - 0 (router)
+     - 
+   * - run of record, second attempt: ECO touch round
+     - 3a32a05, flow 33e1e60
+     - 341 threshold swaps; the written database lost the wires of 754 nets, so finish, GDS and sign-off were void; the swaps made again without the router, scratch
+     - -46.1 on the extraction
+     - -0.8
+     - +4.2
+     - 
+     - 
+     - 32,369 (68%)
    * - sizing-only setup repair, scratch, on the routed database of the timing round
      - 3a32a05, flow cc34e69
      - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed

@@ -16,7 +16,15 @@ magenta over the line-buffer macros at the north-east, M6 in lilac, M5 in
 orange, M4 in green. The placed picture with flops coloured by unit is in
 `doc/img/placed.png`.
 
-**RTL freeze:** commit 3a32a05 (44 tracker entries, restructured for setup).
+**RTL freeze:** commit 3a32a05 (44 tracker entries, restructured for setup)
+for the routed results below. The RTL on this line has three later changes
+that have not yet been through the flow: the tracker's constant bank bit is no
+longer registered (for the RTL proof), a `SCRUB` answers the loads waiting on
+its line, and the retry queue holds drains for three cycles after a scrub
+re-decision. On it `make sim` passes 13 of 13, and sign-off's bench (16 of
+16), coverage (99.3% of lines, 99.1% of branches) and mutants (30 of 30, 20
+of 20 in control) pass in the partial sign-off that `make ci` runs (clean
+clone of ddfd161).
 The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
@@ -31,8 +39,17 @@ rtl`. The open items, each with its figure and cause, are in `signoff/pending`:
   hold by 20.6 to 30.9 ps at every corner on three scan inputs of the fill
   path. The ECO repaired setup against nets that it had just created and that
   had no parasitics in its session, so its +2.9 ps became -195.9 ps once
-  routed. The ECO now repairs setup by sizing alone, which took the same routed
-  database to -38.6 ps in a trial; it has not run in the flow.
+  routed.
+- The second attempt (runs/run_of_record_2.rst, flow 33e1e60, same RTL)
+  reached -46.1 ps at SS and +4.2 ps of hold on the flow's extraction, with no
+  slew violation, after useful skew on 771 registers, two routed repair
+  rounds and 341 threshold swaps. Its touch round dropped the wires of the 754
+  nets on the swapped cells, so its final database, GDS and report were void
+  and sign-off was stopped at its start; the swaps are now made without the
+  router (4d9143c). It also showed that the placement estimate read 0.0 ps
+  where extraction read -111.8 ps; the stages before the route now estimate
+  signal wires at 1.27 times (fb71c93). Neither change has run through a full
+  pass.
 - Three register clock pins have 67.0 ps of slew at TT against 60, behind
   clock buffers that the ECO adds on the same estimate.
 - The RTL proof leaves 170 of 27,614 registers different, all through one RTL
@@ -55,8 +72,8 @@ database so far, and read back within 8.5 ps at SS and FF
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -160.9 ps in func at sign-off (1,572 endpoints), missed; on the flow's extraction -246.6 ps routed before the ECO, +2.9 ps on the ECO's own estimate, -195.9 ps routed after it, -178.7 ps on the final database; a sizing-only repair on the routed extraction reached -38.6 ps (scratch, not routed) | signoff slack and runs/run_of_record_1.rst, run of record, first attempt, flow cc34e69 |
-| hold at FF | slack >= 0 | -30.9 ps at sign-off on three fill-path scan inputs (7 endpoints), missed; -32.3 ps routed before the ECO, -0.4 ps on its estimate, -30.6 ps on the final database | run of record, first attempt, flow cc34e69 |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -160.9 ps in func at sign-off (1,572 endpoints), missed; on the flow's extraction -246.6 ps routed before the ECO, +2.9 ps on the ECO's own estimate, -195.9 ps routed after it, -178.7 ps on the final database; a sizing-only repair read -38.6 ps in its own session, which counts the wires of resized cells as zero (scratch, not routed). Second attempt: -46.1 ps on the flow's extraction after its touch round, no sign-off | signoff slack and runs/run_of_record_1.rst, run of record, first attempt, flow cc34e69; runs/run_of_record_2.rst, second attempt, flow 33e1e60 |
+| hold at FF | slack >= 0 | -30.9 ps at sign-off on three fill-path scan inputs (7 endpoints), missed; -32.3 ps routed before the ECO, -0.4 ps on its estimate, -30.6 ps on the final database. Second attempt: +4.2 ps on the flow's extraction, no sign-off | run of record, first attempt, flow cc34e69; second attempt, flow 33e1e60 |
 | clock skew and insertion delay | recorded | mclk 261.8 ps setup skew, 434.5 ps mean latency (360.2 to 490.2) at SS, 163.0 ps and 281.3 ps (241.2 to 322.4) at FF; rclk 103.2 ps and 105.1 ps at SS, on the routed extraction | hand-off model sessions, run of record, first attempt, flow cc34e69 |
 | cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis (sign-off counts 128,800) with the RTL restructured for setup, 143,111 instances routed | signoff size and `make targets`, run of record, first attempt, flow cc34e69 |
 | `TRACKER_ENTRIES` | 16 to 48 | 44, for a load round trip of 39.8 cycles | bench workload run with `make probe`, 878f6bb |
@@ -119,6 +136,7 @@ model checks need rumur (Debian package `rumur`).
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
 | `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
 | `make sim` | builds the bench with Verilator and the line-buffer read counter of the extra sign-off bench, runs every run of `design.json` and that bench's run, and prints each run's verdict line; it fails when a run fails |
+| `make sim-pending` | runs the bench's listed misses (the `tb:` rows of `signoff/pending`) on the bench that `make sim` built; each still fails |
 | `make model` | runs both Murphi models and every counterexample variant (about 18 minutes with `THREADS=2`, outside CI) |
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
 | `make handoff HANDOFF_RUN=NAME` | writes the hand-off views (GDS, abstract LEF, Liberty models, netlist, SPEF, SDC, pin order, scan chains, database) and their manifest into `build/handoff/` from the final database as it stands; it starts no flow stage |
@@ -151,11 +169,13 @@ model checks need rumur (Debian package `rumur`).
   the line's last read or beat, but it matches beats to the model by content,
   so a repeated write still goes unseen when a write of an equal value races an
   early writeback of the line, or while woken loads on the line are unsettled.
-- The bench reaches 99.3% of lines and 98.9% of branches. No run reaches the
-  T2 branch that answers a fresh operation on a poisoned tracker entry at once
-  (such operations now mostly park behind the line's pending re-decisions and
-  get poison from the drain), nor a `SCRUB` whose request `rrst_n` takes away
-  while it waits.
+- The bench reached 99.3% of lines and 98.9% of branches on the RTL of
+  3a32a05. No run reaches the T2 branch that answers a fresh operation on a
+  poisoned tracker entry at once (such operations now mostly park behind the
+  line's pending re-decisions and get poison from the drain), nor a `SCRUB`
+  whose request `rrst_n` takes away while it waits. For the scrub's cancels,
+  no run reaches a refused scrub and its restart, or a cancel held back by a
+  nearly full event queue.
 - With `d1_writes` stuck at 1 in the data pipe, a read forwards a codeword
   that already holds every write ahead of it, so no value changes, although
   the D0 read then skips its macro access and later grants move by cycles.
@@ -190,16 +210,22 @@ model checks need rumur (Debian package `rumur`).
   the driving flop, which ended that stage at -0.3 ps instead of -23.1 ps on
   the fifth pass's database. The run of record's first attempt was built
   without it.
-- The flow after the run of record's first attempt differs from it in three
-  places, none yet run through a full pass: the hop buffers above, the route
-  stage's electrical repair without the fanout limit (its BUFx2 buffers of 64
-  loads took the fifth pass from -73.7 to -186.6 ps at global route, and the
-  repair without the limit left -79.5 ps instead of -137.0 ps on the hop
-  trial's tree), and the ECO's setup repair by sizing alone.
-- A `SCRUB` of a word that has waiters is not refused, and the loads that
-  wait on that word then get no response and keep their waiter records until
-  `mrst_n`; the same holds when the waited-on word's line returns poisoned.
-  The interface states this from the RTL, and no bench run reaches it.
+- The flow after the run of record's second attempt differs from it in three
+  places, none yet run through a full pass: signal wires estimated at 1.27
+  times before the route, the touch round's swaps made without the router,
+  and sizing with a second route for a setup miss over 20 ps. The RTL changes
+  above have not been through the flow either.
+- Loads waiting on a word whose line is written back and read again with an
+  uncorrectable error get no response, and their records stay taken until
+  `mrst_n`, as the interface states. The chain head may sit in the bad
+  codeword and the block keeps no other copy of it, so answering them would
+  take on-chip state such as the line address of every taken record. The case
+  runs as `+test=poisoned_waiters`, a listed miss in `signoff/pending`
+  (`make sim-pending`): none of its four loads is answered and `POOL_FREE`
+  reads 12 instead of 16.
+- The scrub's cancel sequence relies on `walker_busy` also counting the wake
+  queue to keep fresh mesh operations from appending a waiter to a word that
+  is already cancelled. No assertion checks it.
 - No bench test aims at the line buffer's order between a D0 read and a
   writeback read in one bank; the workload run's load window meets it once.
 - The hand-off's read-back (`make handoff-readback`) passed 22 of 22 checks
@@ -209,13 +235,12 @@ model checks need rumur (Debian package `rumur`).
   rewrite those arcs from the block's own late timing and add an early copy
   for hold. The models carry no derate, and a chip's derate does not reach
   their input checks.
-- The ECO times every net that its repair creates (clones, slew and hold
-  buffers, split clock nets) with no wire, since its session keeps the routed
-  extraction and OpenROAD then has no estimate for a new net (EST-0027). That
-  is why the run of record's first attempt lost its setup repair and missed
-  hold and clock slew behind the split clock buffers. The ECO on the next-pass
-  line repairs setup by sizing alone; slew buffers, hold buffers and split
-  clock nets are still estimated with no wire.
+- The ECO times every net that its repair creates or whose cells it resizes
+  with no wire, since its session keeps the routed extraction and OpenROAD
+  then has no estimate for those nets (EST-0027). Its sizing therefore reads
+  about +10 ps and routes to much less (-104.6 and -65.1 ps in the second
+  attempt), and its split clock and hold buffers are placed on the same
+  estimate. Only its threshold swaps are timed as they will be.
 - Fed only at the ends of its M7 straps, as a chip grid that reaches them only
   at the block's north and south edges would feed them, the block's average
   static drop rose from 2.8 to 49 mV in an own estimate at 139 mW (hand-off
