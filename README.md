@@ -215,6 +215,9 @@ model checks need rumur (Debian package `rumur`).
   times before the route, the touch round's swaps made without the router,
   and sizing with a second route for a setup miss over 20 ps. The RTL changes
   above have not been through the flow either.
+- The ECO's useful skew does not leave out registers on port paths, whose
+  clock arrival sign-off's clocks check holds near the mean. Whether any of
+  the 771 moved registers in the second attempt was on one was not found out.
 - Loads waiting on a word whose line is written back and read again with an
   uncorrectable error get no response, and their records stay taken until
   `mrst_n`, as the interface states. The chain head may sit in the bad
