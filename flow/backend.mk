@@ -21,8 +21,9 @@ route: cts
 # changed; a second round repairs what the new wires leave (slew, clock pin
 # slew, hold, setup over 20 ps) and routes again only if something is left; a
 # threshold swap for setup keeps the wires, and is made in a session of its
-# own; the last session reports on the final extraction. Each routed round is a stage of its own, so that a run that is
-# stopped resumes after the last round that finished.
+# own; the last session reports on the final extraction. Each routed round is
+# a stage of its own, so that a run that is stopped resumes after the last
+# round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
 ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \

@@ -6,16 +6,6 @@ read_db $::env(RESULTS)/$::env(ECO_FROM).odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc unrouted_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr count }
-  }
-  return $count
-}
-
 set swaps [open $::env(RESULTS)/$::env(ECO_TO).swaps]
 set count 0
 while {[gets $swaps line] >= 0} {
@@ -30,7 +20,12 @@ while {[gets $swaps line] >= 0} {
 }
 close $swaps
 
-set unrouted [unrouted_nets $block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
 puts "apply_swaps: $count cells swapped, $unrouted signal nets without wires"
 if {$unrouted} {
   error "apply_swaps: $unrouted signal nets without wires"
