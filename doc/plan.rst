@@ -367,11 +367,13 @@ meanwhile, or is poisoned and not held) claims nothing: a cancel is dropped,
 and the scrub is refused unless the tag cache holds the poison, in which case
 it claims as before. The cancels and the scrub leave the walker back to back,
 and mesh operations do not issue between them, because the walker goes first
-in T0 and a walker operation that cannot claim holds the mesh out as well. If
+in T0, a walker operation that cannot claim holds the mesh out as well, and
+the walker counts as busy while its wake queue holds the cancels' wakes. If
 another walker operation comes between them (while the event queue is nearly
 full) or the scrub is refused, the walker starts again from the first cancel.
-So a scrub of a line that the block does not hold reads it once before the
-acknowledge, and a bad line is met and counted once more. The cancels of a
+So a scrub of a line that the block does not hold issues one read of it
+before the acknowledge (its beat may still be out then), and a bad line is met
+and counted once more. The cancels of a
 poisoned line do nothing, and its waiting loads stay lost.
 
 Chain walker
