@@ -391,6 +391,15 @@ Runs
      - 
      - 
      - 32,369 (68%)
+   * - third attempt, front end (stopped in the repair stage)
+     - RTL and flow of de58c86 (signal wires at 1.27 times before the route)
+     - synthesis to stitch done; placement, then two of the repair stage's setup calls
+     - -1,995.4 on the scaled placement estimate after placement (-349.4 unscaled before); repair from -825.6 (11,839 endpoints) to -324.5, then -168.2
+     - -216.0 after the first call
+     - 
+     - 
+     - 
+     - 30,952 (65%) after placement
    * - sizing-only setup repair, scratch, on the routed database of the timing round
      - 3a32a05, flow cc34e69
      - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed
