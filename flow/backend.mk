@@ -26,7 +26,7 @@ route: cts
 # round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \
   flow/scripts/useful_skew.tcl flow/scripts/apply_swaps.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -33,6 +33,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set block [ord::get_db_block]
 
+# In the rounds that repair, every net is first estimated from placement, with
+# signal wires at 1.27 times as in the stages before the route, and the
+# extraction then replaces that estimate on every net. A net that a repair
+# creates, or whose cells it changes, is then estimated from placement again;
+# without the estimate it had no parasitics at all in this session (EST-0027,
+# before each repair call in the second attempt's timing and slew rounds), so
+# its wire counted as zero and each repair read better than it routed. On the
+# third attempt's routed database (scratch sessions) the estimate under the
+# extraction left setup at -118.1 ps and TNS at -16.2 ns, as the
+# extraction alone. The touch round keeps the extraction alone: its threshold
+# swaps keep every wire, and an estimate would replace the extraction on the
+# nets of each swapped cell.
+if {$round eq "timing" || $round eq "slew"} {
+  source $::env(FLOW_DIR)/scripts/wire_rc.tcl
+  estimate_parasitics -placement
+}
+
 # parasitics of the routed wires, the same for both corners (the kit has one
 # set of extraction rules)
 foreach corner {slow fast} {
@@ -271,14 +288,15 @@ if {$round eq "timing" || $round eq "slew"} {
   source $::env(FLOW_DIR)/scripts/setup_repair.tcl
 
   # Setup is repaired by sizing, threshold swap and pin swap, without new
-  # cells. This session keeps the extracted parasitics of every net whose
-  # wires stay, but a net that a repair creates, or whose cells change outline
-  # or pins, has none (EST-0027), so its wire counts as zero and the gain reads
-  # too high. In the run of record's first attempt a call with clones read
-  # +2.9 ps and routed -195.9 ps. In the second attempt sizing read +10.1 ps
-  # and routed -104.6 ps (from -111.8 ps), and on that extraction +10.3 ps and
-  # routed -65.1 ps. The route follows anyway, and the threshold swap of the
-  # touch round, whose estimate holds, comes after it.
+  # cells. Until the placement estimate was put under the extraction (see
+  # the parasitics above), a net that a repair created, or whose cells
+  # changed outline or pins, had no parasitics here (EST-0027), so its wire
+  # counted as zero and the gain read too high. In the run of record's first
+  # attempt a call with clones read +2.9 ps and routed -195.9 ps. In the
+  # second attempt sizing read +10.1 ps and routed -104.6 ps (from -111.8 ps),
+  # and on that extraction +10.3 ps and routed -65.1 ps. The route follows
+  # anyway, and the threshold swap of the touch round, whose estimate holds,
+  # comes after it.
   repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
