@@ -26,17 +26,30 @@ route: cts
 # round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/setup_repair.tcl flow/scripts/hold_mend.tcl \
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/hold_mend.tcl \
   flow/scripts/useful_skew.tcl flow/scripts/apply_swaps.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: eco-timing eco-slew
+.PHONY: eco-timing eco-slew eco-slew-setting
 eco-timing: route
 	$(call stage,eco_timing,$(ECO_INPUTS) $(RESULTS)/route.odb,$(RESULTS)/eco_timing.odb,\
 	  $(call ECO_RUN,route,timing,eco_timing))
 
-eco-slew: eco-timing
-	$(call stage,eco_slew,$(ECO_INPUTS) $(RESULTS)/eco_timing.odb,$(RESULTS)/eco_slew.odb,\
+# ECO_SLEW=skip leaves out the second round's repair and route, whatever the
+# first round's wires left (flow/eco.tcl). The setting is written to a file
+# among the stage's inputs, so that changing it redoes the stage.
+ECO_SLEW ?= if-missed
+export ECO_SLEW
+ifeq ($(filter $(ECO_SLEW),if-missed skip),)
+$(error ECO_SLEW is if-missed or skip, not $(ECO_SLEW))
+endif
+eco-slew-setting:
+	@mkdir -p $(RESULTS)
+	@echo "ECO_SLEW=$(ECO_SLEW)" | cmp -s - $(RESULTS)/eco_slew.setting \
+	  || echo "ECO_SLEW=$(ECO_SLEW)" > $(RESULTS)/eco_slew.setting
+
+eco-slew: eco-timing eco-slew-setting
+	$(call stage,eco_slew,$(ECO_INPUTS) $(RESULTS)/eco_slew.setting $(RESULTS)/eco_timing.odb,$(RESULTS)/eco_slew.odb,\
 	  $(call ECO_RUN,eco_timing,slew,eco_slew))
 
 eco: eco-slew

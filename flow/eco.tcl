@@ -189,6 +189,14 @@ if {$round eq "slew"} {
     write_db $results/$::env(ECO_TO).odb
     exit
   }
+  # ECO_SLEW=skip (make's variable) leaves out this round's repair and route
+  # whatever is left, for a run that must end within a given time: the round
+  # costs about an hour, mostly its route. The touch round still follows.
+  if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "skip"} {
+    puts "ECO slew: skipped (ECO_SLEW=skip), the database is written unchanged with the misses above"
+    write_db $results/$::env(ECO_TO).odb
+    exit
+  }
 }
 
 # Threshold swap alone: the kit's threshold flavours of a cell differ only in
@@ -285,7 +293,6 @@ if {$round eq "timing" || $round eq "slew"} {
   # Slew is repaired 15% inside the limit, since the changed nets' wires will
   # differ from their global routes.
   repair_design -slew_margin 15
-  source $::env(FLOW_DIR)/scripts/setup_repair.tcl
 
   # Setup is repaired by sizing, threshold swap and pin swap, without new
   # cells. Until the placement estimate was put under the extraction (see
@@ -297,8 +304,31 @@ if {$round eq "timing" || $round eq "slew"} {
   # and on that extraction +10.3 ps and routed -65.1 ps. The route follows
   # anyway, and the threshold swap of the touch round, whose estimate holds,
   # comes after it.
-  repair_setup_calls 1 -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
+  #
+  # With the placement estimate under the extraction, a resized cell's nets
+  # are estimated again from placement. In the fourth attempt's first try of
+  # the timing round the call went from -61.6 to -19.6 ps in seven iterations
+  # with 4 cells resized and 2 pins swapped, and ended at +10.6 ps after 27:
+  # on the long nets of the failing paths the estimate is kinder than the
+  # extraction. Each call is therefore followed by reading the extraction
+  # again, which restores it on every net that it names (a net whose loads
+  # went to a new buffer gets its whole extracted wire back, which errs on the
+  # slow side), and the next call starts from that figure: up to three calls,
+  # while a call gains 5 ps on the extraction.
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  for {set call 1} {$call <= 3} {incr call} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "vt_swap,sizeup,swap" \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_iterations 1500 -verbose
+    set claimed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    set read [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "setup sizing call %d: %.1f ps in the repair, %.1f ps with the extraction read again, %.1f ps gained" \
+      $call $claimed $read [expr {$read - $wns}]]
+    if {$read >= 0 || $read - $wns < 5} break
+    set wns $read
+  }
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 12 -max_passes 2 -verbose
   source $::env(FLOW_DIR)/scripts/hold_mend.tcl
@@ -319,8 +349,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The reach is widened as in the tree stage: in the fourth attempt's timing
+# round, 19 of 454 hold buffers found no site within the default reach of
+# about 27 um among the locked cells (DPL-0036).
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {100 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
