@@ -30,7 +30,7 @@ ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts
   flow/scripts/useful_skew.tcl flow/scripts/apply_swaps.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: eco-timing eco-slew eco-slew-setting
+.PHONY: eco-timing eco-slew eco-slew-setting eco-fix
 eco-timing: route
 	$(call stage,eco_timing,$(ECO_INPUTS) $(RESULTS)/route.odb,$(RESULTS)/eco_timing.odb,\
 	  $(call ECO_RUN,route,timing,eco_timing))
@@ -58,9 +58,20 @@ eco: eco-slew
 	  RESULTS=$(RESULTS) ECO_FROM=eco_slew ECO_TO=eco $(OPENROAD) flow/scripts/apply_swaps.tcl && \
 	  $(call ECO_RUN,eco,report,eco))
 
+# the last hold, slew and clock pin misses, repaired on the routed database
+# with only the changed nets routed again (flow/eco_fix.tcl)
+eco-fix: eco
+	$(call stage,eco_fix,flow/eco_fix.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/route_retry.tcl \
+	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
+	  $(RESULTS)/eco_fix.odb,\
+	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
+	  FIX_ROUND=repair $(TIMED) $(OPENROAD) flow/eco_fix.tcl && \
+	  EXTRACT_FROM=eco_fix $(TIMED) $(OPENROAD) flow/extract.tcl && \
+	  FIX_ROUND=report $(TIMED) $(OPENROAD) flow/eco_fix.tcl)
+
 # fill and the final database; the views are written by make handoff
-finish: eco
-	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/eco.odb,$(RESULTS)/final.odb,\
+finish: eco-fix
+	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/eco_fix.odb,$(RESULTS)/final.odb,\
 	  $(TIMED) $(OPENROAD) flow/finish.tcl)
 
 gds: finish
