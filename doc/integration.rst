@@ -8,11 +8,13 @@ port that carries data is a flop at the pin. The behaviour at the ports is
 specified in the interface document (*Mawlamyine-EMS interface*). These notes
 give what the chip receives and what it must provide.
 
-The block is not signed off. The figures here come from the first attempt
-at the run of record (RTL 3a32a05, flow cc34e69, run record *Run of record,
-first attempt*), whose routed database the hand-off views were built from.
-That database misses setup by 160.9 ps at SS and hold by up to 30.9 ps on
-three scan inputs, so the views describe a block that will still change.
+The block is not signed off. The figures here come from the fourth attempt
+at the run of record (RTL de58c86, flow 40f288a, run record *Run of record,
+fourth attempt*), whose routed database the hand-off views were built from.
+Sign-off found setup met at every corner in both modes, and hold missed on a
+scan input at SS, TT and FF (worst -16.9 ps at FF, 15 endpoints there) and 8
+pins over the slew limit at SS, so the views describe a block that will
+still change in its last repairs.
 
 Views
 -----
@@ -298,7 +300,7 @@ compared here.
 Clocks
 ------
 
-.. list-table:: Clocks on the routed extraction, run of record, first attempt
+.. list-table:: Clocks on the routed extraction, run of record, fourth attempt
    :header-rows: 1
 
    * - clock
@@ -308,20 +310,21 @@ Clocks
      - setup skew at SS / FF
    * - ``mclk``
      - 1.25 ns, 10 ns in shift
-     - 434.5 ps (360.2 to 490.2)
-     - 281.3 ps (241.2 to 322.4)
-     - 261.8 / 163.0 ps
+     - 454.3 ps (383.4 to 540.5)
+     - 282.8 ps (242.7 to 334.3)
+     - 291.7 / 179.6 ps
    * - ``rclk``
      - 10 ns
-     - 105.1 ps (100.8 to 109.4)
-     - 66.6 ps (64.7 to 68.1)
-     - 103.2 / 73.1 ps
+     - 102.6 ps (98.0 to 105.6)
+     - 64.7 ps (62.0 to 67.4)
+     - 99.5 / 69.9 ps
 
-The registers behind the ports of one interface spread by 36 to 89 ps at SS
-(``srb`` the widest) and 28 to 57 ps at FF. Each model session of ``make
-handoff`` prints these figures for its corner, with the arrival at the
-reference register of the SDC (``mclk`` 422.4 ps early and 445.5 ps late at
-SS, 274.9 and 287.0 ps at FF).
+The registers behind the ports of one data interface spread by 21 to 100 ps
+at SS (``scmd`` the widest, then ``srb`` with 86 ps) and 18 to 57 ps at FF;
+the register port's spread by 6.4 ps. Each model session of ``make handoff``
+prints these figures for its corner. The read-back top's reference register
+of the SDC sees ``mclk`` at 443.1 ps early and 464.4 ps late at SS, 276.4
+and 288.6 ps at FF.
 
 ``mclk`` must be the channel controller clock, shared with the scheduler, and
 ``rclk`` the register network's clock. They are asynchronous and may come from
@@ -514,10 +517,11 @@ top places the abstract and times ``ems`` from ``ems_func_ss.lib`` (from
 the same budgets, counted from the reference register. It fails when the
 worst slack at any interface differs from the block's own at no derate by more
 than 10 ps, and prints the figures with the 5% derate beside them. On the
-routed database of the run of record's first attempt it passed all 22 checks
-at SS and at FF. Every input agreed within 0.1 ps. The outputs agreed within
-2.1 ps except the hold of ``scmd``, where the top reads 8.5 ps (SS) and 8.4 ps
-(FF) less slack than the block, so the model is pessimistic there. On the
+routed database of the run of record's fourth attempt it passed all 22 checks
+at SS and at FF; the largest difference was on the hold of ``scmd``'s
+outputs, where the top reads 4.1 ps (SS) and 4.0 ps (FF) less slack than the
+block, so the model is pessimistic there. Every input agreed within 0.1 ps.
+On the first attempt's database the same difference was 8.5 ps, and on the
 stand-ins from before routing every output was within 0.9 ps.
 
 Abstract
@@ -545,6 +549,6 @@ What the views leave out
 - The GDS holds the SRAMs as empty cells, because the kit has no layout for
   them. LVS treats them as black boxes.
 - The netlist has no supply connections and no filler cells.
-- The database behind the views misses setup at SS and hold on three scan
-  inputs, and three register clock pins exceed the clock slew limit at TT
-  (README, Status). These stand with the block's open items.
+- The database behind the views misses hold on one scan input at SS and TT
+  and on 15 endpoints at FF (worst -16.9 ps), and has 8 pins over the slew
+  limit at SS (README, Status). These stand with the block's open items.

@@ -436,6 +436,33 @@ Runs
      - 
      - 
      - 32,753 (69%) after the tree stage
+   * - run of record, fourth attempt: route stage
+     - RTL de58c86, flow d6b08a6 (route stage), front end of 78bee45, THREADS=12
+     - global route (17 extra iterations, 0 overflow, 50.1% of the derated tracks), detailed route (0 violations), 49.5 min
+     - -59.5 on the global route, -83.6 on the extraction (-8.1 on the scaled placement estimate after the tree stage)
+     - -4.6, then -12.8
+     - -22.7, then -27.6
+     - 0
+     - 0 (router)
+     - 
+   * - run of record, fourth attempt: ECO timing round
+     - RTL de58c86, flow 40f288a
+     - 21 clock nets split, 392 registers on 143 skew buffers, 269 slew buffers, three sizing calls with the extraction read again after each (-49.2, -28.5), 500 hold buffers, whole-block route (0 violations, 54 min)
+     - -59.8 on the extraction
+     - -6.1
+     - -17.6
+     - 
+     - 0 (router)
+     - 32,947 (69%)
+   * - run of record, fourth attempt: second round skipped (ECO_SLEW=skip), touch and report rounds
+     - RTL de58c86, flow 40f288a
+     - 34 threshold swaps made on the routed database, final extraction; 12 slews over 320 ps and 65.8 ps at a clock pin left
+     - +5.6 on the extraction
+     - 0.0
+     - -17.6
+     - 
+     - 0 (router)
+     - 32,947 (69%)
    * - sizing-only setup repair, scratch, on the routed database of the timing round
      - 3a32a05, flow cc34e69
      - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed

@@ -10,113 +10,95 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
 ![Routed block, M2 to M7](doc/img/routed.png)
 
-The routed block of the run of record's first attempt (RTL 3a32a05, flow
-cc34e69), drawn from its GDS by `make picture`: M7 straps and signal wires in
-magenta over the line-buffer macros at the north-east, M6 in lilac, M5 in
-orange, M4 in green. The placed picture with flops coloured by unit is in
-`doc/img/placed.png`.
+The routed block of the run of record's fourth attempt (RTL de58c86, flow
+40f288a), drawn from its GDS by `make picture`: M7 straps and signal wires in
+magenta, M6 in lilac, M5 in orange, M4 in green. The placed picture with flops
+coloured by unit is in `doc/img/placed.png`.
 
-**RTL freeze:** commit 3a32a05 (44 tracker entries, restructured for setup)
-for the routed results below. The RTL on this line has three later changes
-that have not yet been through the flow: the tracker's constant bank bit is no
-longer registered (for the RTL proof), a `SCRUB` answers the loads waiting on
-its line, and the retry queue holds drains for three cycles after a scrub
-re-decision. On it `make sim` passes 13 of 13, and sign-off's bench (16 of
-16), coverage (99.3% of lines, 99.1% of branches) and mutants (30 of 30, 20
-of 20 in control) pass in the partial sign-off that `make ci` runs (clean
-clone of ddfd161).
+**RTL:** commit de58c86 for the routed results below (44 tracker entries,
+restructured for setup; the tracker's constant bank bit kept out of its
+register, a `SCRUB` answers the loads waiting on its line, and the retry
+queue holds drains for three cycles after a scrub re-decision). On it `make
+sim` passes 13 of 13.
 The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The first attempt at the run of record
-(`make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"` from a clean clone of
-cc34e69, runs/run_of_record_1.rst) reached GDS and gave `SIGNOFF FAIL ems (not
-signed off): 23 passed; failed: structure, slack, clocks, electrical; open:
-rtl`. The open items, each with its figure and cause, are in `signoff/pending`:
+**Status: not signed off.** The fourth attempt at the run of record
+(runs/run_of_record_4.rst: `make gds THREADS=12 ECO_SLEW=skip` from a clean
+clone of 40f288a on the cached front end, then `make signoff THREADS=12
+ECO_SLEW=skip SIGNOFF_ARGS="--record -j 12"`) gave
 
-- Setup misses by 160.9 ps at SS in func (met at TT and FF and in shift), and
-  hold by 20.6 to 30.9 ps at every corner on three scan inputs of the fill
-  path. The ECO repaired setup against nets that it had just created and that
-  had no parasitics in its session, so its +2.9 ps became -195.9 ps once
-  routed.
-- The second attempt (runs/run_of_record_2.rst, flow 33e1e60, same RTL)
-  reached -46.1 ps at SS and +4.2 ps of hold on the flow's extraction, with no
-  slew violation, after useful skew on 771 registers, two routed repair
-  rounds and 341 threshold swaps. Its touch round dropped the wires of the 754
-  nets on the swapped cells, so its final database, GDS and report were void
-  and sign-off was stopped at its start; the swaps are now made without the
-  router (4d9143c). It also showed that the placement estimate read 0.0 ps
-  where extraction read -111.8 ps; the stages before the route now estimate
-  signal wires at 1.27 times (fb71c93). Neither change has run through a full
-  pass.
-- The third attempt (runs/run_of_record_3.rst, flow 3f9a293, RTL de58c86)
-  did not reach the ECO. Its tree stage ended at -87.2 ps on the scaled
-  placement estimate with seven endpoints failing, all write data pins of the
-  line buffer's bank 1 macros, whose paths crossed the block twice through
-  gates that global placement had stranded at its west and south edges (298
-  cells with no neighbour within 50 um). Its route stage ran about 100
-  minutes inside the incremental global route after its electrical repair
-  and was stopped. Routed without that repair (a trial outside make), the
-  tree database read -118.1 ps (TNS -16.2 ns) extracted, on the tracker's
-  paths, against -87.2 ps on the scaled estimate, with 437 slews left for the
-  ECO. Placement now moves stranded cells home (e95c89a), and
-  the route stage no longer repairs inside an incremental global route
-  (d6b08a6). The fourth attempt's front end with the first of these (clean
-  clone of e95c89a, then 78bee45, `make cts THREADS=3`) reached -111.7 ps
-  after the repair stage against -123.4 ps in the third, and -8.1 ps (TNS
-  -0.07 ns, hold +1.3 ps) after the tree stage against -87.2 ps, both on the
-  scaled estimate; it has not been routed.
-- Three register clock pins have 67.0 ps of slew at TT against 60, behind
-  clock buffers that the ECO adds on the same estimate.
-- The RTL proof leaves 170 of 27,614 registers different, all through one RTL
-  register without a partner (`u_tracker.candidate[7]`, a constant bank bit
-  that synthesis removes). The third pass had 10,189.
-- The structure check failed on a stale allow entry (`scmd_id[5]`, no longer
-  constant at 44 entries), removed since. The electrical check failed only
-  because its pending row had nothing left to cover: no slew, load or fanout
-  miss remains, and the row is gone.
+    SIGNOFF FAIL ems (not signed off): 24 passed; failed: rtl, electrical;
+    open: slack, clocks
 
-The bench (16 of 16), gate-level simulation of the final netlist (24 of 24),
-equivalence, LVS, DRC, routing, IR drop, power, mutants and the five
-throughput goals pass, and so do all 14 of make signoff's own checks on the
-final database and netlist (the four-state run among them). The hand-off
-views were built from this database (`make handoff`), the best routed
-database so far, and read back within 8.5 ps at SS and FF
-(`make handoff-readback`). No release is tagged, since items are open.
+- Setup is met at every corner in both modes (+25.1 ps at SS in func).
+- Hold misses on one scan input, `u_tracker/cached[39]_reg/SI`, whose
+  register is clocked alone through a clock gate 47 ps after the launching
+  leaf: -0.02, -11.0 and -16.9 ps at SS, TT and FF (15 endpoints at FF).
+- 8 pins are over the 320 ps slew limit at SS (worst 350.7 ps) and 4 at FF.
+  These and the hold miss are what the ECO's second round repairs; it was
+  skipped (`ECO_SLEW=skip`) so that the run could reach sign-off within its
+  session. A new stage after the ECO, `eco_fix` (684679e), repairs such last
+  misses with new buffers and routes only the changed nets; it has not yet
+  been through sign-off.
+- The clocks check fails on port skew: at SS a port register's `mclk`
+  arrival may differ from the mean by 62.5 ps, and 281 of 1,682 differ by up
+  to 84.9 ps (7 at TT, by up to 62.9 ps). No stage repairs port skew, and the
+  cause in the tree is not yet traced. The clock slew limit, which the first
+  attempt missed, is met.
+- The RTL proof now finds the final netlist equal to the RTL; the rtl check
+  failed only because its pending row had nothing left to cover, and the row
+  is removed.
+
+Each open item, with its figure and cause, is in `signoff/pending`. The
+earlier attempts, all on RTL 3a32a05 or de58c86:
+
+- First (runs/run_of_record_1.rst, flow cc34e69): sign-off FAIL with setup
+  -160.9 ps at SS and hold -30.9 ps at FF. Its ECO repaired against nets it
+  had just created with no parasitics.
+- Second (runs/run_of_record_2.rst, flow 33e1e60): -46.1 ps on the flow's
+  extraction, no sign-off; its touch round lost the wires of 754 nets.
+- Third (runs/run_of_record_3.rst, flow 3f9a293): stopped in the route
+  stage's incremental global route; global placement had stranded cells at
+  the block's edges.
+
+The hand-off views were built from the fourth attempt's database (`make
+handoff`) and read back within 4.1 ps at SS and FF (`make handoff-readback`,
+22 of 22 checks each). No release is tagged, since items are open.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -160.9 ps in func at sign-off (1,572 endpoints), missed; on the flow's extraction -246.6 ps routed before the ECO, +2.9 ps on the ECO's own estimate, -195.9 ps routed after it, -178.7 ps on the final database; a sizing-only repair read -38.6 ps in its own session, which counts the wires of resized cells as zero (scratch, not routed). Second attempt: -46.1 ps on the flow's extraction after its touch round, no sign-off | signoff slack and runs/run_of_record_1.rst, run of record, first attempt, flow cc34e69; runs/run_of_record_2.rst, second attempt, flow 33e1e60 |
-| hold at FF | slack >= 0 | -30.9 ps at sign-off on three fill-path scan inputs (7 endpoints), missed; -32.3 ps routed before the ECO, -0.4 ps on its estimate, -30.6 ps on the final database. Second attempt: +4.2 ps on the flow's extraction, no sign-off | run of record, first attempt, flow cc34e69; second attempt, flow 33e1e60 |
-| clock skew and insertion delay | recorded | mclk 261.8 ps setup skew, 434.5 ps mean latency (360.2 to 490.2) at SS, 163.0 ps and 281.3 ps (241.2 to 322.4) at FF; rclk 103.2 ps and 105.1 ps at SS, on the routed extraction | hand-off model sessions, run of record, first attempt, flow cc34e69 |
-| cells | 100,000 planned (locked), 50,000 estimated | 128,811 after synthesis (sign-off counts 128,800) with the RTL restructured for setup, 143,111 instances routed | signoff size and `make targets`, run of record, first attempt, flow cc34e69 |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +25.1 ps in func at sign-off, met; on the flow's extraction -83.6 ps routed before the ECO, -59.8 ps after its timing round, +5.6 ps after 34 threshold swaps. First attempt -160.9 ps at sign-off | signoff slack and runs/run_of_record_4.rst, run of record, fourth attempt, flow 40f288a; runs/run_of_record_1.rst, first attempt, flow cc34e69 |
+| hold at FF | slack >= 0 | -16.9 ps at sign-off on `u_tracker/cached[39]_reg/SI` (15 endpoints), missed; -17.6 ps on the flow's extraction. First attempt -30.9 ps | run of record, fourth attempt, flow 40f288a; first attempt, flow cc34e69 |
+| clock skew and insertion delay | recorded | mclk 291.7 ps setup skew, 454.3 ps mean latency (383.4 to 540.5) at SS, 179.6 ps and 282.8 ps (242.7 to 334.3) at FF; rclk 99.5 ps and 102.6 ps at SS, on the routed extraction | hand-off model sessions, run of record, fourth attempt, flow 40f288a |
+| cells | 100,000 planned (locked), 50,000 estimated | 128,464 after synthesis (sign-off's count) with the RTL restructured for setup, 147,419 placed instances | signoff size and placement, run of record, fourth attempt, flow 40f288a |
 | `TRACKER_ENTRIES` | 16 to 48 | 44, for a load round trip of 39.8 cycles | bench workload run with `make probe`, 878f6bb |
-| outline | 2.2:1, long edge south, 50%; die at most 48,659 um2 (goal) | die 325.89 x 149.31 um (48,659 um2), core 323.73 x 147.15 um; 51.3% at floorplan, 67.8% routed | `make targets`, run of record, first attempt, flow cc34e69 |
-| SLVT share | at most 28% | 5.4% of instances (7,682 of 143,111) | `make targets` on the final database, run of record, first attempt, flow cc34e69 |
-| static IR drop | at most 2.5% per rail | 1.09% VDD (7.65 mV), 1.14% VSS (7.97 mV), the same to the digit as the third pass at 88.7 mW; first pass 2.99% and 2.98% on the old grid | signoff ir, run of record, first attempt, flow cc34e69 |
-| power | recorded | 92.1 mW on the workload run at TT; macro power is an estimate from Liberty | signoff power, run of record, first attempt, flow cc34e69 |
-| grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, run of record, first attempt, flow cc34e69 |
+| outline | 2.2:1, long edge south, 50%; die at most 48,659 um2 (goal) | die 325.89 x 149.31 um (48,659 um2), core 323.73 x 147.15 um; 51.3% at RTL freeze, 58.2% at floorplan, 69.2% routed | `make targets`, run of record, fourth attempt, flow 40f288a |
+| SLVT share | at most 28% | 5.9% of instances (8,736 of 147,419) | `make targets` on the final database, run of record, fourth attempt, flow 40f288a |
+| static IR drop | at most 2.5% per rail | 1.14% (7.97 mV) at 93.9 mW, the same to the digit as the first attempt's VSS figure | signoff ir, run of record, fourth attempt, flow 40f288a |
+| power | recorded | 93.9 mW on the workload run at TT (macros 63.3 mW, an estimate from Liberty; leakage 2.1 mW) | signoff power, run of record, fourth attempt, flow 40f288a |
+| grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, run of record, fourth attempt, flow 40f288a |
 | `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 878f6bb |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16 on the bench of 5796afa and on that of cc34e69); gatesim 24 of 24 on the final netlist of the run of record's first attempt | signoff bench and gatesim, run of record, first attempt, flow cc34e69 |
-| coverage | 90% of lines and branches | 99.3% lines (1,347 of 1,356), 98.9% branches (644 of 651), the same by the bench of record alone | signoff coverage on the bench of 5796afa (restructured RTL) |
-| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants on the bench of 5796afa (restructured RTL; the mutants differ from those of 5b4f326) |
-| four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must; the third pass's final netlist had `scan_out[0]` unknown from mclk cycle 4 | `make fourstate` in make signoff's own checks, run of record, first attempt, flow cc34e69 |
+| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16); gatesim 24 of 24 on the synthesized and final netlists | signoff bench and gatesim, run of record, fourth attempt, flow 40f288a |
+| coverage | 90% of lines and branches | 99.3% lines, 99.1% branches, the same by the bench of record alone | signoff coverage, run of record, fourth attempt, flow 40f288a |
+| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants, run of record, fourth attempt, flow 40f288a |
+| four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
-| routing | no violation | 0 after both of the ECO's whole-block routes (router), 1.66 m of wire; signoff routing passes | run of record, first attempt, flow cc34e69 |
-| DRC | no class beyond a stock block's | passes | signoff drc, run of record, first attempt, flow cc34e69 |
-| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, run of record, first attempt, flow cc34e69 |
-| setup, SS / TT / FF | slack >= 0 | worst -160.9 / +206.3 / +313.7 ps in func, missed at SS; +443.8 / +613.1 / +708.8 ps in shift | signoff slack, run of record, first attempt, flow cc34e69 |
-| hold, func, SS / TT / FF | slack >= 0 | worst -20.6 / -26.6 / -30.9 ps on `u_fill_path/stage1_entry[4]_reg/SI`, missed | same |
+| routing | no violation | 0 after the ECO's whole-block route (router), 1.77 m of wire; signoff routing passes | run of record, fourth attempt, flow 40f288a |
+| DRC | no class beyond a stock block's | passes | signoff drc, run of record, fourth attempt, flow 40f288a |
+| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, run of record, fourth attempt, flow 40f288a |
+| setup, SS / TT / FF | slack >= 0 | worst +25.1 / +216.6 / +302.3 ps in func; +620.0 / +736.8 / +801.7 ps in shift, met | signoff slack, run of record, fourth attempt, flow 40f288a |
+| hold, func, SS / TT / FF | slack >= 0 | worst -0.02 / -11.0 / -16.9 ps on `u_tracker/cached[39]_reg/SI`, missed | same |
 | hold, shift, SS / TT / FF | slack >= 0 | the same path and figures as in func, missed | same |
-| slew | at most 320 ps | met at every corner in both modes; clock slew 67.0 ps on 3 register clock pins at TT against 60 ps, missed | signoff electrical and clocks, run of record, first attempt, flow cc34e69 |
-| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, run of record, first attempt, flow cc34e69 |
+| slew | at most 320 ps | 8 pins over at SS (350.7 ps), 4 at FF (324.3 ps), missed; the clock slew limit is met; mclk port register arrival 84.9 ps from the mean at SS against 62.5 ps, missed | signoff electrical and clocks, run of record, fourth attempt, flow 40f288a |
+| GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, run of record, fourth attempt, flow 40f288a |
 
 The run records are in `runs/`.
 
@@ -269,12 +251,19 @@ model checks need rumur (Debian package `rumur`).
   rewrite those arcs from the block's own late timing and add an early copy
   for hold. The models carry no derate, and a chip's derate does not reach
   their input checks.
-- The ECO times every net that its repair creates or whose cells it resizes
-  with no wire, since its session keeps the routed extraction and OpenROAD
-  then has no estimate for those nets (EST-0027). Its sizing therefore reads
-  about +10 ps and routes to much less (-104.6 and -65.1 ps in the second
-  attempt), and its split clock and hold buffers are placed on the same
-  estimate. Only its threshold swaps are timed as they will be.
+- The ECO's sizing is timed on estimates kinder than the wires. Its repair
+  rounds put a placement estimate under the routed extraction, so that the
+  nets its repairs create get an estimate (before, they had none and counted
+  as zero wire, EST-0027). A resized cell's nets are then estimated again as
+  well, and on the long nets of the failing paths that estimate is kinder
+  than the extraction: in the fourth attempt a setup call read +10.6 ps
+  where the extraction, read again after it, gave -49.2 ps. The ECO now reads
+  the extraction again after each call and calls again while it gains, which
+  reached -28.5 ps there in three calls; a net whose loads went to a new
+  buffer then counts its whole old wire. A repair session that keeps the
+  extraction on resized cells and estimates only new nets would remove both
+  errors; OpenROAD offers no parasitics source for that (only placement,
+  global_routing and detailed_routing), and it has not been tried.
 - Fed only at the ends of its M7 straps, as a chip grid that reaches them only
   at the block's north and south edges would feed them, the block's average
   static drop rose from 2.8 to 49 mV in an own estimate at 139 mW (hand-off
