@@ -745,6 +745,13 @@ add up to 68 ps on a few fill-path registers, which is where the first
 attempt missed hold at FF by 30.9 ps (run record *Run of record, first
 attempt*).
 
+On the routed extraction of the fourth attempt the mean register latency is
+454.3 ps at SS (383.4 to 540.5) and 282.8 ps at FF, with a setup skew of
+291.7 ps at SS, and setup is met at sign-off (+25.1 ps at SS). Its port
+registers spread more than the 5% item allows: sign-off finds 281 of 1,682
+more than 62.5 ps from their mean arrival at SS (run record *Run of record,
+fourth attempt*), which no stage repairs yet.
+
 Model checking
 --------------
 
@@ -853,7 +860,11 @@ Outline and RTL freeze
 
 The RTL was frozen at commit 9b686db. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
-The RTL of the run of record is that of 3a32a05.
+The RTL of the run of record's first and second attempts is that of 3a32a05;
+the third and fourth attempts use de58c86, which keeps the tracker's constant
+bank bit out of its register (for the RTL proof), answers the loads waiting
+on a scrubbed line and holds the retry queue's drains after a scrub
+re-decision.
 
 .. list-table:: Outline
    :header-rows: 1

@@ -210,3 +210,45 @@ itself (the routing check ended at 6,204 s)::
 
 Its ``--record`` figures are in runs/signoff.csv, written by sign-off in the
 clone and copied here unchanged.
+
+The eco_fix stage, a first run
+------------------------------
+
+After this sign-off, the new stage after the ECO (flow/eco_fix.tcl,
+684679e) ran on a copy of this attempt's cache (``make gds THREADS=12
+ECO_SLEW=skip`` in a clean clone of 684679e, every earlier stage reused). It
+read the routed database as the report round had, found 5 register clock
+nets over 60 ps at SS and upsized their drivers, and repaired 29 slews
+(14 buffers in 27 nets, 2 cells resized) and 67 hold endpoints (61 buffers).
+82 cells were new or resized, the 86 routed nets on them lost their wires,
+and the route of those nets (two pins without access point, whose nets were
+then cleared too) ended with 0 violations; the stage took 17 minutes
+(30.8 GB peak). On its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - before (eco.odb)
+     - after (eco_fix.odb)
+   * - setup at SS
+     - +5.6 ps
+     - +4.0 ps
+   * - hold at FF
+     - -17.6 ps
+     - -4.9 ps (``u_line_buffer/entry_data[1115]_reg`` to
+       ``u_writeback_path/held_data[1115]_reg``)
+   * - pins over the 320 ps slew limit at SS
+     - 12
+     - 17, the same 12 among them (``_193729_/A`` 363.1 ps)
+   * - slowest register clock pin at SS
+     - 65.8 ps
+     - 78.0 ps on ``clknet_split48383``, whose driver went from BUFx8 to
+       BUFx12
+
+So the stage helped hold but did not mend the slews it was written for, and
+made one clock net slower: the repair found 29 slew violations on its
+session's parasitics but left the 12 pins that the extraction shows, and a
+larger driver on a routed clock net got a new route with more wire. Why
+repair_design passed over those pins has not been traced. This database was
+not signed off; it stays in that cache for the next attempt.

@@ -40,8 +40,10 @@ ECO_SLEW=skip SIGNOFF_ARGS="--record -j 12"`) gave
   These and the hold miss are what the ECO's second round repairs; it was
   skipped (`ECO_SLEW=skip`) so that the run could reach sign-off within its
   session. A new stage after the ECO, `eco_fix` (684679e), repairs such last
-  misses with new buffers and routes only the changed nets; it has not yet
-  been through sign-off.
+  misses with new buffers and routes only the changed nets. Its first run,
+  on this attempt's database, took hold on the flow's extraction from -17.6
+  to -4.9 ps with setup at +4.0 ps, but left the same slews (17 pins in all)
+  and slowed one clock net to 78.0 ps at SS; it was not signed off.
 - The clocks check fails on port skew: at SS a port register's `mclk`
   arrival may differ from the mean by 62.5 ps, and 281 of 1,682 differ by up
   to 84.9 ps (7 at TT, by up to 62.9 ps). No stage repairs port skew, and the
@@ -209,13 +211,14 @@ model checks need rumur (Debian package `rumur`).
   the driving flop, which ended that stage at -0.3 ps instead of -23.1 ps on
   the fifth pass's database. The run of record's first attempt was built
   without it.
-- The flow after the run of record's second attempt differs from it in
-  these places, none yet run through a full pass: signal wires estimated at
-  1.27 times before the route, the touch round's swaps made without the
-  router, sizing with a second route for a setup miss over 20 ps, stranded
-  cells moved after global placement, repair_design around the tree stage's
-  setup calls, no repair in the route stage, and useful skew off port
-  registers. The RTL changes above have not been through the flow either.
+- The fourth attempt ran the flow's changes since the second (signal wires
+  at 1.27 times before the route, swaps without the router, stranded cells
+  moved, repair_design around the tree stage's setup calls, no repair in the
+  route stage, useful skew off port registers, the placement estimate under
+  the ECO's extraction) but skipped the ECO's second round for time. The
+  eco_fix stage after the ECO has run once, outside a run of record, and
+  missed its slews (runs/run_of_record_4.rst). Port skew at sign-off has no
+  repair in any stage.
 - The stranded-cell step moves a cell to the median of its neighbours, which
   may land on a macro; legalization in the repair stage then moves it to the
   nearest free row. Cells on nets of more than 24 pins are judged only by
