@@ -59,7 +59,10 @@ eco: eco-slew
 	  $(call ECO_RUN,eco,report,eco))
 
 # the last hold, slew and clock pin misses, repaired on the routed database
-# with only the changed nets routed again (flow/eco_fix.tcl)
+# with only the changed nets routed again (flow/eco_fix.tcl). Not in the
+# chain to finish: its first run, on the fourth attempt's database, improved
+# hold but left the slews it was written for and slowed one clock net
+# (runs/run_of_record_4.rst), so eco_fix.odb is a trial database.
 eco-fix: eco
 	$(call stage,eco_fix,flow/eco_fix.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/route_retry.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
@@ -70,8 +73,8 @@ eco-fix: eco
 	  FIX_ROUND=report $(TIMED) $(OPENROAD) flow/eco_fix.tcl)
 
 # fill and the final database; the views are written by make handoff
-finish: eco-fix
-	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/eco_fix.odb,$(RESULTS)/final.odb,\
+finish: eco
+	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/eco.odb,$(RESULTS)/final.odb,\
 	  $(TIMED) $(OPENROAD) flow/finish.tcl)
 
 gds: finish

@@ -39,11 +39,12 @@ ECO_SLEW=skip SIGNOFF_ARGS="--record -j 12"`) gave
 - 8 pins are over the 320 ps slew limit at SS (worst 350.7 ps) and 4 at FF.
   These and the hold miss are what the ECO's second round repairs; it was
   skipped (`ECO_SLEW=skip`) so that the run could reach sign-off within its
-  session. A new stage after the ECO, `eco_fix` (684679e), repairs such last
-  misses with new buffers and routes only the changed nets. Its first run,
+  session. A new stage after the ECO, `make eco-fix` (684679e), repairs such
+  last misses with new buffers and routes only the changed nets. Its first run,
   on this attempt's database, took hold on the flow's extraction from -17.6
   to -4.9 ps with setup at +4.0 ps, but left the same slews (17 pins in all)
-  and slowed one clock net to 78.0 ps at SS; it was not signed off.
+  and slowed one clock net to 78.0 ps at SS; it was not signed off, and the
+  stage is kept out of the chain to finish until it mends what it is for.
 - The clocks check fails on port skew: at SS a port register's `mclk`
   arrival may differ from the mean by 62.5 ps, and 281 of 1,682 differ by up
   to 84.9 ps (7 at TT, by up to 62.9 ps). No stage repairs port skew, and the
@@ -130,7 +131,8 @@ model checks need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command: `make sim` (every bench run with the RTL assertions bound), a Yosys proof of the synthesis recipe on the response queue's write-phase logic (and of its failure without `-nofsm`), `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement |
-| `make gds` | everything after repair: clock trees, routing, ECO, fill, GDS |
+| `make gds` | everything after repair: clock trees, routing, ECO, fill, GDS; `ECO_SLEW=skip` leaves out the ECO's second round (the run of record's fourth attempt) |
+| `make eco-fix` | a trial stage after the ECO: the last hold, slew and clock pin misses repaired on the routed database and only the changed nets routed again, into `eco_fix.odb`, which finish does not read |
 | `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin |
 | `make picture` | the routed block's picture in `doc/img/routed.png` |
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
@@ -216,8 +218,8 @@ model checks need rumur (Debian package `rumur`).
   moved, repair_design around the tree stage's setup calls, no repair in the
   route stage, useful skew off port registers, the placement estimate under
   the ECO's extraction) but skipped the ECO's second round for time. The
-  eco_fix stage after the ECO has run once, outside a run of record, and
-  missed its slews (runs/run_of_record_4.rst). Port skew at sign-off has no
+  eco_fix trial stage (`make eco-fix`) has run once, outside a run of
+  record, and missed its slews (runs/run_of_record_4.rst). Port skew at sign-off has no
   repair in any stage.
 - The stranded-cell step moves a cell to the median of its neighbours, which
   may land on a macro; legalization in the repair stage then moves it to the
