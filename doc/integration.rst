@@ -241,7 +241,7 @@ seven-metal kit does not have.
 The static IR-drop limit of 2.5% per rail is shared between the block and the
 chip grid, since their drops add.
 
-.. list-table:: Static IR drop at TT (0.7 V), run of record, first attempt
+.. list-table:: Static IR drop at TT (0.7 V), run of record, fourth attempt
    :header-rows: 1
 
    * - rail
@@ -257,11 +257,17 @@ chip grid, since their drops add.
      - 17.5 mV (2.5%)
      - 9.53 mV (1.36%)
 
-The block's figure is sign-off's, at 92.1 mW on the workload run with 2.0 mW
+The block's figure is sign-off's, at 93.9 mW on the workload run with 2.0 mW
 added for each 64x256 macro and 1.0 mW for each other macro, and with every M7
 strap held at the supply over its whole length. The chip's share must cover
 its own grid and any drop along the block's M7 straps that this assumption
 leaves out.
+
+The worst point of both rails is at the retry queue's first macro
+(``u_retry_queue/u_ram_0``, near (131, 131.5) um) in both the first and the
+fourth attempt, and that macro's power is the fixed estimate above; this
+would explain why both read the same drop to the digit (7.65 and 7.97 mV) at
+92.1 and 93.9 mW, which has not been checked further.
 
 That assumption matters. ``make ir-edge-feed DB=...`` analyses a placed
 database with the straps held at the supply over their length, and again fed
