@@ -76,7 +76,7 @@ tag, with `build/` empty, `make signoff THREADS=12 ECO_SLEW=skip
 SIGNOFF_ARGS="--record -j 12"` rebuilds the database stage by stage (the
 tag's stage inputs hash to those of the run, checked on its cache) and signs
 it off, and `make handoff HANDOFF_RUN=NAME` then writes the views. A whole
-In the run, the route stage took 50 minutes, the ECO about 1.5 hours and
+In the run, the route stage took 50 minutes, the ECO about 75 minutes and
 sign-off 1 hour 43 minutes; the stages before were reused from a cache built
 across two sessions and were not timed as one run.
 The release bars (`--release`) were not run, since items are open.
