@@ -66,8 +66,10 @@ earlier attempts, all on RTL 3a32a05 or de58c86:
   stage's incremental global route; global placement had stranded cells at
   the block's edges.
 
-The hand-off views were built from the fourth attempt's database (`make
-handoff`) and read back within 4.1 ps at SS and FF (`make handoff-readback`,
+All 14 of make signoff's own checks passed on the final database and
+netlist (floorplan, chains, scan shift, four-state run, targets and GDS
+layers, each with its damaged copy failing). The hand-off views were built
+from the fourth attempt's database (`make handoff`) and read back within 4.1 ps at SS and FF (`make handoff-readback`,
 22 of 22 checks each).
 
 **Release 1.0** (tag `v1.0`) is this design as the fourth attempt built it,
@@ -75,8 +77,8 @@ handoff`) and read back within 4.1 ps at SS and FF (`make handoff-readback`,
 tag, with `build/` empty, `make signoff THREADS=12 ECO_SLEW=skip
 SIGNOFF_ARGS="--record -j 12"` rebuilds the database stage by stage (the
 tag's stage inputs hash to those of the run, checked on its cache) and signs
-it off, and `make handoff HANDOFF_RUN=NAME` then writes the views. A whole
-In the run, the route stage took 50 minutes, the ECO about 75 minutes and
+it off, and `make handoff HANDOFF_RUN=NAME` then writes the views. In the
+run, the route stage took 50 minutes, the ECO about 75 minutes and
 sign-off 1 hour 43 minutes; the stages before were reused from a cache built
 across two sessions and were not timed as one run.
 The release bars (`--release`) were not run, since items are open.
