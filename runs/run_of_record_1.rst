@@ -180,7 +180,7 @@ Own checks
 ----------
 
 make signoff's own checks read the final database and netlist without
-starting a stage, and all 14 passed: check-floorplan, check-chains, scan-sim,
+starting a stage, and all 12 passed: check-floorplan, check-chains, scan-sim,
 fourstate, targets and gds-check, each with its damaged copy failing as it
 must. The four-state run of the final netlist passed, so the third pass's
 ``scan_out[0]`` miss is gone. ``make targets`` read 5.4% SLVT (7,682 of

@@ -252,3 +252,25 @@ session's parasitics but left the 12 pins that the extraction shows, and a
 larger driver on a routed clock net got a new route with more wire. Why
 repair_design passed over those pins has not been traced. This database was
 not signed off; it stays in that cache for the next attempt.
+
+Own checks and hand-off
+-----------------------
+
+make signoff's 12 own checks then passed on the final database and netlist:
+check-floorplan, check-chains, scan-sim, fourstate, targets and gds-check,
+each with its damaged copy failing as it must. ``make targets`` read 5.9%
+SLVT (8,736 of 147,419 instances), 69.2% utilization and grid shares of
+8.2%, 7.7% and 12.5% of the M5, M6 and M7 tracks. make signoff ended with
+``Error 1``, since sign-off's status was 1.
+
+``make handoff THREADS=3`` on the final database (run beside sign-off)
+wrote all 16 views and the manifest (commit 40f288a), and the GDS check of
+the hand-off passed. ``make handoff-readback`` passed all 22 checks at SS
+and at FF: every input within 0.1 ps of the block's own slack at no derate,
+every output within 2.5 ps, except the hold of ``scmd``'s outputs, where the
+top reads 4.1 ps (SS) and 4.0 ps (FF) less than the block. ``make picture``
+drew doc/img/routed.png from the GDS.
+
+From commit ad42b6a (the eco_fix stage kept out of the chain to finish),
+``make gds THREADS=12 ECO_SLEW=skip`` in the same clone found every stage's
+inputs unchanged, so that commit and its successors rebuild this database.

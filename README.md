@@ -66,7 +66,7 @@ earlier attempts, all on RTL 3a32a05 or de58c86:
   stage's incremental global route; global placement had stranded cells at
   the block's edges.
 
-All 14 of make signoff's own checks passed on the final database and
+All 12 of make signoff's own checks passed on the final database and
 netlist (floorplan, chains, scan shift, four-state run, targets and GDS
 layers, each with its damaged copy failing). The hand-off views were built
 from the fourth attempt's database (`make handoff`) and read back within 4.1 ps at SS and FF (`make handoff-readback`,
