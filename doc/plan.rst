@@ -533,10 +533,12 @@ Sign-off's drop in the run of record's first attempt (44 entries, 92.1 mW)
 was 7.65 mV on VDD (1.09%) and 7.97 mV on VSS (1.14%), with every M7 strap
 held at the supply over its length, so the block takes a little more than its
 1% and leaves 1.36% to the chip (integration notes, Power). The third full
-pass, with the 32-entry RTL at 88.7 mW, gave the same figures to the digit,
-which has not been looked into. The share of M5, M6 and M7 tracks taken by the
-grid is measured on every routed run (8.2%, 7.7% and 12.5% in the run of
-record's first attempt).
+pass, with the 32-entry RTL at 88.7 mW, and the fourth attempt at 93.9 mW
+gave the same figures to the digit; in the first and fourth attempts the
+worst point of both rails is at the retry queue's first macro, whose power
+is a fixed estimate. The share of M5, M6 and M7 tracks taken by the grid is
+measured on every routed run (8.2%, 7.7% and 12.5% in the run of record's
+first and fourth attempts).
 
 Sizes and margins
 -----------------
@@ -895,7 +897,8 @@ repair (closure flow trial, placed timing at 44 entries). The RTL restructured
 for setup synthesizes to 128,811 cells and is also 64% after placement and
 repair (30,552 um2, placement check of 8855d50 in the run table). The fifth
 full pass and the run of record's first attempt routed it at 67.8% of the
-core with no violation.
+core with no violation, and the fourth attempt, with the RTL of de58c86
+(128,464 cells), at 69.2%.
 
 Run records
 -----------
