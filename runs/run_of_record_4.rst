@@ -249,9 +249,15 @@ then cleared too) ended with 0 violations; the stage took 17 minutes
 So the stage helped hold but did not mend the slews it was written for, and
 made one clock net slower: the repair found 29 slew violations on its
 session's parasitics but left the 12 pins that the extraction shows, and a
-larger driver on a routed clock net got a new route with more wire. Why
-repair_design passed over those pins has not been traced. This database was
-not signed off; it stays in that cache for the next attempt.
+larger driver on a routed clock net got a new route with more wire. In
+eco_fix.odb the worst pin's net (``_012860_``, ``swb_data[410]_reg/QN`` to
+``_193729_/A`` 36 um away and ``swb_data[94]_reg/SI``) has no new buffer. A
+scratch session that read eco.odb the same way but did not start the
+incremental global route before repair_design (3 threads) resized 4 cells
+and buffered 26 nets, and read 94.9 ps at that pin afterwards, and 320.0 ps at
+``wire6324/A`` and ``_186625_/A``, on its estimate. Why the stage's repair
+differs has not been traced. This database was not signed off; it stays in
+that cache for the next attempt.
 
 Own checks and hand-off
 -----------------------
