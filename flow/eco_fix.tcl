@@ -111,6 +111,10 @@ set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp6
 # tree's shape and adds no net. It comes after the repairs, since a cell
 # replaced outside a repair leaves the estimator's state inconsistent for the
 # next repair (EST-0104, seen in a dry run on the fourth attempt).
+# each clock buffer and the next size up
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach entry $clocks {
   lassign $entry net slew
   set driver NULL
@@ -120,9 +124,6 @@ foreach entry $clocks {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   if {![dict exists $sizes $master]} {
     puts [format "clock net %s, %.1f ps at SS: driver %s (%s) has no larger size here" [$net getName] $slew [$inst getName] $master]
     continue
