@@ -72,9 +72,22 @@ eco-fix: eco
 	  EXTRACT_FROM=eco_fix $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  FIX_ROUND=report $(TIMED) $(OPENROAD) flow/eco_fix.tcl)
 
+# port skew: clock gates whose port registers sit too far from the mean
+# register clock arrival move up or down the tree on the routed database,
+# and only the changed nets are routed again (flow/port_skew.tcl)
+.PHONY: port-skew
+port-skew: eco
+	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl \
+	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
+	  $(RESULTS)/port_skew.odb,\
+	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
+	  SKEW_ROUND=repair $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
+	  EXTRACT_FROM=port_skew $(TIMED) $(OPENROAD) flow/extract.tcl && \
+	  SKEW_ROUND=report $(TIMED) $(OPENROAD) flow/port_skew.tcl)
+
 # fill and the final database; the views are written by make handoff
-finish: eco
-	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/eco.odb,$(RESULTS)/final.odb,\
+finish: port-skew
+	$(call stage,finish,flow/finish.tcl $(LIBERTY) flow/ems.sdc $(RESULTS)/port_skew.odb,$(RESULTS)/final.odb,\
 	  $(TIMED) $(OPENROAD) flow/finish.tcl)
 
 gds: finish

@@ -1,6 +1,6 @@
 set results $::env(RESULTS)
 
-read_db $results/eco.odb
+read_db $results/port_skew.odb
 source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
