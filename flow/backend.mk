@@ -74,14 +74,18 @@ eco-fix: eco
 
 # port skew: clock gates whose port registers sit too far from the mean
 # register clock arrival move up or down the tree on the routed database,
-# and only the changed nets are routed again (flow/port_skew.tcl)
+# slews and hold misses are repaired, and only the changed nets are routed
+# again; a second round repairs what the first one's wires leave
+# (flow/port_skew.tcl)
 .PHONY: port-skew
 port-skew: eco
 	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
 	  $(RESULTS)/port_skew.odb,\
 	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
-	  SKEW_ROUND=repair $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
+	  SKEW_ROUND=move $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
+	  EXTRACT_FROM=port_skew_moved $(TIMED) $(OPENROAD) flow/extract.tcl && \
+	  SKEW_ROUND=hold $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
 	  EXTRACT_FROM=port_skew $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  SKEW_ROUND=report $(TIMED) $(OPENROAD) flow/port_skew.tcl)
 

@@ -24,13 +24,23 @@
 # slews over the limit get a buffer each, and hold misses hold buffers.
 #
 # SKEW_ROUND is
-#   repair: the moves, the hold repair and the route of the changed nets,
-#     eco.odb to port_skew.odb (eco.odb written unchanged when no gate is
-#     moved; the slews and hold are then left as they are);
+#   move: the moves, the slew buffers and the hold repair, and the route of
+#     the changed nets, eco.odb to port_skew_moved.odb (eco.odb written
+#     unchanged when no gate is moved);
+#   hold: on the moved database's own extraction, the slews and hold misses
+#     that the new clock wires leave (a first run on the fourth attempt's
+#     cached ECO: the gates moved onto one delay buffer's net slowed it, and
+#     the other gated subtrees below it came 10 to 15 ps later at FF, 70
+#     hold misses), port_skew_moved.odb to port_skew.odb;
 #   report: the figures of port_skew.odb on its own extraction.
+# Each route must end with no violation: the nets named in the router's
+# report lose their wires and are routed again, up to twice, before the
+# round stops with an error (a first run ended with 800 violations around
+# new hold buffers near the core's east edge).
 set results $::env(RESULTS)
 set round $::env(SKEW_ROUND)
-set from [dict get {repair eco report port_skew} $round]
+set from [dict get {move eco hold port_skew_moved report port_skew} $round]
+set to [dict get {move port_skew_moved hold port_skew report {}} $round]
 read_db $results/$from.odb
 source $::env(FLOW_DIR)/platform/liberty.tcl
 set_thread_count $::env(THREADS)
@@ -185,6 +195,7 @@ if {$round eq "report"} {
 
 figures "the routed database as read"
 lassign [report_offsets "as read" $ports] mean gates free
+if {$round eq "hold"} { set gates {} }
 foreach entry $free {
   lassign $entry name offset
   if {abs($offset) > $target_ps} {
@@ -255,9 +266,9 @@ dict for {gate offsets} $gates {
   }
 }
 
-if {![llength $moves]} {
+if {$round eq "move" && ![llength $moves]} {
   puts "port skew stage: no clock gate to move, eco.odb is written unchanged"
-  write_db $results/port_skew.odb
+  write_db $results/$to.odb
   exit
 }
 
@@ -526,11 +537,46 @@ foreach name [dict keys $changed_nets] {
   }
 }
 puts "port skew stage: [llength $moves] clock gates moved, $serial clock buffers inserted, [dict size $swapped] delay cells swapped, [llength $new_insts] new or resized cells in all, [dict size $changed_nets] nets changed, $removed with wires removed"
-global_route -end_incremental -congestion_report_file $results/congestion_port_skew.rpt
+global_route -end_incremental -congestion_report_file $results/congestion_$to.rpt
 
 source $::env(FLOW_DIR)/scripts/route_retry.tcl
-route_with_retry $results/port_skew_drc.rpt "port skew route"
-check_antennas -report_file $results/port_skew_antennas.rpt
+# the nets that the router's report names, and the number of violations
+proc drc_nets {report} {
+  set names {}
+  set count 0
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+    if {[regexp {srcs:(.*)} $line -> rest]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $rest] { dict set names $name 1 }
+    }
+  }
+  close $f
+  return [list $count [dict keys $names]]
+}
+for {set pass 1} {1} {incr pass} {
+  route_with_retry $results/${to}_drc.rpt "port skew route, $round round, pass $pass"
+  lassign [drc_nets $results/${to}_drc.rpt] count names
+  puts "port skew stage, $round round, route pass $pass: $count violations"
+  if {!$count} break
+  if {$pass == 3} {
+    error "port skew stage: $count routing violations left after $pass passes ($results/${to}_drc.rpt)"
+  }
+  global_route -start_incremental
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  global_route -end_incremental
+  puts "port skew stage: wires of $removed nets named in the router's report removed"
+}
+check_antennas -report_file $results/${to}_antennas.rpt
 global_connect
 
 # Every signal and clock net of two or more pins must have wires.
@@ -545,4 +591,4 @@ if {$bare} {
 }
 
 # written before any extraction, which would drop the router's patches
-write_db $results/port_skew.odb
+write_db $results/$to.odb
