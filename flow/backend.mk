@@ -79,13 +79,15 @@ eco-fix: eco
 # (flow/port_skew.tcl)
 .PHONY: port-skew
 port-skew: eco
-	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl \
+	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl flow/scripts/reroute_drc.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
 	  $(RESULTS)/port_skew.odb,\
 	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  SKEW_ROUND=move $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
+	  ROUTED=port_skew_moved $(TIMED) $(OPENROAD) flow/scripts/reroute_drc.tcl && \
 	  EXTRACT_FROM=port_skew_moved $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  SKEW_ROUND=hold $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
+	  ROUTED=port_skew $(TIMED) $(OPENROAD) flow/scripts/reroute_drc.tcl && \
 	  EXTRACT_FROM=port_skew $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  SKEW_ROUND=report $(TIMED) $(OPENROAD) flow/port_skew.tcl)
 

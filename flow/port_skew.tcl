@@ -33,10 +33,10 @@
 #     the other gated subtrees below it came 10 to 15 ps later at FF, 70
 #     hold misses), port_skew_moved.odb to port_skew.odb;
 #   report: the figures of port_skew.odb on its own extraction.
-# Each route must end with no violation: the nets named in the router's
-# report lose their wires and are routed again, up to twice, before the
-# round stops with an error (a first run ended with 800 violations around
-# new hold buffers near the core's east edge).
+# Each route must end with no violation: flow/scripts/reroute_drc.tcl,
+# after each round, routes the nets named in the router's report again and
+# stops the stage if any violation is left (a first run ended with 800
+# violations around new hold buffers near the core's east edge).
 set results $::env(RESULTS)
 set round $::env(SKEW_ROUND)
 set from [dict get {move eco hold port_skew_moved report port_skew} $round]
@@ -540,42 +540,12 @@ puts "port skew stage: [llength $moves] clock gates moved, $serial clock buffers
 global_route -end_incremental -congestion_report_file $results/congestion_$to.rpt
 
 source $::env(FLOW_DIR)/scripts/route_retry.tcl
-# the nets that the router's report names, and the number of violations
-proc drc_nets {report} {
-  set names {}
-  set count 0
-  set f [open $report]
-  while {[gets $f line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} { incr count }
-    if {[regexp {srcs:(.*)} $line -> rest]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $rest] { dict set names $name 1 }
-    }
-  }
-  close $f
-  return [list $count [dict keys $names]]
-}
-for {set pass 1} {1} {incr pass} {
-  route_with_retry $results/${to}_drc.rpt "port skew route, $round round, pass $pass"
-  lassign [drc_nets $results/${to}_drc.rpt] count names
-  puts "port skew stage, $round round, route pass $pass: $count violations"
-  if {!$count} break
-  if {$pass == 3} {
-    error "port skew stage: $count routing violations left after $pass passes ($results/${to}_drc.rpt)"
-  }
-  global_route -start_incremental
-  set removed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  global_route -end_incremental
-  puts "port skew stage: wires of $removed nets named in the router's report removed"
-}
+# A route that leaves violations is written as it is, and
+# flow/scripts/reroute_drc.tcl routes the nets in the router's report again
+# in a session of its own (in this session a second route of those nets came
+# back to the same 800 violations, where a fresh session cleared them). 25
+# iterations: clean routes here ended within 8, stuck ones stayed stuck.
+route_with_retry $results/${to}_drc.rpt "port skew route, $round round" {-droute_end_iter 25}
 check_antennas -report_file $results/${to}_antennas.rpt
 global_connect
 

@@ -3,12 +3,13 @@
 # kept their wires) loses its net's wires, and the route starts again, up to
 # five times. The ECO (flow/eco.tcl) still carries its own copy of this loop,
 # since changing it there redoes every ECO round of a cached run.
-proc route_with_retry {drc_report label} {
+# OPTIONS go to detailed_route as they are.
+proc route_with_retry {drc_report label {options {}}} {
   set block [ord::get_db_block]
   set attempts 0
   while 1 {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$options} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
