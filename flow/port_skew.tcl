@@ -356,12 +356,16 @@ foreach move $moves {
   if {$way eq "up"} { set earlier [dict merge $earlier [below_gate $gate]] }
 }
 set swapped {}
-set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin]
-foreach path $paths {
+# endpoint names first: a path found before a swap refers to timing graph
+# edges that the swap replaces (reading one after a swap crashed the timer)
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin] {
   set end [get_property $path endpoint]
   set end_inst [[sta::sta_to_db_pin $end] getInst]
-  if {![dict exists $earlier [$end_inst getName]]} continue
-  set end_name [get_full_name $end]
+  if {[dict exists $earlier [$end_inst getName]]} { lappend ends [get_full_name $end] }
+}
+foreach end_name $ends {
+  set end [get_pins $end_name]
   for {set swap 0} {$swap < 6} {incr swap} {
     set setup [get_property $end slack_max]
     if {$setup >= $setup_margin} break
