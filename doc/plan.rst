@@ -752,7 +752,17 @@ On the routed extraction of the fourth attempt the mean register latency is
 291.7 ps at SS, and setup is met at sign-off (+25.1 ps at SS). Its port
 registers spread more than the 5% item allows: sign-off finds 281 of 1,682
 more than 62.5 ps from their mean arrival at SS (run record *Run of record,
-fourth attempt*), which no stage repairs yet.
+fourth attempt*). All of those sat below six clock gates that hung three
+levels deeper than their neighbours, below a delay buffer and split buffers
+of the ECO's clock split. The port skew stage after the ECO
+(flow/port_skew.tcl) now judges each clock gate with port registers below
+it at SS on the extraction: a gate whose registers lie beyond 40 ps of the
+mean moves up the tree (its clock pin joins the input net of the buffer that
+drives it) or down (a buffer ahead of its clock pin), and the hold misses
+that this makes get hold buffers in a second routed round. In the fifth
+attempt it moved seven gates up and buffered one, and left every port
+register within 52.9 ps of the mean on the flow's extraction (run record
+*Run of record, fifth attempt*).
 
 Model checking
 --------------

@@ -463,6 +463,33 @@ Runs
      - 
      - 0 (router)
      - 32,947 (69%)
+   * - run of record, fifth attempt: ECO second round (whole-block route) and touch round, on the fourth attempt's cache
+     - RTL de58c86, flow 82f8b31
+     - 88 hold buffers, 14 slew buffers, 3 setup calls, whole-block route; 26 threshold swaps; 17 slews over 320 ps left
+     - -1.5 on the extraction (-46.8 before the swaps)
+     - -6.4
+     - -2.6
+     - 
+     - 0 (router)
+     - 32,980 (69%)
+   * - run of record, fifth attempt: port skew stage, first run (one routed round)
+     - flow 3261951
+     - 8 clock gates moved, 27 hold and 6 slew buffers; route of the changed nets ended with 800 violations
+     - +6.0 on the extraction
+     - 0.0
+     - -15.0 (70 endpoints)
+     - 
+     - 800 (router)
+     - 
+   * - run of record, fifth attempt: port skew stage, fourth run (move and hold rounds), of record
+     - flow 8d6c459
+     - move round as above, its 343 reported nets routed again in a fresh session (0 violations); hold round 53 hold buffers; worst port register 52.9 ps from the mean at SS
+     - +6.0 on the extraction
+     - 0.0
+     - +8.2
+     - 
+     - 0 (router)
+     - 32,988 (69%, after fill's report)
    * - sizing-only setup repair, scratch, on the routed database of the timing round
      - 3a32a05, flow cc34e69
      - repair_timing with threshold swap, sizing and pin swap on the extraction, not routed

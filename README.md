@@ -10,8 +10,8 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
 ![Routed block, M2 to M7](doc/img/routed.png)
 
-The routed block of the run of record's fourth attempt (RTL de58c86, flow
-40f288a), drawn from its GDS by `make picture`: M7 straps and signal wires in
+The routed block of the run of record's fifth attempt (RTL de58c86, flow
+8d6c459), drawn from its GDS by `make picture`: M7 straps and signal wires in
 magenta, M6 in lilac, M5 in orange, M4 in green. The placed picture with flops
 coloured by unit is in `doc/img/placed.png`.
 
@@ -24,10 +24,41 @@ The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The fourth attempt at the run of record
-(runs/run_of_record_4.rst: `make gds THREADS=12 ECO_SLEW=skip` from a clean
-clone of 40f288a on the cached front end, then `make signoff THREADS=12
-ECO_SLEW=skip SIGNOFF_ARGS="--record -j 12"`) gave
+**Status: not signed off.** The fifth attempt at the run of record
+(runs/run_of_record_5.rst) took the fourth attempt's cached database through
+the ECO's second round, which the fourth had skipped, and a new port skew
+stage (`make port-skew`, 8d6c459), to GDS. On the flow's extraction its
+final database has setup +6.0 ps at SS, hold +8.2 ps at FF, no slew
+violation and every port register within 52.9 ps of the mean clock arrival
+(against 62.5). A full sign-off run could not end within the session, so
+only parts of sign-off were run on it, each with its own `--out`:
+`signoff run signoff/ems.toml --only timing` (`-j 14`) and `--only
+routing,antenna,drc,lvs` (`-j 8`).
+
+- Slack passes in every mode at every corner: setup +24.8 / +218.4 /
+  +309.3 ps at SS / TT / FF in func (+615.6 / +733.6 / +799.6 in shift),
+  hold +24.6 / +12.6 / +5.3 ps. Electrical passes (worst slew 304.9 ps at
+  SS against 320). Both checks failed only on their pending rows, which had
+  nothing left to cover; the rows are removed.
+- Parasitics and corners pass; routing, DRC and LVS pass; antenna is not
+  applicable (the kit has no antenna rules).
+- The clocks check had not ended when the session closed: its audit, which
+  lists the port registers, takes about 70 minutes here, and the run was
+  stopped before landing. Read from the timing group's own reports (each
+  register's clock arrival against the mean it reports, at each corner) with
+  the fourth attempt's sign-off list of port registers, the worst port
+  register lies 51.9 / 39.6 / 33.1 ps from the mean at SS / TT / FF
+  (`u_fill_path/beat_data[105]_reg`), against 62.5 ps, and the worst
+  register clock pin slew is 52.0 ps at TT against 60. That is a reading of
+  its reports, not its verdict; the `ems:clocks` row stays until a sign-off
+  run judges it.
+- The other checks (function, equivalence, structure, placement, grid,
+  power, IR and the rest) were not run on this database.
+
+The last full sign-off is the fourth attempt's (runs/run_of_record_4.rst:
+`make gds THREADS=12 ECO_SLEW=skip` from a clean clone of 40f288a on the
+cached front end, then `make signoff THREADS=12 ECO_SLEW=skip
+SIGNOFF_ARGS="--record -j 12"`):
 
     SIGNOFF FAIL ems (not signed off): 24 passed; failed: rtl, electrical;
     open: slack, clocks
@@ -45,11 +76,14 @@ ECO_SLEW=skip SIGNOFF_ARGS="--record -j 12"`) gave
   to -4.9 ps with setup at +4.0 ps, but left the same slews (17 pins in all)
   and slowed one clock net to 78.0 ps at SS; it was not signed off, and the
   stage is kept out of the chain to finish until it mends what it is for.
-- The clocks check fails on port skew: at SS a port register's `mclk`
-  arrival may differ from the mean by 62.5 ps, and 281 of 1,682 differ by up
-  to 84.9 ps (7 at TT, by up to 62.9 ps). No stage repairs port skew, and the
-  cause in the tree is not yet traced. The clock slew limit, which the first
-  attempt missed, is met.
+- The clocks check failed on port skew: at SS a port register's `mclk`
+  arrival may differ from the mean by 62.5 ps, and 281 of 1,682 differed by
+  up to 84.9 ps (7 at TT, by up to 62.9 ps). The cause, traced this time:
+  six gated subtrees of the fill path's and writeback path's data registers
+  hung three levels deeper than their neighbours, below a delay buffer and
+  split buffers of the ECO's clock split. The port skew stage moves such
+  gates up or down the tree. The clock slew limit, which the first attempt
+  missed, is met.
 - The RTL proof now finds the final netlist equal to the RTL; the rtl check
   failed only because its pending row had nothing left to cover, and the row
   is removed.
@@ -87,8 +121,8 @@ The release bars (`--release`) were not run, since items are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +25.1 ps in func at sign-off, met; on the flow's extraction -83.6 ps routed before the ECO, -59.8 ps after its timing round, +5.6 ps after 34 threshold swaps. First attempt -160.9 ps at sign-off | signoff slack and runs/run_of_record_4.rst, run of record, fourth attempt, flow 40f288a; runs/run_of_record_1.rst, first attempt, flow cc34e69 |
-| hold at FF | slack >= 0 | -16.9 ps at sign-off on `u_tracker/cached[39]_reg/SI` (15 endpoints), missed; -17.6 ps on the flow's extraction. First attempt -30.9 ps | run of record, fourth attempt, flow 40f288a; first attempt, flow cc34e69 |
+| mclk setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | +24.8 ps in func in sign-off's timing group on the fifth attempt (+6.0 ps on the flow's extraction), met. Fourth attempt: +25.1 ps in func at sign-off, met; on the flow's extraction -83.6 ps routed before the ECO, -59.8 ps after its timing round, +5.6 ps after 34 threshold swaps. First attempt -160.9 ps at sign-off | signoff slack and runs/run_of_record_4.rst, run of record, fourth attempt, flow 40f288a; runs/run_of_record_1.rst, first attempt, flow cc34e69; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
+| hold at FF | slack >= 0 | +5.3 ps in sign-off's timing group on the fifth attempt (+8.2 ps on the flow's extraction), met. Fourth attempt: -16.9 ps at sign-off on `u_tracker/cached[39]_reg/SI` (15 endpoints), missed; -17.6 ps on the flow's extraction. First attempt -30.9 ps | run of record, fourth attempt, flow 40f288a; first attempt, flow cc34e69; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
 | clock skew and insertion delay | recorded | mclk 291.7 ps setup skew, 454.3 ps mean latency (383.4 to 540.5) at SS, 179.6 ps and 282.8 ps (242.7 to 334.3) at FF; rclk 99.5 ps and 102.6 ps at SS, on the routed extraction | hand-off model sessions, run of record, fourth attempt, flow 40f288a |
 | cells | 100,000 planned (locked), 50,000 estimated | 128,464 after synthesis (sign-off's count) with the RTL restructured for setup, 147,419 placed instances | signoff size and placement, run of record, fourth attempt, flow 40f288a |
 | `TRACKER_ENTRIES` | 16 to 48 | 44, for a load round trip of 39.8 cycles | bench workload run with `make probe`, 878f6bb |
@@ -107,13 +141,13 @@ The release bars (`--release`) were not run, since items are open.
 | mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants, run of record, fourth attempt, flow 40f288a |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
-| routing | no violation | 0 after the ECO's whole-block route (router), 1.77 m of wire; signoff routing passes | run of record, fourth attempt, flow 40f288a |
-| DRC | no class beyond a stock block's | passes | signoff drc, run of record, fourth attempt, flow 40f288a |
-| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, run of record, fourth attempt, flow 40f288a |
-| setup, SS / TT / FF | slack >= 0 | worst +25.1 / +216.6 / +302.3 ps in func; +620.0 / +736.8 / +801.7 ps in shift, met | signoff slack, run of record, fourth attempt, flow 40f288a |
-| hold, func, SS / TT / FF | slack >= 0 | worst -0.02 / -11.0 / -16.9 ps on `u_tracker/cached[39]_reg/SI`, missed | same |
+| routing | no violation | fifth attempt: 0 after the port skew stage's routes (router), 1.77 m of wire, signoff routing passes. Fourth attempt: 0 after the ECO's whole-block route, signoff routing passes | run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
+| DRC | no class beyond a stock block's | passes on the fifth attempt's GDS (99 of 495 windows drawn) and on the fourth's | signoff drc, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
+| LVS | clean | passes on the fifth and fourth attempts (SRAMs as black boxes) | signoff lvs, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
+| setup, SS / TT / FF | slack >= 0 | fifth attempt, timing group: +24.8 / +218.4 / +309.3 ps in func, +615.6 / +733.6 / +799.6 ps in shift, met. Fourth attempt: worst +25.1 / +216.6 / +302.3 ps in func; +620.0 / +736.8 / +801.7 ps in shift, met | signoff slack, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
+| hold, func, SS / TT / FF | slack >= 0 | fifth attempt, timing group: +24.6 / +12.6 / +5.3 ps, met (the same in shift). Fourth attempt: worst -0.02 / -11.0 / -16.9 ps on `u_tracker/cached[39]_reg/SI`, missed | same; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
 | hold, shift, SS / TT / FF | slack >= 0 | the same path and figures as in func, missed | same |
-| slew | at most 320 ps | 8 pins over at SS (350.7 ps), 4 at FF (324.3 ps), missed; the clock slew limit is met; mclk port register arrival 84.9 ps from the mean at SS against 62.5 ps, missed | signoff electrical and clocks, run of record, fourth attempt, flow 40f288a |
+| slew | at most 320 ps | fifth attempt, timing group: worst 304.9 ps at SS, met; worst port register 51.9 ps from the mean at SS read from its reports (the clocks check itself did not end in the session). Fourth attempt: 8 pins over at SS (350.7 ps), 4 at FF (324.3 ps), missed; the clock slew limit is met; mclk port register arrival 84.9 ps from the mean at SS against 62.5 ps, missed | signoff electrical and clocks, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
 | GDS | nothing above M7 | nothing on M8, M9, V7, V8 or V9 | `make gds-check`, run of record, fourth attempt, flow 40f288a |
 
 The run records are in `runs/`.
@@ -144,7 +178,8 @@ model checks need rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command: `make sim` (every bench run with the RTL assertions bound), a Yosys proof of the synthesis recipe on the response queue's write-phase logic (and of its failure without `-nofsm`), `signoff run signoff/ems.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement |
-| `make gds` | everything after repair: clock trees, routing, ECO, fill, GDS; `ECO_SLEW=skip` leaves out the ECO's second round (the run of record's fourth attempt) |
+| `make gds` | everything after repair: clock trees, routing, ECO, port skew stage, fill, GDS; `ECO_SLEW=skip` leaves out the ECO's second round (the run of record's fourth attempt) |
+| `make port-skew` | the stage after the ECO that finish reads: clock gates whose port registers sit beyond 40 ps of the mean register clock arrival at SS move up or down the tree, slews over the limit get a buffer each, hold misses hold buffers, and only the changed nets are routed again, in two rounds (the second on the first one's extraction), into `port_skew.odb` |
 | `make eco-fix` | a trial stage after the ECO: the last hold, slew and clock pin misses repaired on the routed database and only the changed nets routed again, into `eco_fix.odb`, which finish does not read |
 | `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin |
 | `make picture` | the routed block's picture in `doc/img/routed.png` |
@@ -165,6 +200,28 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
+- The port skew stage judges port registers on the flow's extraction at SS
+  only, with its own list of port registers (1,674 where sign-off counted
+  1,682 on the fourth attempt) and its own mean (488.1 ps against
+  sign-off's 483.2 on the same database); the 40 ps target leaves room for
+  that, for TT and FF and for the new wires, but only sign-off shows whether
+  it was enough.
+- Moving clock gates onto a buffer's input net loads that net: in the fifth
+  attempt the six gates moved onto `delaynet_72_mclk` made the gated
+  subtree left below it about 15 ps later at FF, and 66 to 87 hold misses
+  were mended with hold buffers rather than in the tree.
+- The port skew stage's first detailed route comes back to the same 800
+  violations (shorts and end-of-line keep-outs around new hold buffers near
+  the core's east edge) however long it runs, and a second route in the same
+  session does too; only a fresh session (flow/scripts/reroute_drc.tcl)
+  clears them. Why is not traced. The stage's hold round reported 0 of 106
+  changed nets with wires to remove, where hold buffers split existing nets;
+  its route still ended with 0 violations, and why no wire was found there is
+  not traced either.
+- The slew buffers of the port skew stage go where a fixed rule puts them
+  (beside a driver whose own pin is within 20 ps of the limit, else midway),
+  since `repair_design` sees none of these slews on its estimate and, in a
+  dry run without the estimate, fixed none of them.
 - The cell count (128,811 at 44 tracker entries) is 2.5 times the
   requirements' estimate and above the planned 100,000; the 44 entries that
   the load round trip needs, the 48-entry response queue and the chain
@@ -232,8 +289,9 @@ model checks need rumur (Debian package `rumur`).
   route stage, useful skew off port registers, the placement estimate under
   the ECO's extraction) but skipped the ECO's second round for time. The
   eco_fix trial stage (`make eco-fix`) has run once, outside a run of
-  record, and missed its slews (runs/run_of_record_4.rst). Port skew at sign-off has no
-  repair in any stage.
+  record, and missed its slews (runs/run_of_record_4.rst). The fifth attempt
+  ran the second round and the new port skew stage, but only sign-off's
+  timing group has judged it.
 - The stranded-cell step moves a cell to the median of its neighbours, which
   may land on a macro; legalization in the repair stage then moves it to the
   nearest free row. Cells on nets of more than 24 pins are judged only by
