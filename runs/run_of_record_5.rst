@@ -6,8 +6,10 @@ the fourth attempt's cache (runs/run_of_record_4.rst): RTL de58c86, every
 stage up to the ECO's timing round reused by the hash of its inputs. Here
 ran the ECO's second round (``ECO_SLEW=if-missed``, the default, which the
 fourth attempt had skipped), its touch round, and the new port skew stage
-(flow/port_skew.tcl, commits 3261951 and 0b2969e, pulled into the clone
-before the stage). ``THREADS=8`` for the touch round, 12 for the others.
+(flow/port_skew.tcl; its run of record is that of 8d6c459, after three
+runs of earlier versions described below, each pulled into the clone before
+its run). ``make eco-slew THREADS=12``, ``make eco THREADS=8``, ``make
+port-skew THREADS=12``, then ``make gds THREADS=12``.
 
 Setup is at SS in func, hold at FF, on the flow's own figures unless the
 line says sign-off.
