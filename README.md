@@ -55,6 +55,11 @@ routing,antenna,drc,lvs` (`-j 8`).
 - The other checks (function, equivalence, structure, placement, grid,
   power, IR and the rest) were not run on this database.
 
+At this commit `make gds THREADS=12` in the run's clone finds every stage's
+inputs unchanged, so `make signoff THREADS=12 SIGNOFF_ARGS="--record -j
+14"` on that cache would sign off the fifth attempt's database as it stands.
+Its hand-off views were not written.
+
 The last full sign-off is the fourth attempt's (runs/run_of_record_4.rst:
 `make gds THREADS=12 ECO_SLEW=skip` from a clean clone of 40f288a on the
 cached front end, then `make signoff THREADS=12 ECO_SLEW=skip
