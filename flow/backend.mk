@@ -76,12 +76,14 @@ eco-fix: eco
 # register clock arrival move up or down the tree on the routed database,
 # slews and hold misses are repaired, and only the changed nets are routed
 # again; a second round repairs what the first one's wires leave
-# (flow/port_skew.tcl)
+# (flow/port_skew.tcl). The router's reports of an earlier run go first, so
+# that flow/scripts/reroute_drc.tcl never reads one of them.
 .PHONY: port-skew
 port-skew: eco
 	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl flow/scripts/reroute_drc.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
 	  $(RESULTS)/port_skew.odb,\
+	  rm -f $(RESULTS)/port_skew_moved_drc.rpt $(RESULTS)/port_skew_drc.rpt && \
 	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
 	  SKEW_ROUND=move $(TIMED) $(OPENROAD) flow/port_skew.tcl && \
 	  ROUTED=port_skew_moved $(TIMED) $(OPENROAD) flow/scripts/reroute_drc.tcl && \
