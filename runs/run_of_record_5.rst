@@ -195,3 +195,13 @@ stage added no register), the worst port register is
 worst register clock pin slew is 52.0 ps at TT (57.6 at SS). These are
 readings of its reports for tracing, not sign-off's verdict: the
 ``ems:clocks`` row stays until a run judges it.
+
+Hand-off
+--------
+
+``make handoff THREADS=4 HANDOFF_RUN="run of record, fifth attempt, flow
+8d6c459"`` wrote the 16 views and the manifest from the final database (its
+GDS copy passed the layer check: nothing on M8, M9, V7, V8, V9), and ``make
+handoff-readback`` passed 22 of 22 checks at SS (the top's nominal figures
+within 2.9 ps of the block's, on the ``mrsp`` outputs' max) and 22 of 22 at
+FF (``READBACK_CORNER=fast``, within 3.7 ps, on the ``scmd`` outputs' min).

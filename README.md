@@ -58,7 +58,9 @@ routing,antenna,drc,lvs` (`-j 8`).
 At this commit `make gds THREADS=12` in the run's clone finds every stage's
 inputs unchanged, so `make signoff THREADS=12 SIGNOFF_ARGS="--record -j
 14"` on that cache would sign off the fifth attempt's database as it stands.
-Its hand-off views were not written.
+`make handoff THREADS=4` wrote its 16 views and manifest, and `make
+handoff-readback` passed 22 of 22 checks at SS and at FF, the top's figures
+within 3.7 ps of the block's own (nominal).
 
 The last full sign-off is the fourth attempt's (runs/run_of_record_4.rst:
 `make gds THREADS=12 ECO_SLEW=skip` from a clean clone of 40f288a on the
