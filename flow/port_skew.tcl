@@ -5,13 +5,9 @@
 # and are routed again among the kept wires of all others.
 #
 # Sign-off holds every register on a port path within 5% of the period of
-# mclk (62.5 ps) of the mean register clock arrival, at every corner
-# ('signoff help timing', clocks). The fourth attempt at the run of record
-# missed that at SS by 22.4 ps: six gated subtrees of u_fill_path/beat_data
-# and swb_data hung below a delay buffer and a split buffer of the ECO's
-# clock split, 18 levels from the clock port against 15 for their
-# neighbours, and arrived 65 to 85 ps after the mean; the gated subtree of
-# scmd_addr and scmd_write_reg, near the root, arrived up to 63.1 ps before it.
+# mclk (62.5 ps) of the mean register clock arrival, at every corner. Gated
+# subtrees hung below the ECO's split buffers sit more levels from the clock
+# port than their neighbours and can miss that.
 #
 # Each clock gate with port registers below it is judged at SS on the
 # extraction. If a register lies more than TARGET from the mean, the gate
@@ -28,15 +24,14 @@
 #     the changed nets, eco.odb to port_skew_moved.odb (eco.odb written
 #     unchanged when no gate is moved);
 #   hold: on the moved database's own extraction, the slews and hold misses
-#     that the new clock wires leave (a first run on the fourth attempt's
-#     cached ECO: the gates moved onto one delay buffer's net slowed it, and
-#     the other gated subtrees below it came 10 to 15 ps later at FF, 70
-#     hold misses), port_skew_moved.odb to port_skew.odb;
+#     that the new clock wires leave (gates moved onto a buffer's net load it
+#     and make the other subtrees below it later), port_skew_moved.odb to
+#     port_skew.odb;
 #   report: the figures of port_skew.odb on its own extraction.
 # Each route must end with no violation: flow/scripts/reroute_drc.tcl,
 # after each round, routes the nets named in the router's report again and
-# stops the stage if any violation is left (a first run ended with 800
-# violations around new hold buffers near the core's east edge).
+# stops the stage if any violation is left, since a route in the same
+# session can stop with violations around new hold buffers.
 set results $::env(RESULTS)
 set round $::env(SKEW_ROUND)
 set from [dict get {move eco hold port_skew_moved report port_skew} $round]
