@@ -119,7 +119,7 @@ Instantiation
 -------------
 
 The block is instantiated as module ``ems`` with no parameter. It is hardened
-with ``TRACKER_ENTRIES`` at 32, and no port width depends on it. The supplies
+with ``TRACKER_ENTRIES`` at 44, and no port width depends on it. The supplies
 ``VDD`` and ``VSS`` are pins of the abstract only. Every functional input must
 be driven, and ``scan_en`` and ``scan_mode`` must be held low in functional
 operation.

@@ -382,7 +382,9 @@ as poisoned. The read's beat can still be out at the acknowledge.
 The chain head of a word with waiters is lost when its line is poisoned (the
 line was written back and read again with an uncorrectable error). The loads
 waiting on that word then get no response, also after a ``SCRUB`` of the line,
-and their records stay taken until ``mrst_n``. The head may sit in the bad
+and their records stay taken until ``mrst_n``, unless the error was transient
+and the line reads clean after it has left the tag cache, with no ``SCRUB`` in
+between, which brings the chain head back. The head may sit in the bad
 codeword, so the words of a poisoned line are not used, and the block keeps no
 other copy of a chain head.
 
@@ -466,10 +468,11 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block accepts one operation per cycle and moves one line per cycle over the
-read and write beat ports together. With the scheduler returning reads 24
-cycles after the command and the response port free, it sustains at least 990
-operations per 1,000 cycles on resident lines, on one word, and on distinct
-lines whose tags are cached, and at least 990 lines per 1,000 cycles for
+read and write beat ports together. With ``TRACKER_ENTRIES`` at 44, as
+delivered, the scheduler returning reads 24 cycles after the command and the
+response port free, it sustains at least 990 operations per 1,000 cycles on
+resident lines, on one word, and on distinct lines whose tags are cached, and
+at least 990 lines per 1,000 cycles for
 stores on distinct cached lines. An operation that hits the tag cache and is
 refused (retry or trap) leaves the response port at most 8 cycles after the
 cycle in which it was accepted.
@@ -564,7 +567,11 @@ computed from the received protected bits. A zero syndrome is clean. A
 syndrome equal to one column is a single-bit error in that bit, which is
 corrected and counted. Any other syndrome is an uncorrectable error: the line
 is poisoned, counted, and every operation on it is answered with poison until
-software clears it through ``SCRUB``. A poisoned line is never written back.
+software clears it through ``SCRUB``, or until the line leaves the tag cache,
+after which its next read is checked again. A line whose tag-cache set has all
+four ways held by other lines in the block is not placed in the tag cache, so
+its poison ends once the operations waiting for its read are answered. A
+poisoned line is never written back.
 
 ``SCRUB`` reads the line from the channel only to find waiting loads, with the
 read issued ahead of its acknowledge (see Waiting and waking), and an error in

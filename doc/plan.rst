@@ -321,10 +321,11 @@ Each codeword protects 256 data bits, 16 tag bits and 38 reserved bits with the
 syndrome in its first stage, and corrects and classifies in its second. A
 single-bit error is corrected and counted. A double-bit error poisons the line:
 its line-tag entry is written valid with poison set, every later operation on
-it is answered with poison from T3, and every operation already parked for it,
-data actions and re-decisions alike, is drained from the retry queue and
-answered with poison. Only then are the tracker entry and slot freed. The line
-is never written back. A write to ``SCRUB`` makes the line eight zero words
+it is answered with poison from T3 while that entry stays in the tag cache, and
+every operation already parked for it, data actions and re-decisions alike, is
+drained from the retry queue and answered with poison. Only then are the
+tracker entry and slot freed. The line is never written back. A write to
+``SCRUB`` makes the line eight zero words
 with zero tags through the chain walker's scrub operation, clears the poison,
 and marks the line dirty. The scrub itself never issues a read, so an error
 that stays in memory cannot poison the line again. A scrub that misses the

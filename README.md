@@ -309,13 +309,13 @@ model checks need rumur (Debian package `rumur`).
   query on its database found none of its 771 moved registers on a timed
   port path in func.
 - Loads waiting on a word whose line is written back and read again with an
-  uncorrectable error get no response, and their records stay taken until
-  `mrst_n`, as the interface states. The chain head may sit in the bad
-  codeword and the block keeps no other copy of it, so answering them would
-  take on-chip state such as the line address of every taken record. The case
-  runs as `+test=poisoned_waiters`, a listed miss in `signoff/pending`
-  (`make sim-pending`): none of its four loads is answered and `POOL_FREE`
-  reads 12 instead of 16.
+  uncorrectable error that stays in memory get no response, and their records
+  stay taken until `mrst_n`, as the interface states. The chain head may sit
+  in the bad codeword and the block keeps no other copy of it, so answering
+  them would take on-chip state such as the line address of every taken
+  record. The case runs as `+test=poisoned_waiters`, a listed miss in
+  `signoff/pending` (`make sim-pending`): none of its four loads is answered
+  and `POOL_FREE` reads 12 instead of 16.
 - The scrub's cancel sequence relies on `walker_busy` also counting the wake
   queue to keep fresh mesh operations from appending a waiter to a word that
   is already cancelled. An RTL assertion (`tb/ems_scrub_assert.sv`) checks
