@@ -88,7 +88,8 @@ Mesh request port
 
 Valid/ready on ``mclk``. A transfer happens at a rising edge where
 ``mreq_valid`` and ``mreq_ready`` are both high. ``mreq_data`` must be stable
-while ``mreq_valid`` is high and not yet accepted.
+while ``mreq_valid`` is high and not yet accepted, and ``mreq_valid`` must stay
+high until the transfer.
 
 .. list-table:: Request packet (``mreq_data``)
    :header-rows: 1
@@ -187,9 +188,9 @@ line is poisoned before they are woken (see Waiting and waking).
      - pool full
      - a waiting load found no free record in the waiter pool
 
-The data field is the word's value before the operation for load, load-when-full,
-fetch-add and privileged read, the tag in bits 3:0 for tag read, and zero for
-every other response.
+For a response with status ok, the data field is the word's value before the
+operation for load, load-when-full, fetch-add and privileged read, and the tag
+in bits 3:0 for tag read. It is zero for every other response.
 
 Operations
 ----------
@@ -363,7 +364,9 @@ it answers ok, writes its data, sets F, clears W and wakes no thread. A waiting
 load appended to such a word starts a chain that holds only the new waiters.
 The block cannot tell a stale head from one that names a record taken since
 ``mrst_n`` for another word, so after ``mrst_n`` software must fill every word
-that may still carry a waiters bit before it sets ``POOL_SIZE`` above zero.
+that may still carry a waiters bit before it sets ``POOL_SIZE`` above zero, or,
+where such a word has its trap or forward bit set and so can be neither filled
+nor written, ``SCRUB`` its line.
 
 A waiter record in a line with an uncorrectable error is lost. The walk of its
 chain ends at that record, and the loads waiting in it and in the records
@@ -377,7 +380,8 @@ retry, unless an operation that came between filled the word. These answers
 usually follow the acknowledge, since the scrub goes ahead of the reissued
 loads. To find the loads the block issues a read of the line ahead of the
 acknowledge, as for any operation on it, unless it holds the line or holds it
-as poisoned. The read's beat can still be out at the acknowledge.
+as poisoned. The read may still wait at the command port, and its beat be
+out, at the acknowledge.
 
 The chain head of a word with waiters is lost when its line is poisoned (the
 line was written back and read again with an uncorrectable error). The loads
@@ -427,8 +431,9 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
        acknowledge while the line's poisoned beat is still out; none for
        those accepted before
    * - ``SCRUB`` and operations on its line accepted before its acknowledge
-     - take effect before or after the scrub, and on a poisoned line they may
-       be answered with poison
+     - take effect before the scrub's cancel of their word, between that
+       cancel and the scrub's clearing of the line, or after the clearing, and
+       on a poisoned line they may be answered with poison
      - ``recovery`` for the poison answers (``SCRUB`` during the drain of 24
        parked loads). No run sends data operations on the line while a
        ``SCRUB`` is in flight.
@@ -470,9 +475,11 @@ Throughput and latency
 The block accepts one operation per cycle and moves one line per cycle over the
 read and write beat ports together. With ``TRACKER_ENTRIES`` at 44, as
 delivered, the scheduler returning reads 24 cycles after the command and the
-response port free, it sustains at least 990 operations per 1,000 cycles on
-resident lines, on one word, and on distinct lines whose tags are cached, and
-at least 990 lines per 1,000 cycles for
+response port free, it sustains at least 990 operations per 1,000 cycles, as
+a mean over at least 10,000 cycles of steady traffic, on resident lines (up to
+``TRACKER_ENTRIES`` - 7 lines, at most four of them in one tag-cache set, line
+address bits 7:0), on one word, and on distinct lines whose tags are cached,
+and at least 990 lines per 1,000 cycles for
 stores on distinct cached lines. An operation that hits the tag cache and is
 refused (retry or trap) leaves the response port at most 8 cycles after the
 cycle in which it was accepted.
@@ -518,7 +525,8 @@ round-robin order of ``scmd_id``, starting after the last command issued, so
 no command waits behind more than one command of each other entry (``review``
 run). A write command also waits, outside this order, while more than 40
 accepted write commands have beats that the block has not yet read out of its
-line buffer, for example while ``swb_ready`` is held low.
+line buffer, for example while ``swb_ready`` is held low, so up to 48 accepted
+write commands can wait for their beats at the port.
 
 A write beat carries the line, data and tags, as it stood between two
 operations in the order in which they took effect on that line. A line is
@@ -575,8 +583,9 @@ poisoned line is never written back.
 
 ``SCRUB`` reads the line from the channel only to find waiting loads, with the
 read issued ahead of its acknowledge (see Waiting and waking), and an error in
-that read is counted as in any other. An uncorrectable error that stays in memory is not met again
-after the acknowledge: from then on the line reads as eight zero words with
+that read is counted as in any other, possibly after the acknowledge. Beyond
+that count, an uncorrectable error that stays in memory is not met again after
+the acknowledge: from then on the line reads as eight zero words with
 zero tags, no poison answer and no count in ``ECC_UNCORRECTED`` follows from
 it, and the line's next write command, which always comes since the scrubbed
 line is dirty, overwrites the bad codewords.
@@ -593,7 +602,10 @@ access and raises ``reg_ack``, with ``reg_rdata`` valid for a read while
 takes about 8 ``rclk`` cycles.
 
 ``reg_addr`` is a byte address. Registers are 32 bits wide, on 4-byte steps.
-Reads of other addresses return zero and writes to them are ignored.
+Reads of other addresses return zero and writes to them are ignored. Unused
+bits of a register read as zero and are ignored on writes. A read returns the
+register's value in one ``mclk`` cycle between the request and the
+acknowledge.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -644,10 +656,10 @@ Reads of other addresses return zero and writes to them are ignored.
      - ``SCRUB``
      - write
      - 
-     - a write of a line address (bits 30:0) clears that line's poison: the
-       line becomes eight zero words with zero tags, and is written to memory.
-       Loads waiting on its words are answered with retry, usually after the
-       acknowledge. Reads return zero.
+     - a write of a line address in bits 30:0 (bit 31 is ignored) clears that
+       line's poison: the line becomes eight zero words with zero tags, and is
+       written to memory. Loads waiting on its words are answered with retry,
+       usually after the acknowledge. Reads return zero.
    * - 0x020
      - ``ECC_CORRECTED``
      - read, write clears
@@ -679,7 +691,8 @@ Reads of other addresses return zero and writes to them are ignored.
 word has waiters and no operation is in flight. ``SCRUB`` of a line that is
 not poisoned also zeroes it. A write to ``SCRUB`` is acknowledged once the block
 has taken the scrub, which takes longer than other accesses while every tracker
-entry is in use. The ``mclk`` domain's registers are reset by ``mrst_n``.
+entry is in use. Every register is held in the ``mclk`` domain, so ``mrst_n``
+resets them all and ``rrst_n`` none.
 
 Resets and transfers in flight
 ------------------------------
@@ -692,18 +705,20 @@ Resets and transfers in flight
    * - ``mrst_n`` alone
      - Every operation accepted before the reset took hold is lost without a
        response, every line held in the block is lost, and ``mrsp_valid``,
-       ``scmd_valid`` and ``swb_valid`` fall. The configuration registers
-       return to their reset values. ``reg_ack`` is not raised while the
-       ``mclk`` domain is in reset. A register transfer caught by the reset is
-       carried out after it ends, on the reset register values, unless its
-       acknowledge had already reached the ``rclk`` side.
+       ``scmd_valid`` and ``swb_valid`` fall. Every register returns to its
+       reset value. ``reg_ack`` is not raised while the ``mclk`` domain is in
+       reset. A register transfer caught by the reset is carried out after it
+       ends, on the reset register values, unless its acknowledge had already
+       reached the ``rclk`` side.
    * - ``rrst_n`` alone
      - ``reg_ack`` falls and the registered request is cleared, so the
        ``mclk`` side ends its half of the handshake. A write in flight may or
        may not have taken effect; a read in flight returns nothing. Mesh and
        scheduler traffic goes on undisturbed.
    * - both
-     - as for ``mrst_n``, and the register port starts idle.
+     - as for ``mrst_n``, except that a register transfer caught by both
+       resets takes no effect and gets no ``reg_ack``. The register port
+       starts idle.
 
 Scan and test
 -------------

@@ -373,8 +373,9 @@ the walker counts as busy while its wake queue holds the cancels' wakes. If
 another walker operation comes between them (while the event queue is nearly
 full) or the scrub is refused, the walker starts again from the first cancel.
 So a scrub of a line that the block does not hold issues one read of it
-before the acknowledge (its beat may still be out then), and a bad line is met
-and counted once more. The cancels of a
+before the acknowledge (its command may still wait at the port and its beat be
+out then), and a bad line is met and counted once more, possibly after the
+acknowledge. The cancels of a
 poisoned line do nothing, and its waiting loads stay lost.
 
 Chain walker
