@@ -321,10 +321,11 @@ Each codeword protects 256 data bits, 16 tag bits and 38 reserved bits with the
 syndrome in its first stage, and corrects and classifies in its second. A
 single-bit error is corrected and counted. A double-bit error poisons the line:
 its line-tag entry is written valid with poison set, every later operation on
-it is answered with poison from T3, and every operation already parked for it,
-data actions and re-decisions alike, is drained from the retry queue and
-answered with poison. Only then are the tracker entry and slot freed. The line
-is never written back. A write to ``SCRUB`` makes the line eight zero words
+it is answered with poison from T3 while that entry stays in the tag cache, and
+every operation already parked for it, data actions and re-decisions alike, is
+drained from the retry queue and answered with poison. Only then are the
+tracker entry and slot freed. The line is never written back. A write to
+``SCRUB`` makes the line eight zero words
 with zero tags through the chain walker's scrub operation, clears the poison,
 and marks the line dirty. The scrub itself never issues a read, so an error
 that stays in memory cannot poison the line again. A scrub that misses the
@@ -372,8 +373,9 @@ the walker counts as busy while its wake queue holds the cancels' wakes. If
 another walker operation comes between them (while the event queue is nearly
 full) or the scrub is refused, the walker starts again from the first cancel.
 So a scrub of a line that the block does not hold issues one read of it
-before the acknowledge (its beat may still be out then), and a bad line is met
-and counted once more. The cancels of a
+before the acknowledge (its command may still wait at the port and its beat be
+out then), and a bad line is met and counted once more, possibly after the
+acknowledge. The cancels of a
 poisoned line do nothing, and its waiting loads stay lost.
 
 Chain walker
