@@ -136,7 +136,8 @@ queue, and is released to the data pipe in per-line order once the line is
 resident, without passing the tag pipe again. The retry queue keeps one linked
 list per tracker entry and releases one item per cycle, from any list. Items
 drained for poison go first, then re-decisions, then data actions, each class
-round robin over the lists. A list's head pointer moves in the cycle after its
+round robin over the lists. A list whose head may bring a chain walker event
+sits out while the walker's hold flag is set (Chain walker). A list's head pointer moves in the cycle after its
 item is released, so one line gives at most one item every second cycle. This
 keeps the release pick, the head select and the next-pointer lookup out of one
 cycle.
@@ -393,10 +394,32 @@ operations.
 Forwards, appends and wakes wait in an event queue of 16. A wake moves to a
 wake queue of 16 when it reaches the head, so forwards and appends never wait
 behind a chain walk, and every append ahead of a wake has issued its record
-write by then. The walker walks one chain at a time. While its queues could
-not take every event that the operations already in flight may still bring
-(12 of them), it holds mesh operations out of T0. A woken load also waits for a
+write by then. The walker walks one chain at a time. A woken load waits for a
 response credit.
+
+Two registered flags bound the events. The hold flag is set while the event
+queue holds more than two events, or the two queues together more than two,
+counting an event pushed in the same cycle. While it is set, mesh operations do
+not issue at T0 and the retry queue releases no item that may bring an event.
+An item is marked so when it parks: a data action whose result goes to the
+walker, or a re-decision of a cancel or of a mesh or reissued load, store,
+load-when-full, store-when-empty or fetch-add. Waiter record reads and writes
+are never held. The busy flag, set on the event queue alone, holds woken loads
+and a scrub's cancels.
+
+After a flag rises, at most 11 operations already past these points can still
+bring an event, one each: those in the walker's and the retry queue's output
+registers, in T1 to T3, in the four places of the dispatch queue, and in D1 and
+D2. With the event pushed in the cycle that sets the flag, the event queue then
+holds at most 2 + 1 + 11 = 14 events of 16. A forward that the walker reissues
+during a hold has left the event queue, so the forwarded operation, which
+brings at most one event, is not held when it parks during that hold. The entry
+that it claims is freed again once it has been performed, for the next forward
+to a line that the tracker does not hold. A fill's tag-cache allocation does
+not wait for a held re-decision of its line, so that idle entries can be
+evicted for the walker's claims. The walker asserts the bound in every bench
+run, and the retry queue that it releases no marked item while the hold flag is
+set.
 
 A head or link that names a record not taken since ``mrst_n`` ends the walk
 without a read. The walker looks the record up in the pool's allocation map,

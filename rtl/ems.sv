@@ -74,6 +74,7 @@ module ems
   logic [5:0] entries_in_use;
   logic [TRACKER_ENTRIES-1:0] entry_parked;
   logic [TRACKER_ENTRIES-1:0] entry_resident;
+  logic event_hold;
   logic [ENTRY_W-1:0] fill_done_entry;
   logic fill_done_poison;
   logic fill_done_scrub;
@@ -428,6 +429,7 @@ module ems
     .alloc_wait               (alloc_wait),
     .alloc_done               (alloc_done),
     .alloc_done_entry         (alloc_done_entry),
+    .event_hold               (event_hold),
     .t3_dispatch_valid        (t3_dispatch_valid),
     .t3_dispatch              (t3_dispatch),
     .release_valid            (release_valid),
@@ -486,6 +488,7 @@ module ems
     .park_entry               (park_entry),
     .park_redecide            (park_redecide),
     .retry_room_ok            (retry_room_ok),
+    .event_hold               (event_hold),
     .redecide_allowed         (redecide_allowed),
     .release_allowed          (release_allowed),
     .scrub_allowed            (scrub_allowed),
@@ -634,6 +637,7 @@ module ems
     .walker_op_ready          (walker_op_ready),
     .walker_credit_ok         (walker_credit_ok),
     .walker_credit_take       (walker_credit_take),
+    .event_hold               (event_hold),
     .walker_busy              (walker_busy)
   );
 

@@ -32,6 +32,7 @@ module ems_chain_walker
   input  logic          walker_credit_ok,
   output logic          walker_credit_take,
 
+  output logic          event_hold,
   output logic          walker_busy
 );
 
@@ -39,9 +40,12 @@ module ems_chain_walker
   localparam int WAKE_COUNT_W = $clog2(WAKE_DEPTH + 1);
   localparam int SUM_W = $clog2(EVENT_DEPTH + WAKE_DEPTH + 1);
 
-  // Every operation between the busy check and the event output, plus the
-  // one in the output register here, can still bring one event after
-  // walker_busy rises. The limits leave room for all of them.
+  // Once a hold flag rises, each operation already past its hold point
+  // brings at most one event: the walker's and the retry queue's output
+  // registers, T1 to T3, the dispatch queue, D1 and D2 (11), and the event
+  // pushed in the cycle that raises the flag (IN_FLIGHT = 12). A forward
+  // popped meanwhile frees the place that its reissue may take again. The
+  // limits leave two places spare.
   localparam int EVENT_LIMIT = EVENT_DEPTH - IN_FLIGHT - 2;
   localparam int WAKE_LIMIT = WAKE_DEPTH - IN_FLIGHT - 2;
 
@@ -222,16 +226,21 @@ module ems_chain_walker
 
   // busy flags
   // Pops are left out of the bounds, so walker_op_ready does not reach the
-  // flags. The flags are then at worst set one cycle early.
+  // flags. The flags are then at worst set one cycle early. event_hold holds
+  // the retry queue's marked items and walker_busy mesh operations, both on
+  // the two bounds, and event_busy woken loads and cancels.
   assign event_bound = event_count + EVENT_COUNT_W'(event_push);
   assign queued_bound = SUM_W'(event_count) + SUM_W'(wake_count) + SUM_W'(event_push);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_busy <= 1'b0;
+      event_hold <= 1'b0;
       walker_busy <= 1'b0;
     end else begin
       event_busy <= event_bound > EVENT_COUNT_W'(EVENT_LIMIT);
+      event_hold <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
+                  | (queued_bound > SUM_W'(WAKE_LIMIT));
       walker_busy <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
                    | (queued_bound > SUM_W'(WAKE_LIMIT));
     end
@@ -434,6 +443,7 @@ module ems_chain_walker
       record_expected : assert (~(record_valid | record_lost) | (chain_state == CHAIN_WAIT));
       scrub_answered : assert (~(scrub_taken | scrub_refused) | (scrub_valid & scrub_sent));
       hops_in_range : assert (~event_push | (walker_event.dest != DEST_FORWARD) | (walker_event.op.hops != 4'hf));
+      event_bounded : assert (event_count <= EVENT_COUNT_W'(EVENT_LIMIT + IN_FLIGHT));
     end
   end
 

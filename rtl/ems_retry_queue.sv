@@ -13,6 +13,7 @@ module ems_retry_queue
   input  logic [ENTRY_W-1:0]         park_entry,
   input  logic                       park_redecide,
   output logic                       retry_room_ok,
+  input  logic                       event_hold,
 
   // line state from the tracker
   input  logic [TRACKER_ENTRIES-1:0] redecide_allowed,
@@ -61,9 +62,13 @@ module ems_retry_queue
   logic [QSLOT_W-1:0] head [TRACKER_ENTRIES];
   logic [QSLOT_W-1:0] tail [TRACKER_ENTRIES];
   logic [1:0]         head_kind [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] head_event;
+  logic [TRACKER_ENTRIES-1:0] head_exempt;
   logic [TRACKER_ENTRIES-1:0] nonempty;
   logic [QSLOT_W-1:0] next_slot [SLOTS];
   logic [1:0]         next_kind [SLOTS];
+  logic [SLOTS-1:0]   next_event;
+  logic [SLOTS-1:0]   next_exempt;
   logic [SLOTS-1:0]   free_map;
   logic [7:0]         free_count;
 
@@ -82,6 +87,27 @@ module ems_retry_queue
 
   assign park_value = (park_redecide | (park_action.kind == ACT_READ)) ? park_action.op.data : park_action.operand;
   assign park_kind = {park_redecide, park_action.op.source == SRC_SCRUB};
+
+  // An item that may bring a chain walker event waits while event_hold is
+  // set: a data action for the walker, or a re-decision of an operation that
+  // may forward, wait or wake. Waiter record reads and writes never wait, so
+  // a chain walk always gets its records. A forwarded operation that parks
+  // while event_hold is set does not wait until it falls, because the walker
+  // took its forward out of the event queue meanwhile, or it was already on
+  // its way when the hold rose. The walker's entry for its line can then be
+  // freed again for the next forward.
+  logic park_event;
+  logic park_exempt;
+  logic park_plain_opcode;
+
+  assign park_plain_opcode = ~park_action.op.opcode[3] &
+                             ~(park_action.op.opcode[2] & (park_action.op.opcode[1] | park_action.op.opcode[0]));
+  assign park_event = park_redecide ? (((park_action.op.source == SRC_MESH) | (park_action.op.source == SRC_REISSUE)) &
+                                       park_plain_opcode) |
+                                      (park_action.op.source == SRC_CANCEL)
+                                    : (park_action.dest == DEST_FORWARD) | (park_action.dest == DEST_APPEND) |
+                                      (park_action.dest == DEST_WAKE);
+  assign park_exempt = event_hold & (park_action.op.source == SRC_REISSUE) & (park_action.op.hops != 4'd0);
 
   assign park_word = {park_redecide,
                       park_action.kind,
@@ -157,8 +183,17 @@ module ems_retry_queue
   logic [ENTRY_W+2:0]   pick_index;
   logic                 pick_drain;
 
-  assign request_all = {SEGMENT'(want_data), SEGMENT'(want_data & rotate_mask),
-                        SEGMENT'(want_redecide), SEGMENT'(want_redecide & rotate_mask),
+  // the hold comes from two flops, ahead of the pick tree
+  logic [TRACKER_ENTRIES-1:0] held;
+  logic [TRACKER_ENTRIES-1:0] release_data;
+  logic [TRACKER_ENTRIES-1:0] release_redecide;
+
+  assign held = {TRACKER_ENTRIES{event_hold}} & head_event & ~head_exempt;
+  assign release_data = want_data & ~held;
+  assign release_redecide = want_redecide & ~held;
+
+  assign request_all = {SEGMENT'(release_data), SEGMENT'(release_data & rotate_mask),
+                        SEGMENT'(release_redecide), SEGMENT'(release_redecide & rotate_mask),
                         SEGMENT'(want_drain), SEGMENT'(want_drain & rotate_mask)};
 
   ems_tracker_first #(
@@ -208,6 +243,8 @@ module ems_retry_queue
   logic [QSLOT_W-1:0] pop_slot;
   logic [QSLOT_W-1:0] pop_next;
   logic [1:0]         pop_next_kind;
+  logic               pop_next_event;
+  logic               pop_next_exempt;
 
   assign pop_slot = head[pick[INDEX_W-1:0]];
 
@@ -239,6 +276,8 @@ module ems_retry_queue
 
   assign pop_next = next_slot[popped_slot];
   assign pop_next_kind = next_kind[popped_slot];
+  assign pop_next_event = next_event[popped_slot];
+  assign pop_next_exempt = next_exempt[popped_slot];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,6 +294,23 @@ module ems_retry_queue
 
   logic park_link;
 
+  // exemption marks last while the hold does
+  always_ff @(posedge clk) begin
+    if (reset | ~event_hold) begin
+      head_exempt <= '0;
+      next_exempt <= '0;
+    end else begin
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+        if (popped_valid && popped_more && (popped_entry == entry[ENTRY_W-1:0]))
+          head_exempt[entry] <= pop_next_exempt;
+        if (park_valid && (park_entry == entry[ENTRY_W-1:0]) && !park_link)
+          head_exempt[entry] <= park_exempt;
+      end
+      if (park_valid && park_link)
+        next_exempt[tail[park_entry[INDEX_W-1:0]]] <= park_exempt;
+    end
+  end
+
   assign park_link = nonempty[park_entry[INDEX_W-1:0]] &
                      ~(fire & (pick == park_entry) & last_item[park_entry[INDEX_W-1:0]]);
 
@@ -263,12 +319,14 @@ module ems_retry_queue
       if (popped_valid && popped_more && (popped_entry == entry[ENTRY_W-1:0])) begin
         head[entry] <= pop_next;
         head_kind[entry] <= pop_next_kind;
+        head_event[entry] <= pop_next_event;
       end
       if (park_valid && (park_entry == entry[ENTRY_W-1:0])) begin
         tail[entry] <= free_slot;
         if (!park_link) begin
           head[entry] <= free_slot;
           head_kind[entry] <= park_kind;
+          head_event[entry] <= park_event;
         end
       end
     end
@@ -276,6 +334,7 @@ module ems_retry_queue
     if (park_valid && park_link) begin
       next_slot[tail[park_entry[INDEX_W-1:0]]] <= free_slot;
       next_kind[tail[park_entry[INDEX_W-1:0]]] <= park_kind;
+      next_event[tail[park_entry[INDEX_W-1:0]]] <= park_event;
     end
   end
 
@@ -402,6 +461,8 @@ module ems_retry_queue
         else $error("retry queue overflow");
       assert (!(out_valid & (redecide_item != out_kind[1])))
         else $error("retry queue item kind mismatch");
+      assert (!(fire & ~pick_drain & held[pick[INDEX_W-1:0]]))
+        else $error("retry queue released an item that may bring a walker event while held");
     end
   end
 
