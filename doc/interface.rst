@@ -132,9 +132,10 @@ every ``mrst_n`` (256 cycles), and while the retry queue or the response queue
 lacks room for another operation. It also falls for a few cycles when
 accepted requests wait at the tag pipe's input, which gives its issue slot to
 re-decisions, tag-cache allocations and the chain walker first, and holds mesh
-operations back while no tracker entry may be claimed for them or the chain
-walker's queues are nearly full. After ``mrst_n`` rises, ``mreq_ready`` rises
-within 270 ``mclk`` cycles when the mesh response port is free.
+operations back while no tracker entry may be claimed for them, the chain
+walker's queues are nearly full, or a ``SCRUB``'s cancels are under way.
+After ``mrst_n`` rises, ``mreq_ready`` rises within 270 ``mclk`` cycles when
+the mesh response port is free.
 
 Mesh response port
 ------------------

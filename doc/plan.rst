@@ -369,9 +369,10 @@ and the scrub is refused unless the tag cache holds the poison, in which case
 it claims as before. The cancels and the scrub leave the walker back to back,
 and mesh operations do not issue between them, because the walker goes first
 in T0, a walker operation that cannot claim holds the mesh out as well, and
-the walker counts as busy while its wake queue holds the cancels' wakes. If
-another walker operation comes between them (while the event queue is nearly
-full) or the scrub is refused, the walker starts again from the first cancel.
+the walker holds mesh operations from its first cancel until the scrub has
+left it. A cancel may bring a wake, so it waits while the walker's hold flag
+is set. If another walker operation comes between them (while a cancel waits)
+or the scrub is refused, the walker starts again from the first cancel.
 So a scrub of a line that the block does not hold issues one read of it
 before the acknowledge (its beat may still be out then), and a bad line is met
 and counted once more. The cancels of a
@@ -399,27 +400,40 @@ response credit.
 
 Two registered flags bound the events. The hold flag is set while the event
 queue holds more than two events, or the two queues together more than two,
-counting an event pushed in the same cycle. While it is set, mesh operations do
-not issue at T0 and the retry queue releases no item that may bring an event.
-An item is marked so when it parks: a data action whose result goes to the
-walker, or a re-decision of a cancel or of a mesh or reissued load, store,
-load-when-full, store-when-empty or fetch-add. Waiter record reads and writes
-are never held. The busy flag, set on the event queue alone, holds woken loads
-and a scrub's cancels.
+counting an event pushed in the same cycle. While it is set, mesh operations
+do not issue at T0, the walker sends no cancel, and the retry queue releases no
+item that may bring an event. An item is marked so when it parks: a data action
+whose result goes to the walker, or a re-decision of a cancel or of a mesh or
+reissued load, store, load-when-full, store-when-empty or fetch-add. Waiter
+record reads and writes are never held. The busy flag, set on the event queue
+alone, holds woken loads, which may come back as an append or a forward but
+never as a wake.
 
 After a flag rises, at most 11 operations already past these points can still
 bring an event, one each: those in the walker's and the retry queue's output
 registers, in T1 to T3, in the four places of the dispatch queue, and in D1 and
 D2. With the event pushed in the cycle that sets the flag, the event queue then
-holds at most 2 + 1 + 11 = 14 events of 16. A forward that the walker reissues
-during a hold has left the event queue, so the forwarded operation, which
-brings at most one event, is not held when it parks during that hold. The entry
-that it claims is freed again once it has been performed, for the next forward
-to a line that the tracker does not hold. A fill's tag-cache allocation does
-not wait for a held re-decision of its line, so that idle entries can be
-evicted for the walker's claims. The walker asserts the bound in every bench
-run, and the retry queue that it releases no marked item while the hold flag is
+holds at most 2 + 1 + 11 = 14 events of 16, and the two queues together hold at
+most 14 wakes, so a wake that reaches the head of the event queue always finds
+room in the wake queue. A forward that the walker reissues during a hold has
+left the event queue, so the forwarded operation, which brings at most one
+event, is not held when it parks during that hold. The entry that it claims
+is freed again once it has been performed, for the next forward to a line that
+the tracker does not hold. The walker asserts both bounds in every bench run,
+and the retry queue that it releases no marked item while the hold flag is
 set.
+
+The walker does not deadlock on its queues. The head of the event queue is
+either a wake, which moves on at once, or a forward or an append, which needs a
+T0 slot and a tracker entry. Re-decisions take T0 first, but during a hold
+only unmarked and forwarded ones are released. A fill's tag-cache
+allocation does not wait for a held re-decision of its line, so that idle
+entries can be evicted for the walker's claims. The event queue therefore
+drains, the busy flag falls and the chain walk's woken load is reissued. A
+walk's record reads are never held, so every walk ends, the wake queue drains
+and the hold flag falls. One case is left open. A hold that begins with every
+tracker entry taken by held operations, the walker's reserved one included by
+forwards issued before the hold, would wait for good. No bench run reaches it.
 
 A head or link that names a record not taken since ``mrst_n`` ends the walk
 without a read. The walker looks the record up in the pool's allocation map,

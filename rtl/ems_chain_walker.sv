@@ -123,6 +123,7 @@ module ems_chain_walker
 
   logic                     scrub_sent;
   logic [3:0]               scrub_step;
+  logic                     cancelling;
 
   logic                     output_load;
   logic                     request_scrub;
@@ -227,10 +228,13 @@ module ems_chain_walker
   // busy flags
   // Pops are left out of the bounds, so walker_op_ready does not reach the
   // flags. The flags are then at worst set one cycle early. event_hold holds
-  // the retry queue's marked items and walker_busy mesh operations, both on
-  // the two bounds, and event_busy woken loads and cancels.
+  // every source that may bring a wake (mesh operations, the retry queue's
+  // marked items, cancels), event_busy the woken loads, which bring no wake.
+  // walker_busy holds mesh operations, also from a scrub's first cancel to
+  // the scrub, since a cancel may wait for event_hold in between.
   assign event_bound = event_count + EVENT_COUNT_W'(event_push);
   assign queued_bound = SUM_W'(event_count) + SUM_W'(wake_count) + SUM_W'(event_push);
+  assign cancelling = scrub_valid & ~scrub_sent & (scrub_step != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -242,7 +246,8 @@ module ems_chain_walker
       event_hold <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
                   | (queued_bound > SUM_W'(WAKE_LIMIT));
       walker_busy <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
-                   | (queued_bound > SUM_W'(WAKE_LIMIT));
+                   | (queued_bound > SUM_W'(WAKE_LIMIT))
+                   | cancelling;
     end
   end
 
@@ -323,10 +328,10 @@ module ems_chain_walker
   // scrub, so the acknowledge of the SCRUB write follows it. A cancel goes
   // ahead of the scrub to each word of the line, so that its waiting loads are
   // answered before their chain heads are cleared. A cancel may bring a wake
-  // event, so it waits while the event queue is nearly full, as a reissue
-  // does. Another walker operation between the cancels and the scrub, or a
-  // refused scrub, starts the sequence again, since a waiter may have been
-  // appended to a cancelled word meanwhile.
+  // event, so it waits while event_hold is set. Another walker operation
+  // between the cancels and the scrub, or a refused scrub, starts the
+  // sequence again, since a waiter may have been appended to a cancelled word
+  // meanwhile.
   assign scrub_ready = scrub_taken;
 
   always_ff @(posedge clk) begin
@@ -396,7 +401,7 @@ module ems_chain_walker
   // output arbitration
   // A woken load takes a response credit, and may come back as an append,
   // so it waits for both a credit and room in the event queue.
-  assign request_scrub = scrub_valid & ~scrub_sent & (scrub_step[3] | ~event_busy);
+  assign request_scrub = scrub_valid & ~scrub_sent & (scrub_step[3] | ~event_hold);
   assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE);
   assign request_chain = ((chain_state == CHAIN_READ) & chain_held)
                        | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy);
@@ -444,6 +449,7 @@ module ems_chain_walker
       scrub_answered : assert (~(scrub_taken | scrub_refused) | (scrub_valid & scrub_sent));
       hops_in_range : assert (~event_push | (walker_event.dest != DEST_FORWARD) | (walker_event.op.hops != 4'hf));
       event_bounded : assert (event_count <= EVENT_COUNT_W'(EVENT_LIMIT + IN_FLIGHT));
+      wake_room : assert ((event_count == '0) | (event_head.kind != KIND_WAKE) | (wake_count != WAKE_COUNT_W'(WAKE_DEPTH)));
     end
   end
 
