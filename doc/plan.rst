@@ -371,8 +371,10 @@ and mesh operations do not issue between them, because the walker goes first
 in T0, a walker operation that cannot claim holds the mesh out as well, and
 the walker holds mesh operations from its first cancel until the scrub has
 left it. A cancel may bring a wake, so it waits while the walker's hold flag
-is set. If another walker operation comes between them (while a cancel waits)
-or the scrub is refused, the walker starts again from the first cancel.
+is set, and the cancels and the scrub also wait for room in the retry queue
+(Responses and credits). If another walker operation comes between them (while
+a cancel waits) or the scrub is refused, the walker starts again from the
+first cancel.
 So a scrub of a line that the block does not hold issues one read of it
 before the acknowledge (its beat may still be out then), and a bad line is met
 and counted once more. The cancels of a
@@ -425,15 +427,18 @@ set.
 
 The walker does not deadlock on its queues. The head of the event queue is
 either a wake, which moves on at once, or a forward or an append, which needs a
-T0 slot and a tracker entry. Re-decisions take T0 first, but during a hold
-only unmarked and forwarded ones are released. A fill's tag-cache
+T0 slot, a tracker entry and room in the retry queue. Re-decisions take T0
+first, but during a hold only unmarked and forwarded ones are released. Room in
+the retry queue is bounded under Responses and credits. A fill's tag-cache
 allocation does not wait for a held re-decision of its line, so that idle
 entries can be evicted for the walker's claims. The event queue therefore
 drains, the busy flag falls and the chain walk's woken load is reissued. A
 walk's record reads are never held, so every walk ends, the wake queue drains
-and the hold flag falls. One case is left open. A hold that begins with every
-tracker entry taken by held operations, the walker's reserved one included by
-forwards issued before the hold, would wait for good. No bench run reaches it.
+and the hold flag falls. Two cases are left open. A hold that begins with
+every tracker entry taken by held operations, the walker's reserved one
+included by forwards issued before the hold, would wait for good, and so would
+a walker waiting for room while the places that cancels leave (Responses and
+credits) all hold operations held for it. No bench run reaches either case.
 
 A head or link that names a record not taken since ``mrst_n`` ends the walk
 without a read. The walker looks the record up in the pool's allocation map,
@@ -452,11 +457,24 @@ when the operation becomes a waiter, so every response has room when it
 arrives. ``mreq_ready`` is registered. It falls when fewer than four credits
 remain, when fewer than 25 of the retry queue's 128 places are free, when the
 skid buffer would have no room for the next request, and during reset and the
-sweep. The 25 places cover the mesh operations already accepted and the chain
-walker's operations, which issue without that check. No place is set aside
-for the walker, and the retry queue asserts in every bench run that it never
-overflows. A woken load takes its credit only while at least six remain.
+sweep. A woken load takes its credit only while at least six remain.
 ``mrsp_ready`` feeds only the enable of the response pin register.
+
+An operation parks in the retry queue at most once at a time, and at most
+eight operations can still park without a further check: three in the
+ingress, one in each of T1 to T3, and one in each of the walker's and the retry
+queue's output registers. The chain walker takes a new operation of any kind
+only while at least 11 places are free. Its flag is one cycle old and a park
+may fall in that cycle, so at least 10 places are free when it takes one, which
+covers the eight with two to spare. The mesh check is two cycles old, so at
+least 23 places are free when a request is accepted, and 14 places are left to
+the walker once ``mreq_ready`` has fallen. A ``SCRUB``'s cancels and the scrub
+also wait for 60 free places, because every restart of the sequence parks them
+again behind an outstanding read of the line. They then take at most
+128 - 59 + 8 = 77 places, so the walker waits for room only while at least 41
+places hold other operations, which leave once their lines are filled and, if
+they may bring an event, the hold flag is clear. The retry queue asserts in
+every bench run that it never overflows.
 
 Clocks, resets and test
 -----------------------

@@ -153,6 +153,7 @@ module ems
   logic scrub_ready;
   logic scrub_taken;
   logic scrub_refused;
+  logic scrub_room_ok;
   logic sweep_busy;
   logic t0_may_claim;
   logic t1_may_claim;
@@ -208,6 +209,7 @@ module ems
   op_t walker_op;
   logic walker_op_ready;
   logic walker_op_valid;
+  logic walker_room_ok;
   logic [ENTRY_W-1:0] wb_push_entry;
   logic [SLOT_W-1:0] wb_push_slot;
   logic [31:0] wb_push_tags;
@@ -488,6 +490,8 @@ module ems
     .park_entry               (park_entry),
     .park_redecide            (park_redecide),
     .retry_room_ok            (retry_room_ok),
+    .walker_room_ok           (walker_room_ok),
+    .scrub_room_ok            (scrub_room_ok),
     .event_hold               (event_hold),
     .redecide_allowed         (redecide_allowed),
     .release_allowed          (release_allowed),
@@ -637,6 +641,8 @@ module ems
     .walker_op_ready          (walker_op_ready),
     .walker_credit_ok         (walker_credit_ok),
     .walker_credit_take       (walker_credit_take),
+    .walker_room_ok           (walker_room_ok),
+    .scrub_room_ok            (scrub_room_ok),
     .event_hold               (event_hold),
     .walker_busy              (walker_busy)
   );

@@ -32,6 +32,8 @@ module ems_chain_walker
   input  logic          walker_credit_ok,
   output logic          walker_credit_take,
 
+  input  logic          walker_room_ok,
+  input  logic          scrub_room_ok,
   output logic          event_hold,
   output logic          walker_busy
 );
@@ -400,11 +402,15 @@ module ems_chain_walker
 
   // output arbitration
   // A woken load takes a response credit, and may come back as an append,
-  // so it waits for both a credit and room in the event queue.
-  assign request_scrub = scrub_valid & ~scrub_sent & (scrub_step[3] | ~event_hold);
-  assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE);
-  assign request_chain = ((chain_state == CHAIN_READ) & chain_held)
-                       | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy);
+  // so it waits for both a credit and room in the event queue. Every
+  // operation may park, so each waits for room in the retry queue, and a
+  // scrub's cancels and the scrub for more of it, since every restart of the
+  // sequence parks them again behind an outstanding read.
+  assign request_scrub = scrub_valid & ~scrub_sent & scrub_room_ok & (scrub_step[3] | ~event_hold);
+  assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE) & walker_room_ok;
+  assign request_chain = (((chain_state == CHAIN_READ) & chain_held)
+                        | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy))
+                       & walker_room_ok;
 
   assign grant_scrub = request_scrub;
   assign grant_event = ~request_scrub & request_event & (~request_chain | ~prefer_chain);

@@ -13,6 +13,8 @@ module ems_retry_queue
   input  logic [ENTRY_W-1:0]         park_entry,
   input  logic                       park_redecide,
   output logic                       retry_room_ok,
+  output logic                       walker_room_ok,
+  output logic                       scrub_room_ok,
   input  logic                       event_hold,
 
   // line state from the tracker
@@ -51,6 +53,19 @@ module ems_retry_queue
   localparam int SLOTS = 128;
   localparam int QSLOT_W = 7;
   localparam int INDEX_W = $clog2(TRACKER_ENTRIES);
+
+  // Places that must be free for a new operation to be taken. An operation
+  // parks here at most once at a time, and at most eight may still park
+  // without another check: three in the ingress, T1 to T3, and the walker's
+  // and this queue's output registers. The mesh check is two cycles old and
+  // the walker's one, and a mesh operation and a walker operation can be
+  // taken in one cycle. A SCRUB's cancels and the scrub, which every restart
+  // of the sequence parks again, are kept to at most 77 places, so that the
+  // walker waits for room only while at least 41 places hold other
+  // operations.
+  localparam int MESH_ROOM = 25;
+  localparam int WALKER_ROOM = 11;
+  localparam int SCRUB_ROOM = 60;
 
   // item kinds
   localparam logic [1:0] KIND_DATA = 2'b00;
@@ -343,13 +358,17 @@ module ems_retry_queue
       free_map <= '1;
       free_count <= 8'd128;
       retry_room_ok <= 1'b0;
+      walker_room_ok <= 1'b0;
+      scrub_room_ok <= 1'b0;
     end else begin
       if (fire)
         free_map[pop_slot] <= 1'b1;
       if (park_valid)
         free_map[free_slot] <= 1'b0;
       free_count <= free_count + {7'd0, fire} - {7'd0, park_valid};
-      retry_room_ok <= free_count > 8'd24;
+      retry_room_ok <= free_count >= 8'(MESH_ROOM);
+      walker_room_ok <= free_count >= 8'(WALKER_ROOM);
+      scrub_room_ok <= free_count >= 8'(SCRUB_ROOM);
     end
   end
 
