@@ -74,6 +74,7 @@ module ems
   logic [5:0] entries_in_use;
   logic [TRACKER_ENTRIES-1:0] entry_parked;
   logic [TRACKER_ENTRIES-1:0] entry_resident;
+  logic event_hold;
   logic [ENTRY_W-1:0] fill_done_entry;
   logic fill_done_poison;
   logic fill_done_scrub;
@@ -152,6 +153,7 @@ module ems
   logic scrub_ready;
   logic scrub_taken;
   logic scrub_refused;
+  logic scrub_room_ok;
   logic sweep_busy;
   logic t0_may_claim;
   logic t1_may_claim;
@@ -207,6 +209,7 @@ module ems
   op_t walker_op;
   logic walker_op_ready;
   logic walker_op_valid;
+  logic walker_room_ok;
   logic [ENTRY_W-1:0] wb_push_entry;
   logic [SLOT_W-1:0] wb_push_slot;
   logic [31:0] wb_push_tags;
@@ -428,6 +431,7 @@ module ems
     .alloc_wait               (alloc_wait),
     .alloc_done               (alloc_done),
     .alloc_done_entry         (alloc_done_entry),
+    .event_hold               (event_hold),
     .t3_dispatch_valid        (t3_dispatch_valid),
     .t3_dispatch              (t3_dispatch),
     .release_valid            (release_valid),
@@ -486,6 +490,9 @@ module ems
     .park_entry               (park_entry),
     .park_redecide            (park_redecide),
     .retry_room_ok            (retry_room_ok),
+    .walker_room_ok           (walker_room_ok),
+    .scrub_room_ok            (scrub_room_ok),
+    .event_hold               (event_hold),
     .redecide_allowed         (redecide_allowed),
     .release_allowed          (release_allowed),
     .scrub_allowed            (scrub_allowed),
@@ -634,6 +641,9 @@ module ems
     .walker_op_ready          (walker_op_ready),
     .walker_credit_ok         (walker_credit_ok),
     .walker_credit_take       (walker_credit_take),
+    .walker_room_ok           (walker_room_ok),
+    .scrub_room_ok            (scrub_room_ok),
+    .event_hold               (event_hold),
     .walker_busy              (walker_busy)
   );
 

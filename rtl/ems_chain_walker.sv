@@ -32,6 +32,9 @@ module ems_chain_walker
   input  logic          walker_credit_ok,
   output logic          walker_credit_take,
 
+  input  logic          walker_room_ok,
+  input  logic          scrub_room_ok,
+  output logic          event_hold,
   output logic          walker_busy
 );
 
@@ -39,9 +42,12 @@ module ems_chain_walker
   localparam int WAKE_COUNT_W = $clog2(WAKE_DEPTH + 1);
   localparam int SUM_W = $clog2(EVENT_DEPTH + WAKE_DEPTH + 1);
 
-  // Every operation between the busy check and the event output, plus the
-  // one in the output register here, can still bring one event after
-  // walker_busy rises. The limits leave room for all of them.
+  // Once a hold flag rises, each operation already past its hold point
+  // brings at most one event: the walker's and the retry queue's output
+  // registers, T1 to T3, the dispatch queue, D1 and D2 (11), and the event
+  // pushed in the cycle that raises the flag (IN_FLIGHT = 12). A forward
+  // popped meanwhile frees the place that its reissue may take again. The
+  // limits leave two places spare.
   localparam int EVENT_LIMIT = EVENT_DEPTH - IN_FLIGHT - 2;
   localparam int WAKE_LIMIT = WAKE_DEPTH - IN_FLIGHT - 2;
 
@@ -119,6 +125,7 @@ module ems_chain_walker
 
   logic                     scrub_sent;
   logic [3:0]               scrub_step;
+  logic                     cancelling;
 
   logic                     output_load;
   logic                     request_scrub;
@@ -222,18 +229,27 @@ module ems_chain_walker
 
   // busy flags
   // Pops are left out of the bounds, so walker_op_ready does not reach the
-  // flags. The flags are then at worst set one cycle early.
+  // flags. The flags are then at worst set one cycle early. event_hold holds
+  // every source that may bring a wake (mesh operations, the retry queue's
+  // marked items, cancels), event_busy the woken loads, which bring no wake.
+  // walker_busy holds mesh operations, also from a scrub's first cancel to
+  // the scrub, since a cancel may wait for event_hold in between.
   assign event_bound = event_count + EVENT_COUNT_W'(event_push);
   assign queued_bound = SUM_W'(event_count) + SUM_W'(wake_count) + SUM_W'(event_push);
+  assign cancelling = scrub_valid & ~scrub_sent & (scrub_step != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_busy <= 1'b0;
+      event_hold <= 1'b0;
       walker_busy <= 1'b0;
     end else begin
       event_busy <= event_bound > EVENT_COUNT_W'(EVENT_LIMIT);
+      event_hold <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
+                  | (queued_bound > SUM_W'(WAKE_LIMIT));
       walker_busy <= (event_bound > EVENT_COUNT_W'(EVENT_LIMIT))
-                   | (queued_bound > SUM_W'(WAKE_LIMIT));
+                   | (queued_bound > SUM_W'(WAKE_LIMIT))
+                   | cancelling;
     end
   end
 
@@ -314,10 +330,10 @@ module ems_chain_walker
   // scrub, so the acknowledge of the SCRUB write follows it. A cancel goes
   // ahead of the scrub to each word of the line, so that its waiting loads are
   // answered before their chain heads are cleared. A cancel may bring a wake
-  // event, so it waits while the event queue is nearly full, as a reissue
-  // does. Another walker operation between the cancels and the scrub, or a
-  // refused scrub, starts the sequence again, since a waiter may have been
-  // appended to a cancelled word meanwhile.
+  // event, so it waits while event_hold is set. Another walker operation
+  // between the cancels and the scrub, or a refused scrub, starts the
+  // sequence again, since a waiter may have been appended to a cancelled word
+  // meanwhile.
   assign scrub_ready = scrub_taken;
 
   always_ff @(posedge clk) begin
@@ -386,11 +402,15 @@ module ems_chain_walker
 
   // output arbitration
   // A woken load takes a response credit, and may come back as an append,
-  // so it waits for both a credit and room in the event queue.
-  assign request_scrub = scrub_valid & ~scrub_sent & (scrub_step[3] | ~event_busy);
-  assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE);
-  assign request_chain = ((chain_state == CHAIN_READ) & chain_held)
-                       | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy);
+  // so it waits for both a credit and room in the event queue. Every
+  // operation may park, so each waits for room in the retry queue, and a
+  // scrub's cancels and the scrub for more of it, since every restart of the
+  // sequence parks them again behind an outstanding read.
+  assign request_scrub = scrub_valid & ~scrub_sent & scrub_room_ok & (scrub_step[3] | ~event_hold);
+  assign request_event = (event_count != '0) & (event_head.kind != KIND_WAKE) & walker_room_ok;
+  assign request_chain = (((chain_state == CHAIN_READ) & chain_held)
+                        | ((chain_state == CHAIN_REISSUE) & walker_credit_ok & ~event_busy))
+                       & walker_room_ok;
 
   assign grant_scrub = request_scrub;
   assign grant_event = ~request_scrub & request_event & (~request_chain | ~prefer_chain);
@@ -434,6 +454,8 @@ module ems_chain_walker
       record_expected : assert (~(record_valid | record_lost) | (chain_state == CHAIN_WAIT));
       scrub_answered : assert (~(scrub_taken | scrub_refused) | (scrub_valid & scrub_sent));
       hops_in_range : assert (~event_push | (walker_event.dest != DEST_FORWARD) | (walker_event.op.hops != 4'hf));
+      event_bounded : assert (event_count <= EVENT_COUNT_W'(EVENT_LIMIT + IN_FLIGHT));
+      wake_room : assert ((event_count == '0) | (event_head.kind != KIND_WAKE) | (wake_count != WAKE_COUNT_W'(WAKE_DEPTH)));
     end
   end
 
