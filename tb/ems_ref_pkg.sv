@@ -609,8 +609,11 @@ package ems_ref_pkg;
       answered_count++;
       status_count[p.status]++;
       if (!pending.exists(p.thread)) begin
-        fail($sformatf("response for thread %h request %h that is not in flight (status %0d data %h)",
-                       p.thread, p.request, p.status, p.data));
+        string seen;
+        seen = "";
+        if (latency.exists(p.thread)) seen = ", a second response to a request already answered";
+        fail($sformatf("response for thread %h request %h that is not in flight (status %0d data %h)%s",
+                       p.thread, p.request, p.status, p.data, seen));
         return;
       end
       e = pending[p.thread];

@@ -2526,6 +2526,105 @@ module ems_tb;
     expect_register(REG_POOL_FREE, free_before, "after the line of a word with waiting loads was poisoned");
   endtask
 
+  // bursts of parked operations against the chain walker's queues and the retry queue
+
+  longint ready_low_since;
+
+  always @(posedge mclk) begin
+    if (!mrst_n || mreq_ready) ready_low_since = cycle;
+  end
+
+  function automatic int woken_unanswered();
+    int n = 0;
+    foreach (model.pending[t]) if (model.pending[t].woken) n++;
+    return n;
+  endfunction
+
+  function automatic int answered_of(bit [21:0] threads[$]);
+    int n = 0;
+    foreach (threads[i]) if (model.latency.exists(threads[i]) && !model.pending.exists(threads[i])) n++;
+    return n;
+  endfunction
+
+  function automatic bit [511:0] random_line_data();
+    bit [511:0] data;
+    for (int k = 0; k < 16; k++) data[32*k +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // word 0 holds the given tag, the other words are full
+  task automatic preload_word0(bit [30:0] line, bit [63:0] word0, bit [3:0] tag);
+    bit [511:0] data;
+    bit [31:0]  tags;
+    data = random_line_data();
+    data[63:0] = word0;
+    tags = {{7{4'b0001}}, tag};
+    sched.preload(line, data, tags);
+  endtask
+
+  // A block that has stopped leaves nothing to drain, so the run ends here with its counts.
+  task automatic end_stuck(string what);
+    fail($sformatf("%s: %0d requests not yet accepted, %0d accepted in the run, %0d answered, %0d unanswered, %0d woken loads unanswered, mreq_ready low since cycle %0d",
+                   what, mesh.queue.size() + int'(mesh.driving), model.accepted_count, model.answered_count,
+                   model.unanswered(), woken_unanswered(), ready_low_since));
+    $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
+             model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // every request sent is answered, woken loads included
+  task automatic await_answers(int limit, string what);
+    int n = 0;
+    while (!mesh.idle() || model.unanswered() != 0 || woken_unanswered() != 0) begin
+      @(posedge mclk);
+      n++;
+      if (n > limit) end_stuck($sformatf("%s: no answer for %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void accept_span(bit [21:0] threads[$], output longint first, output longint last);
+    first = 64'h7FFF_FFFF_FFFF_FFFF;
+    last = 0;
+    foreach (threads[i]) begin
+      if (!model.pending.exists(threads[i])) continue;
+      if (model.pending[threads[i]].accept_cycle < first) first = model.pending[threads[i]].accept_cycle;
+      if (model.pending[threads[i]].accept_cycle > last) last = model.pending[threads[i]].accept_cycle;
+    end
+  endfunction
+
+  // 32 waiting loads, one a cycle, on word 0 of lines whose tags are not cached, then a store-when-empty
+  // on each word. The fills return one a cycle and each brings an append event to the chain walker.
+  task automatic walker_wait_burst(int count);
+    bit [33:0] words[$];
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    longint    first;
+    longint    last;
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) begin
+      words.push_back(word_in(line_in(120, i), 0));
+      preload_word0(line_in(120, i), 64'h0, 4'b0000);
+    end
+
+    foreach (words[i]) loads.push_back(issue(load_full(words[i], 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    accept_span(loads, first, last);
+    $display("walker_wait_burst: %0d waiting loads accepted in cycles %0d to %0d, %0d waiting, %0d answered",
+             loads.size(), first, last, model.waiting_count(), answered_of(loads));
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    foreach (words[i]) stores.push_back(issue(make(OP_STORE_EMPTY, words[i], 64'hA0A0_0000 + 64'(i))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_wait_burst: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2644,6 +2743,16 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_wait_burst") begin
+      int count = 32;
+      void'($value$plusargs("count=%d", count));
+      walker_wait_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2690,7 +2799,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
