@@ -2625,6 +2625,19 @@ module ems_tb;
     check_registers();
   endtask
 
+  // 32 loads, one a cycle, on word 0 of lines that the block does not hold, each word forwarding to
+  // another line; the fills return one a cycle and each brings a forward event
+  task automatic walker_forward_burst(int count);
+    bit [21:0] loads[$];
+    set_latency(24);
+    for (int i = 0; i < count; i++)
+      preload_word0(line_in(122, i), {30'b0, word_in(line_in(123, i), i % 8)}, 4'b0010);
+    for (int i = 0; i < count; i++) loads.push_back(issue(make(OP_LOAD, word_in(line_in(122, i), 0))));
+    await_answers(4000, "forwarded loads");
+    $display("walker_forward_burst: %0d forwarded loads answered of %0d", answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2753,6 +2766,16 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_forward_burst") begin
+      int count = 32;
+      void'($value$plusargs("count=%d", count));
+      walker_forward_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2799,7 +2822,8 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
+                           "walker_forward_burst"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
