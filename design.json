@@ -88,7 +88,8 @@
       "+test=reset +seed=2 +rclk_phase_ns=7.91",
       "+test=recovery +seed=1 +verilator+error+limit+50",
       "+test=walker_wait_burst +seed=1",
-      "+test=walker_forward_burst +seed=1"
+      "+test=walker_forward_burst +seed=1",
+      "+test=walker_fill_burst +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2638,6 +2638,34 @@ module ems_tb;
     check_registers();
   endtask
 
+  // one waiting load on word 0 of each of 48 resident lines, then store-when-empty on those words,
+  // one a cycle, each bringing a wake event
+  task automatic walker_fill_burst(int count);
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) preload_word0(line_in(121, i), 64'h0, 4'b0000);
+    for (int i = 0; i < count; i++) reads.push_back(issue(make(OP_PRIV_READ, word_in(line_in(121, i), 1))));
+    await_answers(2000, "privileged reads");
+    for (int i = 0; i < count; i++) loads.push_back(issue(load_full(word_in(line_in(121, i), 0), 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    $display("walker_fill_burst: %0d lines made resident, %0d loads waiting", answered_of(reads),
+             model.waiting_count());
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    for (int i = 0; i < count; i++)
+      stores.push_back(issue(make(OP_STORE_EMPTY, word_in(line_in(121, i), 0), 64'hC0C0_0000 + 64'(i))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_fill_burst: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2776,6 +2804,16 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_fill_burst") begin
+      int count = 48;
+      void'($value$plusargs("count=%d", count));
+      walker_fill_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2823,7 +2861,7 @@ module ems_tb;
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
-                           "walker_forward_burst"})) begin
+                           "walker_forward_burst", "walker_fill_burst"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
