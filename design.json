@@ -89,7 +89,8 @@
       "+test=recovery +seed=1 +verilator+error+limit+50",
       "+test=walker_wait_burst +seed=1",
       "+test=walker_forward_burst +seed=1",
-      "+test=walker_fill_burst +seed=1"
+      "+test=walker_fill_burst +seed=1",
+      "+test=wake_pairs +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

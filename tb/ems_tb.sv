@@ -2666,6 +2666,29 @@ module ems_tb;
     check_registers();
   endtask
 
+  // 40 resident lines, then on each a waiting load and a store-when-empty of word 0, back to back
+  task automatic wake_pairs(int count);
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) preload_word0(line_in(124, i), 64'h0, 4'b0000);
+    for (int i = 0; i < count; i++) reads.push_back(issue(make(OP_PRIV_READ, word_in(line_in(124, i), 1))));
+    await_answers(2000, "privileged reads");
+    $display("wake_pairs: %0d lines made resident", answered_of(reads));
+
+    for (int i = 0; i < count; i++) begin
+      loads.push_back(issue(load_full(word_in(line_in(124, i), 0), 1, 0)));
+      stores.push_back(issue(make(OP_STORE_EMPTY, word_in(line_in(124, i), 0), 64'hB0B0_0000 + 64'(i))));
+    end
+    await_answers(5000, "waiting loads and stores");
+    settle();
+    $display("wake_pairs: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2814,6 +2837,16 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "wake_pairs") begin
+      int count = 40;
+      void'($value$plusargs("count=%d", count));
+      wake_pairs(count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2861,7 +2894,7 @@ module ems_tb;
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
-                           "walker_forward_burst", "walker_fill_burst"})) begin
+                           "walker_forward_burst", "walker_fill_burst", "wake_pairs"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
