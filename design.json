@@ -90,7 +90,8 @@
       "+test=walker_wait_burst +seed=1",
       "+test=walker_forward_burst +seed=1",
       "+test=walker_fill_burst +seed=1",
-      "+test=wake_pairs +seed=1"
+      "+test=wake_pairs +seed=1",
+      "+test=scrub_retry_room +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

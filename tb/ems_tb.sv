@@ -2689,6 +2689,60 @@ module ems_tb;
     check_registers();
   endtask
 
+  // SCRUB of one line written again on every acknowledge while the line's read is held back, with
+  // loads forwarded into the line from lines of the same tag-cache set
+  task automatic scrub_retry_room(int hold_cycles, int holds);
+    bit [30:0] scrubbed;
+    bit [33:0] forwards[$];
+    bit [21:0] loads[$];
+    bit        holding;
+    int        scrubs;
+    scrubbed = line_in(125, 0);
+    set_latency(60);
+    setup_pool(1);
+    // the interface lets a SCRUB wait for its acknowledge while the block is busy
+    regs.ack_timeout = 4000;
+
+    // The scrubbed line starts as zero words with zero tags, so a load that reaches it reads the same
+    // on either side of each scrub.
+    sched.preload(scrubbed, '0, '0);
+    for (int k = 1; k < 12; k++) begin
+      for (int w = 0; w < 8; w += 2) begin
+        forwards.push_back(word_in(line_in(125, 256 * k), w));
+        send(priv_write(forwards[$], {30'b0, word_in(scrubbed, (k + w) % 8)}, 3'b010));
+      end
+    end
+    await_answers(2000, "forwarding words");
+
+    holding = 1;
+    scrubs = 0;
+    fork
+      begin
+        for (int i = 0; i < holds; i++) begin
+          if (i != 0) cycles(12);
+          sched.hold_commands = 1;
+          cycles(hold_cycles);
+          sched.hold_commands = 0;
+        end
+        holding = 0;
+      end
+      while (holding) begin
+        stream_wait();
+        loads.push_back(issue(make(OP_LOAD, forwards[$urandom_range(forwards.size() - 1)])));
+      end
+      while (holding) begin
+        write_register(REG_SCRUB, {1'b0, scrubbed});
+        scrubs++;
+      end
+    join
+    await_answers(4000, "forwarded loads");
+    $display("scrub_retry_room: %0d SCRUB writes acknowledged, %0d forwarded loads answered of %0d",
+             scrubs, answered_of(loads), loads.size());
+    for (int w = 0; w < 8; w++) send(make(OP_TAG_READ, word_in(scrubbed, w)));
+    await_answers(2000, "tag reads");
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2847,6 +2901,18 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "scrub_retry_room") begin
+      int hold_cycles = 1500;
+      int holds = 2;
+      void'($value$plusargs("hold_cycles=%d", hold_cycles));
+      void'($value$plusargs("holds=%d", holds));
+      scrub_retry_room(hold_cycles, holds);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2894,7 +2960,7 @@ module ems_tb;
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
-                           "walker_forward_burst", "walker_fill_burst", "wake_pairs"})) begin
+                           "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
