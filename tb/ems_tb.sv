@@ -2526,6 +2526,223 @@ module ems_tb;
     expect_register(REG_POOL_FREE, free_before, "after the line of a word with waiting loads was poisoned");
   endtask
 
+  // bursts of parked operations against the chain walker's queues and the retry queue
+
+  longint ready_low_since;
+
+  always @(posedge mclk) begin
+    if (!mrst_n || mreq_ready) ready_low_since = cycle;
+  end
+
+  function automatic int woken_unanswered();
+    int n = 0;
+    foreach (model.pending[t]) if (model.pending[t].woken) n++;
+    return n;
+  endfunction
+
+  function automatic int answered_of(bit [21:0] threads[$]);
+    int n = 0;
+    foreach (threads[i]) if (model.latency.exists(threads[i]) && !model.pending.exists(threads[i])) n++;
+    return n;
+  endfunction
+
+  function automatic bit [511:0] random_line_data();
+    bit [511:0] data;
+    for (int k = 0; k < 16; k++) data[32*k +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // word 0 holds the given tag, the other words are full
+  task automatic preload_word0(bit [30:0] line, bit [63:0] word0, bit [3:0] tag);
+    bit [511:0] data;
+    bit [31:0]  tags;
+    data = random_line_data();
+    data[63:0] = word0;
+    tags = {{7{4'b0001}}, tag};
+    sched.preload(line, data, tags);
+  endtask
+
+  // A block that has stopped leaves nothing to drain, so the run ends here with its counts.
+  task automatic end_stuck(string what);
+    fail($sformatf("%s: %0d requests not yet accepted, %0d accepted in the run, %0d answered, %0d unanswered, %0d woken loads unanswered, mreq_ready low since cycle %0d",
+                   what, mesh.queue.size() + int'(mesh.driving), model.accepted_count, model.answered_count,
+                   model.unanswered(), woken_unanswered(), ready_low_since));
+    $display("accepted %0d answered %0d waiting %0d reads %0d writes %0d errors %0d", model.accepted_count,
+             model.answered_count, model.waiting_count(), sched.read_beats, sched.write_beats, error_count);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // every request sent is answered, woken loads included
+  task automatic await_answers(int limit, string what);
+    int n = 0;
+    while (!mesh.idle() || model.unanswered() != 0 || woken_unanswered() != 0) begin
+      @(posedge mclk);
+      n++;
+      if (n > limit) end_stuck($sformatf("%s: no answer for %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic void accept_span(bit [21:0] threads[$], output longint first, output longint last);
+    first = 64'h7FFF_FFFF_FFFF_FFFF;
+    last = 0;
+    foreach (threads[i]) begin
+      if (!model.pending.exists(threads[i])) continue;
+      if (model.pending[threads[i]].accept_cycle < first) first = model.pending[threads[i]].accept_cycle;
+      if (model.pending[threads[i]].accept_cycle > last) last = model.pending[threads[i]].accept_cycle;
+    end
+  endfunction
+
+  // 32 waiting loads, one a cycle, on word 0 of lines whose tags are not cached, then a store-when-empty
+  // on each word. The fills return one a cycle and each brings an append event to the chain walker.
+  task automatic walker_wait_burst(int count);
+    bit [33:0] words[$];
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    longint    first;
+    longint    last;
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) begin
+      words.push_back(word_in(line_in(120, i), 0));
+      preload_word0(line_in(120, i), 64'h0, 4'b0000);
+    end
+
+    foreach (words[i]) loads.push_back(issue(load_full(words[i], 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    accept_span(loads, first, last);
+    $display("walker_wait_burst: %0d waiting loads accepted in cycles %0d to %0d, %0d waiting, %0d answered",
+             loads.size(), first, last, model.waiting_count(), answered_of(loads));
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    foreach (words[i]) stores.push_back(issue(make(OP_STORE_EMPTY, words[i], 64'hA0A0_0000 + 64'(i))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_wait_burst: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
+  // 32 loads, one a cycle, on word 0 of lines that the block does not hold, each word forwarding to
+  // another line; the fills return one a cycle and each brings a forward event
+  task automatic walker_forward_burst(int count);
+    bit [21:0] loads[$];
+    set_latency(24);
+    for (int i = 0; i < count; i++)
+      preload_word0(line_in(122, i), {30'b0, word_in(line_in(123, i), i % 8)}, 4'b0010);
+    for (int i = 0; i < count; i++) loads.push_back(issue(make(OP_LOAD, word_in(line_in(122, i), 0))));
+    await_answers(4000, "forwarded loads");
+    $display("walker_forward_burst: %0d forwarded loads answered of %0d", answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
+  // one waiting load on word 0 of each of 48 resident lines, then store-when-empty on those words,
+  // one a cycle, each bringing a wake event
+  task automatic walker_fill_burst(int count);
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) preload_word0(line_in(121, i), 64'h0, 4'b0000);
+    for (int i = 0; i < count; i++) reads.push_back(issue(make(OP_PRIV_READ, word_in(line_in(121, i), 1))));
+    await_answers(2000, "privileged reads");
+    for (int i = 0; i < count; i++) loads.push_back(issue(load_full(word_in(line_in(121, i), 0), 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    $display("walker_fill_burst: %0d lines made resident, %0d loads waiting", answered_of(reads),
+             model.waiting_count());
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    for (int i = 0; i < count; i++)
+      stores.push_back(issue(make(OP_STORE_EMPTY, word_in(line_in(121, i), 0), 64'hC0C0_0000 + 64'(i))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_fill_burst: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
+  // 40 resident lines, then on each a waiting load and a store-when-empty of word 0, back to back
+  task automatic wake_pairs(int count);
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(24);
+    setup_pool(64);
+    for (int i = 0; i < count; i++) preload_word0(line_in(124, i), 64'h0, 4'b0000);
+    for (int i = 0; i < count; i++) reads.push_back(issue(make(OP_PRIV_READ, word_in(line_in(124, i), 1))));
+    await_answers(2000, "privileged reads");
+    $display("wake_pairs: %0d lines made resident", answered_of(reads));
+
+    for (int i = 0; i < count; i++) begin
+      loads.push_back(issue(load_full(word_in(line_in(124, i), 0), 1, 0)));
+      stores.push_back(issue(make(OP_STORE_EMPTY, word_in(line_in(124, i), 0), 64'hB0B0_0000 + 64'(i))));
+    end
+    await_answers(5000, "waiting loads and stores");
+    settle();
+    $display("wake_pairs: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
+  // SCRUB of one line written again on every acknowledge while the line's read is held back, with
+  // loads forwarded into the line from lines of the same tag-cache set
+  task automatic scrub_retry_room(int hold_cycles, int holds);
+    bit [30:0] scrubbed;
+    bit [33:0] forwards[$];
+    bit [21:0] loads[$];
+    bit        holding;
+    int        scrubs;
+    scrubbed = line_in(125, 0);
+    set_latency(60);
+    setup_pool(1);
+    // the interface lets a SCRUB wait for its acknowledge while the block is busy
+    regs.ack_timeout = 4000;
+
+    // The scrubbed line starts as zero words with zero tags, so a load that reaches it reads the same
+    // on either side of each scrub.
+    sched.preload(scrubbed, '0, '0);
+    for (int k = 1; k < 12; k++) begin
+      for (int w = 0; w < 8; w += 2) begin
+        forwards.push_back(word_in(line_in(125, 256 * k), w));
+        send(priv_write(forwards[$], {30'b0, word_in(scrubbed, (k + w) % 8)}, 3'b010));
+      end
+    end
+    await_answers(2000, "forwarding words");
+
+    holding = 1;
+    scrubs = 0;
+    fork
+      begin
+        for (int i = 0; i < holds; i++) begin
+          if (i != 0) cycles(12);
+          sched.hold_commands = 1;
+          cycles(hold_cycles);
+          sched.hold_commands = 0;
+        end
+        holding = 0;
+      end
+      while (holding) begin
+        stream_wait();
+        loads.push_back(issue(make(OP_LOAD, forwards[$urandom_range(forwards.size() - 1)])));
+      end
+      while (holding) begin
+        write_register(REG_SCRUB, {1'b0, scrubbed});
+        scrubs++;
+      end
+    join
+    await_answers(4000, "forwarded loads");
+    $display("scrub_retry_room: %0d SCRUB writes acknowledged, %0d forwarded loads answered of %0d",
+             scrubs, answered_of(loads), loads.size());
+    for (int w = 0; w < 8; w++) send(make(OP_TAG_READ, word_in(scrubbed, w)));
+    await_answers(2000, "tag reads");
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2644,6 +2861,58 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_wait_burst") begin
+      int count = 32;
+      void'($value$plusargs("count=%d", count));
+      walker_wait_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "walker_forward_burst") begin
+      int count = 32;
+      void'($value$plusargs("count=%d", count));
+      walker_forward_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "walker_fill_burst") begin
+      int count = 48;
+      void'($value$plusargs("count=%d", count));
+      walker_fill_burst(count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "wake_pairs") begin
+      int count = 40;
+      void'($value$plusargs("count=%d", count));
+      wake_pairs(count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "scrub_retry_room") begin
+      int hold_cycles = 1500;
+      int holds = 2;
+      void'($value$plusargs("hold_cycles=%d", hold_cycles));
+      void'($value$plusargs("holds=%d", holds));
+      scrub_retry_room(hold_cycles, holds);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2690,7 +2959,8 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
+                           "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
