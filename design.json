@@ -86,12 +86,7 @@
       "+test=regport +seed=1",
       "+test=reset +seed=1",
       "+test=reset +seed=2 +rclk_phase_ns=7.91",
-      "+test=recovery +seed=1 +verilator+error+limit+50",
-      "+test=walker_wait_burst +seed=1",
-      "+test=walker_forward_burst +seed=1",
-      "+test=walker_fill_burst +seed=1",
-      "+test=wake_pairs +seed=1",
-      "+test=scrub_retry_room +seed=1"
+      "+test=recovery +seed=1 +verilator+error+limit+50"
     ],
     "timescale": "1ns/1ps"
   },

@@ -31,12 +31,14 @@ name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
 # Line-buffer macro reads are counted by a module bound into the 64x256
-# macro. The bench of record may not reach into the design, so that count
-# runs as a bench of its own.
+# macro, which the bench of record may not reach into. The bench of record
+# also holds the twelve runs that sign-off allows, so the directed runs of
+# the chain walker's bounds, the scrub's order, the pool and poison order
+# run here too.
 [[extra_bench]]
 top = "ems_tb"
 files = ["tb/ems_ref_pkg.sv", "tb/ems_mesh_agent.sv", "tb/ems_reg_driver.sv", "tb/ems_sched_model.sv", "tb/ems_line_reads.sv", "tb/ems_tb.sv"]
-plusargs = ["+test=line_reads +seed=1"]
+plusargs = ["+test=line_reads +seed=1", "+test=walker_wait_burst +seed=1", "+test=walker_forward_burst +seed=1", "+test=walker_fill_burst +seed=1", "+test=wake_pairs +seed=1", "+test=scrub_retry_room +seed=1"]
 timescale = "1ns/1ps"
 
 [[crossing]]
