@@ -347,6 +347,15 @@ with re-decisions pending parks behind them, since one of them may be a scrub.
 The scrub start clears the poison, and the scrub's fill writes the line tag
 again, which clears its poison bit in the tag cache.
 
+A scrub action always parks, and its zero fill must never meet an action of
+its line that was decided before it. The retry queue therefore releases it
+only when the line is resident, its data actions in flight (counted by the
+tracker from the cycle after release or dispatch until D2) number zero, and
+no item of the line sits in the queue's output register, which the count does
+not yet include. The actions decided before the scrub are ahead of it in the
+line's list or already in flight, so every one has written the write buffer
+before the scrub starts, and the fill drops those codewords.
+
 The register block acknowledges a ``SCRUB`` write only when T2 has taken the
 scrub, so every operation accepted after the acknowledge follows it. The walker
 sends a scrub into T0 even when no tracker entry is free, because the cancels

@@ -117,6 +117,7 @@ module ems_retry_queue
   // A scrub on a poisoned line is never drained. Once it has been decided, the
   // tracker lets the line's later re-decisions through, and only the data
   // actions decided before the scrub are still answered with poison.
+  logic [TRACKER_ENTRIES-1:0] out_here;
   logic [TRACKER_ENTRIES-1:0] want_drain;
   logic [TRACKER_ENTRIES-1:0] want_redecide;
   logic [TRACKER_ENTRIES-1:0] want_data;
@@ -145,7 +146,8 @@ module ems_retry_queue
                               ((head_kind[entry] == KIND_SCRUB_REDECIDE) &
                                (redecide_allowed[entry] | drain_allowed[entry])));
       want_data[entry] = ready_list[entry] & (((head_kind[entry] == KIND_DATA) & release_allowed[entry]) |
-                                              ((head_kind[entry] == KIND_SCRUB) & scrub_allowed[entry]));
+                                              ((head_kind[entry] == KIND_SCRUB) & scrub_allowed[entry] &
+                                               ~out_here[entry]));
     end
   end
 
@@ -341,9 +343,14 @@ module ems_retry_queue
     end
   end
 
+  // The tracker counts a data action in flight only from the cycle after it
+  // leaves the output register, so a scrub is not picked while an item of its
+  // line is still there. Its zero fill would otherwise meet that action's write.
   always_comb begin
-    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
-      entry_parked[entry] = nonempty[entry] | (out_valid & (out_entry == entry[ENTRY_W-1:0]));
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      out_here[entry] = out_valid & (out_entry == entry[ENTRY_W-1:0]);
+      entry_parked[entry] = nonempty[entry] | out_here[entry];
+    end
   end
 
   assign query_entry = out_entry;
@@ -402,6 +409,8 @@ module ems_retry_queue
         else $error("retry queue overflow");
       assert (!(out_valid & (redecide_item != out_kind[1])))
         else $error("retry queue item kind mismatch");
+      assert (!(fire & (head_kind[pick[INDEX_W-1:0]] == KIND_SCRUB) & out_here[pick[INDEX_W-1:0]]))
+        else $error("scrub picked while an item of its line is in the output register");
     end
   end
 

@@ -851,6 +851,8 @@ module ems_tracker
         else $error("fill of a slot whose write beat has not been read");
       assert (!(t2_redecide_pass & ~tracker_hit))
         else $error("re-decision without its tracker entry");
+      assert (!(scrub_start_valid & (in_flight[scrub_start_entry[INDEX_W-1:0]] != 4'd0)))
+        else $error("scrub started with a data action of its line in flight");
     end
   end
 
