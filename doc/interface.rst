@@ -370,6 +370,13 @@ chain ends at that record, and the loads waiting in it and in the records
 behind it get no response. Their records may stay taken until ``mrst_n``, so
 ``POOL_FREE`` can be short by that many. Wakes of other words are not held up.
 
+Once the block has read a pool line with an uncorrectable error, it takes no
+record in that line until a ``SCRUB`` of the line or a write of
+``POOL_BASE``. A waiting load accepted two or more
+cycles after the read beat that brought the error takes a record in another
+line, or is answered with pool full when none is free there. ``POOL_FREE``
+still counts the free records of such a line.
+
 A ``SCRUB`` cancels the waits on the words of its line before it clears the
 line. Each waiting load is performed again as a load-when-full without
 waiting, and its record is freed. It finds the word empty and is answered with
@@ -632,7 +639,8 @@ Reads of other addresses return zero and writes to them are ignored.
      - ``POOL_FREE``
      - read
      - 0
-     - bits 8:0: free pool records
+     - bits 8:0: pool records not taken, including free records that a pool
+       line with an uncorrectable error holds back (see Waiting and waking)
    * - 0x01C
      - ``SCRUB``
      - write

@@ -414,6 +414,15 @@ and no flops. A record read that meets poison gets no response, so T3 and the
 retry queue's drain report it to the walker, which ends the chain there and
 leaves its records taken.
 
+The pool offers no record in a pool line whose last fill brought an
+uncorrectable error, so a waiting load then takes a record in another line or
+is answered with pool full. It keeps one mark for each of the 33 lines that
+256 records can touch, set or cleared by every fill of the line, so the zero
+line of a ``SCRUB`` clears it. The marks count from ``POOL_BASE`` and a write
+of it clears them. Records of a marked line still count in ``POOL_FREE``. A
+take in T2 uses the record chosen in the cycle before, so a record of the line
+can still be taken in the cycle of the fill's report and the cycle after it.
+
 Responses and credits
 ---------------------
 

@@ -79,6 +79,7 @@ module ems
   logic fill_done_scrub;
   logic [31:0] fill_done_tags;
   logic fill_done_valid;
+  logic [LADDR_W-1:0] fill_done_line;
   logic [LADDR_W-1:0] fill_line;
   logic [ENTRY_W-1:0] fill_lookup_entry;
   logic [SLOT_W-1:0] fill_slot;
@@ -122,6 +123,7 @@ module ems
   logic poison_rsp_valid;
   logic pool_available;
   logic [33:0] pool_base;
+  logic pool_base_write;
   logic [8:0] pool_free;
   logic [7:0] pool_index;
   logic [8:0] pool_size;
@@ -580,6 +582,7 @@ module ems
     .lb_fill_data             (lb_fill_data),
     .fill_done_valid          (fill_done_valid),
     .fill_done_entry          (fill_done_entry),
+    .fill_done_line           (fill_done_line),
     .fill_done_tags           (fill_done_tags),
     .fill_done_poison         (fill_done_poison),
     .fill_done_scrub          (fill_done_scrub),
@@ -620,6 +623,10 @@ module ems
     .record_lost              (t3_record_lost | drain_record_lost),
     .pool_base                (pool_base),
     .pool_size                (pool_size),
+    .pool_base_write          (pool_base_write),
+    .fill_done_valid          (fill_done_valid),
+    .fill_done_line           (fill_done_line),
+    .fill_done_poison         (fill_done_poison),
     .pool_take                (pool_take),
     .pool_available           (pool_available),
     .pool_index               (pool_index),
@@ -670,6 +677,7 @@ module ems
     .reg_rdata                (reg_rdata),
     .hop_limit                (hop_limit),
     .pool_base                (pool_base),
+    .pool_base_write          (pool_base_write),
     .pool_size                (pool_size),
     .scrub_valid              (scrub_valid),
     .scrub_line               (scrub_line),

@@ -1,15 +1,20 @@
 module ems_cw_pool (
-  input  logic       clk,
-  input  logic       reset,
-  input  logic [8:0] pool_size,
-  input  logic       take,
-  input  logic       free,
-  input  logic [7:0] free_index,
-  input  logic [7:0] held_index,
-  output logic       held,
-  output logic       available,
-  output logic [7:0] index,
-  output logic [8:0] free_count
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [8:0]  pool_size,
+  input  logic [33:0] pool_base,
+  input  logic        base_write,
+  input  logic        fill_valid,
+  input  logic [30:0] fill_line,
+  input  logic        fill_poison,
+  input  logic        take,
+  input  logic        free,
+  input  logic [7:0]  free_index,
+  input  logic [7:0]  held_index,
+  output logic        held,
+  output logic        available,
+  output logic [7:0]  index,
+  output logic [8:0]  free_count
 );
 
   logic [255:0] allocated;
@@ -18,6 +23,9 @@ module ems_cw_pool (
   logic [7:0]   taken_index;
   logic [255:0] taken_record;
   logic [255:0] usable;
+  logic [32:0]  bad_line;
+  logic [30:0]  fill_offset;
+  logic [255:0] bad_record;
   logic [255:0] candidates;
   logic [255:0] candidates_after_take;
   logic         lowest_found;
@@ -33,11 +41,33 @@ module ems_cw_pool (
     end
   end
 
+  // Pool lines read with an uncorrectable error give no record until a clean
+  // fill, such as the zero line of a SCRUB. The marks are kept by line offset
+  // from the base, so a write of the base drops them. A pool that does not
+  // start at a line boundary spans 33 lines.
+  assign fill_offset = fill_line - pool_base[33:3];
+
+  always_ff @(posedge clk) begin
+    if (reset | base_write)
+      bad_line <= '0;
+    else if (fill_valid & (fill_offset < 31'd33))
+      bad_line[fill_offset[5:0]] <= fill_poison;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      if (4'(i % 8) + {1'b0, pool_base[2:0]} >= 4'd8)
+        bad_record[i] = bad_line[i / 8 + 1];
+      else
+        bad_record[i] = bad_line[i / 8];
+    end
+  end
+
   // The take arrives late from T2, so it is registered before it reaches
   // the allocation map. Until then the taken record is kept out of the
   // candidates here.
   assign taken_record = taken ? (256'(1) << taken_index) : '0;
-  assign candidates = usable & ~allocated & ~taken_record;
+  assign candidates = usable & ~bad_record & ~allocated & ~taken_record;
   assign candidates_after_take = candidates & ~(256'(1) << index);
 
   ems_cw_find_first #(

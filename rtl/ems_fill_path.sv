@@ -22,6 +22,7 @@ module ems_fill_path
 
   output logic                  fill_done_valid,
   output logic [ENTRY_W-1:0]    fill_done_entry,
+  output logic [LADDR_W-1:0]    fill_done_line,
   output logic [31:0]           fill_done_tags,
   output logic                  fill_done_poison,
   output logic                  fill_done_scrub,
@@ -180,6 +181,7 @@ module ems_fill_path
 
   assign fill_done_valid = stage2_valid;
   assign fill_done_entry = stage2_entry;
+  assign fill_done_line = stage2_line;
   assign fill_done_tags = stage2_tags;
   assign fill_done_poison = |stage2_uncorrectable;
   assign fill_done_scrub = stage2_scrub;

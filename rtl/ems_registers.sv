@@ -13,6 +13,7 @@ module ems_registers (
 
   output logic [3:0]  hop_limit,
   output logic [33:0] pool_base,
+  output logic        pool_base_write,
   output logic [8:0]  pool_size,
   output logic        scrub_valid,
   output logic [30:0] scrub_line,
@@ -188,6 +189,8 @@ module ems_registers (
   end
 
   // configuration
+  assign pool_base_write = write_hit[REG_POOL_BASE_LO] | write_hit[REG_POOL_BASE_HI];
+
   always_ff @(posedge mclk) begin
     if (mreset) begin
       hop_limit <= 4'd8;
