@@ -479,7 +479,9 @@ operations per 1,000 cycles on resident lines, on one word, and on distinct
 lines whose tags are cached, and at least 990 lines per 1,000 cycles for
 stores on distinct cached lines. An operation that hits the tag cache and is
 refused (retry or trap) leaves the response port at most 8 cycles after the
-cycle in which it was accepted.
+cycle in which it was accepted, unless an earlier operation on its line waits
+for the line's read. It then waits for that read, since the read may poison
+the line.
 
 Scheduler ports
 ---------------

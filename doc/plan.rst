@@ -118,15 +118,23 @@ before, which are those in T1 to T3 when the mesh operation issues.
   queue, and data actions to the data pipe or to the retry queue.
 
 An operation whose tags are known (a tag-cache hit, or a tracker entry whose
-tags are valid) commits its outcome and new tag in its first pass through T2
-and is never decided again. An operation that needs data or changes a tag, on a
-line with no tracker entry, claims one and issues the read, whether or not the
-tag cache hit. An entry claimed on a tag-cache hit is loaded with the cached
-tags and the operation's change, and its tags are valid at once; a fill writes
-tags only into an entry whose tags are not yet valid. An operation whose tags
-are not known parks for a re-decision through T0 after the fill. An operation
-on a line with parked re-decisions parks behind them, so mesh operations on one
-line take effect in acceptance order. A re-decision counts as parked from the
+tags are valid and whose read is not outstanding) commits its outcome and new
+tag in its first pass through T2 and is never decided again. An operation that
+needs data or changes a tag, on a line with no tracker entry, claims one and
+issues the read, whether or not the tag cache hit. An entry claimed on a
+tag-cache hit is loaded with the cached tags and the operation's change, and
+its tags are valid at once; a fill writes tags only into an entry whose tags
+are not yet valid. An operation whose tags are not known parks for a
+re-decision through T0 after the fill. An operation that hits an entry whose
+read is outstanding parks in the same way, although the entry's tags are
+valid, because the fill may still poison the data actions that wait for it.
+Refusals and tag reads on that line are then answered after the fill, with
+poison if the fill brings it, so no answer shows a tag change of an operation
+that is answered with poison. Each entry holds a fill-wait bit from the read
+request, at its claim or its reuse in place, until the fill, and T2 selects it
+with the hit entry's other state. An operation on a line with parked
+re-decisions parks behind them, so mesh operations on one line take effect in
+acceptance order. A re-decision counts as parked from the
 T2 decision that parks it until it is decided again in T2, including the
 cycles in which it travels from the retry queue through T0 and T1.
 
@@ -680,7 +688,9 @@ into T0 in the next cycle, and then T1, T2, T3, the response queue and the
 response pin register. With the response port free it is transferred 6 cycles
 after the edge that accepted it, within the limit of 8, and the workload run
 measures 6 (``refusal_latency_max_cycles``). Each cycle that the operation
-waits in the skid buffer adds one.
+waits in the skid buffer adds one. A refusal on a line whose read is out, for
+an earlier operation on that line, parks until the fill (Pipeline), which the
+specification's bound leaves out as contention.
 
 Clock skew budget. At SS a cycle of 1,250 ps loses 25 ps to uncertainty, and
 the 5% derate on both clock paths costs a path about a tenth of the clock

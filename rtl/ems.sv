@@ -200,6 +200,7 @@ module ems
   logic [1:0] tracker_way;
   logic [3:0] tracker_word_tag;
   logic tracker_write_pending;
+  logic tracker_fill_wait;
   logic walker_busy;
   logic walker_claim_ok;
   logic walker_credit_ok;
@@ -316,6 +317,7 @@ module ems
     .tracker_tags_valid       (tracker_tags_valid),
     .tracker_evicting         (tracker_evicting),
     .tracker_write_pending    (tracker_write_pending),
+    .tracker_fill_wait        (tracker_fill_wait),
     .tracker_redecide_pending (tracker_redecide_pending),
     .tracker_poison           (tracker_poison),
     .tracker_cached           (tracker_cached),
@@ -404,6 +406,7 @@ module ems
     .tracker_tags_valid       (tracker_tags_valid),
     .tracker_evicting         (tracker_evicting),
     .tracker_write_pending    (tracker_write_pending),
+    .tracker_fill_wait        (tracker_fill_wait),
     .tracker_redecide_pending (tracker_redecide_pending),
     .tracker_poison           (tracker_poison),
     .tracker_cached           (tracker_cached),

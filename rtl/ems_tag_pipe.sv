@@ -73,6 +73,7 @@ module ems_tag_pipe
   input  logic                       tracker_tags_valid,
   input  logic                       tracker_evicting,
   input  logic                       tracker_write_pending,
+  input  logic                       tracker_fill_wait,
   input  logic                       tracker_redecide_pending,
   input  logic                       tracker_poison,
   input  logic                       tracker_cached,
@@ -442,12 +443,14 @@ module ems_tag_pipe
         // A scrub is decided on a poisoned line like on any other, and a fresh
         // operation parks behind re-decisions there, since one of them may be a
         // scrub that it must follow. The walker's own operations get no response.
+        // While the line's read is out, every operation parks behind the data
+        // actions that wait for it, because the fill may still poison them.
         if (tracker_poison & ~scrub & ~(fresh & tracker_redecide_pending)) begin
           poisoned = 1'b1;
           respond = answerable;
           respond_status = ST_POISON;
-        end else if (~tracker_tags_valid | tracker_evicting | (fresh & tracker_redecide_pending) |
-                     (tracker_write_pending & modifies)) begin
+        end else if (~tracker_tags_valid | tracker_fill_wait | tracker_evicting |
+                     (fresh & tracker_redecide_pending) | (tracker_write_pending & modifies)) begin
           park_tracked = 1'b1;
         end else begin
           known = 1'b1;
@@ -622,6 +625,8 @@ module ems_tag_pipe
     if (!reset) begin
       assert (!(t2_valid & t2_redecide & ~tracker_hit))
         else $error("re-decision missed its tracker entry");
+      assert (!(t2_valid & tracker_hit & tracker_fill_wait & (known | poisoned)))
+        else $error("operation settled from the tags of a line whose fill is outstanding");
     end
   end
 

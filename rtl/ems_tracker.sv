@@ -33,6 +33,7 @@ module ems_tracker
   output logic                       tracker_tags_valid,
   output logic                       tracker_evicting,
   output logic                       tracker_write_pending,
+  output logic                       tracker_fill_wait,
   output logic                       tracker_redecide_pending,
   output logic                       tracker_poison,
   output logic                       tracker_cached,
@@ -138,6 +139,7 @@ module ems_tracker
   logic [TRACKER_ENTRIES-1:0] evicting;
   logic [TRACKER_ENTRIES-1:0] write_pending;
   logic [TRACKER_ENTRIES-1:0] read_request;
+  logic [TRACKER_ENTRIES-1:0] fill_wait;
   logic [TRACKER_ENTRIES-1:0] write_request;
   logic [TRACKER_ENTRIES-1:0] poison;
   logic [TRACKER_ENTRIES-1:0] reserved;
@@ -183,6 +185,7 @@ module ems_tracker
     tracker_tags_valid = 1'b0;
     tracker_evicting = 1'b0;
     tracker_write_pending = 1'b0;
+    tracker_fill_wait = 1'b0;
     tracker_redecide_pending = 1'b0;
     tracker_poison = 1'b0;
     tracker_cached = 1'b0;
@@ -196,6 +199,7 @@ module ems_tracker
         tracker_tags_valid = tracker_tags_valid | tags_valid[entry];
         tracker_evicting = tracker_evicting | evicting[entry];
         tracker_write_pending = tracker_write_pending | write_pending[entry];
+        tracker_fill_wait = tracker_fill_wait | fill_wait[entry];
         tracker_redecide_pending = tracker_redecide_pending | redecide_pending[entry];
         tracker_poison = tracker_poison | (poison[entry] & ~scrubbing[entry]);
         tracker_cached = tracker_cached | cached[entry];
@@ -710,6 +714,7 @@ module ems_tracker
         dirty[entry] <= 1'b1;
       if (fill_here[entry]) begin
         resident[entry] <= 1'b1;
+        fill_wait[entry] <= 1'b0;
         if (!tags_valid[entry]) begin
           tags[entry] <= fill_done_tags;
           tags_valid[entry] <= 1'b1;
@@ -789,6 +794,7 @@ module ems_tracker
           tags_valid[entry] <= 1'b0;
           resident[entry] <= 1'b0;
           read_request[entry] <= 1'b1;
+          fill_wait[entry] <= 1'b1;
         end else begin
           valid[entry] <= 1'b0;
         end
@@ -810,6 +816,7 @@ module ems_tracker
         evicting[entry] <= 1'b0;
         write_pending[entry] <= 1'b0;
         read_request[entry] <= ~t2_claim_scrub;
+        fill_wait[entry] <= ~t2_claim_scrub;
         write_request[entry] <= 1'b0;
         poison[entry] <= 1'b0;
         reserved[entry] <= t2_claim_reserved & ~(claim_over & t2_claim_cached);
@@ -825,6 +832,7 @@ module ems_tracker
       if (reset) begin
         valid[entry] <= 1'b0;
         read_request[entry] <= 1'b0;
+        fill_wait[entry] <= 1'b0;
         write_request[entry] <= 1'b0;
         scrub_wait[entry] <= 1'b0;
         scrubbing[entry] <= 1'b0;
@@ -853,6 +861,8 @@ module ems_tracker
         else $error("re-decision without its tracker entry");
       assert (!(scrub_start_valid & (in_flight[scrub_start_entry[INDEX_W-1:0]] != 4'd0)))
         else $error("scrub started with a data action of its line in flight");
+      assert (!(t2_redecide_pass & |(hit_vector & fill_wait)))
+        else $error("re-decision ahead of its line's fill");
     end
   end
 
