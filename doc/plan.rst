@@ -118,15 +118,23 @@ before, which are those in T1 to T3 when the mesh operation issues.
   queue, and data actions to the data pipe or to the retry queue.
 
 An operation whose tags are known (a tag-cache hit, or a tracker entry whose
-tags are valid) commits its outcome and new tag in its first pass through T2
-and is never decided again. An operation that needs data or changes a tag, on a
-line with no tracker entry, claims one and issues the read, whether or not the
-tag cache hit. An entry claimed on a tag-cache hit is loaded with the cached
-tags and the operation's change, and its tags are valid at once; a fill writes
-tags only into an entry whose tags are not yet valid. An operation whose tags
-are not known parks for a re-decision through T0 after the fill. An operation
-on a line with parked re-decisions parks behind them, so mesh operations on one
-line take effect in acceptance order. A re-decision counts as parked from the
+tags are valid and whose read is not outstanding) commits its outcome and new
+tag in its first pass through T2 and is never decided again. An operation that
+needs data or changes a tag, on a line with no tracker entry, claims one and
+issues the read, whether or not the tag cache hit. An entry claimed on a
+tag-cache hit is loaded with the cached tags and the operation's change, and
+its tags are valid at once; a fill writes tags only into an entry whose tags
+are not yet valid. An operation whose tags are not known parks for a
+re-decision through T0 after the fill. An operation that hits an entry whose
+read is outstanding parks in the same way, although the entry's tags are
+valid, because the fill may still poison the data actions that wait for it.
+Refusals and tag reads on that line are then answered after the fill, with
+poison if the fill brings it, so no answer shows a tag change of an operation
+that is answered with poison. Each entry holds a fill-wait bit from the read
+request, at its claim or its reuse in place, until the fill, and T2 selects it
+with the hit entry's other state. An operation on a line with parked
+re-decisions parks behind them, so mesh operations on one line take effect in
+acceptance order. A re-decision counts as parked from the
 T2 decision that parks it until it is decided again in T2, including the
 cycles in which it travels from the retry queue through T0 and T1.
 
@@ -349,6 +357,15 @@ with re-decisions pending parks behind them, since one of them may be a scrub.
 The scrub start clears the poison, and the scrub's fill writes the line tag
 again, which clears its poison bit in the tag cache.
 
+A scrub action always parks, and its zero fill must never meet an action of
+its line that was decided before it. The retry queue therefore releases it
+only when the line is resident, its data actions in flight (counted by the
+tracker from the cycle after release or dispatch until D2) number zero, and
+no item of the line sits in the queue's output register, which the count does
+not yet include. The actions decided before the scrub are ahead of it in the
+line's list or already in flight, so every one has written the write buffer
+before the scrub starts, and the fill drops those codewords.
+
 The register block acknowledges a ``SCRUB`` write only when T2 has taken the
 scrub, so every operation accepted after the acknowledge follows it. The walker
 sends a scrub into T0 even when no tracker entry is free, because the cancels
@@ -448,6 +465,15 @@ which already holds one bit per record, so the check adds a 256-to-1 select
 and no flops. A record read that meets poison gets no response, so T3 and the
 retry queue's drain report it to the walker, which ends the chain there and
 leaves its records taken.
+
+The pool offers no record in a pool line whose last fill brought an
+uncorrectable error, so a waiting load then takes a record in another line or
+is answered with pool full. It keeps one mark for each of the 33 lines that
+256 records can touch, set or cleared by every fill of the line, so the zero
+line of a ``SCRUB`` clears it. The marks count from ``POOL_BASE`` and a write
+of it clears them. Records of a marked line still count in ``POOL_FREE``. A
+take in T2 uses the record chosen in the cycle before, so a record of the line
+can still be taken in the cycle of the fill's report and the cycle after it.
 
 Responses and credits
 ---------------------
@@ -719,7 +745,9 @@ into T0 in the next cycle, and then T1, T2, T3, the response queue and the
 response pin register. With the response port free it is transferred 6 cycles
 after the edge that accepted it, within the limit of 8, and the workload run
 measures 6 (``refusal_latency_max_cycles``). Each cycle that the operation
-waits in the skid buffer adds one.
+waits in the skid buffer adds one. A refusal on a line whose read is out, for
+an earlier operation on that line, parks until the fill (Pipeline), which the
+specification's bound leaves out as contention.
 
 Clock skew budget. At SS a cycle of 1,250 ps loses 25 ps to uncertainty, and
 the 5% derate on both clock paths costs a path about a tenth of the clock

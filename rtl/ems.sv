@@ -80,6 +80,7 @@ module ems
   logic fill_done_scrub;
   logic [31:0] fill_done_tags;
   logic fill_done_valid;
+  logic [LADDR_W-1:0] fill_done_line;
   logic [LADDR_W-1:0] fill_line;
   logic [ENTRY_W-1:0] fill_lookup_entry;
   logic [SLOT_W-1:0] fill_slot;
@@ -123,6 +124,7 @@ module ems
   logic poison_rsp_valid;
   logic pool_available;
   logic [33:0] pool_base;
+  logic pool_base_write;
   logic [8:0] pool_free;
   logic [7:0] pool_index;
   logic [8:0] pool_size;
@@ -200,6 +202,7 @@ module ems
   logic [1:0] tracker_way;
   logic [3:0] tracker_word_tag;
   logic tracker_write_pending;
+  logic tracker_fill_wait;
   logic walker_busy;
   logic walker_claim_ok;
   logic walker_credit_ok;
@@ -317,6 +320,7 @@ module ems
     .tracker_tags_valid       (tracker_tags_valid),
     .tracker_evicting         (tracker_evicting),
     .tracker_write_pending    (tracker_write_pending),
+    .tracker_fill_wait        (tracker_fill_wait),
     .tracker_redecide_pending (tracker_redecide_pending),
     .tracker_poison           (tracker_poison),
     .tracker_cached           (tracker_cached),
@@ -405,6 +409,7 @@ module ems
     .tracker_tags_valid       (tracker_tags_valid),
     .tracker_evicting         (tracker_evicting),
     .tracker_write_pending    (tracker_write_pending),
+    .tracker_fill_wait        (tracker_fill_wait),
     .tracker_redecide_pending (tracker_redecide_pending),
     .tracker_poison           (tracker_poison),
     .tracker_cached           (tracker_cached),
@@ -587,6 +592,7 @@ module ems
     .lb_fill_data             (lb_fill_data),
     .fill_done_valid          (fill_done_valid),
     .fill_done_entry          (fill_done_entry),
+    .fill_done_line           (fill_done_line),
     .fill_done_tags           (fill_done_tags),
     .fill_done_poison         (fill_done_poison),
     .fill_done_scrub          (fill_done_scrub),
@@ -627,6 +633,10 @@ module ems
     .record_lost              (t3_record_lost | drain_record_lost),
     .pool_base                (pool_base),
     .pool_size                (pool_size),
+    .pool_base_write          (pool_base_write),
+    .fill_done_valid          (fill_done_valid),
+    .fill_done_line           (fill_done_line),
+    .fill_done_poison         (fill_done_poison),
     .pool_take                (pool_take),
     .pool_available           (pool_available),
     .pool_index               (pool_index),
@@ -680,6 +690,7 @@ module ems
     .reg_rdata                (reg_rdata),
     .hop_limit                (hop_limit),
     .pool_base                (pool_base),
+    .pool_base_write          (pool_base_write),
     .pool_size                (pool_size),
     .scrub_valid              (scrub_valid),
     .scrub_line               (scrub_line),
