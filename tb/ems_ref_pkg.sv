@@ -307,6 +307,7 @@ package ems_ref_pkg;
     int        accepted_count;
     int        answered_count;
     longint    latency[bit [21:0]];
+    response_t answer_of[bit [21:0]];
 
     function new();
       reset_registers();
@@ -617,6 +618,7 @@ package ems_ref_pkg;
       if (tracing && (e.req.addr[33:3] == trace_line || (e.changed && e.changed_line == trace_line)))
         $display("[%0d] trace: response thread %h status %0d data %h", cycle, p.thread, p.status, p.data);
       latency[p.thread] = cycle - e.accept_cycle;
+      answer_of[p.thread] = p;
       outcome_seen[e.req.opcode][p.status]++;
       what = $sformatf("thread %h request %h opcode %0d addr %h", p.thread, e.req.request,
                        e.req.opcode, e.req.addr);

@@ -2526,6 +2526,125 @@ module ems_tb;
     expect_register(REG_POOL_FREE, free_before, "after the line of a word with waiting loads was poisoned");
   endtask
 
+  // a request taken at the mesh port, with its thread
+  task automatic issue_taken(request_t r, output bit [21:0] thread);
+    longint accepted_before;
+    accepted_before = mesh.accepted;
+    thread = issue(r);
+    while (mesh.accepted == accepted_before) @(negedge mclk);
+  endtask
+
+  // Refusals and tag reads on a line whose tags are cached and whose fill brings an uncorrectable
+  // error, accepted after an operation on the line that is answered with poison, are answered with
+  // poison as well. Each round takes its threads in the order in which the mesh port accepted them.
+  int poison_checked;
+  int poison_rounds;
+
+  task automatic poison_order_check(string what, bit [21:0] threads[$]);
+    int first_poison;
+    poison_rounds++;
+    first_poison = -1;
+    foreach (threads[i]) begin
+      if (!model.answer_of.exists(threads[i])) begin
+        fail($sformatf("%s: operation %0d of the round (thread %h) was not answered", what, i, threads[i]));
+        continue;
+      end
+      if (first_poison < 0) begin
+        if (model.answer_of[threads[i]].status == ST_POISON) first_poison = i;
+        continue;
+      end
+      poison_checked++;
+      if (model.answer_of[threads[i]].status != ST_POISON)
+        fail($sformatf("%s: operation %0d (thread %h), accepted after operation %0d was answered with poison, is answered status %0d data %h, expected poison",
+                       what, i, threads[i], first_poison, model.answer_of[threads[i]].status,
+                       model.answer_of[threads[i]].data));
+    end
+    if (first_poison != 0)
+      fail($sformatf("%s: the first operation of the round is not answered with poison (first poison answer: %0d)",
+                     what, first_poison));
+  endtask
+
+  task automatic poison_order();
+    int        gaps[4] = '{0, 2, 9, 30};
+    bit [30:0] lines[12];
+    int        reads_before[12];
+    int        not_read;
+
+    set_latency(40);
+    for (int i = 0; i < 12; i++) begin
+      bit [511:0] data;
+      bit [31:0]  tags;
+      lines[i] = line_in(136, 240 + i);
+      for (int k = 0; k < 16; k++) data[32*k +: 32] = $urandom;
+      // word 2 empty, the others full
+      tags = {8{4'b0001}};
+      tags[8 +: 4] = 4'b0000;
+      sched.preload(lines[i], data, tags);
+      send(make(OP_PRIV_READ, word_in(lines[i], 0)));
+    end
+    drain();
+
+    // 300 lines of other tag-cache sets take the line buffer, so the tags stay and the data goes
+    for (int k = 0; k < 300; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(137, 256 * (k / 150) + (k % 150)), k % 8)));
+    end
+    drain();
+    quiet(100);
+    foreach (lines[i]) begin
+      reads_before[i] = sched.reads_of_line[lines[i]];
+      sched.corrupt(lines[i], bit_mask(0, "data", 10 + i) ^ bit_mask(0, "data", 100 + i));
+    end
+
+    for (int i = 0; i < 12; i++) begin
+      bit [21:0] threads[$];
+      bit [21:0] t;
+      string     what;
+      threads.delete();
+      case (i / 4)
+        // a store-when-empty that fills word 2, then a tag read of that word
+        0: begin
+          what = $sformatf("line %h: tag read %0d cycles after a store-when-empty on the word", lines[i], gaps[i % 4]);
+          issue_taken(make(OP_STORE_EMPTY, word_in(lines[i], 2), 64'h5E00 + 64'(i)), t);
+          threads.push_back(t);
+          cycles(gaps[i % 4]);
+          issue_taken(make(OP_TAG_READ, word_in(lines[i], 2)), t);
+          threads.push_back(t);
+        end
+        // a load that waits for the fill, then a tag read and a refused store-when-empty
+        1: begin
+          what = $sformatf("line %h: tag read and store-when-empty on a full word %0d cycles after a load",
+                           lines[i], 2 + gaps[i % 4]);
+          issue_taken(make(OP_LOAD, word_in(lines[i], 5)), t);
+          threads.push_back(t);
+          cycles(2 + gaps[i % 4]);
+          issue_taken(make(OP_TAG_READ, word_in(lines[i], 2)), t);
+          threads.push_back(t);
+          issue_taken(make(OP_STORE_EMPTY, word_in(lines[i], 3), 64'h5E00 + 64'(i)), t);
+          threads.push_back(t);
+        end
+        // a privileged write that sets the trap bit, then a fetch-add on that word
+        default: begin
+          what = $sformatf("line %h: fetch-add %0d cycles after a privileged write that sets the trap bit",
+                           lines[i], gaps[i % 4]);
+          issue_taken(priv_write(word_in(lines[i], 4), 64'h7E00 + 64'(i), 3'b101), t);
+          threads.push_back(t);
+          cycles(gaps[i % 4]);
+          issue_taken(make(OP_FETCH_ADD, word_in(lines[i], 4), 64'd1), t);
+          threads.push_back(t);
+        end
+      endcase
+      drain();
+      poison_order_check(what, threads);
+      if (sched.reads_of_line[lines[i]] == reads_before[i]) not_read++;
+    end
+
+    $display("poison_order: %0d rounds, %0d operations after a poison answer checked", poison_rounds, poison_checked);
+    if (not_read != 0)
+      fail($sformatf("bench: %0d of 12 lines were still held, so no fill brought their error", not_read));
+    set_latency(24);
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2644,6 +2763,14 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "poison_order") begin
+      poison_order();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2690,7 +2817,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "poison_order"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
