@@ -281,6 +281,8 @@ package ems_ref_pkg;
     bit [8:0]  pool_size;
     int        pool_in_use;
     int        records_lost;
+    // every pool line is known to be bad, so no record may be taken
+    bit        pool_lost;
     bit [31:0] scratch;
     longint    ecc_corrected;
     longint    ecc_uncorrected;
@@ -319,6 +321,7 @@ package ems_ref_pkg;
       pool_size = '0;
       pool_in_use = 0;
       records_lost = 0;
+      pool_lost = 0;
       scratch = '0;
       ecc_corrected = 0;
       ecc_uncorrected = 0;
@@ -481,7 +484,7 @@ package ems_ref_pkg;
             e.needs_data = 1;
           end else if (!r.wait_flag) begin
             e.status = ST_RETRY;
-          end else if (free_records() <= 0) begin
+          end else if (free_records() <= 0 || pool_lost) begin
             e.status = ST_POOL_FULL;
           end else begin
             waiter_t wt;

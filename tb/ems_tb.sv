@@ -2534,6 +2534,80 @@ module ems_tb;
     while (mesh.accepted == accepted_before) @(negedge mclk);
   endtask
 
+  // Once the walk of a chain has met a pool line with an uncorrectable error, the records in that
+  // line must not be taken again. POOL_SIZE 8 puts every record in one line, so a waiting load
+  // accepted after that is answered with pool full.
+  task automatic bad_pool_line();
+    bit [33:0] first_words[4];
+    bit [33:0] later_words[4];
+    bit [21:0] later_loads[4];
+    bit [30:0] pool_line;
+    bit [31:0] free_after_loss;
+    int        writes_before;
+    int        answered_ok;
+    int        answered_full;
+
+    setup_pool(8);
+    pool_line = model.pool_base[33:3];
+    for (int i = 0; i < 4; i++) begin
+      first_words[i] = word_in(line_in(134, i), 1 + i);
+      later_words[i] = word_in(line_in(134, 8 + i), 2 + i);
+      send(priv_write(first_words[i], 64'd0, 3'b000));
+      send(priv_write(later_words[i], 64'd0, 3'b000));
+    end
+    drain();
+    writes_before = sched.writes_of_line.exists(pool_line) ? sched.writes_of_line[pool_line] : 0;
+
+    for (int i = 0; i < 4; i++) begin
+      send(load_full(first_words[i], 1, 0));
+      cycles(6);
+    end
+    drain();
+    check_registers();
+
+    // the pool line is written back and dropped, and memory's copy goes bad in codeword 1
+    for (int k = 0; k < 2560; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(135, k), k % 8)));
+    end
+    drain();
+    quiet(100);
+    if (!sched.writes_of_line.exists(pool_line) || sched.writes_of_line[pool_line] == writes_before)
+      fail($sformatf("bench: pool line %h was not written back before its corruption", pool_line));
+    sched.corrupt(pool_line, bit_mask(1, "data", 60) ^ bit_mask(1, "data", 61));
+
+    // the walks of these four chains meet the bad line, and their loads are lost
+    for (int i = 0; i < 4; i++) send(make(OP_STORE_EMPTY, first_words[i], 64'hA000 + 64'(i)));
+    drain();
+    quiet(200);
+    for (int i = 0; i < 4; i++) model.lose_group(first_words[i]);
+    read_register(REG_POOL_FREE, free_after_loss);
+    check_registers();
+    if (!model.poisoned_at.exists(pool_line))
+      fail($sformatf("bench: pool line %h was not read back with its error", pool_line));
+
+    // every record is in the bad line
+    model.pool_lost = 1;
+    for (int i = 0; i < 4; i++) begin
+      issue_taken(load_full(later_words[i], 1, 0), later_loads[i]);
+      cycles(5);
+    end
+    for (int i = 0; i < 4; i++) send(make(OP_STORE_EMPTY, later_words[i], 64'hB000 + 64'(i)));
+    drain(3000);
+    quiet(200);
+    check_registers();
+
+    answered_ok = 0;
+    answered_full = 0;
+    foreach (later_loads[i]) begin
+      if (!model.answer_of.exists(later_loads[i])) continue;
+      if (model.answer_of[later_loads[i]].status == ST_OK) answered_ok++;
+      if (model.answer_of[later_loads[i]].status == ST_POOL_FULL) answered_full++;
+    end
+    $display("bad_pool_line: POOL_FREE %0d after 4 records were lost; 4 waiting loads accepted after that: %0d answered pool full, %0d ok, %0d unanswered",
+             free_after_loss, answered_full, answered_ok, 4 - answered_full - answered_ok);
+  endtask
+
   // Refusals and tag reads on a line whose tags are cached and whose fill brings an uncorrectable
   // error, accepted after an operation on the line that is answered with poison, are answered with
   // poison as well. Each round takes its threads in the order in which the mesh port accepted them.
@@ -2764,6 +2838,14 @@ module ems_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "bad_pool_line") begin
+      bad_pool_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "poison_order") begin
       poison_order();
       finish_run();
@@ -2817,7 +2899,7 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters", "poison_order"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "bad_pool_line", "poison_order"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
