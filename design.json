@@ -87,6 +87,7 @@
       "+test=reset +seed=1",
       "+test=reset +seed=2 +rclk_phase_ns=7.91",
       "+test=recovery +seed=1 +verilator+error+limit+50",
+      "+test=scrub_order +seed=1",
       "+test=bad_pool_line +seed=1",
       "+test=poison_order +seed=1"
     ],

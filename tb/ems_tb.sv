@@ -2534,6 +2534,144 @@ module ems_tb;
     while (mesh.accepted == accepted_before) @(negedge mclk);
   endtask
 
+  // response stalls of 1 to 40 cycles, until stopped
+  bit stall_responses;
+
+  task automatic response_stalls();
+    while (stall_responses) begin
+      mesh.hold_responses = 1;
+      cycles(1 + $urandom_range(39));
+      mesh.hold_responses = 0;
+      cycles(1 + $urandom_range(39));
+    end
+    mesh.hold_responses = 0;
+  endtask
+
+  // Operations on resident lines in bursts at full rate, with short gaps and accesses to cold lines
+  // among them, so that dispatches, releases and fills meet in the data pipe and the line buffer.
+  bit [30:0] busy_lines[$];
+  int        cold_percent = 0;
+
+  task automatic busy_traffic(int region);
+    while (!stop_traffic) begin
+      int burst;
+      burst = 6 + $urandom_range(10);
+      for (int n = 0; n < burst && !stop_traffic; n++) begin
+        request_t r;
+        bit [33:0] a;
+        if ($urandom_range(99) < cold_percent) begin
+          a = word_in(line_in(region + 1, $urandom_range(3999)), $urandom_range(7));
+          r = ($urandom_range(1) == 0) ? make(OP_LOAD, a) : make(OP_STORE, a, {$urandom, $urandom});
+        end else begin
+          a = word_in(busy_lines[$urandom_range(busy_lines.size() - 1)], $urandom_range(7));
+          case ($urandom_range(3))
+            0: r = make(OP_LOAD, a);
+            1: r = make(OP_STORE, a, {$urandom, $urandom});
+            2: r = make(OP_FETCH_ADD, a, 64'($urandom_range(100)));
+            default: r = make(OP_PRIV_READ, a);
+          endcase
+        end
+        stream_wait();
+        send(r);
+      end
+      while (mesh.queue.size() != 0) @(negedge mclk);
+      repeat (1 + $urandom_range(3)) @(negedge mclk);
+    end
+  endtask
+
+  // SCRUBs of lines that the block does not hold, each with loads waiting on word 7, written one
+  // after another while operations on other lines keep the data pipe's dispatch queue full and the
+  // response port stalls. Each line's cancels and scrub wait for its read, and the cancels' data
+  // actions leave the retry queue while the data pipe is short of room. Loads and tag reads of
+  // every word accepted after each acknowledge must see eight zero words with zero tags, and so must
+  // the line's next write beat. The race is narrow, so the run makes many rounds.
+  int scrub_batches = 30;
+  int scrub_rounds = 96;
+  int scrubs_done;
+  int scrub_reads_after;
+
+  task automatic scrub_batch(int batch);
+    bit [30:0] scrubbed[$];
+    int        reads_before[$];
+    int        writes_before[$];
+
+    // two loads wait on word 7 of each line
+    for (int i = 0; i < scrub_rounds; i++) begin
+      bit [30:0] line;
+      line = line_in(130, 256 * batch + 16 + i);
+      scrubbed.push_back(line);
+      send(priv_write(word_in(line, 7), 64'd0, 3'b000));
+    end
+    drain();
+    foreach (scrubbed[i]) writes_before.push_back(sched.writes_of_line.exists(scrubbed[i]) ?
+                                                  sched.writes_of_line[scrubbed[i]] : 0);
+    for (int k = 0; k < 2; k++) foreach (scrubbed[i]) send(load_full(word_in(scrubbed[i], 7), 1, 0));
+    drain();
+
+    // The lines' tags leave with six more lines in each tag-cache set. Their data leaves with loads
+    // that take every tracker entry while commands are held, since idle entries of high number can
+    // outlive a long stream of misses.
+    for (int k = 0; k < 6; k++)
+      foreach (scrubbed[i]) begin
+        stream_wait();
+        send(make(OP_LOAD, word_in(line_in(131, 256 * (6 * batch + k) + 16 + i), k)));
+      end
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      sched.hold_commands = 1;
+      for (int k = 0; k < 60; k++) send(make(OP_LOAD, word_in(line_in(129, 4096 * batch + 64 * round + k), k % 8)));
+      cycles(150);
+      sched.hold_commands = 0;
+      drain();
+    end
+    quiet(100);
+    foreach (scrubbed[i]) begin
+      if (!sched.writes_of_line.exists(scrubbed[i]) || sched.writes_of_line[scrubbed[i]] == writes_before[i])
+        fail($sformatf("bench: line %h was not written back before its SCRUB", scrubbed[i]));
+      reads_before.push_back(sched.reads_of_line.exists(scrubbed[i]) ? sched.reads_of_line[scrubbed[i]] : 0);
+    end
+
+    stop_traffic = 0;
+    stall_responses = 1;
+    fork
+      busy_traffic(133);
+      response_stalls();
+    join_none
+    foreach (scrubbed[i]) begin
+      cold_percent = 4 + $urandom_range(10);
+      cycles($urandom_range(20));
+      write_register(REG_SCRUB, {1'b0, scrubbed[i]});
+      scrubs_done++;
+      for (int w = 0; w < 8; w++) begin
+        send(make(OP_LOAD, word_in(scrubbed[i], w)));
+        send(make(OP_TAG_READ, word_in(scrubbed[i], w)));
+        scrub_reads_after += 2;
+      end
+    end
+    cycles(200);
+    stop_traffic = 1;
+    stall_responses = 0;
+    drain(5000);
+    quiet(100);
+    foreach (scrubbed[i])
+      if (!sched.reads_of_line.exists(scrubbed[i]) || sched.reads_of_line[scrubbed[i]] == reads_before[i])
+        fail($sformatf("bench: the SCRUB of line %h issued no read, so the block still held the line", scrubbed[i]));
+  endtask
+
+  task automatic scrub_order();
+    setup_pool(256);
+    write_register(REG_POOL_BASE_LO, 32'h0000_4000);
+    for (int j = 0; j < 12; j++) busy_lines.push_back(line_in(132, j));
+    foreach (busy_lines[j]) send(make(OP_LOAD, word_in(busy_lines[j], 0)));
+    drain();
+    for (int batch = 0; batch < scrub_batches; batch++) begin
+      scrub_batch(batch);
+      $display("scrub_order: batch %0d done, %0d SCRUBs of lines with 2 waiting loads each, %0d loads and tag reads after their acknowledges",
+               batch, scrubs_done, scrub_reads_after);
+    end
+    check_registers();
+  endtask
+
   // Once the walk of a chain has met a pool line with an uncorrectable error, the records in that
   // line must not be taken again. POOL_SIZE 8 puts every record in one line, so a waiting load
   // accepted after that is answered with pool full.
@@ -2838,6 +2976,16 @@ module ems_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "scrub_order") begin
+      void'($value$plusargs("batches=%d", scrub_batches));
+      if (!$test$plusargs("watchdog=")) watchdog_cycles = 1000000;
+      scrub_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "bad_pool_line") begin
       bad_pool_line();
       finish_run();
@@ -2899,7 +3047,8 @@ module ems_tb;
 
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
-                           "recovery", "line_reads", "poisoned_waiters", "bad_pool_line", "poison_order"})) begin
+                           "recovery", "line_reads", "poisoned_waiters", "scrub_order", "bad_pool_line",
+                           "poison_order"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
