@@ -281,6 +281,8 @@ package ems_ref_pkg;
     bit [8:0]  pool_size;
     int        pool_in_use;
     int        records_lost;
+    // every pool line is known to be bad, so no record may be taken
+    bit        pool_lost;
     bit [31:0] scratch;
     longint    ecc_corrected;
     longint    ecc_uncorrected;
@@ -307,6 +309,7 @@ package ems_ref_pkg;
     int        accepted_count;
     int        answered_count;
     longint    latency[bit [21:0]];
+    response_t answer_of[bit [21:0]];
 
     function new();
       reset_registers();
@@ -318,6 +321,7 @@ package ems_ref_pkg;
       pool_size = '0;
       pool_in_use = 0;
       records_lost = 0;
+      pool_lost = 0;
       scratch = '0;
       ecc_corrected = 0;
       ecc_uncorrected = 0;
@@ -480,7 +484,7 @@ package ems_ref_pkg;
             e.needs_data = 1;
           end else if (!r.wait_flag) begin
             e.status = ST_RETRY;
-          end else if (free_records() <= 0) begin
+          end else if (free_records() <= 0 || pool_lost) begin
             e.status = ST_POOL_FULL;
           end else begin
             waiter_t wt;
@@ -620,6 +624,7 @@ package ems_ref_pkg;
       if (tracing && (e.req.addr[33:3] == trace_line || (e.changed && e.changed_line == trace_line)))
         $display("[%0d] trace: response thread %h status %0d data %h", cycle, p.thread, p.status, p.data);
       latency[p.thread] = cycle - e.accept_cycle;
+      answer_of[p.thread] = p;
       outcome_seen[e.req.opcode][p.status]++;
       what = $sformatf("thread %h request %h opcode %0d addr %h", p.thread, e.req.request,
                        e.req.opcode, e.req.addr);

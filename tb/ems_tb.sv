@@ -1109,18 +1109,23 @@ module ems_tb;
     drain();
 
     // second review 1: two store-when-empty one cycle apart on a cached, untracked, empty word
+    // The second waits for the first one's read, which may poison the line, and is
+    // then refused within the 8 cycles of the bound.
     for (int i = 0; i < 6; i++) begin
+      bit [21:0] first;
       bit [21:0] second;
       line = line_in(45, i);
       a = word_in(line, i % 8);
       send(priv_write(a, 64'd0, 3'b000));
       drain();
       evict_tracker();
-      send(make(OP_STORE_EMPTY, a, 64'hA000 + 64'(i)));
+      first = issue(make(OP_STORE_EMPTY, a, 64'hA000 + 64'(i)));
       second = issue(make(OP_STORE_EMPTY, a, 64'hB000 + 64'(i)));
       drain();
-      if (model.latency.exists(second) && model.latency[second] > 8)
-        fail($sformatf("second store-when-empty refused after %0d cycles, more than 8", model.latency[second]));
+      if (model.latency.exists(first) && model.latency.exists(second) &&
+          model.latency[second] > model.latency[first] + 8)
+        fail($sformatf("second store-when-empty refused %0d cycles after its acceptance, more than 8 after the first one's answer (%0d)",
+                       model.latency[second], model.latency[first]));
       send(make(OP_LOAD, a));
       drain();
     end
@@ -2743,6 +2748,337 @@ module ems_tb;
     check_registers();
   endtask
 
+  // a request taken at the mesh port, with its thread
+  task automatic issue_taken(request_t r, output bit [21:0] thread);
+    longint accepted_before;
+    accepted_before = mesh.accepted;
+    thread = issue(r);
+    while (mesh.accepted == accepted_before) @(negedge mclk);
+  endtask
+
+  // response stalls of 1 to 40 cycles, until stopped
+  bit stall_responses;
+
+  task automatic response_stalls();
+    while (stall_responses) begin
+      mesh.hold_responses = 1;
+      cycles(1 + $urandom_range(39));
+      mesh.hold_responses = 0;
+      cycles(1 + $urandom_range(39));
+    end
+    mesh.hold_responses = 0;
+  endtask
+
+  // Operations on resident lines in bursts at full rate, with short gaps and accesses to cold lines
+  // among them, so that dispatches, releases and fills meet in the data pipe and the line buffer.
+  bit [30:0] busy_lines[$];
+  int        cold_percent = 0;
+
+  task automatic busy_traffic(int region);
+    while (!stop_traffic) begin
+      int burst;
+      burst = 6 + $urandom_range(10);
+      for (int n = 0; n < burst && !stop_traffic; n++) begin
+        request_t r;
+        bit [33:0] a;
+        if ($urandom_range(99) < cold_percent) begin
+          a = word_in(line_in(region + 1, $urandom_range(3999)), $urandom_range(7));
+          r = ($urandom_range(1) == 0) ? make(OP_LOAD, a) : make(OP_STORE, a, {$urandom, $urandom});
+        end else begin
+          a = word_in(busy_lines[$urandom_range(busy_lines.size() - 1)], $urandom_range(7));
+          case ($urandom_range(3))
+            0: r = make(OP_LOAD, a);
+            1: r = make(OP_STORE, a, {$urandom, $urandom});
+            2: r = make(OP_FETCH_ADD, a, 64'($urandom_range(100)));
+            default: r = make(OP_PRIV_READ, a);
+          endcase
+        end
+        stream_wait();
+        send(r);
+      end
+      while (mesh.queue.size() != 0) @(negedge mclk);
+      repeat (1 + $urandom_range(3)) @(negedge mclk);
+    end
+  endtask
+
+  // SCRUBs of lines that the block does not hold, each with loads waiting on word 7, written one
+  // after another while operations on other lines keep the data pipe's dispatch queue full and the
+  // response port stalls. Each line's cancels and scrub wait for its read, and the cancels' data
+  // actions leave the retry queue while the data pipe is short of room. Loads and tag reads of
+  // every word accepted after each acknowledge must see eight zero words with zero tags, and so must
+  // the line's next write beat. The race is narrow, so the run makes many rounds.
+  int scrub_batches = 30;
+  int scrub_rounds = 96;
+  int scrubs_done;
+  int scrub_reads_after;
+
+  task automatic scrub_batch(int batch);
+    bit [30:0] scrubbed[$];
+    int        reads_before[$];
+    int        writes_before[$];
+
+    // two loads wait on word 7 of each line
+    for (int i = 0; i < scrub_rounds; i++) begin
+      bit [30:0] line;
+      line = line_in(130, 256 * batch + 16 + i);
+      scrubbed.push_back(line);
+      send(priv_write(word_in(line, 7), 64'd0, 3'b000));
+    end
+    drain();
+    foreach (scrubbed[i]) writes_before.push_back(sched.writes_of_line.exists(scrubbed[i]) ?
+                                                  sched.writes_of_line[scrubbed[i]] : 0);
+    for (int k = 0; k < 2; k++) foreach (scrubbed[i]) send(load_full(word_in(scrubbed[i], 7), 1, 0));
+    drain();
+
+    // The lines' tags leave with six more lines in each tag-cache set. Their data leaves with loads
+    // that take every tracker entry while commands are held, since idle entries of high number can
+    // outlive a long stream of misses.
+    for (int k = 0; k < 6; k++)
+      foreach (scrubbed[i]) begin
+        stream_wait();
+        send(make(OP_LOAD, word_in(line_in(131, 256 * (6 * batch + k) + 16 + i), k)));
+      end
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      sched.hold_commands = 1;
+      for (int k = 0; k < 60; k++) send(make(OP_LOAD, word_in(line_in(129, 4096 * batch + 64 * round + k), k % 8)));
+      cycles(150);
+      sched.hold_commands = 0;
+      drain();
+    end
+    quiet(100);
+    foreach (scrubbed[i]) begin
+      if (!sched.writes_of_line.exists(scrubbed[i]) || sched.writes_of_line[scrubbed[i]] == writes_before[i])
+        fail($sformatf("bench: line %h was not written back before its SCRUB", scrubbed[i]));
+      reads_before.push_back(sched.reads_of_line.exists(scrubbed[i]) ? sched.reads_of_line[scrubbed[i]] : 0);
+    end
+
+    stop_traffic = 0;
+    stall_responses = 1;
+    fork
+      busy_traffic(133);
+      response_stalls();
+    join_none
+    foreach (scrubbed[i]) begin
+      cold_percent = 4 + $urandom_range(10);
+      cycles($urandom_range(20));
+      write_register(REG_SCRUB, {1'b0, scrubbed[i]});
+      scrubs_done++;
+      for (int w = 0; w < 8; w++) begin
+        send(make(OP_LOAD, word_in(scrubbed[i], w)));
+        send(make(OP_TAG_READ, word_in(scrubbed[i], w)));
+        scrub_reads_after += 2;
+      end
+    end
+    cycles(200);
+    stop_traffic = 1;
+    stall_responses = 0;
+    drain(5000);
+    quiet(100);
+    foreach (scrubbed[i])
+      if (!sched.reads_of_line.exists(scrubbed[i]) || sched.reads_of_line[scrubbed[i]] == reads_before[i])
+        fail($sformatf("bench: the SCRUB of line %h issued no read, so the block still held the line", scrubbed[i]));
+  endtask
+
+  task automatic scrub_order();
+    setup_pool(256);
+    write_register(REG_POOL_BASE_LO, 32'h0000_4000);
+    for (int j = 0; j < 12; j++) busy_lines.push_back(line_in(132, j));
+    foreach (busy_lines[j]) send(make(OP_LOAD, word_in(busy_lines[j], 0)));
+    drain();
+    for (int batch = 0; batch < scrub_batches; batch++) begin
+      scrub_batch(batch);
+      $display("scrub_order: batch %0d done, %0d SCRUBs of lines with 2 waiting loads each, %0d loads and tag reads after their acknowledges",
+               batch, scrubs_done, scrub_reads_after);
+    end
+    check_registers();
+  endtask
+
+  // Once the walk of a chain has met a pool line with an uncorrectable error, the records in that
+  // line must not be taken again. POOL_SIZE 8 puts every record in one line, so a waiting load
+  // accepted after that is answered with pool full.
+  task automatic bad_pool_line();
+    bit [33:0] first_words[4];
+    bit [33:0] later_words[4];
+    bit [21:0] later_loads[4];
+    bit [30:0] pool_line;
+    bit [31:0] free_after_loss;
+    int        writes_before;
+    int        answered_ok;
+    int        answered_full;
+
+    setup_pool(8);
+    pool_line = model.pool_base[33:3];
+    for (int i = 0; i < 4; i++) begin
+      first_words[i] = word_in(line_in(134, i), 1 + i);
+      later_words[i] = word_in(line_in(134, 8 + i), 2 + i);
+      send(priv_write(first_words[i], 64'd0, 3'b000));
+      send(priv_write(later_words[i], 64'd0, 3'b000));
+    end
+    drain();
+    writes_before = sched.writes_of_line.exists(pool_line) ? sched.writes_of_line[pool_line] : 0;
+
+    for (int i = 0; i < 4; i++) begin
+      send(load_full(first_words[i], 1, 0));
+      cycles(6);
+    end
+    drain();
+    check_registers();
+
+    // the pool line is written back and dropped, and memory's copy goes bad in codeword 1
+    for (int k = 0; k < 2560; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(135, k), k % 8)));
+    end
+    drain();
+    quiet(100);
+    if (!sched.writes_of_line.exists(pool_line) || sched.writes_of_line[pool_line] == writes_before)
+      fail($sformatf("bench: pool line %h was not written back before its corruption", pool_line));
+    sched.corrupt(pool_line, bit_mask(1, "data", 60) ^ bit_mask(1, "data", 61));
+
+    // the walks of these four chains meet the bad line, and their loads are lost
+    for (int i = 0; i < 4; i++) send(make(OP_STORE_EMPTY, first_words[i], 64'hA000 + 64'(i)));
+    drain();
+    quiet(200);
+    for (int i = 0; i < 4; i++) model.lose_group(first_words[i]);
+    read_register(REG_POOL_FREE, free_after_loss);
+    check_registers();
+    if (!model.poisoned_at.exists(pool_line))
+      fail($sformatf("bench: pool line %h was not read back with its error", pool_line));
+
+    // every record is in the bad line
+    model.pool_lost = 1;
+    for (int i = 0; i < 4; i++) begin
+      issue_taken(load_full(later_words[i], 1, 0), later_loads[i]);
+      cycles(5);
+    end
+    for (int i = 0; i < 4; i++) send(make(OP_STORE_EMPTY, later_words[i], 64'hB000 + 64'(i)));
+    drain(3000);
+    quiet(200);
+    check_registers();
+
+    answered_ok = 0;
+    answered_full = 0;
+    foreach (later_loads[i]) begin
+      if (!model.answer_of.exists(later_loads[i])) continue;
+      if (model.answer_of[later_loads[i]].status == ST_OK) answered_ok++;
+      if (model.answer_of[later_loads[i]].status == ST_POOL_FULL) answered_full++;
+    end
+    $display("bad_pool_line: POOL_FREE %0d after 4 records were lost; 4 waiting loads accepted after that: %0d answered pool full, %0d ok, %0d unanswered",
+             free_after_loss, answered_full, answered_ok, 4 - answered_full - answered_ok);
+  endtask
+
+  // Refusals and tag reads on a line whose tags are cached and whose fill brings an uncorrectable
+  // error, accepted after an operation on the line that is answered with poison, are answered with
+  // poison as well. Each round takes its threads in the order in which the mesh port accepted them.
+  int poison_checked;
+  int poison_rounds;
+
+  task automatic poison_order_check(string what, bit [21:0] threads[$]);
+    int first_poison;
+    poison_rounds++;
+    first_poison = -1;
+    foreach (threads[i]) begin
+      if (!model.answer_of.exists(threads[i])) begin
+        fail($sformatf("%s: operation %0d of the round (thread %h) was not answered", what, i, threads[i]));
+        continue;
+      end
+      if (first_poison < 0) begin
+        if (model.answer_of[threads[i]].status == ST_POISON) first_poison = i;
+        continue;
+      end
+      poison_checked++;
+      if (model.answer_of[threads[i]].status != ST_POISON)
+        fail($sformatf("%s: operation %0d (thread %h), accepted after operation %0d was answered with poison, is answered status %0d data %h, expected poison",
+                       what, i, threads[i], first_poison, model.answer_of[threads[i]].status,
+                       model.answer_of[threads[i]].data));
+    end
+    if (first_poison != 0)
+      fail($sformatf("%s: the first operation of the round is not answered with poison (first poison answer: %0d)",
+                     what, first_poison));
+  endtask
+
+  task automatic poison_order();
+    int        gaps[4] = '{0, 2, 9, 30};
+    bit [30:0] lines[12];
+    int        reads_before[12];
+    int        not_read;
+
+    set_latency(40);
+    for (int i = 0; i < 12; i++) begin
+      bit [511:0] data;
+      bit [31:0]  tags;
+      lines[i] = line_in(136, 240 + i);
+      for (int k = 0; k < 16; k++) data[32*k +: 32] = $urandom;
+      // word 2 empty, the others full
+      tags = {8{4'b0001}};
+      tags[8 +: 4] = 4'b0000;
+      sched.preload(lines[i], data, tags);
+      send(make(OP_PRIV_READ, word_in(lines[i], 0)));
+    end
+    drain();
+
+    // 300 lines of other tag-cache sets take the line buffer, so the tags stay and the data goes
+    for (int k = 0; k < 300; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(137, 256 * (k / 150) + (k % 150)), k % 8)));
+    end
+    drain();
+    quiet(100);
+    foreach (lines[i]) begin
+      reads_before[i] = sched.reads_of_line[lines[i]];
+      sched.corrupt(lines[i], bit_mask(0, "data", 10 + i) ^ bit_mask(0, "data", 100 + i));
+    end
+
+    for (int i = 0; i < 12; i++) begin
+      bit [21:0] threads[$];
+      bit [21:0] t;
+      string     what;
+      threads.delete();
+      case (i / 4)
+        // a store-when-empty that fills word 2, then a tag read of that word
+        0: begin
+          what = $sformatf("line %h: tag read %0d cycles after a store-when-empty on the word", lines[i], gaps[i % 4]);
+          issue_taken(make(OP_STORE_EMPTY, word_in(lines[i], 2), 64'h5E00 + 64'(i)), t);
+          threads.push_back(t);
+          cycles(gaps[i % 4]);
+          issue_taken(make(OP_TAG_READ, word_in(lines[i], 2)), t);
+          threads.push_back(t);
+        end
+        // a load that waits for the fill, then a tag read and a refused store-when-empty
+        1: begin
+          what = $sformatf("line %h: tag read and store-when-empty on a full word %0d cycles after a load",
+                           lines[i], 2 + gaps[i % 4]);
+          issue_taken(make(OP_LOAD, word_in(lines[i], 5)), t);
+          threads.push_back(t);
+          cycles(2 + gaps[i % 4]);
+          issue_taken(make(OP_TAG_READ, word_in(lines[i], 2)), t);
+          threads.push_back(t);
+          issue_taken(make(OP_STORE_EMPTY, word_in(lines[i], 3), 64'h5E00 + 64'(i)), t);
+          threads.push_back(t);
+        end
+        // a privileged write that sets the trap bit, then a fetch-add on that word
+        default: begin
+          what = $sformatf("line %h: fetch-add %0d cycles after a privileged write that sets the trap bit",
+                           lines[i], gaps[i % 4]);
+          issue_taken(priv_write(word_in(lines[i], 4), 64'h7E00 + 64'(i), 3'b101), t);
+          threads.push_back(t);
+          cycles(gaps[i % 4]);
+          issue_taken(make(OP_FETCH_ADD, word_in(lines[i], 4), 64'd1), t);
+          threads.push_back(t);
+        end
+      endcase
+      drain();
+      poison_order_check(what, threads);
+      if (sched.reads_of_line[lines[i]] == reads_before[i]) not_read++;
+    end
+
+    $display("poison_order: %0d rounds, %0d operations after a poison answer checked", poison_rounds, poison_checked);
+    if (not_read != 0)
+      fail($sformatf("bench: %0d of 12 lines were still held, so no fill brought their error", not_read));
+    set_latency(24);
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -2913,6 +3249,32 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "scrub_order") begin
+      void'($value$plusargs("batches=%d", scrub_batches));
+      if (!$test$plusargs("watchdog=")) watchdog_cycles = 1000000;
+      scrub_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bad_pool_line") begin
+      bad_pool_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "poison_order") begin
+      poison_order();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -2960,7 +3322,8 @@ module ems_tb;
     test_started = 1;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
-                           "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room"})) begin
+                           "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
+                           "scrub_order", "bad_pool_line", "poison_order"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
