@@ -490,9 +490,10 @@ address bits 7:0), on one word, and on distinct lines whose tags are cached,
 and at least 990 lines per 1,000 cycles for
 stores on distinct cached lines. An operation that hits the tag cache and is
 refused (retry or trap) leaves the response port at most 8 cycles after the
-cycle in which it was accepted, unless an earlier operation on its line waits
-for the line's read. It then waits for that read, since the read may poison
-the line.
+cycle in which it was accepted, unless other work contends for the tag pipe or
+the response port meanwhile (re-decisions, tag-cache allocations and chain
+walker operations take the tag pipe's issue slot first), or an earlier
+operation on its line waits for the line's read, which may poison the line.
 
 Scheduler ports
 ---------------
@@ -608,8 +609,10 @@ A four-phase request and acknowledge on ``rclk``. The requester drives
 holds all of them stable until ``reg_ack`` is high. The block performs the
 access and raises ``reg_ack``, with ``reg_rdata`` valid for a read while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers
-``reg_ack``. The next request may be raised once ``reg_ack`` is low. A transfer
-takes about 8 ``rclk`` cycles.
+``reg_ack``. The next request may be raised once ``reg_ack`` is low.
+``reg_ack`` rises within 8 ``rclk`` cycles of ``reg_req``, except for a
+``SCRUB`` that waits for a tracker entry or for the other conditions given
+under Registers.
 
 ``reg_addr`` is a byte address. Registers are 32 bits wide, on 4-byte steps.
 Reads of other addresses return zero and writes to them are ignored. Unused
@@ -702,8 +705,11 @@ acknowledge.
 word has waiters and no operation is in flight. ``SCRUB`` of a line that is
 not poisoned also zeroes it. A write to ``SCRUB`` is acknowledged once the block
 has taken the scrub, which takes longer than other accesses while every tracker
-entry is in use. Every register is held in the ``mclk`` domain, so ``mrst_n``
-resets them all and ``rrst_n`` none.
+entry is in use, while the chain walker's queues are nearly full, while fewer
+than 60 of the retry queue's places are free, and during the tag cache's
+sweep after ``mrst_n``. A request that follows a ``SCRUB`` cut short by
+``rrst_n`` waits until the block has taken that scrub. Every register is held
+in the ``mclk`` domain, so ``mrst_n`` resets them all and ``rrst_n`` none.
 
 Resets and transfers in flight
 ------------------------------
