@@ -375,10 +375,11 @@ behind it get no response. Their records may stay taken until ``mrst_n``, so
 ``POOL_FREE`` can be short by that many. Wakes of other words are not held up.
 
 Once the block has read a pool line with an uncorrectable error, it takes no
-record in that line until a ``SCRUB`` of the line or a write of
-``POOL_BASE``. A waiting load accepted two or more
-cycles after the read beat that brought the error takes a record in another
-line, or is answered with pool full when none is free there. ``POOL_FREE``
+record in that line until the line is filled again without one (a read that
+comes back clean, or a ``SCRUB`` of the line) or ``POOL_BASE`` is written. A
+waiting load accepted two or more cycles after the read beat that brought the
+error takes a record in another line, or is answered with pool full when none
+is free there. ``POOL_FREE``
 still counts the free records of such a line.
 
 A ``SCRUB`` cancels the waits on the words of its line before it clears the
