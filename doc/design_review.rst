@@ -682,3 +682,130 @@ run for it.
 Loads waiting on a word whose line comes back poisoned still get no answer,
 since the chain head may sit in the bad codeword and no other copy is kept.
 That case stays a listed miss (``+test=poisoned_waiters``).
+
+Review of the event bounds, scrub order and fill wait
+-----------------------------------------------------
+
+The plan was reviewed again after the chain walker's events came to be
+bounded by a hold flag and a busy flag, walker operations came to need room
+in the retry queue, the scrub's release came to wait for its line's actions,
+an operation on a line whose read is out came to park behind the fill, and the
+waiter pool came to keep a bad mark for each pool line. The review worked
+cases through the plan and the interface only: queue counts cycle by cycle
+around the hold flag's one-cycle delay, bursts of parked operations released
+one a cycle, forwards reissued during a hold, restarts of a scrub's cancels,
+fills arriving one a cycle, pool marks against ``POOL_BASE`` offsets, poison
+on a line with operations parked behind its fill, and response credits
+against the walker's waits.
+
+These figures recompute as the plan gives them: at least 10 free places when
+the walker takes an operation, at least 23 when a request is accepted, 77
+places for a scrub's cancels and 41 for the other operations while the walker
+waits, 33 pool lines, and a record take that avoids a bad line from two cycles
+after its read beat. The count of 11 operations that can still bring an event
+takes the action in D0 as the head place of the dispatch queue. If D0 holds an
+action apart from the queue's four, as the unit table reads, the count is 12
+and the event queue reaches 15 of 16. No fault was shown in the scrub's wait
+for the retry queue's output register, in the pool marks or in the poison
+order behind a fill. The two cases that the plan leaves open were not worked
+further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 12 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+     - shown by
+   * - 1
+     - A forwarded operation that parks during one hold stays unmarked, so it
+       is also released during a later hold, whose bound of 14 events does not
+       count it. Forwards to 28 empty words, each on its own line that is
+       neither tracked nor cached, come from load-when-full operations with
+       the wait flag in two groups of 14. Each group meets a hold, set while
+       re-decisions of other lines take T0 as their fills arrive. During the
+       hold the walker reissues the group's forwards, and each forwarded load
+       claims an entry, issues the read and parks unmarked. With the reads
+       returned 40 cycles after their commands, both holds end before the
+       first of them returns. The 28 fills then arrive one a
+       cycle while eight waiting loads on empty resident words are in flight.
+       Their appends raise the hold again, and the 28 re-decisions are
+       released in 28 cycles in a row, each taking T0 ahead of the walker and
+       pushing an append about six cycles later. With one push a cycle and no
+       T0 slot for the walker, the event queue goes from 2 to 16 in 14 cycles
+       and overflows in the 15th. The lost append leaves its load without a
+       response.
+     - serious
+     - open
+     - open
+     - open
+   * - 2
+     - A walk's woken load waits for a response credit, and the operations
+       that hold the credits wait for the hold flag, which waits for the walk.
+       A store-when-empty fills a word with 30 waiters, and its walk starts.
+       Over the next 40 cycles the mesh sends 40 loads to line L, which is
+       neither tracked nor cached. The first claims an entry and issues the
+       read, which the scheduler returns 60 cycles after the command, and all
+       40 park as marked re-decisions. Three store-when-empty operations on
+       words with waiters, sent among the last loads, queue three wakes behind
+       the walk, so the hold flag rises, and three more requests are accepted
+       and wait in the ingress. Those 43 operations hold 43 of the 48
+       credits. The walk's next woken load needs six and finds five. When L's
+       fill comes, its 40 re-decisions stay held, the wake queue keeps its
+       three wakes, and nothing moves until ``mrst_n``. The plan's argument
+       that the walker does not deadlock (Chain walker) reissues the woken
+       load without its credit.
+     - serious
+     - open
+     - open
+     - open
+   * - 3
+     - Nothing holds a scrubbed line's next item until the scrub's zero fill
+       is written, and the zero fill waits for a cycle without a read beat.
+       Line L is resident, and loads on distinct lines bring a read beat in
+       nearly every cycle. ``SCRUB`` of L is acknowledged, and a store to word
+       1 of L, accepted after the acknowledge, is decided on the zero tags and
+       parks behind the scrub action. The scrub action is released in cycle
+       *c*. The store is released in *c* + 2, reads the old codeword in D0,
+       writes it with its word into the write buffer and is answered ok. The
+       zero fill, written at the next cycle without a beat, drops that
+       codeword, so the store is lost, and a load of word 2 in the same window
+       returns the old value instead of zero. The plan also does not count the
+       pending zero fill as in flight, so the entry can go idle and be evicted
+       and its beat read before the zero line is written. For a scrub that
+       claims its entry without a read, the plan does not say whether the entry
+       is resident before the zero fill. If it is not, the release rule never
+       lets the scrub action go.
+     - serious
+     - open
+     - open
+     - open
+   * - 4
+     - A refusal on a line whose entry is evicting parks and is answered after
+       the write and the line's new read, and the exceptions that the
+       interface now lists for the 8-cycle refusal bound do not name it. A
+       dirty idle line X that the tag cache holds is chosen for eviction, and
+       its write command waits at the command port. A store-when-empty on a
+       full word of X, accepted in the next cycle, hits the evicting entry and
+       parks. The entry is reused in place once the write command is accepted,
+       with a new read, and the retry leaves more than 30 cycles after
+       acceptance at the bench's scheduler latency.
+     - minor
+     - open
+     - open
+     - open
+   * - 5
+     - A waiting load that claims the entry of a cached line is decided as an
+       append in its first T2 pass and takes a pool record there, while its
+       data action parks for the fill. If the fill brings an uncorrectable
+       error, the action is drained and the load is answered with poison, but
+       the plan frees no record on a drain, so the record stays taken until
+       ``mrst_n`` and ``POOL_FREE`` is one short for each such load. The
+       interface counts as taken only the records of loads that wait.
+     - minor
+     - open
+     - open
+     - open
