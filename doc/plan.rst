@@ -438,11 +438,14 @@ holds at most 2 + 1 + 11 = 14 events of 16, and the two queues together hold at
 most 14 wakes, so a wake that reaches the head of the event queue always finds
 room in the wake queue. A forward that the walker reissues during a hold has
 left the event queue, so the forwarded operation, which brings at most one
-event, is not held when it parks during that hold. The entry that it claims
-is freed again once it has been performed, for the next forward to a line that
-the tracker does not hold. The walker asserts both bounds in every bench run,
-and the retry queue that it releases no marked item while the hold flag is
-set.
+event, is not held when it parks during that hold. Its exemption is cleared in
+the first cycle in which the hold flag is low, so it is held in any later hold
+like any other marked item, and each hold counts only the operations past the
+hold points when it rises and the forwards reissued during it. The entry that
+it claims is freed again once it has been performed, for the next forward to a
+line that the tracker does not hold. The walker asserts both bounds in every
+bench run, and the retry queue that it releases no marked item while the hold
+flag is set.
 
 The walker does not deadlock on its queues. The head of the event queue is
 either a wake, which moves on at once, or a forward or an append, which needs a

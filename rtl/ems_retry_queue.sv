@@ -110,7 +110,8 @@ module ems_retry_queue
   // while event_hold is set does not wait until it falls, because the walker
   // took its forward out of the event queue meanwhile, or it was already on
   // its way when the hold rose. The walker's entry for its line can then be
-  // freed again for the next forward.
+  // freed again for the next forward. The exemption is cleared when the hold
+  // falls, so the operation is held in any later hold.
   logic park_event;
   logic park_exempt;
   logic park_plain_opcode;
