@@ -138,17 +138,17 @@ acceptance order. A re-decision counts as parked from the
 T2 decision that parks it until it is decided again in T2, including the
 cycles in which it travels from the retry queue through T0 and T1.
 
-A data action goes to the data pipe when its line is resident, nothing is parked
-for the line and the dispatch queue has room. Otherwise it parks in the retry
-queue, and is released to the data pipe in per-line order once the line is
-resident, without passing the tag pipe again. The retry queue keeps one linked
-list per tracker entry and releases one item per cycle, from any list. Items
-drained for poison go first, then re-decisions, then data actions, each class
-round robin over the lists. A list whose head may bring a chain walker event
-sits out while the walker's hold flag is set (Chain walker). A list's head pointer moves in the cycle after its
-item is released, so one line gives at most one item every second cycle. This
-keeps the release pick, the head select and the next-pointer lookup out of one
-cycle.
+A data action goes to the data pipe when its line is resident, nothing is
+parked for the line and the dispatch queue has room. Otherwise it parks in the
+retry queue, and is released to the data pipe in per-line order once the line
+is resident, without passing the tag pipe again. The retry queue keeps one
+linked list per tracker entry and releases one item per cycle, from any list.
+Items drained for poison go first, then re-decisions, then data actions, each
+class round robin over the lists. A list whose head may bring a chain walker
+event sits out while the walker's hold flag or busy flag holds it (Chain
+walker). A list's head pointer moves in the cycle after its item is released,
+so one line gives at most one item every second cycle. This keeps the release
+pick, the head select and the next-pointer lookup out of one cycle.
 
 - D0 asks the line buffer for one codeword. The dispatch queue ahead of it
   holds four actions.
@@ -419,48 +419,63 @@ behind a chain walk, and every append ahead of a wake has issued its record
 write by then. The walker walks one chain at a time. A woken load waits for a
 response credit.
 
-Two registered flags bound the events. The hold flag is set while the event
-queue holds more than two events, or the two queues together more than two,
-counting an event pushed in the same cycle. While it is set, mesh operations
-do not issue at T0, the walker sends no cancel, and the retry queue releases no
-item that may bring an event. An item is marked so when it parks: a data action
-whose result goes to the walker, or a re-decision of a cancel or of a mesh or
-reissued load, store, load-when-full, store-when-empty or fetch-add. Waiter
-record reads and writes are never held. The busy flag, set on the event queue
-alone, holds woken loads, which may come back as an append or a forward but
-never as a wake.
+Two registered flags bound the events. The busy flag is set while the event
+queue holds more than two events, counting an event pushed in the same cycle.
+The hold flag is set with it, and also while the two queues together hold more
+than two. An item that may bring an event is marked when it parks in the retry
+queue: a data action whose result goes to the walker, or a re-decision of a
+cancel or of a mesh or reissued load, store, load-when-full, store-when-empty
+or fetch-add. Only a store-when-empty or a cancel can bring a wake. While the
+hold flag is set, mesh operations do not issue at T0, the walker sends no
+cancel, and the retry queue releases no marked store-when-empty or cancel.
+While the busy flag is set, the walker sends no woken load either, and the
+retry queue releases no marked item at all. Waiter record reads and writes are
+never held. The wake queue counts toward the hold flag, so the hold flag can
+stay set until a chain walk ends. Loads, stores and fetch-adds, woken loads
+among them, wait only for the busy flag, so that they never keep a response
+credit that the walk needs while they wait for the walk.
 
-After a flag rises, at most 11 operations already past these points can still
-bring an event, one each: those in the walker's and the retry queue's output
-registers, in T1 to T3, in the four places of the dispatch queue, and in D1 and
-D2. With the event pushed in the cycle that sets the flag, the event queue then
-holds at most 2 + 1 + 11 = 14 events of 16, and the two queues together hold at
-most 14 wakes, so a wake that reaches the head of the event queue always finds
-room in the wake queue. A forward that the walker reissues during a hold has
-left the event queue, so the forwarded operation, which brings at most one
-event, is not held when it parks during that hold. Its exemption is cleared in
-the first cycle in which the hold flag is low, so it is held in any later hold
-like any other marked item, and each hold counts only the operations past the
-hold points when it rises and the forwards reissued during it. The entry that
-it claims is freed again once it has been performed, for the next forward to a
-line that the tracker does not hold. The walker asserts both bounds in every
-bench run, and the retry queue that it releases no marked item while the hold
-flag is set.
+After the busy flag rises, at most 11 operations already past these points can
+still bring an event, one each: those in the walker's and the retry queue's
+output registers, in T1 to T3, in the four places of the dispatch queue, and in
+D1 and D2. With the event pushed in the cycle that sets the flag, the event
+queue then holds at most 2 + 1 + 11 = 14 events of 16. After the hold flag
+rises, the same 11 places are the only ones that can still bring a wake, since
+the items released meanwhile bring only forwards and appends of operations that
+cannot wake. At most 2 + 1 + 11 = 14 wakes are then queued, so a wake that
+reaches the head of the event queue always finds room in the wake queue of 16.
+A forward that the walker reissues during a hold has left the event queue, so
+the forwarded operation, which brings at most one event, is not held when it
+parks during that hold. Its exemption is cleared in the first cycle in which
+the hold flag is low, so it is held in any later hold like any other marked
+item, and each hold counts only the operations past the hold points when it
+rises and the forwards reissued during it. The entry that it claims is freed
+again once it has been performed, for the next forward to a line that the
+tracker does not hold. The walker asserts both bounds (14 events and 14 wakes)
+in every bench run, and the retry queue that it releases no marked item while
+the flag that holds it is set.
 
 The walker does not deadlock on its queues. The head of the event queue is
 either a wake, which moves on at once, or a forward or an append, which needs a
 T0 slot, a tracker entry and room in the retry queue. Re-decisions take T0
-first, but during a hold only unmarked and forwarded ones are released. Room in
-the retry queue is bounded under Responses and credits. A fill's tag-cache
-allocation does not wait for a held re-decision of its line, so that idle
-entries can be evicted for the walker's claims. The event queue therefore
-drains, the busy flag falls and the chain walk's woken load is reissued. A
-walk's record reads are never held, so every walk ends, the wake queue drains
-and the hold flag falls. Two cases are left open. A hold that begins with
-every tracker entry taken by held operations, the walker's reserved one
-included by forwards issued before the hold, would wait for good, and so would
-a walker waiting for room while the places that cancels leave (Responses and
-credits) all hold operations held for it. No bench run reaches either case.
+first, but while the busy flag is set only unmarked and forwarded ones are
+released. Room in the retry queue is bounded under Responses and credits. A
+fill's tag-cache allocation does not wait for a held re-decision of its line,
+so that idle entries can be evicted for the walker's claims. The event queue
+therefore drains and the busy flag falls. The chain walk's woken load also
+needs a response credit. Mesh operations hold at most 47 of the 48 credits
+(Responses and credits), and the others belong to woken loads, which wait for
+the busy flag but not for the hold flag, so their responses leave without the
+walk and the woken load is reissued. A walk's record reads are never held, so
+every walk ends, the wake queue drains and the hold flag falls. Three cases are
+left open. A hold that begins with every tracker entry taken by held
+operations, the walker's reserved one included by forwards issued before the
+hold, would wait for good, and so would a walker waiting for room while the
+places that cancels leave (Responses and credits) all hold operations held for
+it. A woken load that parks behind a held store-when-empty or cancel of its own
+line keeps its credit until the hold flag falls, so a walk whose woken loads
+park so until they and mesh operations hold all 48 credits would also wait for
+good. No bench run reaches any of these cases.
 
 A head or link that names a record not taken since ``mrst_n`` ends the walk
 without a read. The walker looks the record up in the pool's allocation map,
@@ -488,24 +503,29 @@ when the operation becomes a waiter, so every response has room when it
 arrives. ``mreq_ready`` is registered. It falls when fewer than four credits
 remain, when fewer than 25 of the retry queue's 128 places are free, when the
 skid buffer would have no room for the next request, and during reset and the
-sweep. A woken load takes its credit only while at least six remain.
-``mrsp_ready`` feeds only the enable of the response pin register.
+sweep. A woken load may take the last credit. The mesh check is two cycles old
+and three requests can be accepted after it, so mesh operations hold at most
+44 + 3 = 47 credits, and a chain walk never waits for a credit that only mesh
+operations hold, which may be waiting for the walk. Two woken loads are at
+least a record read apart, so at most 48 credits are taken, which the response
+queue asserts in every bench run. ``mrsp_ready`` feeds only the enable of the
+response pin register.
 
-An operation parks in the retry queue at most once at a time, and at most
-eight operations can still park without a further check: three in the
-ingress, one in each of T1 to T3, and one in each of the walker's and the retry
-queue's output registers. The chain walker takes a new operation of any kind
-only while at least 11 places are free. Its flag is one cycle old and a park
-may fall in that cycle, so at least 10 places are free when it takes one, which
-covers the eight with two to spare. The mesh check is two cycles old, so at
-least 23 places are free when a request is accepted, and 14 places are left to
-the walker once ``mreq_ready`` has fallen. A ``SCRUB``'s cancels and the scrub
-also wait for 60 free places, because every restart of the sequence parks them
-again behind an outstanding read of the line. They then take at most
-128 - 59 + 8 = 77 places, so the walker waits for room only while at least 41
-places hold other operations, which leave once their lines are filled and, if
-they may bring an event, the hold flag is clear. The retry queue asserts in
-every bench run that it never overflows.
+An operation parks in the retry queue at most once at a time, and at most eight
+operations can still park without a further check: three in the ingress, one in
+each of T1 to T3, and one in each of the walker's and the retry queue's output
+registers. The chain walker takes a new operation of any kind only while at
+least 11 places are free. Its flag is one cycle old and a park may fall in that
+cycle, so at least 10 places are free when it takes one, which covers the eight
+with two to spare. The mesh check is two cycles old, so at least 23 places are
+free when a request is accepted, and 14 places are left to the walker once
+``mreq_ready`` has fallen. A ``SCRUB``'s cancels and the scrub also wait for 60
+free places, because every restart of the sequence parks them again behind an
+outstanding read of the line. They then take at most 128 - 59 + 8 = 77 places,
+so the walker waits for room only while at least 41 places hold other
+operations, which leave once their lines are filled and, if they may bring an
+event, the flag that holds them is clear. The retry queue asserts in every
+bench run that it never overflows.
 
 Clocks, resets and test
 -----------------------

@@ -74,6 +74,7 @@ module ems
   logic [5:0] entries_in_use;
   logic [TRACKER_ENTRIES-1:0] entry_parked;
   logic [TRACKER_ENTRIES-1:0] entry_resident;
+  logic event_busy;
   logic event_hold;
   logic [ENTRY_W-1:0] fill_done_entry;
   logic fill_done_poison;
@@ -498,6 +499,7 @@ module ems
     .walker_room_ok           (walker_room_ok),
     .scrub_room_ok            (scrub_room_ok),
     .event_hold               (event_hold),
+    .event_busy               (event_busy),
     .redecide_allowed         (redecide_allowed),
     .release_allowed          (release_allowed),
     .scrub_allowed            (scrub_allowed),
@@ -654,6 +656,7 @@ module ems
     .walker_room_ok           (walker_room_ok),
     .scrub_room_ok            (scrub_room_ok),
     .event_hold               (event_hold),
+    .event_busy               (event_busy),
     .walker_busy              (walker_busy)
   );
 

@@ -39,6 +39,7 @@ module ems_chain_walker
   input  logic          walker_room_ok,
   input  logic          scrub_room_ok,
   output logic          event_hold,
+  output logic          event_busy,
   output logic          walker_busy
 );
 
@@ -103,7 +104,6 @@ module ems_chain_walker
   logic                     event_push;
   logic                     event_pop;
   logic [EVENT_COUNT_W-1:0] event_count;
-  logic                     event_busy;
 
   wake_t                    wake_head;
   logic                     wake_push;
@@ -234,8 +234,10 @@ module ems_chain_walker
   // busy flags
   // Pops are left out of the bounds, so walker_op_ready does not reach the
   // flags. The flags are then at worst set one cycle early. event_hold holds
-  // every source that may bring a wake (mesh operations, the retry queue's
-  // marked items, cancels), event_busy the woken loads, which bring no wake.
+  // every source that may bring a wake (mesh operations, cancels and the
+  // retry queue's store-when-empty items), event_busy the sources of other
+  // events (woken loads and the retry queue's other marked items), so that
+  // these do not wait for a chain walk that the wake queue's count holds.
   // walker_busy holds mesh operations, also from a scrub's first cancel to
   // the scrub, since a cancel may wait for event_hold in between.
   assign event_bound = event_count + EVENT_COUNT_W'(event_push);
@@ -464,6 +466,8 @@ module ems_chain_walker
       scrub_answered : assert (~(scrub_taken | scrub_refused) | (scrub_valid & scrub_sent));
       hops_in_range : assert (~event_push | (walker_event.dest != DEST_FORWARD) | (walker_event.op.hops != 4'hf));
       event_bounded : assert (event_count <= EVENT_COUNT_W'(EVENT_LIMIT + IN_FLIGHT));
+      wake_bounded : assert (wake_count <= WAKE_COUNT_W'(WAKE_LIMIT + IN_FLIGHT));
+      credit_spaced : assert (~walker_credit_take | (chain_state != CHAIN_REISSUE));
       wake_room : assert ((event_count == '0) | (event_head.kind != KIND_WAKE) | (wake_count != WAKE_COUNT_W'(WAKE_DEPTH)));
     end
   end

@@ -163,7 +163,12 @@ module ems_response_queue
   // response credits
   // A credit is held from acceptance (or a reissue by the chain walker) until
   // its response has left the pin. The transfer at the pin is seen a cycle
-  // late, which only makes the count conservative.
+  // late, which only makes the count conservative. Mesh operations stop at
+  // DEPTH - 4 and three more can be accepted before mreq_ready falls, so
+  // they hold at most DEPTH - 1 credits. A woken load may take the last
+  // one, so its walk never waits for credits held by mesh operations, which
+  // may themselves wait for the walk. A record read lies between two woken
+  // loads, so the count stays within DEPTH.
   assign reserved_next = reserved
                        + COUNT_W'(mesh_accept)
                        + COUNT_W'(walker_credit_take)
@@ -178,7 +183,7 @@ module ems_response_queue
     end else begin
       reserved <= reserved_next;
       response_credit_ok <= (reserved_next <= COUNT_W'(DEPTH - 4));
-      walker_credit_ok <= (reserved_next <= COUNT_W'(DEPTH - 6));
+      walker_credit_ok <= (reserved_next <= COUNT_W'(DEPTH - 1));
     end
   end
 

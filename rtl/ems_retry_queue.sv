@@ -16,6 +16,7 @@ module ems_retry_queue
   output logic                       walker_room_ok,
   output logic                       scrub_room_ok,
   input  logic                       event_hold,
+  input  logic                       event_busy,
 
   // line state from the tracker
   input  logic [TRACKER_ENTRIES-1:0] redecide_allowed,
@@ -78,11 +79,13 @@ module ems_retry_queue
   logic [QSLOT_W-1:0] tail [TRACKER_ENTRIES];
   logic [1:0]         head_kind [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] head_event;
+  logic [TRACKER_ENTRIES-1:0] head_wake;
   logic [TRACKER_ENTRIES-1:0] head_exempt;
   logic [TRACKER_ENTRIES-1:0] nonempty;
   logic [QSLOT_W-1:0] next_slot [SLOTS];
   logic [1:0]         next_kind [SLOTS];
   logic [SLOTS-1:0]   next_event;
+  logic [SLOTS-1:0]   next_wake;
   logic [SLOTS-1:0]   next_exempt;
   logic [SLOTS-1:0]   free_map;
   logic [7:0]         free_count;
@@ -103,16 +106,22 @@ module ems_retry_queue
   assign park_value = (park_redecide | (park_action.kind == ACT_READ)) ? park_action.op.data : park_action.operand;
   assign park_kind = {park_redecide, park_action.op.source == SRC_SCRUB};
 
-  // An item that may bring a chain walker event waits while event_hold is
-  // set: a data action for the walker, or a re-decision of an operation that
-  // may forward, wait or wake. Waiter record reads and writes never wait, so
-  // a chain walk always gets its records. A forwarded operation that parks
-  // while event_hold is set does not wait until it falls, because the walker
-  // took its forward out of the event queue meanwhile, or it was already on
-  // its way when the hold rose. The walker's entry for its line can then be
-  // freed again for the next forward. The exemption is cleared when the hold
-  // falls, so the operation is held in any later hold.
+  // An item that may bring a chain walker event is marked: a data action for
+  // the walker, or a re-decision of an operation that may forward, wait or
+  // wake. A marked store-when-empty or cancel, which may bring a wake, waits
+  // while event_hold is set, any other marked item only while event_busy is
+  // set. event_hold can stay set until a chain walk ends, and loads that
+  // waited for it would keep the response credits that the walk's woken
+  // loads need. Waiter record reads and writes never wait, so a chain walk
+  // always gets its records.
+  // A forwarded operation that parks while event_hold is set does not wait
+  // until it falls, because the walker took its forward out of the event
+  // queue meanwhile, or it was already on its way when the hold rose. The
+  // walker's entry for its line can then be freed again for the next
+  // forward. The exemption is cleared when the hold falls, so the operation
+  // is held in any later hold.
   logic park_event;
+  logic park_wake;
   logic park_exempt;
   logic park_plain_opcode;
 
@@ -123,6 +132,7 @@ module ems_retry_queue
                                       (park_action.op.source == SRC_CANCEL)
                                     : (park_action.dest == DEST_FORWARD) | (park_action.dest == DEST_APPEND) |
                                       (park_action.dest == DEST_WAKE);
+  assign park_wake = park_event & ((park_action.op.opcode == OP_STORE_EMPTY) | (park_action.op.source == SRC_CANCEL));
   assign park_exempt = event_hold & (park_action.op.source == SRC_REISSUE) & (park_action.op.hops != 4'd0);
 
   assign park_word = {park_redecide,
@@ -201,12 +211,13 @@ module ems_retry_queue
   logic [ENTRY_W+2:0]   pick_index;
   logic                 pick_drain;
 
-  // the hold comes from two flops, ahead of the pick tree
+  // the hold comes from flops, ahead of the pick tree
   logic [TRACKER_ENTRIES-1:0] held;
   logic [TRACKER_ENTRIES-1:0] release_data;
   logic [TRACKER_ENTRIES-1:0] release_redecide;
 
-  assign held = {TRACKER_ENTRIES{event_hold}} & head_event & ~head_exempt;
+  assign held = ~head_exempt & (({TRACKER_ENTRIES{event_busy}} & head_event) |
+                                ({TRACKER_ENTRIES{event_hold}} & head_wake));
   assign release_data = want_data & ~held;
   assign release_redecide = want_redecide & ~held;
 
@@ -262,6 +273,7 @@ module ems_retry_queue
   logic [QSLOT_W-1:0] pop_next;
   logic [1:0]         pop_next_kind;
   logic               pop_next_event;
+  logic               pop_next_wake;
   logic               pop_next_exempt;
 
   assign pop_slot = head[pick[INDEX_W-1:0]];
@@ -295,6 +307,7 @@ module ems_retry_queue
   assign pop_next = next_slot[popped_slot];
   assign pop_next_kind = next_kind[popped_slot];
   assign pop_next_event = next_event[popped_slot];
+  assign pop_next_wake = next_wake[popped_slot];
   assign pop_next_exempt = next_exempt[popped_slot];
 
   always_ff @(posedge clk) begin
@@ -338,6 +351,7 @@ module ems_retry_queue
         head[entry] <= pop_next;
         head_kind[entry] <= pop_next_kind;
         head_event[entry] <= pop_next_event;
+        head_wake[entry] <= pop_next_wake;
       end
       if (park_valid && (park_entry == entry[ENTRY_W-1:0])) begin
         tail[entry] <= free_slot;
@@ -345,6 +359,7 @@ module ems_retry_queue
           head[entry] <= free_slot;
           head_kind[entry] <= park_kind;
           head_event[entry] <= park_event;
+          head_wake[entry] <= park_wake;
         end
       end
     end
@@ -353,6 +368,7 @@ module ems_retry_queue
       next_slot[tail[park_entry[INDEX_W-1:0]]] <= free_slot;
       next_kind[tail[park_entry[INDEX_W-1:0]]] <= park_kind;
       next_event[tail[park_entry[INDEX_W-1:0]]] <= park_event;
+      next_wake[tail[park_entry[INDEX_W-1:0]]] <= park_wake;
     end
   end
 
@@ -490,6 +506,8 @@ module ems_retry_queue
         else $error("retry queue item kind mismatch");
       assert (!(fire & ~pick_drain & held[pick[INDEX_W-1:0]]))
         else $error("retry queue released an item that may bring a walker event while held");
+      assert (!(event_busy & ~event_hold))
+        else $error("event_busy set without event_hold");
       assert (!(fire & (head_kind[pick[INDEX_W-1:0]] == KIND_SCRUB) & out_here[pick[INDEX_W-1:0]]))
         else $error("scrub picked while an item of its line is in the output register");
     end
