@@ -3079,6 +3079,67 @@ module ems_tb;
     set_latency(24);
   endtask
 
+  // Loads with the wait flag on 28 words that forward to empty words of lines neither held nor cached,
+  // in two groups, each meeting the hold that its own forwards raise. The forwarded loads park on the
+  // reads of their target lines, which the scheduler returns together once both holds have ended, one
+  // beat a cycle, while eight waiting loads on resident words raise the hold again with their appends.
+  task automatic walker_forward_hold(int group_size, int resident_count);
+    bit [33:0] sources[$];
+    bit [33:0] targets[$];
+    bit [33:0] resident[$];
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(40);
+    setup_pool(64);
+    for (int j = 0; j < resident_count; j++) begin
+      resident.push_back(word_in(line_in(107, j), 0));
+      preload_word0(line_in(107, j), 64'h0, 4'b0000);
+    end
+    for (int i = 0; i < 2 * group_size; i++) begin
+      sources.push_back(word_in(line_in(107, 256 + i), 0));
+      targets.push_back(word_in(line_in(107, 512 + i), 0));
+      preload_word0(line_in(107, 256 + i), {30'b0, targets[i]}, 4'b0010);
+      preload_word0(line_in(107, 512 + i), 64'h0, 4'b0000);
+    end
+
+    // target reads wait at the scheduler until both groups have been reissued and parked
+    sched.hold_reads = 1;
+    foreach (sources[i]) sched.read_released[sources[i][33:3]] = 1;
+    foreach (resident[j]) sched.read_released[resident[j][33:3]] = 1;
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < group_size; i++)
+        loads.push_back(issue(load_full(sources[group * group_size + i], 1, 0)));
+      await_answers(2000, "forwarded loads");
+      cycles(200);
+    end
+
+    // the resident lines come in last, so that no claim of the groups evicts them
+    foreach (resident[j]) reads.push_back(issue(make(OP_PRIV_READ, resident[j] + 34'd1)));
+    await_answers(2000, "privileged reads");
+    $display("walker_forward_hold: %0d target reads held, %0d loads waiting", sched.reads.size(),
+             model.waiting_count());
+
+    foreach (resident[j]) loads.push_back(issue(load_full(resident[j], 1, 0)));
+    cycles(2);
+    foreach (targets[i]) sched.read_released[targets[i][33:3]] = 1;
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    sched.hold_reads = 0;
+    $display("walker_forward_hold: %0d loads waiting of %0d, %0d answered", model.waiting_count(), loads.size(),
+             answered_of(loads));
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    foreach (targets[i]) stores.push_back(issue(make(OP_STORE_EMPTY, targets[i], 64'hD0D0_0000 + 64'(i))));
+    foreach (resident[j]) stores.push_back(issue(make(OP_STORE_EMPTY, resident[j], 64'hD1D1_0000 + 64'(j))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_forward_hold: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3275,6 +3336,18 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_forward_hold") begin
+      int group_size = 14;
+      int resident_count = 8;
+      void'($value$plusargs("count=%d", group_size));
+      void'($value$plusargs("resident=%d", resident_count));
+      walker_forward_hold(group_size, resident_count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3323,7 +3396,7 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
