@@ -3140,6 +3140,51 @@ module ems_tb;
     check_registers();
   endtask
 
+  // A store-when-empty wakes 30 loads on one word. While their walk goes on, 42 loads park on the read of
+  // a line neither held nor cached, with three store-when-empty on words with one waiter each among the
+  // last of them. The three wakes queued behind the walk raise the hold flag, and loads of resident words
+  // keep coming, so the ingress is full when it rises. The parked loads and the requests in the ingress
+  // then leave fewer than the six response credits that the walk's next woken load needs.
+  task automatic woken_credit_wait(int chain_length, int parked_count);
+    bit [33:0] chained;
+    bit [33:0] single[$];
+    bit [33:0] spare[$];
+    bit [30:0] parked_line;
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] others[$];
+    set_latency(60);
+    setup_pool(64);
+    chained = word_in(line_in(108, 0), 0);
+    parked_line = line_in(108, 100);
+    for (int j = 0; j < 4; j++) preload_word0(line_in(108, j), 64'h0, 4'b0000);
+    for (int j = 1; j < 4; j++) single.push_back(word_in(line_in(108, j), 0));
+    for (int j = 4; j < 10; j++) spare.push_back(word_in(line_in(108, j), 2));
+    for (int j = 0; j < 10; j++) others.push_back(issue(make(OP_PRIV_READ, word_in(line_in(108, j), 1))));
+    await_answers(2000, "privileged reads");
+
+    for (int i = 0; i < chain_length; i++) loads.push_back(issue(load_full(chained, 1, 0)));
+    foreach (single[j]) loads.push_back(issue(load_full(single[j], 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    stores.push_back(issue(make(OP_STORE_EMPTY, chained, 64'hE0E0_0000)));
+    for (int i = 0; i < parked_count; i++) begin
+      others.push_back(issue(make(OP_LOAD, word_in(parked_line, i % 8))));
+      if (i >= parked_count - 6 && (i - parked_count) % 2 == 0)
+        stores.push_back(issue(make(OP_STORE_EMPTY, single[(i - parked_count + 6) / 2], 64'hE1E1_0000 + 64'(i))));
+    end
+    for (int k = 0; k < 20; k++) others.push_back(issue(make(OP_LOAD, spare[k % spare.size()])));
+    await_answers(3000, "woken loads, parked loads and stores");
+    settle();
+    $display("woken_credit_wait: %0d stores answered of %0d, %0d woken loads answered of %0d, %0d other loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size(), answered_of(others),
+             others.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3348,6 +3393,18 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "woken_credit_wait") begin
+      int chain_length = 30;
+      int parked_count = 42;
+      void'($value$plusargs("chain=%d", chain_length));
+      void'($value$plusargs("count=%d", parked_count));
+      woken_credit_wait(chain_length, parked_count);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3396,7 +3453,8 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold",
+                           "woken_credit_wait"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
