@@ -444,8 +444,9 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
        cancel and the scrub's clearing of the line, or after the clearing, and
        on a poisoned line they may be answered with poison
      - ``recovery`` for the poison answers (``SCRUB`` during the drain of 24
-       parked loads). No run sends data operations on the line while a
-       ``SCRUB`` is in flight.
+       parked loads), and ``scrub_cancel_gap`` for waiting loads sent to the
+       line's eight words while the cancels wait for room in the retry queue
+       (each answered once, with retry or after a later store-when-empty)
    * - ``SCRUB`` of a line whose read is out
      - acknowledged without waiting for the beat, performed after the fill in
        the line's order

@@ -92,6 +92,8 @@ package ems_ref_pkg;
     int        hops;
     bit        late;
     bit        before_scrub;
+    bit        scrub_race;
+    bit [33:0] wait_addr;
   } expect_t;
 
   typedef struct {
@@ -498,6 +500,10 @@ package ems_ref_pkg;
             tag[TAG_WAITERS] = 1;
             e.waiting = 1;
             e.needs_data = 1;
+            e.wait_addr = r.addr;
+            // interface, Ordering: with the line's SCRUB in flight the load may also have been
+            // performed ahead of its word's cancel, and then it is answered with retry
+            e.scrub_race = scrubbed_at.exists(la) && !scrub_acked_at.exists(la);
           end
         end
         OP_STORE_EMPTY: begin
@@ -586,7 +592,29 @@ package ems_ref_pkg;
     endfunction
 
     function bit outstanding_response(bit [21:0] thread);
-      return pending.exists(thread) && (!pending[thread].waiting || pending[thread].woken);
+      return pending.exists(thread) &&
+             (!pending[thread].waiting || pending[thread].woken || pending[thread].scrub_race);
+    endfunction
+
+    // a load that waits on a word of a line under SCRUB was cancelled instead
+    function void cancel_waiter(bit [21:0] thread, bit [33:0] addr);
+      line_t l;
+      int    w;
+      if (!waiters.exists(addr)) return;
+      foreach (waiters[addr][i]) begin
+        if (waiters[addr][i].thread == thread) begin
+          waiters[addr].delete(i);
+          pool_in_use--;
+          break;
+        end
+      end
+      if (waiters[addr].size() != 0) return;
+      waiters.delete(addr);
+      w = int'(addr[2:0]);
+      l = lines[addr[33:3]];
+      l.tags[4*w + TAG_WAITERS] = 0;
+      l.head_unknown[w] = 0;
+      set_line(addr[33:3], l);
     endfunction
 
     // woken loads are left out: they may wait again and never answer
@@ -630,6 +658,12 @@ package ems_ref_pkg;
                        e.req.opcode, e.req.addr);
       if (p.request != e.req.request)
         fail($sformatf("%s: response carries request ID %h", what, p.request));
+
+      if (e.waiting && !e.woken && e.scrub_race && p.status == ST_RETRY && p.data == 0) begin
+        cancel_waiter(p.thread, e.wait_addr);
+        pending.delete(p.thread);
+        return;
+      end
 
       if (e.waiting && !e.woken) begin
         fail($sformatf("%s: response (status %0d) for a load that waits and was not woken", what, p.status));

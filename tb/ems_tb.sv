@@ -3185,6 +3185,57 @@ module ems_tb;
     check_registers();
   endtask
 
+  // A SCRUB whose cancels stop for retry-queue room part way through, with waiting loads sent to its
+  // words as soon as its read command is seen. Seven SCRUBs and four loads of lines whose read beats are
+  // held fill 67 of the 128 places, so the cancels that park behind the scrubbed line's own read soon
+  // leave fewer than the 60 free places that the cancels need. Mesh operations must not issue before the
+  // scrub, since a load appended to a word already cancelled would lose its chain head to the scrub.
+  task automatic scrub_cancel_gap(int filler_scrubs, int filler_loads);
+    bit [30:0] scrubbed;
+    bit [30:0] held[$];
+    bit [21:0] probes[$];
+    bit [21:0] stores[$];
+    bit [21:0] fillers[$];
+    int        waiting_before;
+    scrubbed = line_in(109, 0);
+    set_latency(24);
+    setup_pool(64);
+    regs.ack_timeout = 4000;
+    sched.preload(scrubbed, random_line_data(), '0);
+
+    sched.hold_reads = 1;
+    for (int k = 1; k <= filler_scrubs; k++) begin
+      held.push_back(line_in(109, k));
+      write_register(REG_SCRUB, {1'b0, held[$]});
+    end
+    held.push_back(line_in(109, 100));
+    for (int i = 0; i < filler_loads; i++) fillers.push_back(issue(make(OP_LOAD, word_in(held[$], i % 8))));
+    while (!mesh.idle()) @(posedge mclk);
+    cycles(20);
+
+    fork
+      write_register(REG_SCRUB, {1'b0, scrubbed});
+      begin
+        while (!sched.reads_of_line.exists(scrubbed)) @(posedge mclk);
+        for (int w = 0; w < 8; w++) probes.push_back(issue(load_full(word_in(scrubbed, w), 1, 0)));
+        cycles(100);
+        foreach (held[k]) sched.read_released[held[k]] = 1;
+      end
+    join
+    sched.read_released[scrubbed] = 1;
+    await_answers(3000, "loads behind the scrub");
+    quiet(100);
+    sched.hold_reads = 0;
+    waiting_before = model.waiting_count();
+
+    for (int w = 0; w < 8; w++) stores.push_back(issue(make(OP_STORE_EMPTY, word_in(scrubbed, w), 64'hF0F0_0000 + 64'(w))));
+    await_answers(3000, "stores and woken loads");
+    settle();
+    $display("scrub_cancel_gap: %0d loads waiting after the SCRUB, %0d stores answered of %0d, %0d loads answered of %0d",
+             waiting_before, answered_of(stores), stores.size(), answered_of(probes), probes.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3405,6 +3456,18 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "scrub_cancel_gap") begin
+      int filler_scrubs = 7;
+      int filler_loads = 4;
+      void'($value$plusargs("scrubs=%d", filler_scrubs));
+      void'($value$plusargs("count=%d", filler_loads));
+      scrub_cancel_gap(filler_scrubs, filler_loads);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3454,7 +3517,7 @@ module ems_tb;
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
                            "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold",
-                           "woken_credit_wait"})) begin
+                           "woken_credit_wait", "scrub_cancel_gap"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
