@@ -3079,6 +3079,163 @@ module ems_tb;
     set_latency(24);
   endtask
 
+  // Loads with the wait flag on 28 words that forward to empty words of lines neither held nor cached,
+  // in two groups, each meeting the hold that its own forwards raise. The forwarded loads park on the
+  // reads of their target lines, which the scheduler returns together once both holds have ended, one
+  // beat a cycle, while eight waiting loads on resident words raise the hold again with their appends.
+  task automatic walker_forward_hold(int group_size, int resident_count);
+    bit [33:0] sources[$];
+    bit [33:0] targets[$];
+    bit [33:0] resident[$];
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] reads[$];
+    set_latency(40);
+    setup_pool(64);
+    for (int j = 0; j < resident_count; j++) begin
+      resident.push_back(word_in(line_in(107, j), 0));
+      preload_word0(line_in(107, j), 64'h0, 4'b0000);
+    end
+    for (int i = 0; i < 2 * group_size; i++) begin
+      sources.push_back(word_in(line_in(107, 256 + i), 0));
+      targets.push_back(word_in(line_in(107, 512 + i), 0));
+      preload_word0(line_in(107, 256 + i), {30'b0, targets[i]}, 4'b0010);
+      preload_word0(line_in(107, 512 + i), 64'h0, 4'b0000);
+    end
+
+    // target reads wait at the scheduler until both groups have been reissued and parked
+    sched.hold_reads = 1;
+    foreach (sources[i]) sched.read_released[sources[i][33:3]] = 1;
+    foreach (resident[j]) sched.read_released[resident[j][33:3]] = 1;
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < group_size; i++)
+        loads.push_back(issue(load_full(sources[group * group_size + i], 1, 0)));
+      await_answers(2000, "forwarded loads");
+      cycles(200);
+    end
+
+    // the resident lines come in last, so that no claim of the groups evicts them
+    foreach (resident[j]) reads.push_back(issue(make(OP_PRIV_READ, resident[j] + 34'd1)));
+    await_answers(2000, "privileged reads");
+    $display("walker_forward_hold: %0d target reads held, %0d loads waiting", sched.reads.size(),
+             model.waiting_count());
+
+    foreach (resident[j]) loads.push_back(issue(load_full(resident[j], 1, 0)));
+    cycles(2);
+    foreach (targets[i]) sched.read_released[targets[i][33:3]] = 1;
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    sched.hold_reads = 0;
+    $display("walker_forward_hold: %0d loads waiting of %0d, %0d answered", model.waiting_count(), loads.size(),
+             answered_of(loads));
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    foreach (targets[i]) stores.push_back(issue(make(OP_STORE_EMPTY, targets[i], 64'hD0D0_0000 + 64'(i))));
+    foreach (resident[j]) stores.push_back(issue(make(OP_STORE_EMPTY, resident[j], 64'hD1D1_0000 + 64'(j))));
+    await_answers(4000, "stores and woken loads");
+    settle();
+    $display("walker_forward_hold: %0d stores answered of %0d, %0d woken loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size());
+    check_registers();
+  endtask
+
+  // A store-when-empty wakes 30 loads on one word. While their walk goes on, 42 loads park on the read of
+  // a line neither held nor cached, with three store-when-empty on words with one waiter each among the
+  // last of them. The three wakes queued behind the walk raise the hold flag, and loads of resident words
+  // keep coming, so the ingress is full when it rises. The parked loads and the requests in the ingress
+  // then leave fewer than the six response credits that the walk's next woken load needs.
+  task automatic woken_credit_wait(int chain_length, int parked_count);
+    bit [33:0] chained;
+    bit [33:0] single[$];
+    bit [33:0] spare[$];
+    bit [30:0] parked_line;
+    bit [21:0] loads[$];
+    bit [21:0] stores[$];
+    bit [21:0] others[$];
+    set_latency(60);
+    setup_pool(64);
+    chained = word_in(line_in(108, 0), 0);
+    parked_line = line_in(108, 100);
+    for (int j = 0; j < 4; j++) preload_word0(line_in(108, j), 64'h0, 4'b0000);
+    for (int j = 1; j < 4; j++) single.push_back(word_in(line_in(108, j), 0));
+    for (int j = 4; j < 10; j++) spare.push_back(word_in(line_in(108, j), 2));
+    for (int j = 0; j < 10; j++) others.push_back(issue(make(OP_PRIV_READ, word_in(line_in(108, j), 1))));
+    await_answers(2000, "privileged reads");
+
+    for (int i = 0; i < chain_length; i++) loads.push_back(issue(load_full(chained, 1, 0)));
+    foreach (single[j]) loads.push_back(issue(load_full(single[j], 1, 0)));
+    await_answers(2000, "waiting loads");
+    quiet(100);
+    if (model.waiting_count() != loads.size())
+      fail($sformatf("%0d of %0d loads wait, expected all", model.waiting_count(), loads.size()));
+
+    stores.push_back(issue(make(OP_STORE_EMPTY, chained, 64'hE0E0_0000)));
+    for (int i = 0; i < parked_count; i++) begin
+      others.push_back(issue(make(OP_LOAD, word_in(parked_line, i % 8))));
+      if (i >= parked_count - 6 && (i - parked_count) % 2 == 0)
+        stores.push_back(issue(make(OP_STORE_EMPTY, single[(i - parked_count + 6) / 2], 64'hE1E1_0000 + 64'(i))));
+    end
+    for (int k = 0; k < 20; k++) others.push_back(issue(make(OP_LOAD, spare[k % spare.size()])));
+    await_answers(3000, "woken loads, parked loads and stores");
+    settle();
+    $display("woken_credit_wait: %0d stores answered of %0d, %0d woken loads answered of %0d, %0d other loads answered of %0d",
+             answered_of(stores), stores.size(), answered_of(loads), loads.size(), answered_of(others),
+             others.size());
+    check_registers();
+  endtask
+
+  // A SCRUB whose cancels stop for retry-queue room part way through, with waiting loads sent to its
+  // words as soon as its read command is seen. Seven SCRUBs and four loads of lines whose read beats are
+  // held fill 67 of the 128 places, so the cancels that park behind the scrubbed line's own read soon
+  // leave fewer than the 60 free places that the cancels need. Mesh operations must not issue before the
+  // scrub, since a load appended to a word already cancelled would lose its chain head to the scrub.
+  task automatic scrub_cancel_gap(int filler_scrubs, int filler_loads);
+    bit [30:0] scrubbed;
+    bit [30:0] held[$];
+    bit [21:0] probes[$];
+    bit [21:0] stores[$];
+    bit [21:0] fillers[$];
+    int        waiting_before;
+    scrubbed = line_in(109, 0);
+    set_latency(24);
+    setup_pool(64);
+    regs.ack_timeout = 4000;
+    sched.preload(scrubbed, random_line_data(), '0);
+
+    sched.hold_reads = 1;
+    for (int k = 1; k <= filler_scrubs; k++) begin
+      held.push_back(line_in(109, k));
+      write_register(REG_SCRUB, {1'b0, held[$]});
+    end
+    held.push_back(line_in(109, 100));
+    for (int i = 0; i < filler_loads; i++) fillers.push_back(issue(make(OP_LOAD, word_in(held[$], i % 8))));
+    while (!mesh.idle()) @(posedge mclk);
+    cycles(20);
+
+    fork
+      write_register(REG_SCRUB, {1'b0, scrubbed});
+      begin
+        while (!sched.reads_of_line.exists(scrubbed)) @(posedge mclk);
+        for (int w = 0; w < 8; w++) probes.push_back(issue(load_full(word_in(scrubbed, w), 1, 0)));
+        cycles(100);
+        foreach (held[k]) sched.read_released[held[k]] = 1;
+      end
+    join
+    sched.read_released[scrubbed] = 1;
+    await_answers(3000, "loads behind the scrub");
+    quiet(100);
+    sched.hold_reads = 0;
+    waiting_before = model.waiting_count();
+
+    for (int w = 0; w < 8; w++) stores.push_back(issue(make(OP_STORE_EMPTY, word_in(scrubbed, w), 64'hF0F0_0000 + 64'(w))));
+    await_answers(3000, "stores and woken loads");
+    settle();
+    $display("scrub_cancel_gap: %0d loads waiting after the SCRUB, %0d stores answered of %0d, %0d loads answered of %0d",
+             waiting_before, answered_of(stores), stores.size(), answered_of(probes), probes.size());
+    check_registers();
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3275,6 +3432,42 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "walker_forward_hold") begin
+      int group_size = 14;
+      int resident_count = 8;
+      void'($value$plusargs("count=%d", group_size));
+      void'($value$plusargs("resident=%d", resident_count));
+      walker_forward_hold(group_size, resident_count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "woken_credit_wait") begin
+      int chain_length = 30;
+      int parked_count = 42;
+      void'($value$plusargs("chain=%d", chain_length));
+      void'($value$plusargs("count=%d", parked_count));
+      woken_credit_wait(chain_length, parked_count);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "scrub_cancel_gap") begin
+      int filler_scrubs = 7;
+      int filler_loads = 4;
+      void'($value$plusargs("scrubs=%d", filler_scrubs));
+      void'($value$plusargs("count=%d", filler_loads));
+      scrub_cancel_gap(filler_scrubs, filler_loads);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3323,7 +3516,8 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold",
+                           "woken_credit_wait", "scrub_cancel_gap"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
