@@ -366,6 +366,18 @@ not yet include. The actions decided before the scrub are ahead of it in the
 line's list or already in flight, so every one has written the write buffer
 before the scrub starts, and the fill drops those codewords.
 
+The items behind the scrub wait for the zero fill itself. The scrub's start
+clears the entry's resident bit, which only the zero fill's report sets again,
+so until then the retry queue releases no data action of the line, T3 sends
+none to the data pipe, and the entry is never idle, so it can be neither
+evicted nor written back early. The zero fill may wait behind read beats for as
+long as they come, and the line waits with it. A scrub that claims its entry
+without a read makes the entry resident at the claim, so its scrub action can
+be released. The slot then still holds its previous line, which only the zero
+fill overwrites, and every later action of the line is parked behind the scrub.
+The tracker asserts that no data action enters the data pipe and no entry is
+evicted while its line is not resident.
+
 The register block acknowledges a ``SCRUB`` write only when T2 has taken the
 scrub, so every operation accepted after the acknowledge follows it. The walker
 sends a scrub into T0 even when no tracker entry is free, because the cancels

@@ -868,6 +868,10 @@ module ems_tracker
         else $error("scrub started with a data action of its line in flight");
       assert (!(t2_redecide_pass & |(hit_vector & fill_wait)))
         else $error("re-decision ahead of its line's fill");
+      assert (!(|((flight_up_dispatch | flight_up_release) & ~resident)))
+        else $error("data action sent to the data pipe ahead of its line's fill or zero fill");
+      assert (!(|(victim_here & (scrub_wait | ~resident))))
+        else $error("entry evicted ahead of its line's fill or zero fill");
     end
   end
 
