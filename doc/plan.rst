@@ -204,9 +204,12 @@ class the lowest-numbered entry goes. This approximates least recently used,
 but only tells entries used in the last 17 to 32 cycles from older ones.
 
 A clean victim is freed at once. A dirty one is marked evicting and takes no
-further operations: those that hit it park as re-decisions. Its write command
-is issued, and at acceptance the write order FIFO receives the slot, the
-line's 32 tag bits and the entry, and the entry ends. If operations parked on
+further data action or tag change: operations that would need one park as
+re-decisions. Refusals and tag reads that hit it are answered from its tags,
+which cannot change before the write command is accepted, unless a
+re-decision is already parked for the line. Its write command is issued, and
+at acceptance the write order FIFO receives the slot, the line's 32 tag bits
+and the entry, and the entry ends. If operations parked on
 it meanwhile, it is reused in place instead, with its address and slot, and a
 new read command that the scheduler performs after the write.
 
@@ -759,7 +762,11 @@ after the edge that accepted it, within the limit of 8, and the workload run
 measures 6 (``refusal_latency_max_cycles``). Each cycle that the operation
 waits in the skid buffer adds one. A refusal on a line whose read is out, for
 an earlier operation on that line, parks until the fill (Pipeline), which the
-specification's bound leaves out as contention.
+specification's bound leaves out as contention. A refusal on a line that is
+being evicted is answered from the entry's tags within the same 6 cycles,
+since the eviction is the block's own choice and the line's tags are still
+held. It parks only behind an operation already parked on that line, which
+waits for the write and the line's new read.
 
 Clock skew budget. At SS a cycle of 1,250 ps loses 25 ps to uncertainty, and
 the 5% derate on both clock paths costs a path about a tenth of the clock
@@ -927,6 +934,10 @@ of its bank writes, and the cycle in which an arriving fill, a D0 read and such
 a writeback read all want one bank, are not reached. It leaves out the refusal
 of a D0 read for write-buffer room. Liveness was checked only on the two
 smaller runs, so a livelock at the larger sizes would not be seen.
+
+Both models park every operation that hits an evicting entry. The RTL answers
+refusals and tag reads there from the entry's tags, which the models therefore
+do not cover.
 
 Every run must end within five minutes on two threads, so the models are cut
 down. A free slot and an answered operation keep no value, the message

@@ -445,11 +445,14 @@ module ems_tag_pipe
         // scrub that it must follow. The walker's own operations get no response.
         // While the line's read is out, every operation parks behind the data
         // actions that wait for it, because the fill may still poison them.
+        // An evicting line's tags stay as they are until its write command is
+        // accepted, so a refusal or tag read there is answered from them and
+        // keeps the refusal bound. Only data actions wait for the new read.
         if (tracker_poison & ~scrub & ~(fresh & tracker_redecide_pending)) begin
           poisoned = 1'b1;
           respond = answerable;
           respond_status = ST_POISON;
-        end else if (~tracker_tags_valid | tracker_fill_wait | tracker_evicting |
+        end else if (~tracker_tags_valid | tracker_fill_wait | (tracker_evicting & outcome[3]) |
                      (fresh & tracker_redecide_pending) | (tracker_write_pending & modifies)) begin
           park_tracked = 1'b1;
         end else begin
@@ -627,6 +630,8 @@ module ems_tag_pipe
         else $error("re-decision missed its tracker entry");
       assert (!(t2_valid & tracker_hit & tracker_fill_wait & (known | poisoned)))
         else $error("operation settled from the tags of a line whose fill is outstanding");
+      assert (!(tracker_hit & tracker_evicting & act))
+        else $error("data action or tag change on an evicting line");
     end
   end
 
