@@ -369,6 +369,10 @@ that may still carry a waiters bit before it sets ``POOL_SIZE`` above zero, or,
 where such a word has its trap or forward bit set and so can be neither filled
 nor written, ``SCRUB`` its line.
 
+A waiting load that is answered with poison, because the read of its line
+brought an uncorrectable error, does not wait, and its record is free again
+once it is answered.
+
 A waiter record in a line with an uncorrectable error is lost. The walk of its
 chain ends at that record, and the loads waiting in it and in the records
 behind it get no response. Their records may stay taken until ``mrst_n``, so

@@ -479,7 +479,10 @@ without a read. The walker looks the record up in the pool's allocation map,
 which already holds one bit per record, so the check adds a 256-to-1 select
 and no flops. A record read that meets poison gets no response, so T3 and the
 retry queue's drain report it to the walker, which ends the chain there and
-leaves its records taken.
+leaves its records taken. A waiting load that T2 decides as an append takes its
+record there, and if its data action is then drained with poison, the record
+was never written or linked. The drain therefore hands the record number to
+the pool, which frees it a cycle later.
 
 The pool offers no record in a pool line whose last fill brought an
 uncorrectable error, so a waiting load then takes a record in another line or

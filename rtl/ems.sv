@@ -66,6 +66,8 @@ module ems
   logic [ENTRY_W-1:0] drain_entry;
   logic drain_redecide_valid;
   logic drain_record_lost;
+  logic append_drained;
+  logic [7:0] append_record;
   logic ecc_corrected;
   logic ecc_corrected_both;
   logic [LADDR_W-1:0] ecc_line;
@@ -518,6 +520,8 @@ module ems
     .drain_redecide_valid     (drain_redecide_valid),
     .drain_entry              (drain_entry),
     .record_lost              (drain_record_lost),
+    .append_drained           (append_drained),
+    .append_record            (append_record),
     .scrub_start_valid        (scrub_start_valid),
     .scrub_start_entry        (scrub_start_entry)
   );
@@ -638,6 +642,8 @@ module ems
     .fill_done_line           (fill_done_line),
     .fill_done_poison         (fill_done_poison),
     .pool_take                (pool_take),
+    .append_drained           (append_drained),
+    .append_record            (append_record),
     .pool_available           (pool_available),
     .pool_index               (pool_index),
     .pool_free                (pool_free),

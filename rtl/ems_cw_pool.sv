@@ -10,6 +10,8 @@ module ems_cw_pool (
   input  logic        take,
   input  logic        free,
   input  logic [7:0]  free_index,
+  input  logic        unlinked_free,
+  input  logic [7:0]  unlinked_index,
   input  logic [7:0]  held_index,
   output logic        held,
   output logic        available,
@@ -89,11 +91,31 @@ module ems_cw_pool (
   // a record holds a waiter from its take until the wake that frees it
   assign held = allocated[held_index] | (taken & (taken_index == held_index));
 
+  // The record of an append answered with poison was never written or linked,
+  // so it goes back a cycle later, off the retry queue's output path.
+  logic       unlinked;
+  logic [7:0] unlinked_record;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      unlinked <= 1'b0;
+    else
+      unlinked <= unlinked_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (unlinked_free)
+      unlinked_record <= unlinked_index;
+  end
+
   // allocation map
   always_comb begin
     allocated_next = allocated | taken_record;
     if (free) begin
       allocated_next[free_index] = 1'b0;
+    end
+    if (unlinked) begin
+      allocated_next[unlinked_record] = 1'b0;
     end
   end
 
@@ -107,7 +129,7 @@ module ems_cw_pool (
     end else begin
       taken <= take;
       allocated <= allocated_next;
-      allocated_count <= allocated_count + 9'(taken) - 9'(free);
+      allocated_count <= allocated_count + 9'(taken) - 9'(free) - 9'(unlinked);
       available <= take ? next_found : lowest_found;
       free_count <= pool_size - allocated_count;
     end
@@ -122,6 +144,8 @@ module ems_cw_pool (
     if (!reset) begin
       take_offered : assert (~take | available);
       free_allocated : assert (~free | allocated[free_index]);
+      unlinked_allocated : assert (~unlinked | allocated[unlinked_record]);
+      unlinked_apart : assert (~(unlinked & free & (free_index == unlinked_record)));
     end
   end
 

@@ -44,6 +44,8 @@ module ems_retry_queue
   output logic                       drain_redecide_valid,
   output logic [ENTRY_W-1:0]         drain_entry,
   output logic                       record_lost,
+  output logic                       append_drained,
+  output logic [7:0]                 append_record,
 
   // scrub of a resident line
   output logic                       scrub_start_valid,
@@ -480,6 +482,10 @@ module ems_retry_queue
   assign drain_redecide_valid = out_valid & out_drain & (out_kind == KIND_REDECIDE);
   assign drain_entry = out_entry;
   assign record_lost = out_valid & out_drain & (op.source == SRC_RECORD_READ);
+
+  // an append answered with poison never links the record that T2 took for it
+  assign append_drained = out_valid & out_drain & (out_kind == KIND_DATA) & (item_dest == DEST_APPEND);
+  assign append_record = out_word[7:0];
 
   always_ff @(posedge clk) begin
     if (!reset) begin
