@@ -3079,6 +3079,98 @@ module ems_tb;
     set_latency(24);
   endtask
 
+  // the given requests answered, or the run ends with its counts
+  task automatic await_threads(bit [21:0] threads[$], int limit, string what);
+    int n = 0;
+    forever begin
+      bit open;
+      open = 0;
+      foreach (threads[i]) if (model.pending.exists(threads[i]) || !model.answer_of.exists(threads[i])) open = 1;
+      if (!open) return;
+      @(posedge mclk);
+      n++;
+      if (n > limit) end_stuck($sformatf("%s: no answer for %0d cycles", what, limit));
+    end
+  endtask
+
+  // A SCRUB of a resident line while read beats arrive in a burst, so that the scrub's zero fill waits
+  // for a cycle without a beat. Held stores to 40 other lines leave the scrubbed line the only entry that
+  // may be evicted until their beats come, and eviction is wanted throughout. The other lines turn dirty
+  // as they fill, so the scrubbed line, in entry 0, stays first in every class of victim. A store and
+  // loads on the line, accepted after the acknowledge, must see eight zero words with zero tags and the
+  // store's value, and so must the line's next write beat. Each round lets the beats go at a later
+  // point of the SCRUB's register transfer.
+  longint last_beat_cycle;
+
+  always @(posedge mclk) if (srb_valid) last_beat_cycle = cycle;
+
+  task automatic scrub_beats(int rounds);
+    int under_beats = 0;
+    for (int round = 0; round < rounds; round++) begin
+      bit [30:0] line;
+      bit [21:0] after[$];
+      bit [21:0] t;
+      int        delay;
+      int        writes_before;
+      longint    let_go;
+      longint    acknowledged;
+      longint    store_accepted;
+      line = line_in(140, round);
+      restart();
+      set_latency(24);
+      sched.preload(line, random_line_data(), {8{4'b0001}});
+      send(make(OP_PRIV_READ, word_in(line, 0)));
+      await_answers(500, "privileged read of the scrubbed line");
+      writes_before = sched.writes_of_line.exists(line) ? sched.writes_of_line[line] : 0;
+
+      sched.read_released.delete();
+      sched.hold_reads = 1;
+      for (int i = 0; i < 40; i++) send(make(OP_STORE, word_in(line_in(141, 64 * round + i), i % 8), {$urandom, $urandom}));
+      while (!mesh.idle()) @(posedge mclk);
+      cycles(10);
+
+      // the operations go as soon as reg_ack rises, ahead of the rest of the handshake
+      delay = 20 + 2 * (round % 16);
+      after.delete();
+      fork
+        write_register(REG_SCRUB, {1'b0, line});
+        begin
+          cycles(delay);
+          sched.hold_reads = 0;
+          let_go = cycle;
+        end
+        begin
+          @(posedge reg_ack);
+          acknowledged = cycle;
+          issue_taken(make(OP_STORE, word_in(line, 1), 64'h5C00_0000 + 64'(round)), t);
+          store_accepted = mesh.last_accept_cycle;
+          after.push_back(t);
+          after.push_back(issue(make(OP_LOAD, word_in(line, 2))));
+          after.push_back(issue(make(OP_LOAD, word_in(line, 1))));
+          after.push_back(issue(make(OP_TAG_READ, word_in(line, 1))));
+          for (int w = 0; w < 8; w++) after.push_back(issue(make(OP_LOAD, word_in(line, w))));
+        end
+      join
+      sched.hold_reads = 0;
+      await_threads(after, 2000, $sformatf("round %0d: operations on the scrubbed line %h", round, line));
+      await_answers(2000, "held stores");
+      $display("scrub_beats: round %0d, line %h: beats let go at cycle %0d, last beat at %0d, reg_ack at %0d, %s %0d",
+               round, line, let_go, last_beat_cycle, acknowledged, "store accepted at", store_accepted);
+      if (let_go < acknowledged && store_accepted < last_beat_cycle) under_beats++;
+      quiet(100);
+      if (!sched.writes_of_line.exists(line) || sched.writes_of_line[line] == writes_before)
+        fail($sformatf("bench: round %0d: the scrubbed line %h was not written back", round, line));
+
+      // read back from memory once the line has left the block
+      evict_tracker();
+      for (int w = 0; w < 8; w++) send(make(OP_LOAD, word_in(line, w)));
+      send(make(OP_TAG_READ, word_in(line, 1)));
+      await_answers(2000, "loads of the scrubbed line from memory");
+    end
+    $display("scrub_beats: %0d rounds, %0d with beats arriving from before reg_ack until after the store was accepted",
+             rounds, under_beats);
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3275,6 +3367,16 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "scrub_beats") begin
+      int rounds = 16;
+      void'($value$plusargs("rounds=%d", rounds));
+      scrub_beats(rounds);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3323,7 +3425,7 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "scrub_beats"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
