@@ -38,6 +38,11 @@ module ems_sched_model
   bit  hold_reads;
   bit  read_released[bit [30:0]];
 
+  // the write command of this line waits at the port until the cycle given
+  bit        hold_write;
+  bit [30:0] hold_write_line;
+  longint    hold_write_until = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // beat-only error masks for the next reads of a line
   bit [639:0] inject_next[bit [30:0]][$];
 
@@ -91,6 +96,10 @@ module ems_sched_model
   function automatic int next_latency();
     if (latency_max > latency_min) return latency_min + int'($urandom_range(latency_max - latency_min));
     return latency;
+  endfunction
+
+  function automatic bit write_held();
+    return hold_write && scmd_valid && scmd_write && scmd_addr == hold_write_line && cycle < hold_write_until;
   endfunction
 
   function automatic bit waits_for_write(bit [30:0] line);
@@ -239,7 +248,7 @@ module ems_sched_model
         write_ready_reg <= (want_write || (!hold_writes && $urandom_range(99) < write_ready_percent));
       end
 
-      command_ready_reg <= !hold_commands && ($urandom_range(99) < command_ready_percent);
+      command_ready_reg <= !hold_commands && !write_held() && ($urandom_range(99) < command_ready_percent);
     end
   end
 

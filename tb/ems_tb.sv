@@ -3171,6 +3171,102 @@ module ems_tb;
              rounds, under_beats);
   endtask
 
+  // Entries 0 to entry - 1 take loads whose beats are held, the given line is stored to in the next entry,
+  // and more held loads bring the tracker to 38 entries in use, where eviction is wanted (fewer than
+  // seven entries free or evicting). The stored line is then the only idle entry, so it is evicted, and
+  // its write command waits at the command port until sched.hold_write_until. Entry 43 is out of reach,
+  // since the mesh may not claim the chain walker's reserve.
+  localparam int TRACKER_SIZE = 44;
+  localparam int EVICT_AT = TRACKER_SIZE - 6;
+
+  task automatic evict_held(int entry, bit [30:0] line, int index, output bit ready);
+    int waited;
+    ready = 0;
+    restart();
+    set_latency(24);
+    sched.read_released.delete();
+    sched.read_released[line] = 1;
+    sched.hold_reads = 1;
+    sched.hold_write = 1;
+    sched.hold_write_line = line;
+    sched.hold_write_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < entry; i++) send(make(OP_LOAD, word_in(line_in(150, index + i), i % 8)));
+    send(make(OP_STORE, word_in(line, 0), {$urandom, $urandom}));
+    for (int i = entry + 1; i < EVICT_AT; i++) send(make(OP_LOAD, word_in(line_in(150, index + i), i % 8)));
+    waited = 0;
+    while (!(scmd_valid && scmd_write && scmd_addr == line)) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("bench: no write command of line %h in entry %0d within 500 cycles", line, entry));
+        return;
+      end
+    end
+    if (scmd_id != 6'(entry)) begin
+      fail($sformatf("bench: line %h was evicted from entry %0d, not entry %0d", line, scmd_id, entry));
+      return;
+    end
+    ready = 1;
+  endtask
+
+  task automatic release_held();
+    sched.hold_write = 0;
+    sched.hold_reads = 0;
+    sched.read_released.delete();
+  endtask
+
+  // A refusal that hits a cached line whose entry is evicting, with its write command held at the port
+  // for a few cycles. Nothing else contends for the tag pipe or the response port, so the interface's
+  // bound of 8 cycles from acceptance to response applies.
+  int refusal_worst;
+
+  task automatic evict_refusal();
+    int entries[4] = '{0, 17, 29, 41};
+    int holds[3] = '{0, 6, 20};
+    refusal_worst = 0;
+    foreach (entries[e]) begin
+      foreach (holds[h]) begin
+        bit [30:0] line;
+        bit [31:0] tags;
+        bit [21:0] refusal;
+        bit [21:0] threads[$];
+        bit        ready;
+        request_t  r;
+        string     kind;
+        int        index;
+        index = 3 * e + h;
+        line = line_in(146, index);
+        tags = {8{4'b0001}};
+        tags[16 +: 4] = 4'b0101;
+        sched.preload(line, random_line_data(), tags);
+        evict_held(entries[e], line, 64 * index, ready);
+        if (ready) begin
+          sched.hold_write_until = cycle + holds[h];
+          // a store-when-empty on a full word is refused with retry, a fetch-add on a trapped word with trap
+          if (index % 2 == 0) begin
+            r = make(OP_STORE_EMPTY, word_in(line, 6), 64'h77);
+            kind = "retry";
+          end else begin
+            r = make(OP_FETCH_ADD, word_in(line, 4), 64'd1);
+            kind = "trap";
+          end
+          issue_taken(r, refusal);
+          threads.delete();
+          threads.push_back(refusal);
+          await_threads(threads, 1000, $sformatf("refusal on the evicting line %h", line));
+          if (model.latency[refusal] > refusal_worst) refusal_worst = int'(model.latency[refusal]);
+          if (model.latency[refusal] > 8)
+            fail($sformatf("entry %0d, write held %0d cycles: %s on line %h, evicting, left the response port %0d cycles %s",
+                           entries[e], holds[h], kind, line, model.latency[refusal],
+                           "after acceptance, the interface states at most 8"));
+        end
+        release_held();
+        await_answers(2000, "held loads");
+      end
+    end
+    $display("FIGURE evicting_refusal_latency_max_cycles %0d", refusal_worst);
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3377,6 +3473,14 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "evict_refusal") begin
+      evict_refusal();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3425,7 +3529,7 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order", "scrub_beats"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "scrub_beats", "evict_refusal"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
