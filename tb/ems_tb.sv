@@ -3171,6 +3171,79 @@ module ems_tb;
              rounds, under_beats);
   endtask
 
+  // A waiting load on an empty word of a line that the block no longer holds, while memory holds the line
+  // with an uncorrectable error. The load is answered with poison, so it takes no waiter record, and
+  // POOL_FREE reads as before. Four lines have their tags cached and two have not. The pool must then
+  // still give every record to new waiting loads.
+  task automatic append_poison();
+    bit [30:0] lines[6];
+    bit [21:0] loads[6];
+    bit [33:0] words[8];
+    bit [31:0] free_before;
+    int        reads_before[6];
+    int        poisoned;
+
+    setup_pool(8);
+    write_register(REG_POOL_BASE_LO, 32'h0000_5000);
+    set_latency(40);
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] tags;
+      lines[i] = line_in(142, 240 + i);
+      tags = {8{4'b0001}};
+      tags[8 +: 4] = 4'b0000;
+      sched.preload(lines[i], random_line_data(), tags);
+      if (i < 4) send(make(OP_PRIV_READ, word_in(lines[i], 0)));
+    end
+    await_answers(1000, "privileged reads");
+
+    // 300 lines of other tag-cache sets take the line buffer, so the tags stay and the data goes
+    for (int k = 0; k < 300; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(143, 256 * (k / 150) + (k % 150)), k % 8)));
+    end
+    await_answers(4000, "loads of other lines");
+    quiet(100);
+    foreach (lines[i]) begin
+      reads_before[i] = sched.reads_of_line.exists(lines[i]) ? sched.reads_of_line[lines[i]] : 0;
+      sched.corrupt(lines[i], bit_mask(i % 2, "data", 30 + i) ^ bit_mask(i % 2, "data", 90 + i));
+    end
+    read_register(REG_POOL_FREE, free_before);
+    if (free_before != 32'd8) fail($sformatf("POOL_FREE reads %0d before the waiting loads, expected 8", free_before));
+
+    // the interface's rule 2: an operation on a poisoned line is answered with poison
+    foreach (lines[i]) begin
+      issue_taken(load_full(word_in(lines[i], 2), 1, 0), loads[i]);
+      model.answer_waiters(lines[i], ST_POISON);
+      cycles(6);
+    end
+    await_answers(2000, "waiting loads on lines read with an uncorrectable error");
+    quiet(100);
+    poisoned = 0;
+    foreach (lines[i]) begin
+      if (sched.reads_of_line[lines[i]] == reads_before[i])
+        fail($sformatf("bench: line %h was not read again, so its error was not met", lines[i]));
+      if (model.answer_of.exists(loads[i]) && model.answer_of[loads[i]].status == ST_POISON) poisoned++;
+    end
+    $display("append_poison: %0d of 6 waiting loads answered with poison (4 with the line's tags cached)", poisoned);
+    expect_register(REG_POOL_FREE, free_before, "after waiting loads answered with poison");
+    check_registers();
+
+    // the lines are scrubbed, and all eight records go to new waiting loads
+    foreach (lines[i]) write_register(REG_SCRUB, {1'b0, lines[i]});
+    for (int i = 0; i < 8; i++) begin
+      words[i] = word_in(line_in(144, i), 3);
+      send(priv_write(words[i], 64'd0, 3'b000));
+    end
+    await_answers(1000, "empty words");
+    foreach (words[i]) send(load_full(words[i], 1, 0));
+    await_answers(1000, "new waiting loads");
+    check_registers();
+    foreach (words[i]) send(make(OP_STORE_EMPTY, words[i], 64'hD000 + 64'(i)));
+    await_answers(2000, "stores and woken loads");
+    settle();
+    check_registers();
+  endtask
+
   // Entries 0 to entry - 1 take loads whose beats are held, the given line is stored to in the next entry,
   // and more held loads bring the tracker to 38 entries in use, where eviction is wanted (fewer than
   // seven entries free or evicting). The stored line is then the only idle entry, so it is evicted, and
@@ -3481,6 +3554,14 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "append_poison") begin
+      append_poison();
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3529,7 +3610,8 @@ module ems_tb;
     if (!(test_name inside {"workload", "ops", "random", "review", "ecc", "chain", "regport", "reset", "murphi",
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
-                           "scrub_order", "bad_pool_line", "poison_order", "scrub_beats", "evict_refusal"})) begin
+                           "scrub_order", "bad_pool_line", "poison_order", "scrub_beats", "evict_refusal",
+                           "append_poison"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
