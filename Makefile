@@ -124,7 +124,7 @@ BENCH_DIR := build/bench
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]).replace(" ", ","))')
 # the sign-off configuration's extra benches add their own files and runs
-EXTRA_BENCH_FILES = $(filter-out $(BENCH_FILES),$(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print(" ".join(f for b in c.get("extra_bench", []) for f in b["files"]))'))
+EXTRA_BENCH_FILES = $(filter-out $(BENCH_FILES),$(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print(" ".join(dict.fromkeys(f for b in c.get("extra_bench", []) for f in b["files"])))'))
 EXTRA_RUNS = $(shell $(PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/ems.toml", "rb")); print("\n".join(p for b in c.get("extra_bench", []) for p in b["plusargs"]).replace(" ", ","))')
 
 # RTL assertions, bound into the RTL by make sim only (they read signals that

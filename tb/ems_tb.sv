@@ -3340,6 +3340,87 @@ module ems_tb;
     $display("FIGURE evicting_refusal_latency_max_cycles %0d", refusal_worst);
   endtask
 
+  // Every entry that the mesh can reach is made evicting in turn, with its write command held at the port,
+  // and a load of the line is accepted at each offset from first_offset to last_offset cycles ahead of
+  // the cycle in which the write command may be taken. A load of another line follows the write
+  // command's acceptance, so that it claims the freed entry if the line has left it. Each load must be
+  // answered, with its own line's data. Between offsets a store makes the line dirty again, and it comes
+  // back to the same entry, since the held loads keep every entry below it.
+  task automatic evict_every_entry(int first, int last, int first_offset, int last_offset);
+    int rounds = 0;
+    int errors_before = 0;
+    for (int entry = first; entry <= last; entry++) begin
+      bit [30:0] line;
+      bit        ready;
+      line = line_in(147, entry);
+      sched.preload(line, random_line_data(), {8{4'b0001}});
+      ready = 0;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        bit [30:0] other;
+        bit [21:0] load;
+        bit [21:0] claim;
+        bit [21:0] threads[$];
+        int        index;
+        int        waited;
+        longint    written;
+        index = 64 * entry + offset;
+        other = line_in(148, index);
+
+        // the line made dirty and evicted again, or from a fresh start
+        if (ready) begin
+          sched.hold_write_until = 64'h7FFF_FFFF_FFFF_FFFF;
+          send(make(OP_STORE, word_in(line, 0), {$urandom, $urandom}));
+          waited = 0;
+          while (!(scmd_valid && scmd_write && scmd_addr == line) && waited < 500) begin
+            @(posedge mclk);
+            waited++;
+          end
+          ready = waited < 500 && scmd_id == 6'(entry);
+        end
+        if (!ready) begin
+          release_held();
+          await_answers(2000, "held loads");
+          evict_held(entry, line, 64 * index, ready);
+          if (!ready) continue;
+          // With 43 entries in use no mesh operation may issue, so the first held load is let go and its
+          // clean line evicted. The freed entry 0 is then the one that the load of the other line claims.
+          if (entry == TRACKER_SIZE - 2) begin
+            sched.read_released[line_in(150, 64 * index)] = 1;
+            cycles(40);
+          end
+        end
+
+        sched.read_released[other] = 1;
+        written = model.last_write_command.exists(line) ? model.last_write_command[line] : -1;
+        issue_taken(make(OP_LOAD, word_in(line, 1 + offset % 7)), load);
+        sched.hold_write_until = model.pending[load].accept_cycle + offset;
+        waited = 0;
+        while (!model.last_write_command.exists(line) || model.last_write_command[line] == written) begin
+          @(posedge mclk);
+          waited++;
+          if (waited > 200) end_stuck($sformatf("entry %0d: the write command of line %h was not taken", entry, line));
+        end
+        claim = issue(make(OP_LOAD, word_in(other, 5)));
+        threads.delete();
+        threads.push_back(load);
+        threads.push_back(claim);
+        await_threads(threads, 1000, $sformatf("entry %0d, offset %0d: loads of line %h and line %h",
+                                               entry, offset, line, other));
+        if (error_count != errors_before)
+          $display("evict_every_entry: entry %0d, offset %0d: the loads of line %h and line %h brought errors",
+                   entry, offset, line, other);
+        errors_before = error_count;
+        rounds++;
+        // a line reused in place keeps its entry only while nothing else is freed below it
+        if (entry == TRACKER_SIZE - 2) ready = 0;
+      end
+      release_held();
+      await_answers(2000, "held loads");
+    end
+    $display("evict_every_entry: entries %0d to %0d made evicting, %0d rounds, %0d operations accepted, %0d answered",
+             first, last, rounds, model.accepted_count, model.answered_count);
+  endtask
+
   bit test_started;
   int lines = 1500;
 
@@ -3562,6 +3643,22 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "evict_every_entry") begin
+      int first = 0;
+      int last = TRACKER_SIZE - 2;
+      int first_offset = 0;
+      int last_offset = 7;
+      void'($value$plusargs("first=%d", first));
+      void'($value$plusargs("last=%d", last));
+      void'($value$plusargs("first_offset=%d", first_offset));
+      void'($value$plusargs("last_offset=%d", last_offset));
+      evict_every_entry(first, last, first_offset, last_offset);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3611,7 +3708,7 @@ module ems_tb;
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
                            "scrub_order", "bad_pool_line", "poison_order", "scrub_beats", "evict_refusal",
-                           "append_poison"})) begin
+                           "append_poison", "evict_every_entry"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
