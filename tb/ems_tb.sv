@@ -3234,6 +3234,346 @@ module ems_tb;
     $display("scrub_cancel_gap: %0d loads waiting after the SCRUB, %0d stores answered of %0d, %0d loads answered of %0d",
              waiting_before, answered_of(stores), stores.size(), answered_of(probes), probes.size());
     check_registers();
+  // the given requests answered, or the run ends with its counts
+  task automatic await_threads(bit [21:0] threads[$], int limit, string what);
+    int n = 0;
+    forever begin
+      bit open;
+      open = 0;
+      foreach (threads[i]) if (model.pending.exists(threads[i]) || !model.answer_of.exists(threads[i])) open = 1;
+      if (!open) return;
+      @(posedge mclk);
+      n++;
+      if (n > limit) end_stuck($sformatf("%s: no answer for %0d cycles", what, limit));
+    end
+  endtask
+
+  // A SCRUB of a resident line while read beats arrive in a burst, so that the scrub's zero fill waits
+  // for a cycle without a beat. Held stores to 40 other lines leave the scrubbed line the only entry that
+  // may be evicted until their beats come, and eviction is wanted throughout. The other lines turn dirty
+  // as they fill, so the scrubbed line, in entry 0, stays first in every class of victim. A store and
+  // loads on the line, accepted after the acknowledge, must see eight zero words with zero tags and the
+  // store's value, and so must the line's next write beat. Each round lets the beats go at a later
+  // point of the SCRUB's register transfer.
+  longint last_beat_cycle;
+
+  always @(posedge mclk) if (srb_valid) last_beat_cycle = cycle;
+
+  task automatic scrub_beats(int rounds);
+    int under_beats = 0;
+    for (int round = 0; round < rounds; round++) begin
+      bit [30:0] line;
+      bit [21:0] after[$];
+      bit [21:0] t;
+      int        delay;
+      int        writes_before;
+      longint    let_go;
+      longint    acknowledged;
+      longint    store_accepted;
+      line = line_in(140, round);
+      restart();
+      set_latency(24);
+      sched.preload(line, random_line_data(), {8{4'b0001}});
+      send(make(OP_PRIV_READ, word_in(line, 0)));
+      await_answers(500, "privileged read of the scrubbed line");
+      writes_before = sched.writes_of_line.exists(line) ? sched.writes_of_line[line] : 0;
+
+      sched.read_released.delete();
+      sched.hold_reads = 1;
+      for (int i = 0; i < 40; i++) send(make(OP_STORE, word_in(line_in(141, 64 * round + i), i % 8), {$urandom, $urandom}));
+      while (!mesh.idle()) @(posedge mclk);
+      cycles(10);
+
+      // the operations go as soon as reg_ack rises, ahead of the rest of the handshake
+      delay = 20 + 2 * (round % 16);
+      after.delete();
+      fork
+        write_register(REG_SCRUB, {1'b0, line});
+        begin
+          cycles(delay);
+          sched.hold_reads = 0;
+          let_go = cycle;
+        end
+        begin
+          @(posedge reg_ack);
+          acknowledged = cycle;
+          issue_taken(make(OP_STORE, word_in(line, 1), 64'h5C00_0000 + 64'(round)), t);
+          store_accepted = mesh.last_accept_cycle;
+          after.push_back(t);
+          after.push_back(issue(make(OP_LOAD, word_in(line, 2))));
+          after.push_back(issue(make(OP_LOAD, word_in(line, 1))));
+          after.push_back(issue(make(OP_TAG_READ, word_in(line, 1))));
+          for (int w = 0; w < 8; w++) after.push_back(issue(make(OP_LOAD, word_in(line, w))));
+        end
+      join
+      sched.hold_reads = 0;
+      await_threads(after, 2000, $sformatf("round %0d: operations on the scrubbed line %h", round, line));
+      await_answers(2000, "held stores");
+      $display("scrub_beats: round %0d, line %h: beats let go at cycle %0d, last beat at %0d, reg_ack at %0d, %s %0d",
+               round, line, let_go, last_beat_cycle, acknowledged, "store accepted at", store_accepted);
+      if (let_go < acknowledged && store_accepted < last_beat_cycle) under_beats++;
+      quiet(100);
+      if (!sched.writes_of_line.exists(line) || sched.writes_of_line[line] == writes_before)
+        fail($sformatf("bench: round %0d: the scrubbed line %h was not written back", round, line));
+
+      // read back from memory once the line has left the block
+      evict_tracker();
+      for (int w = 0; w < 8; w++) send(make(OP_LOAD, word_in(line, w)));
+      send(make(OP_TAG_READ, word_in(line, 1)));
+      await_answers(2000, "loads of the scrubbed line from memory");
+    end
+    $display("scrub_beats: %0d rounds, %0d with beats arriving from before reg_ack until after the store was accepted",
+             rounds, under_beats);
+  endtask
+
+  // A waiting load on an empty word of a line that the block no longer holds, while memory holds the line
+  // with an uncorrectable error. The load is answered with poison, so it takes no waiter record, and
+  // POOL_FREE reads as before. Four lines have their tags cached and two have not. The pool must then
+  // still give every record to new waiting loads.
+  task automatic append_poison();
+    bit [30:0] lines[6];
+    bit [21:0] loads[6];
+    bit [33:0] words[8];
+    bit [31:0] free_before;
+    int        reads_before[6];
+    int        poisoned;
+
+    setup_pool(8);
+    write_register(REG_POOL_BASE_LO, 32'h0000_5000);
+    set_latency(40);
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] tags;
+      lines[i] = line_in(142, 240 + i);
+      tags = {8{4'b0001}};
+      tags[8 +: 4] = 4'b0000;
+      sched.preload(lines[i], random_line_data(), tags);
+      if (i < 4) send(make(OP_PRIV_READ, word_in(lines[i], 0)));
+    end
+    await_answers(1000, "privileged reads");
+
+    // 300 lines of other tag-cache sets take the line buffer, so the tags stay and the data goes
+    for (int k = 0; k < 300; k++) begin
+      stream_wait();
+      send(make(OP_LOAD, word_in(line_in(143, 256 * (k / 150) + (k % 150)), k % 8)));
+    end
+    await_answers(4000, "loads of other lines");
+    quiet(100);
+    foreach (lines[i]) begin
+      reads_before[i] = sched.reads_of_line.exists(lines[i]) ? sched.reads_of_line[lines[i]] : 0;
+      sched.corrupt(lines[i], bit_mask(i % 2, "data", 30 + i) ^ bit_mask(i % 2, "data", 90 + i));
+    end
+    read_register(REG_POOL_FREE, free_before);
+    if (free_before != 32'd8) fail($sformatf("POOL_FREE reads %0d before the waiting loads, expected 8", free_before));
+
+    // the interface's rule 2: an operation on a poisoned line is answered with poison
+    foreach (lines[i]) begin
+      issue_taken(load_full(word_in(lines[i], 2), 1, 0), loads[i]);
+      model.answer_waiters(lines[i], ST_POISON);
+      cycles(6);
+    end
+    await_answers(2000, "waiting loads on lines read with an uncorrectable error");
+    quiet(100);
+    poisoned = 0;
+    foreach (lines[i]) begin
+      if (sched.reads_of_line[lines[i]] == reads_before[i])
+        fail($sformatf("bench: line %h was not read again, so its error was not met", lines[i]));
+      if (model.answer_of.exists(loads[i]) && model.answer_of[loads[i]].status == ST_POISON) poisoned++;
+    end
+    $display("append_poison: %0d of 6 waiting loads answered with poison (4 with the line's tags cached)", poisoned);
+    expect_register(REG_POOL_FREE, free_before, "after waiting loads answered with poison");
+    check_registers();
+
+    // the lines are scrubbed, and all eight records go to new waiting loads
+    foreach (lines[i]) write_register(REG_SCRUB, {1'b0, lines[i]});
+    for (int i = 0; i < 8; i++) begin
+      words[i] = word_in(line_in(144, i), 3);
+      send(priv_write(words[i], 64'd0, 3'b000));
+    end
+    await_answers(1000, "empty words");
+    foreach (words[i]) send(load_full(words[i], 1, 0));
+    await_answers(1000, "new waiting loads");
+    check_registers();
+    foreach (words[i]) send(make(OP_STORE_EMPTY, words[i], 64'hD000 + 64'(i)));
+    await_answers(2000, "stores and woken loads");
+    settle();
+    check_registers();
+  endtask
+
+  // Entries 0 to entry - 1 take loads whose beats are held, the given line is stored to in the next entry,
+  // and more held loads bring the tracker to 38 entries in use, where eviction is wanted (fewer than
+  // seven entries free or evicting). The stored line is then the only idle entry, so it is evicted, and
+  // its write command waits at the command port until sched.hold_write_until. Entry 43 is out of reach,
+  // since the mesh may not claim the chain walker's reserve.
+  localparam int TRACKER_SIZE = 44;
+  localparam int EVICT_AT = TRACKER_SIZE - 6;
+
+  task automatic evict_held(int entry, bit [30:0] line, int index, output bit ready);
+    int waited;
+    ready = 0;
+    restart();
+    set_latency(24);
+    sched.read_released.delete();
+    sched.read_released[line] = 1;
+    sched.hold_reads = 1;
+    sched.hold_write = 1;
+    sched.hold_write_line = line;
+    sched.hold_write_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < entry; i++) send(make(OP_LOAD, word_in(line_in(150, index + i), i % 8)));
+    send(make(OP_STORE, word_in(line, 0), {$urandom, $urandom}));
+    for (int i = entry + 1; i < EVICT_AT; i++) send(make(OP_LOAD, word_in(line_in(150, index + i), i % 8)));
+    waited = 0;
+    while (!(scmd_valid && scmd_write && scmd_addr == line)) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("bench: no write command of line %h in entry %0d within 500 cycles", line, entry));
+        return;
+      end
+    end
+    if (scmd_id != 6'(entry)) begin
+      fail($sformatf("bench: line %h was evicted from entry %0d, not entry %0d", line, scmd_id, entry));
+      return;
+    end
+    ready = 1;
+  endtask
+
+  task automatic release_held();
+    sched.hold_write = 0;
+    sched.hold_reads = 0;
+    sched.read_released.delete();
+  endtask
+
+  // A refusal that hits a cached line whose entry is evicting, with its write command held at the port
+  // for a few cycles. Nothing else contends for the tag pipe or the response port, so the interface's
+  // bound of 8 cycles from acceptance to response applies.
+  int refusal_worst;
+
+  task automatic evict_refusal();
+    int entries[4] = '{0, 17, 29, 41};
+    int holds[3] = '{0, 6, 20};
+    refusal_worst = 0;
+    foreach (entries[e]) begin
+      foreach (holds[h]) begin
+        bit [30:0] line;
+        bit [31:0] tags;
+        bit [21:0] refusal;
+        bit [21:0] threads[$];
+        bit        ready;
+        request_t  r;
+        string     kind;
+        int        index;
+        index = 3 * e + h;
+        line = line_in(146, index);
+        tags = {8{4'b0001}};
+        tags[16 +: 4] = 4'b0101;
+        sched.preload(line, random_line_data(), tags);
+        evict_held(entries[e], line, 64 * index, ready);
+        if (ready) begin
+          sched.hold_write_until = cycle + holds[h];
+          // a store-when-empty on a full word is refused with retry, a fetch-add on a trapped word with trap
+          if (index % 2 == 0) begin
+            r = make(OP_STORE_EMPTY, word_in(line, 6), 64'h77);
+            kind = "retry";
+          end else begin
+            r = make(OP_FETCH_ADD, word_in(line, 4), 64'd1);
+            kind = "trap";
+          end
+          issue_taken(r, refusal);
+          threads.delete();
+          threads.push_back(refusal);
+          await_threads(threads, 1000, $sformatf("refusal on the evicting line %h", line));
+          if (model.latency[refusal] > refusal_worst) refusal_worst = int'(model.latency[refusal]);
+          if (model.latency[refusal] > 8)
+            fail($sformatf("entry %0d, write held %0d cycles: %s on line %h, evicting, left the response port %0d cycles %s",
+                           entries[e], holds[h], kind, line, model.latency[refusal],
+                           "after acceptance, the interface states at most 8"));
+        end
+        release_held();
+        await_answers(2000, "held loads");
+      end
+    end
+    $display("FIGURE evicting_refusal_latency_max_cycles %0d", refusal_worst);
+  endtask
+
+  // Every entry that the mesh can reach is made evicting in turn, with its write command held at the port,
+  // and a load of the line is accepted at each offset from first_offset to last_offset cycles ahead of
+  // the cycle in which the write command may be taken. A load of another line follows the write
+  // command's acceptance, so that it claims the freed entry if the line has left it. Each load must be
+  // answered, with its own line's data. Between offsets a store makes the line dirty again, and it comes
+  // back to the same entry, since the held loads keep every entry below it.
+  task automatic evict_every_entry(int first, int last, int first_offset, int last_offset);
+    int rounds = 0;
+    int errors_before = 0;
+    for (int entry = first; entry <= last; entry++) begin
+      bit [30:0] line;
+      bit        ready;
+      line = line_in(147, entry);
+      sched.preload(line, random_line_data(), {8{4'b0001}});
+      ready = 0;
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        bit [30:0] other;
+        bit [21:0] load;
+        bit [21:0] claim;
+        bit [21:0] threads[$];
+        int        index;
+        int        waited;
+        longint    written;
+        index = 64 * entry + offset;
+        other = line_in(148, index);
+
+        // the line made dirty and evicted again, or from a fresh start
+        if (ready) begin
+          sched.hold_write_until = 64'h7FFF_FFFF_FFFF_FFFF;
+          send(make(OP_STORE, word_in(line, 0), {$urandom, $urandom}));
+          waited = 0;
+          while (!(scmd_valid && scmd_write && scmd_addr == line) && waited < 500) begin
+            @(posedge mclk);
+            waited++;
+          end
+          ready = waited < 500 && scmd_id == 6'(entry);
+        end
+        if (!ready) begin
+          release_held();
+          await_answers(2000, "held loads");
+          evict_held(entry, line, 64 * index, ready);
+          if (!ready) continue;
+          // With 43 entries in use no mesh operation may issue, so the first held load is let go and its
+          // clean line evicted. The freed entry 0 is then the one that the load of the other line claims.
+          if (entry == TRACKER_SIZE - 2) begin
+            sched.read_released[line_in(150, 64 * index)] = 1;
+            cycles(40);
+          end
+        end
+
+        sched.read_released[other] = 1;
+        written = model.last_write_command.exists(line) ? model.last_write_command[line] : -1;
+        issue_taken(make(OP_LOAD, word_in(line, 1 + offset % 7)), load);
+        sched.hold_write_until = model.pending[load].accept_cycle + offset;
+        waited = 0;
+        while (!model.last_write_command.exists(line) || model.last_write_command[line] == written) begin
+          @(posedge mclk);
+          waited++;
+          if (waited > 200) end_stuck($sformatf("entry %0d: the write command of line %h was not taken", entry, line));
+        end
+        claim = issue(make(OP_LOAD, word_in(other, 5)));
+        threads.delete();
+        threads.push_back(load);
+        threads.push_back(claim);
+        await_threads(threads, 1000, $sformatf("entry %0d, offset %0d: loads of line %h and line %h",
+                                               entry, offset, line, other));
+        if (error_count != errors_before)
+          $display("evict_every_entry: entry %0d, offset %0d: the loads of line %h and line %h brought errors",
+                   entry, offset, line, other);
+        errors_before = error_count;
+        rounds++;
+        // a line reused in place keeps its entry only while nothing else is freed below it
+        if (entry == TRACKER_SIZE - 2) ready = 0;
+      end
+      release_held();
+      await_answers(2000, "held loads");
+    end
+    $display("evict_every_entry: entries %0d to %0d made evicting, %0d rounds, %0d operations accepted, %0d answered",
+             first, last, rounds, model.accepted_count, model.answered_count);
   endtask
 
   bit test_started;
@@ -3468,6 +3808,48 @@ module ems_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "scrub_beats") begin
+      int rounds = 16;
+      void'($value$plusargs("rounds=%d", rounds));
+      scrub_beats(rounds);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "evict_refusal") begin
+      evict_refusal();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "append_poison") begin
+      append_poison();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "evict_every_entry") begin
+      int first = 0;
+      int last = TRACKER_SIZE - 2;
+      int first_offset = 0;
+      int last_offset = 7;
+      void'($value$plusargs("first=%d", first));
+      void'($value$plusargs("last=%d", last));
+      void'($value$plusargs("first_offset=%d", first_offset));
+      void'($value$plusargs("last_offset=%d", last_offset));
+      evict_every_entry(first, last, first_offset, last_offset);
+      finish_run();
+    end
+  end
+
+  initial begin
     string latency_mode;
     int    backpressure;
 
@@ -3517,7 +3899,8 @@ module ems_tb;
                            "recovery", "line_reads", "poisoned_waiters", "walker_wait_burst",
                            "walker_forward_burst", "walker_fill_burst", "wake_pairs", "scrub_retry_room",
                            "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold",
-                           "woken_credit_wait", "scrub_cancel_gap"})) begin
+                           "woken_credit_wait", "scrub_cancel_gap", "scrub_beats", "evict_refusal",
+                           "append_poison", "evict_every_entry"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
