@@ -13,21 +13,11 @@ design has the fix. A run of the top-level bench is named as ``+test=NAME``, a
 model check by the variant of ``make model`` that turns the fix off and must
 fail, and a run record by its title.
 
-The bench has not changed since 5796afa, nor the RTL since 3a32a05, the RTL
-of the run of record's first attempt. Sign-off's bench check passed 16 of 16
-on that bench, and also in the run of record's first attempt on the bench of
-cc34e69. ``make sim`` passed 13 of 13 on 7ea1a8b, which are the 12 runs of the
-bench and the extra bench's ``+test=line_reads``. Gate-level simulation passed
-24 of 24 on that attempt's final netlist, and the four-state run of that
-netlist passed. The workload run itself checks only the two word rates and the
-refusal latency. Its two line rates are held at 990 by sign-off's goals, which
-passed in that attempt at 994 and 1,000 lines per 1,000 cycles. The models
-last ran on 4052b19 and have not changed since. There the four runs passed and
-all 24 variants failed as they must (run record *Fill hold in the pipeline
-model*). The block is not signed off. The run of record's first attempt ended
-in SIGNOFF FAIL on structure, slack, clocks and electrical, with the RTL proof
-open, so no finding is yet shown by a passing sign-off timing check (run
-record *Run of record, first attempt*).
+The runs named below are in ``make sim``, which runs the bench of record and
+the extra benches with the RTL assertions bound. The models last ran on
+4052b19 and have not changed since; they do not follow the later changes to
+the walker's hold, the retry queue's room, the fill wait or the answers on an
+evicting entry. The block is not signed off.
 
 First review
 ------------
@@ -739,9 +729,13 @@ further.
        and overflows in the 15th. The lost append leaves its load without a
        response.
      - serious
-     - open
-     - open
-     - open
+     - none needed in the RTL: the retry queue clears every exemption in the
+       first cycle that the hold flag is low, so a forward parked in one hold
+       is held in every later one. The plan now says so
+     - not a fault of the RTL, 5e6bd04
+     - ``+test=walker_forward_hold`` passes (event queue at most 10 of 16);
+       with the exemption kept past its hold it stops on the walker's
+       ``event_bounded`` assertion
    * - 2
      - A walk's woken load waits for a response credit, and the operations
        that hold the credits wait for the hold flag, which waits for the walk.
@@ -759,9 +753,13 @@ further.
        that the walker does not deadlock (Chain walker) reissues the woken
        load without its credit.
      - serious
-     - open
-     - open
-     - open
+     - Only store-when-empty operations and cancels, which can bring a wake,
+       wait for the hold flag; other marked items wait for the busy flag,
+       which counts the event queue alone. A woken load may take the last
+       credit, since mesh operations hold at most 47
+     - fixed, 4657677
+     - ``+test=woken_credit_wait`` (42 parked loads; 40 leave the six credits
+       and pass on the earlier RTL too)
    * - 3
      - Nothing holds a scrubbed line's next item until the scrub's zero fill
        is written, and the zero fill waits for a cycle without a read beat.
@@ -780,9 +778,14 @@ further.
        is resident before the zero fill. If it is not, the release rule never
        lets the scrub action go.
      - serious
-     - open
-     - open
-     - open
+     - none needed in the RTL: a scrub's start clears the entry's resident
+       bit and only the zero fill's report sets it again, so no later data
+       action of the line is released or dispatched and the entry cannot go
+       idle before the zero line is written. A scrub that claims without a
+       read is resident from its claim. The plan now says so, and the
+       tracker asserts both
+     - not a fault of the RTL, 15c0952 (assertions)
+     - ``+test=scrub_beats`` passes
    * - 4
      - A refusal on a line whose entry is evicting parks and is answered after
        the write and the line's new read, and the exceptions that the
@@ -794,9 +797,11 @@ further.
        with a new read, and the retry leaves more than 30 cycles after
        acceptance at the bench's scheduler latency.
      - minor
-     - open
-     - open
-     - open
+     - T2 parks on an evicting entry only an operation that needs a data
+       action; refusals and tag reads are answered from the entry's tags,
+       which cannot change before the write command is accepted
+     - fixed, 685db51
+     - ``+test=evict_refusal``
    * - 5
      - A waiting load that claims the entry of a cached line is decided as an
        append in its first T2 pass and takes a pool record there, while its
@@ -806,6 +811,7 @@ further.
        ``mrst_n`` and ``POOL_FREE`` is one short for each such load. The
        interface counts as taken only the records of loads that wait.
      - minor
-     - open
-     - open
-     - open
+     - The drain of an append's data action with poison frees its record,
+       which no chain names yet
+     - fixed, f1a5c3e
+     - ``+test=append_poison``

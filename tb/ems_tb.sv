@@ -3234,6 +3234,8 @@ module ems_tb;
     $display("scrub_cancel_gap: %0d loads waiting after the SCRUB, %0d stores answered of %0d, %0d loads answered of %0d",
              waiting_before, answered_of(stores), stores.size(), answered_of(probes), probes.size());
     check_registers();
+  endtask
+
   // the given requests answered, or the run ends with its counts
   task automatic await_threads(bit [21:0] threads[$], int limit, string what);
     int n = 0;
