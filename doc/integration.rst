@@ -8,13 +8,15 @@ port that carries data is a flop at the pin. The behaviour at the ports is
 specified in the interface document (*Mawlamyine-EMS interface*). These notes
 give what the chip receives and what it must provide.
 
-The block is not signed off. The figures here come from the fourth attempt
-at the run of record (RTL de58c86, flow 40f288a, run record *Run of record,
-fourth attempt*), whose routed database the hand-off views were built from.
-Sign-off found setup met at every corner in both modes, and hold missed on a
-scan input at SS, TT and FF (worst -16.9 ps at FF, 15 endpoints there) and 8
-pins over the slew limit at SS, so the views describe a block that will
-still change in its last repairs.
+The block is not signed off, and its current RTL has no layout yet. The
+figures here come from the fourth attempt at the run of record (RTL
+de58c86, flow 40f288a, run record *Run of record, fourth attempt*), whose
+routed database the hand-off views were built from. Sign-off found setup
+met at every corner in both modes, and hold missed on a scan input at SS,
+TT and FF (worst -16.9 ps at FF, 15 endpoints there) and 8 pins over the
+slew limit at SS. The RTL has changed since (run record *RTL mends after
+de58c86*) with no change to a port, so the views describe a block that will
+still change in its layout and its last repairs.
 
 Views
 -----
