@@ -105,4 +105,7 @@ Sign-off's mutant check on c7eea17's RTL (``signoff run signoff/ems.toml
 the 30 mutants over all and 90.0% of the 20 control mutants caught by the
 bench of record; survivors 103 and 108 are answered by ``scrub_cancel_gap``
 and ``evict_every_entry``, each seen to fail with its mutant on a copy of the
-RTL.
+RTL. On 5843688 the same check (``-j 5``) caught all 50 mutants drawn, with
+2 more proved equivalent; 103 and 108 fell to those two runs. Coverage
+there reaches every line and branch but six, and 99.1% of lines and 98.8%
+of branches by the bench of record alone.
