@@ -499,3 +499,12 @@ Runs
      - 
      - 
      - 589 cells resized
+   * - run of record, sixth attempt (RTL of c7eea17, empty build)
+     - c7eea17
+     - repair after placement (stopped at the start of the clock-tree stage)
+     - -21.1 after legalization (+0.1 after setup call 4)
+     - -0.25
+     - 
+     - 
+     - 
+     - 31,495 (66%)

@@ -15,16 +15,43 @@ The routed block of the run of record's fifth attempt (RTL de58c86, flow
 magenta, M6 in lilac, M5 in orange, M4 in green. The placed picture with flops
 coloured by unit is in `doc/img/placed.png`.
 
-**RTL:** commit de58c86 for the routed results below (44 tracker entries,
-restructured for setup; the tracker's constant bank bit kept out of its
-register, a `SCRUB` answers the loads waiting on its line, and the retry
-queue holds drains for three cycles after a scrub re-decision). On it `make
-sim` passes 13 of 13.
+**RTL:** commit 5843688 (44 tracker entries). Since de58c86, the RTL of
+every routed result below, it mends nine faults, each with a directed run
+that fails on the RTL before its mend (runs/rtl_mends.rst):
+
+- Every source of chain walker events is held back by a hold flag, so the
+  walker's event and wake queues cannot overflow.
+- A woken load's reissue and its response credit no longer wait in a circle
+  with the walker's queues and the operations held for them.
+- Walker operations need room in the retry queue.
+- A scrub waits for its line's actions in the retry queue's output register.
+- The waiter pool offers no record in a pool line read with an
+  uncorrectable error, and frees the record of an append answered with
+  poison.
+- An operation on a line whose read is out parks behind the fill, so
+  nothing accepted after an operation answered with poison escapes it.
+- A refusal or tag read on an evicting line is answered from its tags.
+
+On it `make sim` passes 28 of 28 runs (the 12 of the bench of record and 16
+of the extra benches), and sign-off's function checks (lock, design, bench, coverage and mutants)
+pass on it.
+
+**Layout:** the current RTL has not been laid out to GDS. The machine that
+held the fifth attempt's cache was replaced, so a new run (the sixth
+attempt, runs/run_of_record_6.rst) started from an empty `build/` on the
+RTL of c7eea17, which holds the first six mends but not the three of the
+review that followed. It reached the end of the repair after placement:
+setup +0.1 ps at SS after the fourth of its setup calls and -21.1 ps after
+legalization (on placement parasitics; the fifth full pass ended that
+stage at -1.7 ps), 114 pins up to 6 ps over the slew limit, 31,495 um2
+(66%). It was stopped at the start of the clock-tree stage. Every routed,
+timing and layout figure below is of RTL de58c86.
+
 The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** The fifth attempt at the run of record
+**Status: not signed off.** On RTL de58c86, the fifth attempt at the run of record
 (runs/run_of_record_5.rst) took the fourth attempt's cached database through
 the ECO's second round, which the fourth had skipped, and a new port skew
 stage (`make port-skew`, 8d6c459), to GDS. On the flow's extraction its
@@ -55,12 +82,12 @@ routing,antenna,drc,lvs` (`-j 8`).
 - The other checks (function, equivalence, structure, placement, grid,
   power, IR and the rest) were not run on this database.
 
-At this commit `make gds THREADS=12` in the run's clone finds every stage's
-inputs unchanged, so `make signoff THREADS=12 SIGNOFF_ARGS="--record -j
-14"` on that cache would sign off the fifth attempt's database as it stands.
 `make handoff THREADS=4` wrote its 16 views and manifest, and `make
 handoff-readback` passed 22 of 22 checks at SS and at FF, the top's figures
-within 3.7 ps of the block's own (nominal).
+within 3.7 ps of the block's own (nominal). Its cache went with the
+replaced machine, so its database is kept nowhere. A new run of e7c095c
+from an empty `build/` would run the ECO's two rounds in one stage, not
+across two sessions as the fifth attempt did, and none was made.
 
 The last full sign-off is the fourth attempt's (runs/run_of_record_4.rst:
 `make gds THREADS=12 ECO_SLEW=skip` from a clean clone of 40f288a on the
@@ -138,14 +165,14 @@ The release bars (`--release`) were not run, since items are open.
 | static IR drop | at most 2.5% per rail | 1.14% (7.97 mV) at 93.9 mW, the same to the digit as the first attempt's VSS figure | signoff ir, run of record, fourth attempt, flow 40f288a |
 | power | recorded | 93.9 mW on the workload run at TT (macros 63.3 mW, an estimate from Liberty; leakage 2.1 mW) | signoff power, run of record, fourth attempt, flow 40f288a |
 | grid share of M5 / M6 / M7 tracks | recorded | 8.2% / 7.7% / 12.5% | `make targets`, run of record, fourth attempt, flow 40f288a |
-| `word_ops_per_kcycle` | >= 990 | 995 | bench workload run, 878f6bb |
+| `word_ops_per_kcycle` | >= 990 | 995 | bench workload run on 5843688 (sign-off's bench figures, same run as coverage) |
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | 12 of 12 on the RTL, and the extra bench's `test=line_reads` (`make sim`, 13 of 13; sign-off bench 16 of 16); gatesim 24 of 24 on the synthesized and final netlists | signoff bench and gatesim, run of record, fourth attempt, flow 40f288a |
-| coverage | 90% of lines and branches | 99.3% lines, 99.1% branches, the same by the bench of record alone | signoff coverage, run of record, fourth attempt, flow 40f288a |
-| mutants | 26 of 30 over all, 14 of 20 in control | 30 of 30 caught over all ("2 others proved equivalent" in sign-off's words), 20 of 20 in control; 21 (`d1_writes` stuck at 1) is caught only by the extra bench's `test=line_reads`, so the bench of record alone, which is what binds at a release, catches 29 of 30 (96.7%); 105 is caught by `test=review,seed=1` | signoff mutants, run of record, fourth attempt, flow 40f288a |
+| bench runs | 12 of 12 pass | RTL 5843688: 12 of 12, and 16 of 16 in the extra benches (`make sim`, 28 of 28; sign-off bench 16 of 16 items). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | `make sim` and signoff bench on 5843688; signoff gatesim, run of record, fourth attempt, flow 40f288a |
+| coverage | 90% of lines and branches | every line and branch but six (`coverage/uncovered.txt`), with the extra benches; 99.1% of lines and 98.8% of branches by the bench of record alone | signoff coverage on 5843688 (`--only lock,design,bench,coverage,mutants`, `-j 5`) |
+| mutants | 26 of 30 over all, 14 of 20 in control | 50 of 50 caught with the extra benches (2 more proved equivalent); by the bench of record alone, which is what binds at a release, 29 of 30 (96.7%) over all and 18 of 20 (90.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 103 (the walker's hold between a scrub's cancels) only by `test=scrub_cancel_gap`, and 108 (entry 17's evicting bit) only by `test=evict_every_entry` | signoff mutants on 5843688, same run |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
 | routing | no violation | fifth attempt: 0 after the port skew stage's routes (router), 1.77 m of wire, signoff routing passes. Fourth attempt: 0 after the ECO's whole-block route, signoff routing passes | run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
@@ -193,7 +220,7 @@ model checks need rumur (Debian package `rumur`).
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
 | `make targets` | utilization, SLVT share, grid share, clock skew and pin order of a database (`DB=`) |
-| `make sim` | builds the bench with Verilator and the line-buffer read counter of the extra sign-off bench, binds the RTL assertions (`tb/ems_scrub_assert.sv`) into the RTL, runs every run of `design.json` and that bench's run, and prints each run's verdict line; it fails when a run fails or an assertion stops it |
+| `make sim` | builds the bench with Verilator and the line-buffer read counter of the extra sign-off bench, binds the RTL assertions (`tb/ems_scrub_assert.sv`) into the RTL, runs every run of `design.json` and of the extra benches, and prints each run's verdict line; it fails when a run fails or an assertion stops it |
 | `make sim-pending` | runs the bench's listed misses (the `tb:` rows of `signoff/pending`) on the bench that `make sim` built; each still fails |
 | `make model` | runs both Murphi models and every counterexample variant (about 18 minutes with `THREADS=2`, outside CI) |
 | `make platform check-platform` | builds the seven-metal views and checks them for M8, M9 and their vias |
@@ -207,6 +234,44 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
+- The current RTL (5843688) has no layout. The sixth attempt's run is of
+  c7eea17 and did not reach routing (runs/run_of_record_6.rst), and the
+  three mends of the review came after it, so their timing has not been
+  seen: the answer on an evicting entry adds the next-state table's output
+  to T2's park term, and the walker's two hold classes add a gate ahead of
+  the retry queue's pick, whose hold marks were already the worst endpoints
+  after the sixth attempt's first setup call.
+- Three waits that the plan leaves open (Chain walker) are not reached by
+  any run: a hold that begins with every tracker entry taken by operations
+  that it holds (the walker's reserved entry included, if forwards issued
+  before the hold took it); a walker short of retry-queue room while the
+  41 places left by a scrub's cancels all hold operations held for it; and
+  woken loads that park behind a held store-when-empty or cancel on their
+  own line, keeping their credits until the hold falls.
+- The split of the walker's hold into a hold flag (store-when-empty and
+  cancels, which may bring a wake) and a busy flag (other marked items)
+  rests on the plan's argument; `woken_credit_wait` also passes with the
+  credit change alone.
+- A waiting load can still take a record in a pool line read bad in the
+  cycle of the fill's report and the cycle after it, and a write of
+  `POOL_BASE` forgets which pool lines were read bad. The interface states
+  both.
+- A scrub's zero fill waits for a cycle without a read beat, so its wait
+  has no bound while read beats keep coming; the line's later items wait
+  behind it. `scrub_beats` infers the pending zero fill from port timing,
+  and did not see it inside the block.
+- The directed runs of the nine mends are in the extra benches, which
+  sign-off does not count at a release, since the bench of record already
+  holds its twelve runs. `scrub_order` runs 8 batches of 96 scrubs (its
+  seed fails in the second on de58c86), and `walker_fill_burst` shows the
+  third input of the first fault as a stop of the block, not as the event
+  queue's overflow.
+- The review run's check on two store-when-empty one cycle apart now holds
+  the second's refusal to 8 cycles after the first one's answer; the
+  changed check has not been seen to fail on a bad input.
+- The Murphi models do not follow the walker's hold flags, the retry
+  queue's room for walker operations, the fill wait or the answers on an
+  evicting entry; they were not run on this RTL.
 - The port skew stage judges port registers on the flow's extraction at SS
   only, with its own list of port registers (1,674 where sign-off counted
   1,682 on the fourth attempt) and its own mean (488.1 ps against
@@ -249,13 +314,13 @@ model checks need rumur (Debian package `rumur`).
   the line's last read or beat, but it matches beats to the model by content,
   so a repeated write still goes unseen when a write of an equal value races an
   early writeback of the line, or while woken loads on the line are unsettled.
-- The bench reached 99.3% of lines and 98.9% of branches on the RTL of
-  3a32a05. No run reaches the T2 branch that answers a fresh operation on a
-  poisoned tracker entry at once (such operations now mostly park behind the
-  line's pending re-decisions and get poison from the drain), nor a `SCRUB`
-  whose request `rrst_n` takes away while it waits. For the scrub's cancels,
-  no run reaches a refused scrub and its restart, or a cancel held back by a
-  nearly full event queue.
+- The bench reaches 99.4% of lines and 99.1% of branches (sign-off's
+  coverage check on RTL c7eea17, the bench of record alone giving the same).
+  No run reaches the T2 branch that answers a fresh operation on a poisoned
+  tracker entry at once (such operations mostly park behind the line's
+  pending re-decisions and get poison from the drain), a `SCRUB` whose
+  request `rrst_n` takes away while it waits, three responses pushed in one
+  cycle, a saturating counter, or the reset bypass in scan mode.
 - With `d1_writes` stuck at 1 in the data pipe, a read forwards a codeword
   that already holds every write ahead of it, so no value changes, although
   the D0 read then skips its macro access and later grants move by cycles.
@@ -316,15 +381,15 @@ model checks need rumur (Debian package `rumur`).
   record. The case runs as `+test=poisoned_waiters`, a listed miss in
   `signoff/pending` (`make sim-pending`): none of its four loads is answered
   and `POOL_FREE` reads 12 instead of 16.
-- The scrub's cancel sequence relies on `walker_busy` also counting the wake
-  queue to keep fresh mesh operations from appending a waiter to a word that
+- The walker holds mesh operations out of T0 from a scrub's first cancel
+  until the scrub has left it, so that no waiter is appended to a word that
   is already cancelled. An RTL assertion (`tb/ems_scrub_assert.sv`) checks
-  that no mesh operation issues between a scrub's first cancel and the scrub,
-  but only in `make sim`, which binds it into the RTL; the bench of record
-  and the netlist runs do not carry it. Of the 13 runs, the recovery run
-  reaches 249 cancel sequences (with a mesh operation held back in 780 of
-  their cycles), the ecc run 49 and the review run 1, with none held back;
-  the other ten reach none.
+  that no mesh operation issues in between, but only in `make sim`, which
+  binds it into the RTL; the bench of record and the netlist runs do not
+  carry it. Of the 21 runs on RTL c7eea17, scrub_order reaches 768 cancel
+  sequences (a mesh operation held back in 4,735 of their cycles), recovery
+  248 (759), scrub_retry_room 18 (54), ecc 49 and review 1 (none held back);
+  the others reach none.
 - No bench test aims at the line buffer's order between a D0 read and a
   writeback read in one bank; the workload run's load window meets it once.
 - The hand-off's read-back (`make handoff-readback`) passed 22 of 22 checks
