@@ -33,8 +33,8 @@ that fails on the RTL before its mend (runs/rtl_mends.rst):
 - A refusal or tag read on an evicting line is answered from its tags.
 
 On it `make sim` passes 28 of 28 runs (the 12 of the bench of record and 16
-of the extra benches), and sign-off's function checks (lock, design, bench, coverage and mutants)
-pass on it.
+of the extra benches), and sign-off's function checks (lock, design, bench,
+coverage and mutants) pass.
 
 **Layout:** the current RTL has not been laid out to GDS. The machine that
 held the fifth attempt's cache was replaced, so a new run (the sixth
@@ -51,13 +51,13 @@ The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** On RTL de58c86, the fifth attempt at the run of record
-(runs/run_of_record_5.rst) took the fourth attempt's cached database through
+**Status: not signed off.** On RTL de58c86, the fifth attempt at the run of
+record (runs/run_of_record_5.rst) took the fourth attempt's cached database through
 the ECO's second round, which the fourth had skipped, and a new port skew
 stage (`make port-skew`, 8d6c459), to GDS. On the flow's extraction its
 final database has setup +6.0 ps at SS, hold +8.2 ps at FF, no slew
 violation and every port register within 52.9 ps of the mean clock arrival
-(against 62.5). A full sign-off run could not end within the session, so
+(against 62.5). A full sign-off run could not end within its session, so
 only parts of sign-off were run on it, each with its own `--out`:
 `signoff run signoff/ems.toml --only timing` (`-j 14`) and `--only
 routing,antenna,drc,lvs` (`-j 8`).
