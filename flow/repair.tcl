@@ -17,6 +17,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/scripts/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# cells far from the median of their pins, before any buffer is sized for
+# their wires (flow/scripts/median_move.tcl)
+source $::env(FLOW_DIR)/scripts/median_move.tcl
+median_move 100 24 3
 estimate_parasitics -placement
 
 # electrical rules, then setup; hold waits for the clock tree
