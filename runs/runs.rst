@@ -508,3 +508,12 @@ Runs
      - 
      - 
      - 31,495 (66%)
+   * - run of record, seventh attempt (RTL of 5843688, empty build)
+     - f48f4d1, flow 084aa1d from the repair stage
+     - global route (stopped in the first detailed-route iteration)
+     - -81.6 at global route; -83.1 after the tree stage
+     - -5.66; -1.52
+     - -82.7; -1.4
+     - 0 after 27 extra iterations
+     - 
+     - 33,384 (70%)

@@ -12,8 +12,10 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 
 The routed block of the run of record's fifth attempt (RTL de58c86, flow
 8d6c459), drawn from its GDS by `make picture`: M7 straps and signal wires in
-magenta, M6 in lilac, M5 in orange, M4 in green. The placed picture with flops
-coloured by unit is in `doc/img/placed.png`.
+magenta, M6 in lilac, M5 in orange, M4 in green. `doc/img/placed.png` shows
+the seventh attempt's database after the clock-tree stage (RTL 5843688, flow
+084aa1d), cells coloured by unit and macros in grey, drawn by
+`flow/scripts/dump_instances.tcl` and `flow/scripts/picture.py`.
 
 **RTL:** commit 5843688 (44 tracker entries). Since de58c86, the RTL of
 every routed result below, it mends nine faults, each with a directed run
@@ -36,15 +38,20 @@ On it `make sim` passes 28 of 28 runs (the 12 of the bench of record and 16
 of the extra benches), and sign-off's function checks (lock, design, bench,
 coverage and mutants) pass.
 
-**Layout:** the current RTL has not been laid out to GDS. The machine that
-held the fifth attempt's cache was replaced, so a new run (the sixth
-attempt, runs/run_of_record_6.rst) started from an empty `build/` on the
-RTL of c7eea17, which holds the first six mends but not the three of the
-review that followed. It reached the end of the repair after placement:
-setup +0.1 ps at SS after the fourth of its setup calls and -21.1 ps after
-legalization (on placement parasitics; the fifth full pass ended that
-stage at -1.7 ps), 114 pins up to 6 ps over the slew limit, 31,495 um2
-(66%). It was stopped at the start of the clock-tree stage. Every routed,
+**Layout:** the current RTL has not been laid out to GDS. The seventh
+attempt (runs/run_of_record_7.rst) ran `make gds THREADS=11` on it from an
+empty `build/`. Its global placement came out far worse than the sixth
+attempt's (-2,028 ps, with gates stranded together 330 um from the rest of
+their nets), so the repair stage now first moves each cell that lies more
+than 100 um from the median of its pins to that median (084aa1d). The run
+then reached the end of the clock-tree stage: setup -3.2 ps at SS after the
+tree's fourth setup call and -83.1 ps (TNS -1.52 ns) after hold repair and
+legalization, on an input port path that took a hold buffer, hold -1.4 ps
+at FF, 17 pins up to 9.5 ps over the slew limit, 33,384 um2 (70%), all on
+placement parasitics. Global route then cleared its overflow after 27 extra
+iterations (36 minutes, 2.26 m of wire, setup -81.6 ps and hold -82.7 ps on
+its parasitics), and the run was stopped early in detailed routing to land.
+There is no routed database and no sign-off of this RTL. Every routed,
 timing and layout figure below is of RTL de58c86.
 
 The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
@@ -174,7 +181,7 @@ The release bars (`--release`) were not run, since items are open.
 | coverage | 90% of lines and branches | every line and branch but six (`coverage/uncovered.txt`), with the extra benches; 99.1% of lines and 98.8% of branches by the bench of record alone | signoff coverage on 5843688 (`--only lock,design,bench,coverage,mutants`, `-j 5`) |
 | mutants | 26 of 30 over all, 14 of 20 in control | 50 of 50 caught with the extra benches (2 more proved equivalent); by the bench of record alone, which is what binds at a release, 29 of 30 (96.7%) over all and 18 of 20 (90.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 103 (the walker's hold between a scrub's cancels) only by `test=scrub_cancel_gap`, and 108 (entry 17's evicting bit) only by `test=evict_every_entry` | signoff mutants on 5843688, same run |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
-| Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 196 s), 24 of 24 counterexamples | `make model THREADS=2` on 4052b19 |
+| Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass (longest 130 s), 24 of 24 counterexamples; the models do not follow the nine RTL mends (see Known weaknesses) | `make model` (4 threads) on f48f4d1 |
 | routing | no violation | fifth attempt: 0 after the port skew stage's routes (router), 1.77 m of wire, signoff routing passes. Fourth attempt: 0 after the ECO's whole-block route, signoff routing passes | run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
 | DRC | no class beyond a stock block's | passes on the fifth attempt's GDS (99 of 495 windows drawn) and on the fourth's | signoff drc, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
 | LVS | clean | passes on the fifth and fourth attempts (SRAMs as black boxes) | signoff lvs, run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
@@ -234,13 +241,19 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
-- The current RTL (5843688) has no layout. The sixth attempt's run is of
-  c7eea17 and did not reach routing (runs/run_of_record_6.rst), and the
-  three mends of the review came after it, so their timing has not been
-  seen: the answer on an evicting entry adds the next-state table's output
-  to T2's park term, and the walker's two hold classes add a gate ahead of
-  the retry queue's pick, whose hold marks were already the worst endpoints
-  after the sixth attempt's first setup call.
+- The current RTL (5843688) has no routed layout (runs/run_of_record_7.rst).
+  The three mends of the review that followed the sixth attempt add the
+  next-state table's output to T2's park term and a gate ahead of the retry
+  queue's pick. The retry queue's hold marks (`head_exempt`) end the
+  seventh attempt's repair after placement as its worst endpoint
+  (-12.7 ps after legalization), and its free map (`free_map`) led the
+  tree stage's second setup call for a while.
+- The seventh attempt's global placement, of a netlist 0.5% larger than the
+  sixth's, ran 2.5 times as many routability iterations, ended with 12% more
+  wire and left 3.5 times the negative slack after repair_design, spread
+  over every unit. The median move mends only its stranded cells. Why the
+  placer took that course was not traced, and no placement setting was
+  changed for it.
 - Three waits that the plan leaves open (Chain walker) are not reached by
   any run: a hold that begins with every tracker entry taken by operations
   that it holds (the walker's reserved entry included, if forwards issued
@@ -271,7 +284,8 @@ model checks need rumur (Debian package `rumur`).
   changed check has not been seen to fail on a bad input.
 - The Murphi models do not follow the walker's hold flags, the retry
   queue's room for walker operations, the fill wait or the answers on an
-  evicting entry; they were not run on this RTL.
+  evicting entry. They still pass and give their 24 counterexamples (`make
+  model` on f48f4d1), which says nothing of those rules.
 - The port skew stage judges port registers on the flow's extraction at SS
   only, with its own list of port registers (1,674 where sign-off counted
   1,682 on the fourth attempt) and its own mean (488.1 ps against
@@ -367,7 +381,10 @@ model checks need rumur (Debian package `rumur`).
 - The stranded-cell step moves a cell to the median of its neighbours, which
   may land on a macro; legalization in the repair stage then moves it to the
   nearest free row. Cells on nets of more than 24 pins are judged only by
-  their smaller nets.
+  their smaller nets. The median move at the start of the repair stage
+  (flow/scripts/median_move.tcl) repeats destrand's loop over a cell's
+  neighbours; merging the two changes the placement stage's inputs, so it
+  waits for a run that places again.
 - The ECO's useful skew now leaves out registers on port paths, whose clock
   arrival sign-off's clocks check holds near the mean (3b23eb0, a netlist
   walk from the data ports). The second attempt ran without it; a scratch
