@@ -436,6 +436,14 @@ column names the bench run (``+test=NAME``) whose checks cover the outcome.
      - the forwarded or woken operation takes effect when it is performed
        again, in any order relative to the others
      - ``chain``, ``random`` (forwarding words), ``ops``
+   * - waiting loads that meet the last free waiter records
+     - each takes a record when it is performed, and one performed while no
+       record is free is answered with pool full; which load gets the last
+       record follows the order in which they take effect (acceptance order
+       on one line, any order across lines)
+     - ``pool_fill`` (ten records and eleven waiting loads on eleven lines
+       that the block holds, one a cycle, after six have waited, and two
+       cycles apart)
    * - a register write and mesh operations
      - operations accepted after its acknowledge see the write, and those
        accepted before may see the old or the new value
