@@ -4,12 +4,15 @@ set_thread_count $::env(THREADS)
 read_sdc $::env(FLOW_DIR)/ems.sdc
 
 # scan_en stays free in the flow, so that its tree is buffered and the shift
-# paths are repaired too. scan_mode stays held, as in both modes: left free,
-# it reaches every reset flop through the reset bypass and, since the
-# scan_out gates, the ports, on paths that never switch in use (the first
-# repair with the gates found -4.7 ns on scan_mode to scan_out[15] and gave
-# up on 8,906 endpoints).
-unset_case_analysis [get_ports scan_en]
+# paths are repaired too, with no input delay, as in the later stages
+# (flow/scan_en.tcl). With the func constraints' 625 ps the tree's scan
+# enable pins were 30 of the 41 ns of negative slack left at the end of this
+# stage on the eighth attempt, and every setup call worked on them. scan_mode
+# stays held, as in both modes: left free, it reaches every reset flop
+# through the reset bypass and, since the scan_out gates, the ports, on paths
+# that never switch in use (the first repair with the gates found -4.7 ns on
+# scan_mode to scan_out[15] and gave up on 8,906 endpoints).
+source $::env(FLOW_DIR)/scan_en.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
