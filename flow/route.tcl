@@ -15,12 +15,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # The routing layers (M2 to M7, clocks M4 to M7) were set at the floorplan. At
 # the platform's 0.25 on every layer, M2 carried 52% of its tracks and M7 5%,
 # with no overflow. M2 is the cells' pin access layer, so it and M3 are kept
-# lighter, which moves about a third of the M2 wiring up to M4 to M6.
+# lighter, which moves about a third of the M2 wiring up to M4 to M6. With
+# 0.25 on M4 and 0.15 on M6, the eighth attempt's tree database ended its 50
+# extra iterations with 284 overflow (140 on M4, 95 on M6, 42 on M2), at the
+# mesh ports' corner (mreq_data, mrsp_data, the response queue's lanes) and on
+# the line buffer's read data; with 0.15 and 0.05 it routed with none after
+# 22 extra iterations, in 13 minutes, and 7% less wire.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 global_route -congestion_report_file $::env(RESULTS)/congestion.rpt -verbose
 
