@@ -68,11 +68,59 @@ holds it by case analysis in func:
                              -49.9   slack (VIOLATED)
    tns max -40940.5
 
-The clock-tree stage started at 14:52. Its setup calls were slow and weak as
-well: -348.8 ps as built, -246.1 ps after electrical repair, then -126.1 ps
-after setup call 1 and -109.3 ps after call 2 (the seventh attempt: -262.6 as
-built, -51.7 and -25.4 after calls 1 and 2). The third call was running at
-16:03, when the session was stopped, which ended the run; the stage had not
-written its database, so the next run starts at the tree stage from the
-repair stage's database. Nothing after the repair stage has a database on
-this RTL.
+A reading of the repair stage's database afterwards (placement parasitics,
+as in the stage) shows where the calls went. With ``scan_en`` held low, as
+sign-off holds it in func, the stage ends at -47.5 ps and TNS -10.9 ns, on
+the line buffer's write data, the retry queue's free map and the tracker's
+slot flags; with ``scan_en`` free at 625 ps, as the stage timed it, TNS is
+-40.9 ns. So about 30 ns of the negative slack and some 8,000 of the 13,035
+violating endpoints at the start of setup repair were scan enable pins, on
+which every call worked and which sign-off never times at 1.25 ns. The
+ninth attempt (runs/run_of_record_9.rst) repeats the stage from this run's
+stitched database with ``scan_en`` given no input delay, as the later
+stages give it.
+
+The clock-tree stage ran twice. The first run started at 14:52 and was
+stopped with the session in its third setup call: -348.8 ps as built,
+-246.1 ps after electrical repair, then -126.1 ps after setup call 1 and
+-109.3 ps after call 2 (the seventh attempt: -262.6 as built, -51.7 and
+-25.4 after calls 1 and 2). The second, ``make gds THREADS=8`` from the
+repair stage's database in a clean clone of 8537999 (the same flow files),
+repeated those figures to the digit and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (ps)
+     - notes
+   * - setup calls 3 and 4 (no reconvergence pessimism removal)
+     - -94.5, -93.0
+     - the fourth gained 1.5 ps, so no fifth
+   * - electrical repair, pessimism removal on
+     - -56.3 (TNS -6.1 ns)
+     -
+   * - hold repair, one pass
+     - -95.2 (TNS -11.4 ns); hold -0.4 ps
+     - 3,365 endpoints, 3,273 hold buffers; 33,365 um2 (70%); 104 minutes
+       for the stage
+
+The worst path after hold repair runs from ``fill_done_valid_reg`` through
+the uncorrected-error counter's increment, 20 OR gates in a row, into
+``u_registers/ecc_uncorrected_count[18]_reg``. Clock skew at SS is 242.1 ps
+for setup and 209.3 ps for hold on ``mclk``.
+
+The route stage's global route ran its 50 extra iterations and ended with
+284 overflow (M4 140, M6 95, M2 42, M3 2, M5 5), at the corner of the mesh
+ports (``mreq_data``, ``mrsp_data`` and the response queue's lanes) and on
+the line buffer's read data, and stopped with GRT-0116 after 101 minutes.
+The same database routed globally with no overflow once M4's adjustment was
+0.15 and M6's 0.05 (from 0.25 and 0.15): 22 extra iterations, 13 minutes,
+2.22 m of wire against 2.39 m (a trial outside the flow, with
+``-allow_congestion`` so that any overflow would have been reported rather
+than stopped on). flow/route.tcl holds those adjustments from 93d359e. This
+attempt was not routed further. The ninth attempt's setup calls, in the
+repair and the tree stages, were ahead of this one's at every step, and the
+machine went to it; after its hold repair it ended the tree stage behind this
+one (runs/run_of_record_9.rst), and this attempt's tree database stays in its
+cache as the other candidate for routing.

@@ -518,11 +518,20 @@ Runs
      - 
      - 33,384 (70%)
    * - run of record, eighth attempt (RTL of f3f6533, empty build)
-     - f3f6533
-     - repair after placement; the clock-tree stage stopped in its third setup call
-     - -729.0 after global placement; -49.9 after repair; -109.3 after the tree's second setup call
-     - -1,330 after global placement; -40.9 after repair
-     - -3.1 with ideal clocks
+     - f3f6533; the tree stage and global route on 8537999 (same flow files)
+     - clock trees; global route stopped with GRT-0116
+     - -729.0 after global placement; -49.9 after repair (-47.5 with scan_en held); -95.2 after the tree stage
+     - -1,330 after global placement; -40.9 after repair (-10.9 with scan_en held); -11.4 after the tree stage
+     - -3.1 with ideal clocks; -0.4 after the tree stage
+     - 284 after 50 extra iterations
      - 
+     - 31,874 (67%) after repair; 33,365 (70%) after the tree stage
+   * - run of record, ninth attempt (RTL of f3f6533, the eighth attempt's stitched database)
+     - flow 7403848 (repair), 93d359e (route)
+     - global route; detailed route started and stopped at landing
+     - -32.9 after repair; -142.5 after the tree stage; -347.1 at global route
+     - -8.1 after repair; -17.0 after the tree stage; -37.2 at global route
+     - 0.0 after the tree stage; -85.7 at global route
+     - 0 after 18 extra iterations
      - 
-     - 31,874 (67%)
+     - 31,880 (67%) after repair; 33,355 (70%) after the tree stage

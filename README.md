@@ -48,18 +48,26 @@ of the extra benches), and sign-off's function checks (lock, design, bench,
 coverage and mutants) pass.
 
 **Layout:** the current RTL has not been laid out to GDS. The eighth
-attempt (runs/run_of_record_8.rst) runs `make gds THREADS=11` on f3f6533 from
-an empty `build/`. Its global placement came out far better than the
-seventh attempt's (-729 ps against -2,028 ps, 1.163 m of wire against
-1.272 m). Its repair stage took 139 minutes and ended at -49.9 ps at SS
-(TNS -40.9 ns, against -12.7 ps in the seventh attempt), on the free
-`scan_en` input's path into a scan enable pin. The clock-tree stage was
-stopped with the session in its third setup call, at -109.3 ps after the
-second. The seventh attempt, on 5843688 (runs/run_of_record_7.rst), routed
-globally without overflow and was stopped in its fourth detailed-route
-iteration with 20,138 violations after the third. There is no routed
-database and no sign-off of either RTL. Every routed, timing and layout
-figure below is of RTL de58c86.
+attempt (runs/run_of_record_8.rst, `make gds` on f3f6533 from an empty
+`build/`) reached the tree stage at -95.2 ps at SS (TNS -11.4 ns), and its
+global route stopped with 284 overflow. Its repair stage had timed the free
+`scan_en` input at the func constraints' 625 ps, so some 8,000 scan enable
+pins, which sign-off never times at 1.25 ns, took the setup calls' time. The
+flow now gives `scan_en` no input delay from the repair stage on, as it
+already did later (7403848), and routes globally with lighter M4 and M6
+adjustments (93d359e), which routed the eighth attempt's tree database with
+no overflow. The ninth attempt (runs/run_of_record_9.rst) repeats the repair
+stage and all after it from the eighth attempt's stitched database:
+-32.9 ps after repair (TNS -8.1 ns, against -47.5 ps and -10.9 ns on the
+eighth attempt's func paths), but -142.5 ps after the tree stage's hold
+repair (TNS -17.0 ns, against the eighth attempt's -95.2 ps). Its global
+route ended with no overflow after 18 extra iterations (2.22 m of wire), at
+-347.1 ps (TNS -37.2 ns) on the global route's estimate, with 737 slew and
+capacitance violations that the flow leaves to the ECO's electrical repair
+on the extraction; its detailed route was started and then stopped at
+landing. The seventh attempt, on 5843688 (runs/run_of_record_7.rst), was
+stopped in detailed route. There is no routed database and no sign-off of
+either RTL. Every routed, timing and layout figure below is of RTL de58c86.
 
 The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
@@ -248,7 +256,7 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
-- The current RTL (f3f6533) has no routed layout (runs/run_of_record_8.rst).
+- The current RTL (f3f6533) has no routed layout (runs/run_of_record_9.rst).
   The three mends of the review that followed the sixth attempt add the
   next-state table's output to T2's park term and a gate ahead of the retry
   queue's pick. The retry queue's hold marks (`head_exempt`) end the
@@ -263,9 +271,17 @@ model checks need rumur (Debian package `rumur`).
   over every unit. The median move mends only its stranded cells. The
   eighth attempt, with the same settings on a netlist 1.2% larger, came out
   close to the sixth again. Why the placer took either course was not
-  traced, and no placement setting was changed for it. The eighth
-  attempt's setup calls after placement took about 50, 48 and 30 minutes
-  and ended 37 ps worse than the seventh's, also not traced.
+  traced, and no placement setting was changed for it.
+- The tree stage's one pass of hold repair (3,282 buffers) took the ninth
+  attempt's setup from -35.7 ps to -142.5 ps, and the eighth's from -56.3 ps
+  to -95.2 ps. Both read some 200 to 360 ps worse again on the global
+  route's estimate (the ninth with 737 pins past their slew or capacitance
+  limit), where the seventh attempt read about the same after the tree and
+  at global route. Neither was traced. The worst path after the tree stage
+  is the uncorrected-error counter's increment, 20 OR gates in a row.
+- The ninth attempt reuses a placement made at 11 threads. The thread count
+  is not among a stage's inputs, and global placement repeats exactly only
+  at the count it ran at (runs/run_of_record_9.rst).
 - Two waits that the plan leaves open (Chain walker) stop the block at the
   ports: a hold that begins with every tracker entry taken by operations
   that it holds, the last ones by forwards (`walker_hold_entries`), and a
