@@ -73,6 +73,7 @@ outside the flow, on 4 threads). The seventh attempt's global route read
 -81.6 ps. Why these two read so much worse at global route than after their
 tree stage was not traced.
 
-Detailed route started at about 23:09 and was stopped at 23:40 with the
-session; the stage had not written ``route.odb``, so the next run starts the
-route stage again from ``cts.odb``.
+Detailed route started at about 23:09. Its first iteration ended with 91,060
+violations after 21 minutes at 28 GB (the seventh attempt's: 83,970), and
+the run was stopped at 23:32, before landing. The stage had not written
+``route.odb``, so the next run starts the route stage again from ``cts.odb``.
