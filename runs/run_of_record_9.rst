@@ -10,8 +10,10 @@ the flow of 7403848, in which the repair stage gives ``scan_en`` no input delay
 repair stage had timed it at the func constraints' 625 ps. The route stage
 runs with the global route adjustments of 93d359e (0.15 on M4, 0.05 on M6).
 
-Commands, in a clean clone with ``build/`` on the new cache: ``make cts
-THREADS=4`` from 18:05 on 2026-12-27, then ``make gds THREADS=8``. The
+Commands, in a separate worktree with ``build/`` on the new cache: ``make
+cts THREADS=4`` from 18:05 on 2026-12-27, with the repair change in the
+working tree before it was committed (7403848 holds the same files), then
+``make gds THREADS=8`` at 93d359e. The
 placement that this attempt reuses ran at 11 threads (``make gds
 THREADS=11``); the thread count is not among a stage's inputs, and a rebuild
 repeats global placement exactly only at that count.
