@@ -263,8 +263,10 @@ model checks need rumur (Debian package `rumur`).
   seventh attempt's repair after placement as its worst endpoint
   (-12.7 ps after legalization), and its free map (`free_map`) led the
   tree stage's second setup call for a while. The woken load's credit adds
-  one more gate ahead of that pick (`credit_wait`), whose effect on timing
-  no run has shown yet.
+  one more gate ahead of that pick (`credit_wait`). The ninth attempt's
+  repair stage ends on that pick (-32.9 ps after legalization, from
+  `event_busy` into `free_map[117]`); how much of it the credit gate adds
+  was not measured.
 - The seventh attempt's global placement, of a netlist 0.5% larger than the
   sixth's, ran 2.5 times as many routability iterations, ended with 12% more
   wire and left 3.5 times the negative slack after repair_design, spread
@@ -272,9 +274,9 @@ model checks need rumur (Debian package `rumur`).
   eighth attempt, with the same settings on a netlist 1.2% larger, came out
   close to the sixth again. Why the placer took either course was not
   traced, and no placement setting was changed for it.
-- The tree stage's one pass of hold repair (3,282 buffers) took the ninth
-  attempt's setup from -35.7 ps to -142.5 ps, and the eighth's from -56.3 ps
-  to -95.2 ps. Both read some 200 to 360 ps worse again on the global
+- The tree stage's one pass of hold repair (3,282 buffers in the ninth
+  attempt, 3,273 in the eighth) took the ninth attempt's setup from
+  -35.7 ps to -142.5 ps, and the eighth's from -56.3 ps to -95.2 ps. Both read some 200 to 360 ps worse again on the global
   route's estimate (the ninth with 737 pins past their slew or capacitance
   limit), where the seventh attempt read about the same after the tree and
   at global route. Neither was traced. The worst path after the tree stage
