@@ -83,7 +83,7 @@ place: $(PLACE_FROM)
 	  $(RESULTS)/place.odb,$(OPENROAD) flow/place.tcl)
 
 repair: $(REPAIR_FROM)
-	$(call stage,repair,flow/repair.tcl flow/scan_en.tcl flow/scripts/wire_rc.tcl flow/scripts/setup_repair.tcl flow/scripts/destrand.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(REPAIR_FROM).odb,\
+	$(call stage,repair,flow/repair.tcl flow/scripts/legalize.tcl flow/scan_en.tcl flow/scripts/wire_rc.tcl flow/scripts/setup_repair.tcl flow/scripts/destrand.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/$(REPAIR_FROM).odb,\
 	  $(RESULTS)/repair.odb,$(OPENROAD) flow/repair.tcl)
 
 # checks

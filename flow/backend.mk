@@ -3,7 +3,7 @@ KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
 
 .PHONY: cts cts-tree route eco finish gds gds-check gds-check-bad gds-check-bad-fails
 
-CTS_INPUTS = flow/cts.tcl flow/scripts/wire_rc.tcl flow/scripts/restitch.tcl flow/scripts/hold_mend.tcl flow/scripts/setup_repair.tcl flow/scan_en.tcl \
+CTS_INPUTS = flow/cts.tcl flow/scripts/legalize.tcl flow/scripts/wire_rc.tcl flow/scripts/restitch.tcl flow/scripts/hold_mend.tcl flow/scripts/setup_repair.tcl flow/scan_en.tcl \
   $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(RESULTS)/repair.odb $(RESULTS)/chains.txt
 
 cts: repair
@@ -26,7 +26,7 @@ route: cts
 # round that finished.
 ECO_RUN = EXTRACT_FROM=$(1) $(TIMED) $(OPENROAD) flow/extract.tcl && \
   ECO_ROUND=$(2) ECO_FROM=$(1) ECO_TO=$(3) ECO_SPEF=$(RESULTS)/$(1).spef $(TIMED) $(OPENROAD) flow/eco.tcl
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/hold_mend.tcl \
+ECO_INPUTS = flow/eco.tcl flow/scripts/legalize.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/hold_mend.tcl \
   flow/scripts/useful_skew.tcl flow/scripts/apply_swaps.tcl flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -64,7 +64,7 @@ eco: eco-slew
 # hold but left the slews it was written for and slowed one clock net
 # (runs/run_of_record_4.rst), so eco_fix.odb is a trial database.
 eco-fix: eco
-	$(call stage,eco_fix,flow/eco_fix.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/route_retry.tcl \
+	$(call stage,eco_fix,flow/eco_fix.tcl flow/scripts/legalize.tcl flow/extract.tcl flow/scripts/wire_rc.tcl flow/scripts/route_retry.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
 	  $(RESULTS)/eco_fix.odb,\
 	  EXTRACT_FROM=eco $(TIMED) $(OPENROAD) flow/extract.tcl && \
@@ -80,7 +80,7 @@ eco-fix: eco
 # that flow/scripts/reroute_drc.tcl never reads one of them.
 .PHONY: port-skew
 port-skew: eco
-	$(call stage,port_skew,flow/port_skew.tcl flow/extract.tcl flow/scripts/route_retry.tcl flow/scripts/reroute_drc.tcl \
+	$(call stage,port_skew,flow/port_skew.tcl flow/scripts/legalize.tcl flow/extract.tcl flow/scripts/route_retry.tcl flow/scripts/reroute_drc.tcl \
 	  flow/scan_en.tcl $(LIBERTY) flow/ems.sdc $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(RESULTS)/eco.odb,\
 	  $(RESULTS)/port_skew.odb,\
 	  rm -f $(RESULTS)/port_skew_moved_drc.rpt $(RESULTS)/port_skew_drc.rpt && \

@@ -193,8 +193,8 @@ dict for {key iterms} $macro_pins {
 source $::env(FLOW_DIR)/scripts/restitch.tcl
 global_connect
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
 estimate_parasitics -placement
 
 # Port budgets now count from the mean arrival of the built tree.
@@ -270,7 +270,7 @@ global_connect
 # cells by the block's south-west corner, u_ingress/pin_data[5]_reg at
 # (4.1, 3.0) um and two hold buffers, where a corner leaves a quarter of the
 # search area.
-detailed_placement -max_displacement {100 50}
+legalize -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -352,8 +352,8 @@ foreach inst [$block getInsts] {
 # The reach is widened as in the tree stage: in the fourth attempt's timing
 # round, 19 of 454 hold buffers found no site within the default reach of
 # about 27 um among the locked cells (DPL-0036).
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {100 50}
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize -max_displacement {100 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -149,8 +149,8 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {100 50}
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize -max_displacement {100 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

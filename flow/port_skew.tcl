@@ -28,10 +28,10 @@
 #     and make the other subtrees below it later), port_skew_moved.odb to
 #     port_skew.odb;
 #   report: the figures of port_skew.odb on its own extraction.
-# Each route must end with no violation: flow/scripts/reroute_drc.tcl,
-# after each round, routes the nets named in the router's report again and
-# stops the stage if any violation is left, since a route in the same
-# session can stop with violations around new hold buffers.
+# After each round, flow/scripts/reroute_drc.tcl routes the nets named in
+# the router's report again, since a route in the same session can stop
+# with violations around new hold buffers; what it leaves is reported and
+# counted by sign-off's routing and drc checks.
 set results $::env(RESULTS)
 set round $::env(SKEW_ROUND)
 set from [dict get {move eco hold port_skew_moved report port_skew} $round]
@@ -512,8 +512,8 @@ foreach inst [$block getInsts] {
     lappend new_insts $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {100 50}
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize -max_displacement {100 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -42,16 +42,8 @@ source $::env(FLOW_DIR)/scripts/setup_repair.tcl
 repair_setup_calls 5 -repair_tns 100
 global_connect
 
-# A site of padding on each side leaves room for pin access. Where the
-# cells are too dense for it to fit, as with the chain walker's token queues
-# at 91% of the free area (329 cells unplaced on the tenth attempt), the
-# cells are legalized without it rather than left overlapping.
-set_placement_padding -global -left 1 -right 1
-if {[catch {detailed_placement} message]} {
-  puts "detailed placement with padding failed ($message), legalizing without it"
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-}
+source $::env(FLOW_DIR)/scripts/legalize.tcl
+legalize
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

@@ -27,7 +27,12 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
-global_route -congestion_report_file $::env(RESULTS)/congestion.rpt -verbose
+# A route that ends with overflow goes on to detailed route, which leaves
+# the violations that the overflow causes for sign-off's routing and drc
+# checks to count, so that make signoff gives its verdict with their
+# figures rather than stopping here (GRT-0116). The overflow is in this log
+# (GRT-0115 and the congestion report).
+global_route -congestion_report_file $::env(RESULTS)/congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_tns -digits 1
