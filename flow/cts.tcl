@@ -193,8 +193,13 @@ dict for {key iterms} $macro_pins {
 source $::env(FLOW_DIR)/scripts/restitch.tcl
 global_connect
 
+# The search reaches 100 um across and 50 um up or down, as in the last
+# legalization below. At the default (about 27 um each way) a trial on the
+# token RTL's stitched database failed here with the padding on 1,714 cells
+# and without it on 72, among the 5,109 clock and scan buffers that the
+# tree and the chain order add to cells already at 91% of the free area.
 source $::env(FLOW_DIR)/scripts/legalize.tcl
-legalize
+legalize -max_displacement {100 50}
 estimate_parasitics -placement
 
 # Port budgets now count from the mean arrival of the built tree.
