@@ -544,3 +544,12 @@ Runs
      - 
      - 
      - 35,060 (74%) after global placement; 35,250 (74%) after repair
+   * - run of record, eleventh attempt (RTL of 4c73d5c, empty build)
+     - a86c357; the tree stage on 81a665b
+     - repair after placement; the tree stage in its legalization after the tree at landing
+     - -424.6 after global placement; 0.0 after the fourth setup call; -19.7 after legalization
+     - -1,372.6 after global placement; -2.3 after repair
+     - +0.3 with ideal clocks
+     - 
+     - 
+     - 35,040 (74%) after global placement; 35,240 (74%) after repair

@@ -13,14 +13,15 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 The routed block of the run of record's fifth attempt (RTL de58c86, flow
 8d6c459), drawn from its GDS by `make picture`: M7 straps and signal wires in
 magenta, M6 in lilac, M5 in orange, M4 in green. `doc/img/placed.png` shows
-the tenth attempt's database after the repair stage (RTL 17800b1), cells
+the eleventh attempt's database after the repair stage (RTL 4c73d5c), cells
 coloured by unit (the chain walker in crimson) and macros in grey, drawn by
 `flow/scripts/dump_instances.tcl` and `flow/scripts/picture.py`.
 
 **RTL:** commit 4c73d5c (44 tracker entries), which is 17800b1 with the
 chain walk's record address formed from a registered index (the tenth
 attempt's worst path); `make sim` passes 35 of 35 runs on it, and sign-off's
-function checks were last run on 17800b1. Since de58c86, the RTL of
+function checks (lock, design, bench, coverage and mutants, `-j 4`) pass on
+the files of a86c357, which hold it. Since de58c86, the RTL of
 every routed result below, it mends eleven faults, each with a directed run
 that fails on the RTL before its mend (runs/rtl_mends.rst):
 
@@ -56,19 +57,27 @@ On d09b6c9 `make sim` passes 35 of 35 runs (the 12 of the bench of record
 and 23 of the extra benches) and `make sim-16` 28 of 28, and sign-off's
 function checks (lock, design, bench, coverage and mutants) pass.
 
-**Layout:** the current RTL (4c73d5c) has not been laid out. The first
-attempt on the token RTL (17800b1), the tenth of the run of record (runs/run_of_record_10.rst,
-from an empty `build/`), reached the end of the repair stage. The token
-queues raise utilization to 65.8% at the floorplan and 74% after placement,
-where global placement finds the standard cells at 91% of the free area and
-ends with a weighted congestion of 1.28. The chain walker spreads over the
-middle of the south half and pushes the fill and writeback paths into the
-south-east corner. Setup repair reached +0.1 ps in two calls, but padded
-legalization failed on 329 cells, and after legalization without padding
-(a fallback the repair stage now has) the stage ends at -277.9 ps (TNS
--29.0 ns), on a path from the wake queue's 72-entry head select through the
-record address adder, which 4c73d5c takes out of one cycle. No tree, route
-or sign-off stage ran on it.
+**Layout:** `make signoff` from a clean checkout of f31395d (RTL 4c73d5c)
+exited with status 2 in the tree stage: the legalization after the tree
+was built failed with a site of padding on each side of every cell
+(`DPL-0036`), since the token queues put the standard cells at 91% of the
+free area. From a86c357 every legalization of the flow falls back to none
+when the padded one fails (flow/scripts/legalize.tcl), global route may end
+with overflow, and the port skew stage's reroute reports what it leaves,
+so that sign-off's own checks count what cannot be met. The eleventh
+attempt (runs/run_of_record_11.rst, from an empty `build/`) reached the
+tree stage: 65.5% at the floorplan, 74% after placement (weighted
+congestion 1.30), and the repair stage, whose padded legalization failed
+on 316 cells, ends at -19.7 ps (TNS -2.3 ns) after legalization without
+padding, where the tenth attempt (17800b1) ended at -277.9 ps on the wake
+queue's head select. In a trial, the tree stage's legalization after the
+tree failed at the legalizer's default search both with padding (1,714
+cells) and without it (72), so from 81a665b it searches 100 um across and
+50 um up or down; the tree stage of record on that was still in its
+padded legalization when this was written, and whether it passes is not
+known. No route, ECO, GDS or sign-off stage
+has run on the token RTL, so `make signoff` has not been seen to end on
+the current commit.
 
 For f3f6533, the RTL before the tokens, the eighth attempt
 (runs/run_of_record_8.rst) reached the tree stage at -95.2 ps at SS (TNS
@@ -86,7 +95,9 @@ The die is 325.89 x 149.31 um (core 323.73 x 147.15 um, 2.2:1, long edge
 south), from the frozen netlist's area at 51.3% starting utilization
 (doc/plan.rst, Outline and RTL freeze).
 
-**Status: not signed off.** On RTL de58c86, the fifth attempt at the run of
+**Status: not signed off.** No sign-off has judged the current RTL.
+`runs/signoff.csv` holds the figures that the fourth attempt's sign-off
+recorded (`--record`), of RTL de58c86, and no others. On RTL de58c86, the fifth attempt at the run of
 record (runs/run_of_record_5.rst) took the fourth attempt's cached database through
 the ECO's second round, which the fourth had skipped, and a new port skew
 stage (`make port-skew`, 8d6c459), to GDS. On the flow's extraction its
@@ -205,8 +216,8 @@ The release bars (`--release`) were not run, since items are open.
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
 | `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | RTL 17800b1 (commit d09b6c9): 12 of 12, and 23 of 23 in the extra benches (`make sim`, 35 of 35; sign-off bench 16 of 16 items); 28 of 28 at 16 entries (`make sim-16`); the one listed miss fails (`make sim-pending`). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | `make sim` on d09b6c9 and signoff bench on the files of d09b6c9; signoff gatesim, run of record, fourth attempt, flow 40f288a |
-| coverage | 90% of lines and branches | 99.4% of lines and 99.0% of branches with the extra benches (`coverage/uncovered.txt`: 9 lines and 7 branches); 99.1% and 98.6% by the bench of record alone | signoff coverage on the files of d09b6c9 (`--only lock,design,bench,coverage,mutants`, `-j 4`), same run as mutants |
+| bench runs | 12 of 12 pass | RTL 4c73d5c: 12 of 12, and 23 of 23 in the extra benches (`make sim`, 35 of 35; sign-off bench 16 of 16 items); RTL 17800b1: 28 of 28 at 16 entries (`make sim-16`); the one listed miss fails (`make sim-pending`). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | `make sim` on 4c73d5c and d09b6c9, signoff bench on the files of a86c357 (RTL 4c73d5c); signoff gatesim, run of record, fourth attempt, flow 40f288a |
+| coverage | 90% of lines and branches | 99.4% of lines and 99.0% of branches with the extra benches (`coverage/uncovered.txt`: 9 lines and 7 branches); 99.1% and 98.6% by the bench of record alone | signoff coverage on the files of a86c357, RTL 4c73d5c (`--only lock,design,bench,coverage,mutants`, `-j 4`), same run as mutants; the same figures on d09b6c9 |
 | mutants | 26 of 30 over all, 14 of 20 in control | with the extra benches, 29 of 30 drawn over all caught (2 more proved equivalent) and 20 of 20 in control; by the bench of record alone, which is what binds at a release, 28 of 30 (93.3%) over all and 17 of 20 (85.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 101 (the walker's `cancelling` term) only by `test=scrub_cancel_gap`, 106 (entry 17's evicting bit) only by `test=evict_every_entry` and 108 (a node of the waiter pool's next-record finder) only by `test=pool_fill`. The one survivor, 5, is the reset value of the response queue's `three_free` flag, which is read only while the walker's credit take is set, so never in the first cycle after reset; it cannot be seen (an argument, which sign-off did not prove) | same run; all five checks pass |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 24 of 24 counterexamples (17 min 41 s in all); the models do not follow the ten RTL mends (see Known weaknesses). The credit count search: at most 51 of 51 credits, 52 without the cross count, as it must | `make model` (4 threads) on 0eb444c |
@@ -250,7 +261,7 @@ model checks need rumur (Debian package `rumur`).
 | `make gds` | everything after repair: clock trees, routing, ECO, port skew stage, fill, GDS; `ECO_SLEW=skip` leaves out the ECO's second round (the run of record's fourth attempt) |
 | `make port-skew` | the stage after the ECO that finish reads: clock gates whose port registers sit beyond 40 ps of the mean register clock arrival at SS move up or down the tree, slews over the limit get a buffer each, hold misses hold buffers, and only the changed nets are routed again, in two rounds (the second on the first one's extraction), into `port_skew.odb` |
 | `make eco-fix` | a trial stage after the ECO: the last hold, slew and clock pin misses repaired on the routed database and only the changed nets routed again, into `eco_fix.odb`, which finish does not read |
-| `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin |
+| `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin; on the current RTL it has been run from an empty `build/` only as far as the tree stage (runs/run_of_record_11.rst) |
 | `make picture` | the routed block's picture in `doc/img/routed.png` |
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
@@ -270,11 +281,13 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
-- The current RTL (4c73d5c) has no routed layout (runs/run_of_record_10.rst).
-  The tenth attempt's worst path, the wake queue's head select into the
-  record address adder, is mended in 4c73d5c but not yet placed, and the
+- The current RTL (4c73d5c) has no routed layout (runs/run_of_record_11.rst).
+  Its standard cells stand at 91% of the free area after global placement
+  (weighted congestion 1.30), every padded legalization fails, and the
   chain walker's queues are placed over the south band that the floorplan
-  gives the fill and writeback paths, which is not mended. The three mends of the review that followed the sixth attempt add the
+  gives the fill and writeback paths, which is not mended. Whether it
+  routes is not known; global route may now end with overflow, and the
+  violations that follow would be sign-off's routing and drc misses. The three mends of the review that followed the sixth attempt add the
   next-state table's output to T2's park term and a gate ahead of the retry
   queue's pick. The retry queue's hold marks (`head_exempt`, removed in
   17800b1) ended the seventh attempt's repair after placement as its worst endpoint
@@ -351,6 +364,10 @@ model checks need rumur (Debian package `rumur`).
   queue's room for walker operations, the fill wait, the answers on an
   evicting entry or the credit that a parked woken load gives back. They still pass and give their 24 counterexamples (`make
   model` on f48f4d1), which says nothing of those rules.
+- A padded legalization that cannot fit still runs to its failure before
+  the fallback: nearly half an hour after the tree in the eleventh
+  attempt's trial, and over 40 minutes with the wider search. The flow
+  does not test beforehand whether the padding fits.
 - The port skew stage judges port registers on the flow's extraction at SS
   only, with its own list of port registers (1,674 where sign-off counted
   1,682 on the fourth attempt) and its own mean (488.1 ps against
