@@ -67,7 +67,9 @@ signal wires at 1.27 times).
    * - clock trees
      - started at 07:51, stopped at 08:00 (below) and started again
      -
-     - in the legalization after the tree at landing
+     - legalized after the tree without padding (323 cells unplaced with
+       it); -1,595.2 ps (TNS -825 ns) on the built tree; its repairs had
+       not ended when this was written
 
 The repair stage's own log shows the fallback:
 
@@ -125,11 +127,30 @@ down, as the stage's last legalization already did (where the fourth
 attempt's front end had failed on three cells by a corner). The stage of
 record was started again on that, at 08:00, and the trial too.
 
-When this record was written, both had been in the padded attempt of that
-legalization for over 40 minutes, and neither had ended; whether the wider
-search carries the stage is not known.
+With the wider search both legalized after the tree without padding, the
+padded attempt failing first (after about 50 minutes) on 323 cells in the
+stage of record and 322 in the trial:
 
-What was not run: route, ECO, port skew, finish, GDS and sign-off of the
+::
+
+    Total Placement Failures:        323
+    [ERROR DPL-0036] Detailed placement failed.
+    legalize: detailed placement with padding failed (DPL-0036), legalizing without it
+    Total Placement Failures:          0
+    max displacement           32.8 u
+    legalize: legalized without padding
+    mean register latency mclk slow: 477.6 ps
+    mean register latency mclk fast: 289.4 ps
+    tns max -825056.8
+    wns max -1595.2
+    worst slack min -69.8
+
+The stage of record then went on to its electrical, setup and hold
+repairs. Its setup on the built tree before them, -1,595.2 ps at SS (TNS
+-825 ns), is far beyond the repair stage's -19.7 ps; its path was not read
+before this record was written, and the stage had not ended.
+
+What was not run: the end of the tree stage, route, ECO, port skew, finish, GDS and sign-off of the
 layout. The function checks of sign-off (lock, design, bench, coverage and
 mutants) ran on the files of a86c357 (RTL 4c73d5c, `-j 4`) and passed:
 bench 16 of 16, lines 99.1% and branches 98.6% by the bench of record,

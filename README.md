@@ -73,9 +73,11 @@ padding, where the tenth attempt (17800b1) ended at -277.9 ps on the wake
 queue's head select. In a trial, the tree stage's legalization after the
 tree failed at the legalizer's default search both with padding (1,714
 cells) and without it (72), so from 81a665b it searches 100 um across and
-50 um up or down; the tree stage of record on that was still in its
-padded legalization when this was written, and whether it passes is not
-known. No route, ECO, GDS or sign-off stage
+50 um up or down. On that, the tree stage of record legalized after the
+tree without padding (the padded attempt failed on 323 cells; max
+displacement 32.8 um) and went on to its repairs, from -1,595.2 ps (TNS
+-825 ns) at SS on the built tree, a figure not yet traced; it had not
+ended when this was written. No route, ECO, GDS or sign-off stage
 has run on the token RTL, so `make signoff` has not been seen to end on
 the current commit.
 
@@ -366,7 +368,7 @@ model checks need rumur (Debian package `rumur`).
   model` on f48f4d1), which says nothing of those rules.
 - A padded legalization that cannot fit still runs to its failure before
   the fallback: nearly half an hour after the tree in the eleventh
-  attempt's trial, and over 40 minutes with the wider search. The flow
+  attempt's trial, and about 50 minutes with the wider search. The flow
   does not test beforehand whether the padding fits.
 - The port skew stage judges port registers on the flow's extraction at SS
   only, with its own list of port registers (1,674 where sign-off counted
