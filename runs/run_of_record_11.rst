@@ -148,7 +148,13 @@ stage of record and 322 in the trial:
 The stage of record then went on to its electrical, setup and hold
 repairs. Its setup on the built tree before them, -1,595.2 ps at SS (TNS
 -825 ns), is far beyond the repair stage's -19.7 ps; its path was not read
-before this record was written, and the stage had not ended.
+before this record was written, and the stage had not ended. On the
+trial's tree database (no setup calls before the tree, read with placement
+parasitics at SS in a session of its own) the worst path runs from the wake
+queue's ``read_pointer[0]_reg`` through its 72-entry head select into
+``u_chain_walker/chain_word[7]_reg``, at -1,435.5 ps, with x1 cells driving
+20 to 30 fF at slews of 300 to 480 ps: the head select still feeds the
+chain word in one cycle, as it fed the record address before 4c73d5c.
 
 What was not run: the end of the tree stage, route, ECO, port skew, finish, GDS and sign-off of the
 layout. The function checks of sign-off (lock, design, bench, coverage and

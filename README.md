@@ -77,7 +77,9 @@ cells) and without it (72), so from 81a665b it searches 100 um across and
 tree without padding (the padded attempt failed on 323 cells; max
 displacement 32.8 um) and went on to its repairs, from -1,595.2 ps (TNS
 -825 ns) at SS on the built tree, a figure not yet traced; it had not
-ended when this was written. No route, ECO, GDS or sign-off stage
+ended when this was written. On the trial's tree database the worst path
+is the wake queue's 72-entry head select into the chain word register
+(-1,435.5 ps), which 4c73d5c leaves in one cycle. No route, ECO, GDS or sign-off stage
 has run on the token RTL, so `make signoff` has not been seen to end on
 the current commit.
 
