@@ -148,7 +148,14 @@ stage of record and 322 in the trial:
 The stage of record then went on to its electrical, setup and hold
 repairs. Its setup on the built tree before them, -1,595.2 ps at SS (TNS
 -825 ns), is far beyond the repair stage's -19.7 ps; its path was not read
-before this record was written, and the stage had not ended. On the
+before this record was written, and the stage had not ended. Its
+electrical repair (1,239 slew and 6 fanout violations found, 2,669 buffers
+inserted in 1,241 nets) took it to -983.6 ps (TNS -606 ns), and at 09:03,
+when the session was landed, its first setup call stood at -294.8 ps in
+iteration 550 with 7,531 violating endpoints, the worst on
+``u_chain_walker/chain_word[7]_reg``. The session's end stops the stage
+there; its hold repair, its last legalization and the later stages did not
+run. On the
 trial's tree database (no setup calls before the tree, read with placement
 parasitics at SS in a session of its own) the worst path runs from the wake
 queue's ``read_pointer[0]_reg`` through its 72-entry head select into

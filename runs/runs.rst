@@ -546,9 +546,9 @@ Runs
      - 35,060 (74%) after global placement; 35,250 (74%) after repair
    * - run of record, eleventh attempt (RTL of 4c73d5c, empty build)
      - a86c357; the tree stage on 81a665b
-     - the tree stage's repairs (its legalization after the tree passed without padding)
-     - -424.6 after global placement; 0.0 after the fourth setup call; -19.7 after legalization; -1,595.2 on the built tree before its repairs
-     - -1,372.6 after global placement; -2.3 after repair; -825 on the built tree
+     - the tree stage's first setup call, stopped by the session's end (its legalization after the tree passed without padding)
+     - -424.6 after global placement; 0.0 after the fourth setup call; -19.7 after legalization; -1,595.2 on the built tree before its repairs; -983.6 after its electrical repair; -294.8 in its first setup call when stopped
+     - -1,372.6 after global placement; -2.3 after repair; -825 on the built tree; -606 after its electrical repair
      - +0.3 with ideal clocks
      - 
      - 

@@ -287,7 +287,8 @@ model checks need rumur (Debian package `rumur`).
 
 - The current RTL (4c73d5c) has no routed layout (runs/run_of_record_11.rst).
   Its standard cells stand at 91% of the free area after global placement
-  (weighted congestion 1.30), every padded legalization fails, and the
+  (weighted congestion 1.30), each padded legalization of the eleventh
+  attempt (repair stage and tree stage) failed, and the
   chain walker's queues are placed over the south band that the floorplan
   gives the fill and writeback paths, which is not mended. Whether it
   routes is not known; global route may now end with overflow, and the
