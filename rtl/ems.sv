@@ -287,6 +287,7 @@ module ems
     .walker_op                (walker_op),
     .walker_op_ready          (walker_op_ready),
     .walker_busy              (walker_busy),
+    .retry_room_ok            (retry_room_ok),
     .mesh_event_ok            (mesh_event_ok),
     .mesh_wake_ok             (mesh_wake_ok),
     .mesh_event_take          (mesh_event_take),

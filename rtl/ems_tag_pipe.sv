@@ -20,6 +20,7 @@ module ems_tag_pipe
   input  op_t                        walker_op,
   output logic                       walker_op_ready,
   input  logic                       walker_busy,
+  input  logic                       retry_room_ok,
   input  logic                       mesh_event_ok,
   input  logic                       mesh_wake_ok,
   output logic                       mesh_event_take,
@@ -127,11 +128,14 @@ module ems_tag_pipe
 );
 
   localparam int INDEX_W = $clog2(TRACKER_ENTRIES);
+  localparam int REPLAY_DEPTH = 6;
+  localparam int REPLAY_W = $clog2(REPLAY_DEPTH);
 
   // T0 issue
   logic issue_redecide;
   logic issue_alloc;
   logic issue_walker;
+  logic issue_replay;
   logic issue_mesh;
   logic issue_valid;
   logic piggyback;
@@ -140,7 +144,29 @@ module ems_tag_pipe
   logic mesh_event_op;
   logic mesh_wake_op;
   logic mesh_tokens_ok;
+  logic replay_event_op;
+  logic replay_wake_op;
+  logic replay_ready;
+  logic mesh_room;
   op_t  issue_op;
+
+  // replay queue
+  op_t                 replay_op [REPLAY_DEPTH];
+  logic [REPLAY_W-1:0] replay_next;
+  logic [REPLAY_W-1:0] replay_tail;
+  logic [REPLAY_W:0]   replay_count;
+  logic [REPLAY_DEPTH-1:0] replay_waiting;
+  logic                replay_push;
+  logic                replay_pop;
+  op_t                 replay_push_op;
+
+  logic t1_valid;
+  logic t1_first_issue;
+  logic t1_tokenless;
+  logic t2_valid;
+  logic t2_first_issue;
+  logic t2_tokenless;
+  logic t3_bounce;
 
   assign piggyback = redecide_valid & alloc_valid & (redecide_entry == alloc_entry);
 
@@ -149,15 +175,31 @@ module ems_tag_pipe
   assign later_cancel = (walker_op.source == SRC_CANCEL) & (walker_op.addr[2:0] != 3'd0);
   assign walker_unclaimed = (walker_op.source == SRC_SCRUB) | later_cancel;
 
-  // a mesh operation that may bring a chain walker event needs its tokens
+  // A mesh operation takes the tokens that it may need where it issues. One
+  // that finds them out issues without them, so that it can still be decided
+  // without an event, and T2 sends it to the replay queue if it would keep
+  // one. The queue's operations issue again in order once their tokens are
+  // free, ahead of new mesh operations. Each may park, so it also waits for
+  // the room in the retry queue that the ingress checks for a new request,
+  // and it keeps its place until it reaches T2. New mesh operations issue
+  // only while the queue has a place for each of them that may still come
+  // back.
   assign mesh_event_op = event_holder(mesh_op);
   assign mesh_wake_op = wake_holder(mesh_op);
   assign mesh_tokens_ok = (~mesh_event_op | mesh_event_ok) & (~mesh_wake_op | mesh_wake_ok);
+
+  assign replay_event_op = event_holder(replay_op[replay_next]);
+  assign replay_wake_op = wake_holder(replay_op[replay_next]);
+  assign replay_ready = (|replay_waiting) & claim_ok & ~walker_busy & retry_room_ok &
+                        (~replay_event_op | mesh_event_ok) & (~replay_wake_op | mesh_wake_ok);
+  assign mesh_room = replay_count + (REPLAY_W+1)'(t1_valid & t1_first_issue) + (REPLAY_W+1)'(t2_valid & t2_first_issue) +
+                     (REPLAY_W+1)'(t3_bounce) < (REPLAY_W+1)'(REPLAY_DEPTH);
 
   always_comb begin
     issue_redecide = 1'b0;
     issue_alloc = 1'b0;
     issue_walker = 1'b0;
+    issue_replay = 1'b0;
     issue_mesh = 1'b0;
     if (!sweep_busy) begin
       if (redecide_valid)
@@ -166,7 +208,9 @@ module ems_tag_pipe
         issue_alloc = 1'b1;
       else if (walker_op_valid & (walker_claim_ok | walker_unclaimed))
         issue_walker = 1'b1;
-      else if (mesh_op_valid & claim_ok & ~walker_busy & mesh_tokens_ok)
+      else if (replay_ready)
+        issue_replay = 1'b1;
+      else if (mesh_op_valid & claim_ok & ~walker_busy & mesh_room)
         issue_mesh = 1'b1;
     end
   end
@@ -174,14 +218,14 @@ module ems_tag_pipe
   assign redecide_ready = ~sweep_busy;
   assign walker_op_ready = issue_walker;
   assign mesh_op_ready = issue_mesh;
-  assign issue_valid = issue_redecide | issue_alloc | issue_walker | issue_mesh;
-  assign mesh_event_take = issue_mesh & mesh_event_op;
-  assign mesh_wake_take = issue_mesh & mesh_wake_op;
+  assign issue_valid = issue_redecide | issue_alloc | issue_walker | issue_replay | issue_mesh;
+  assign mesh_event_take = (issue_replay & replay_event_op) | (issue_mesh & mesh_tokens_ok & mesh_event_op);
+  assign mesh_wake_take = (issue_replay & replay_wake_op) | (issue_mesh & mesh_tokens_ok & mesh_wake_op);
   // A scrub may go without a free entry, since the cancel ahead of it has
   // brought its line into the tracker. It then counts no claim. The later
   // cancels never claim, and a claim counted for them could leave the scrub of
   // a poisoned line without one and refuse it.
-  assign t0_may_claim = (issue_walker & walker_claim_ok & ~later_cancel) | issue_mesh;
+  assign t0_may_claim = (issue_walker & walker_claim_ok & ~later_cancel) | issue_replay | issue_mesh;
 
   always_comb begin
     issue_op = mesh_op;
@@ -189,8 +233,36 @@ module ems_tag_pipe
       issue_op = redecide_op;
     else if (issue_walker)
       issue_op = walker_op;
+    else if (issue_replay)
+      issue_op = replay_op[replay_next];
     if (issue_alloc)
       issue_op.addr = {alloc_line, 3'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_next <= '0;
+      replay_tail <= '0;
+      replay_count <= '0;
+      replay_waiting <= '0;
+    end else begin
+      for (int slot = 0; slot < REPLAY_DEPTH; slot++) begin
+        if (issue_replay & (replay_next == REPLAY_W'(slot)))
+          replay_waiting[slot] <= 1'b0;
+        if (replay_push & (replay_tail == REPLAY_W'(slot)))
+          replay_waiting[slot] <= 1'b1;
+      end
+      if (issue_replay)
+        replay_next <= (replay_next == REPLAY_W'(REPLAY_DEPTH - 1)) ? '0 : replay_next + 1'b1;
+      if (replay_push)
+        replay_tail <= (replay_tail == REPLAY_W'(REPLAY_DEPTH - 1)) ? '0 : replay_tail + 1'b1;
+      replay_count <= replay_count + (REPLAY_W+1)'(replay_push) - (REPLAY_W+1)'(replay_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_push)
+      replay_op[replay_tail] <= replay_push_op;
   end
 
   // the allocation takes this slot of the line-tag macros for its write
@@ -204,8 +276,8 @@ module ems_tag_pipe
   assign tc_linetag_data = {9'd0, alloc_poison, 1'b1, alloc_line[30:8]};
 
   // T1 registers
-  logic       t1_valid;
   op_t        t1_op;
+  logic       t1_replay;
   logic       t1_redecide;
   logic       t1_alloc;
   logic       t1_alloc_only;
@@ -218,6 +290,25 @@ module ems_tag_pipe
     end else begin
       t1_valid <= issue_valid;
       t1_may_claim <= t0_may_claim;
+    end
+  end
+
+  // a first issue follows the operations still waiting in the replay queue
+  logic t0_line_waits;
+  logic t1_line_waits_t0;
+
+  always_comb begin
+    t0_line_waits = 1'b0;
+    for (int slot = 0; slot < REPLAY_DEPTH; slot++)
+      t0_line_waits = t0_line_waits | (replay_waiting[slot] & (replay_op[slot].addr[33:3] == mesh_op.addr[33:3]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      t1_line_waits_t0 <= t0_line_waits;
+      t1_first_issue <= issue_mesh;
+      t1_tokenless <= issue_mesh & ~mesh_tokens_ok;
+      t1_replay <= issue_replay;
     end
   end
 
@@ -261,7 +352,6 @@ module ems_tag_pipe
                         ~(alloc_done & (alloc_line[7:0] == t1_op.addr[10:3]) & (alloc_way == t1_cache_way));
 
   // T1 victim for a claim on a miss
-  logic       t2_valid;
   op_t        t2_op;
   logic [1:0] t2_reserve_way;
   logic [3:0] pinned;
@@ -323,7 +413,36 @@ module ems_tag_pipe
     );
   end
 
+  // T1 replay checks
+  // A first issue without tokens is sent back if its outcome would keep one,
+  // and a first issue on a line with an operation waiting in the replay
+  // queue, or on its way there from T3, follows it, so the line keeps its
+  // order. One that issued after a replayed operation follows it in the pipe.
+  logic [15:0] table_short;
+  logic        t1_line_waits;
+  logic        t1_same_t2;
+  op_t         t3_replay_op;
+
+  always_comb begin
+    for (int tag = 0; tag < 16; tag++)
+      table_short[tag] = t1_tokenless & ((table_outcome[tag] == OUT_FORWARD) |
+                                         (table_outcome[tag] == OUT_APPEND) |
+                                         (table_outcome[tag] == OUT_WAKE));
+  end
+
+  always_comb begin
+    t1_line_waits = t1_line_waits_t0 | (t3_bounce & (t3_replay_op.addr[33:3] == t1_op.addr[33:3]));
+    for (int slot = 0; slot < REPLAY_DEPTH; slot++)
+      t1_line_waits = t1_line_waits | (replay_waiting[slot] & (replay_op[slot].addr[33:3] == t1_op.addr[33:3]));
+  end
+
+  assign t1_same_t2 = t1_op.addr[33:3] == t2_op.addr[33:3];
+
   // T2 registers
+  logic        t2_replay;
+  logic        t2_line_waits;
+  logic        t2_same_t3;
+  logic [15:0] t2_table_short;
   logic        t2_redecide;
   logic        t2_alloc;
   logic        t2_alloc_only;
@@ -387,6 +506,12 @@ module ems_tag_pipe
       t2_table_outcome <= table_outcome;
       t2_table_new_tag <= table_new_tag;
       t2_table_modifies <= table_modifies;
+      t2_first_issue <= t1_first_issue;
+      t2_tokenless <= t1_tokenless;
+      t2_replay <= t1_replay;
+      t2_line_waits <= t1_first_issue & t1_line_waits;
+      t2_same_t3 <= t1_same_t2;
+      t2_table_short <= table_short;
     end
   end
 
@@ -441,8 +566,12 @@ module ems_tag_pipe
   logic act;
   logic pool_short;
   logic line_cached;
+  logic line_waits;
+  logic token_short;
+  logic bounce;
 
   assign pool_short = (outcome == OUT_APPEND) & ~pool_available;
+  assign line_waits = t2_first_issue & (t2_line_waits | (t2_same_t3 & t3_bounce));
 
   always_comb begin
     known = 1'b0;
@@ -452,7 +581,7 @@ module ems_tag_pipe
     claim_unknown = 1'b0;
     respond = 1'b0;
     respond_status = ST_OK;
-    if (t2_valid & ~t2_alloc_only) begin
+    if (t2_valid & ~t2_alloc_only & ~line_waits) begin
       if (t2_illegal) begin
         respond = 1'b1;
         respond_status = ST_ILLEGAL;
@@ -499,7 +628,12 @@ module ems_tag_pipe
   logic known_respond;
 
   assign known_respond = known & (~outcome[3] | pool_short);
-  assign act = known & outcome[3] & ~pool_short;
+  assign act = known & outcome[3] & ~pool_short & ~t2_table_short[current_tag];
+
+  // an operation sent to the replay queue is neither decided nor parked
+  assign token_short = known & t2_table_short[current_tag] & ~pool_short;
+  assign bounce = t2_valid & t2_first_issue &
+                  (line_waits | token_short | (t2_tokenless & (park_tracked | claim_unknown)));
 
   logic [3:0] known_status;
 
@@ -518,7 +652,7 @@ module ems_tag_pipe
   logic claim_known;
 
   assign claim_known = act & ~tracker_hit;
-  assign t2_claim = claim_known | claim_unknown;
+  assign t2_claim = claim_known | (claim_unknown & ~t2_tokenless);
   assign t2_claim_tags = merged_tags;
   assign t2_claim_tags_valid = claim_known;
   assign t2_claim_scrub = scrub;
@@ -530,7 +664,7 @@ module ems_tag_pipe
   assign t2_modify = act & modifies;
   assign t2_touch = t2_valid & tracker_hit;
   assign t2_redecide_pass = t2_valid & t2_redecide;
-  assign t2_park_redecide = park_tracked | claim_unknown;
+  assign t2_park_redecide = (park_tracked | claim_unknown) & ~t2_tokenless;
   assign pool_take = act & (outcome == OUT_APPEND);
 
   // word-tag write, also for an allocation slot
@@ -589,8 +723,8 @@ module ems_tag_pipe
 
   assign keeps_event = t2_park_redecide | (act & ((outcome == OUT_FORWARD) | (outcome == OUT_APPEND)));
   assign keeps_wake = t2_park_redecide | (act & ((outcome == OUT_FORWARD) | (outcome == OUT_WAKE)));
-  assign event_release = t2_valid & ~t2_alloc_only & event_holder(t2_op) & ~keeps_event;
-  assign wake_release = t2_valid & ~t2_alloc_only & wake_holder(t2_op) & ~keeps_wake;
+  assign event_release = t2_valid & ~t2_alloc_only & ~t2_tokenless & event_holder(t2_op) & ~keeps_event;
+  assign wake_release = t2_valid & ~t2_alloc_only & ~t2_tokenless & wake_holder(t2_op) & ~keeps_wake;
 
   // T3 registers
   logic        t3_respond;
@@ -608,6 +742,7 @@ module ems_tag_pipe
       t3_respond <= 1'b0;
       t3_act <= 1'b0;
       t3_park <= 1'b0;
+      t3_bounce <= 1'b0;
       decide_event_release <= 1'b0;
       decide_wake_release <= 1'b0;
       t3_record_lost <= 1'b0;
@@ -617,6 +752,7 @@ module ems_tag_pipe
       t3_respond <= respond | known_respond;
       t3_act <= act;
       t3_park <= t2_park_redecide;
+      t3_bounce <= bounce;
       decide_event_release <= event_release;
       decide_wake_release <= wake_release;
       t3_record_lost <= poisoned & (t2_op.source == SRC_RECORD_READ);
@@ -628,6 +764,7 @@ module ems_tag_pipe
   always_ff @(posedge clk) begin
     if (t2_valid) begin
       t3_scrub <= scrub;
+      t3_replay_op <= t2_op;
       t3_action <= t2_action;
       t3_response.data <= (known_respond & (outcome == OUT_TAG)) ? {60'd0, current_tag} : 64'd0;
       t3_response.thread <= t2_op.thread;
@@ -635,6 +772,12 @@ module ems_tag_pipe
       t3_response.status <= respond ? respond_status : known_status;
     end
   end
+
+  // the replay queue takes the operation from T3 and frees the place of one
+  // that has issued again once it reaches T2
+  assign replay_push = t3_bounce;
+  assign replay_push_op = t3_replay_op;
+  assign replay_pop = t2_valid & t2_replay;
 
   // T3 dispatch or park
   logic dispatch_now;
@@ -674,6 +817,12 @@ module ems_tag_pipe
         else $error("operation settled from the tags of a line whose fill is outstanding");
       assert (!(tracker_hit & tracker_evicting & act))
         else $error("data action or tag change on an evicting line");
+      assert (!(replay_push & (replay_count == (REPLAY_W+1)'(REPLAY_DEPTH))))
+        else $error("replay queue overflow");
+      assert (!(replay_pop & (replay_count == '0)))
+        else $error("replay queue underflow");
+      assert (!(t2_valid & t2_replay & (t2_tokenless | t2_first_issue)))
+        else $error("replayed operation issued without its tokens");
     end
   end
 
