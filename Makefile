@@ -160,7 +160,8 @@ BENCH_16_DIR := build/bench-16
 comma := ,
 BENCH_16_TESTS := walker_hold_credit walker_hold_room walker_hold_entries ops random chain regport reset \
   line_reads walker_wait_burst walker_forward_burst walker_fill_burst wake_pairs scrub_retry_room scrub_order \
-  bad_pool_line poison_order woken_credit_wait scrub_cancel_gap append_poison evict_every_entry pool_fill
+  bad_pool_line poison_order woken_credit_wait scrub_cancel_gap append_poison evict_every_entry pool_fill \
+  refusal_parked_reads
 BENCH_16_RUNS = $(foreach test,$(BENCH_16_TESTS),$(filter +test=$(test)$(comma)%,$(BENCH_RUNS) $(EXTRA_RUNS)))
 
 sim-16:
@@ -169,13 +170,16 @@ sim-16:
 	  model/macros/*.sv $(BENCH_FILES) $(EXTRA_BENCH_FILES) $(ASSERT_FILES) > $(BENCH_16_DIR)/build.log 2>&1
 	$(call run_bench,$(BENCH_16_DIR),$(BENCH_16_RUNS))
 
-# the bench's listed misses, on the bench that make sim built; each still fails
+# the bench's listed misses, on the benches that make sim and make sim-16 built
 sim-pending:
 	@test -x $(BENCH_DIR)/Vems_tb || { echo "sim-pending: no bench in $(BENCH_DIR), run make sim first"; exit 1; }
-	@for test in $$(grep '^tb:' signoff/pending | cut -d' ' -f1 | cut -d: -f2); do \
-	  log=$(BENCH_DIR)/pending-$$test.log; \
-	  $(BENCH_DIR)/Vems_tb +test=$$test +seed=1 +period_ns=1.25 > $$log 2>&1; \
-	  printf '%-40s %s\n' "+test=$$test" "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	@for dir in $(BENCH_DIR) $(BENCH_16_DIR); do \
+	  test -x $$dir/Vems_tb || { echo "sim-pending: no bench in $$dir"; continue; }; \
+	  for test in $$(grep '^tb:' signoff/pending | cut -d' ' -f1 | cut -d: -f2); do \
+	    log=$$dir/pending-$$test.log; \
+	    $$dir/Vems_tb +test=$$test +seed=1 +period_ns=1.25 > $$log 2>&1; \
+	    printf '%-16s %-32s %s\n' "$$dir" "+test=$$test" "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	  done; \
 	done
 
 # tracker entry lives and line-buffer ports on the workload's line streams, outside CI

@@ -46,7 +46,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "ems_tb"
 files = ["tb/ems_ref_pkg.sv", "tb/ems_mesh_agent.sv", "tb/ems_reg_driver.sv", "tb/ems_sched_model.sv", "tb/ems_line_reads.sv", "tb/ems_tb.sv"]
-plusargs = ["+test=scrub_beats +seed=1", "+test=evict_refusal +seed=1", "+test=append_poison +seed=1", "+test=evict_every_entry +seed=1", "+test=walker_hold_credit +seed=1", "+test=pool_fill +seed=1", "+test=walker_hold_credit +seed=1 +chain=118 +count=4", "+test=walker_hold_credit +seed=1 +chain=127 +count=15", "+test=walker_hold_room +seed=1 +chain=60 +count=4", "+test=walker_hold_room +seed=1 +chain=67 +count=15", "+test=walker_hold_entries +seed=1"]
+plusargs = ["+test=scrub_beats +seed=1", "+test=evict_refusal +seed=1", "+test=append_poison +seed=1", "+test=evict_every_entry +seed=1", "+test=walker_hold_credit +seed=1", "+test=pool_fill +seed=1", "+test=walker_hold_credit +seed=1 +chain=118 +count=4", "+test=walker_hold_credit +seed=1 +chain=127 +count=15", "+test=walker_hold_room +seed=1 +chain=60 +count=4", "+test=walker_hold_room +seed=1 +chain=67 +count=15", "+test=walker_hold_entries +seed=1", "+test=refusal_parked_reads +seed=1"]
 timescale = "1ns/1ps"
 
 [[crossing]]

@@ -3517,6 +3517,122 @@ module ems_tb
     $display("FIGURE evicting_refusal_latency_max_cycles %0d", refusal_worst);
   endtask
 
+  // A refusal on a resident line with cached tags, while every event token is held by a plain load
+  // parked on the read of a far line. Nothing else contends for the tag pipe or the response port, so
+  // the interface's bound of 8 cycles from acceptance to response applies to both refusals. With
+  // extra_count above 0, as many loads to further uncached lines follow the parked ones and find the
+  // tokens out.
+  localparam int FAR_READ_CYCLES = 200;
+  bit [30:0] far_lines[$];
+  longint    far_beat_cycle[bit [30:0]];
+
+  // A far line's read is withheld until FAR_READ_CYCLES after its command, then goes out as any other.
+  always @(posedge mclk) begin
+    if (srb_valid && far_lines.size() != 0) far_beat_cycle[sched.delivering_line] = cycle;
+    #0.02;
+    foreach (far_lines[i])
+      if (sched.read_withheld.exists(far_lines[i]) && model.last_read_command.exists(far_lines[i]) &&
+          cycle >= model.last_read_command[far_lines[i]] + FAR_READ_CYCLES)
+        sched.read_withheld.delete(far_lines[i]);
+  end
+
+  task automatic parked_refusal(request_t r, bit [3:0] status, string kind);
+    bit [21:0] threads[$];
+    bit [21:0] refusal;
+    longint    accepted;
+    issue_taken(r, refusal);
+    accepted = mesh.last_accept_cycle;
+    threads.push_back(refusal);
+    await_threads(threads, 1000, $sformatf("%s on the resident line", kind));
+    $display("refusal_parked_reads: refusal %s %0d cycles, accepted at cycle %0d, status %0d", kind,
+             model.latency[refusal], accepted, model.answer_of[refusal].status);
+    if (model.answer_of[refusal].status != status)
+      fail($sformatf("%s on %h answered with status %0d, expected %0d", kind, r.addr,
+                     model.answer_of[refusal].status, status));
+    if (model.latency[refusal] > 8)
+      fail($sformatf("%s on %h left the response port %0d cycles after acceptance while loads were parked on far reads, the interface states at most 8",
+                     kind, r.addr, model.latency[refusal]));
+  endtask
+
+  task automatic refusal_parked_reads(int extra_count);
+    bit [30:0] resident;
+    bit [31:0] tags;
+    bit [21:0] threads[$];
+    bit [21:0] parked[$];
+    bit [21:0] further[$];
+    longint    first;
+    longint    last;
+    longint    accepted_before;
+    longint    parked_done;
+    int        far_count;
+    set_latency(24);
+
+    // words 0 to 5 empty, word 6 trapped, word 7 full; every line in its own tag-cache set
+    resident = line_in(152, 0);
+    tags = '0;
+    tags[4*6 +: 4] = 4'b0100;
+    tags[4*7 +: 4] = 4'b0001;
+    sched.preload(resident, random_line_data(), tags);
+    far_count = (TRACKER_ENTRIES > 16) ? 5 : 2;
+    if (extra_count < 0 || far_count + extra_count > 255) begin
+      fail($sformatf("bench: +extra=%0d does not fit in the tag-cache sets after the far lines", extra_count));
+      return;
+    end
+    for (int k = 1; k <= far_count + extra_count; k++) far_lines.push_back(line_in(152, k));
+    foreach (far_lines[k]) sched.read_withheld[far_lines[k]] = 1;
+
+    // resident line
+    threads.push_back(issue(make(OP_LOAD, word_in(resident, 7))));
+    await_threads(threads, 1000, "load of the resident line");
+    quiet(20);
+
+    // one load a cycle, the far lines in turn, then one to each further line
+    accepted_before = mesh.accepted;
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      parked.push_back(issue(make(OP_LOAD, word_in(far_lines[i % far_count], (i / far_count) % 8))));
+    for (int i = 0; i < extra_count; i++)
+      further.push_back(issue(make(OP_LOAD, word_in(far_lines[far_count + i], 0))));
+    while (mesh.accepted < accepted_before + TRACKER_ENTRIES) @(posedge mclk);
+    accept_span(parked, first, last);
+    $display("refusal_parked_reads: %0d loads on %0d far lines accepted in cycles %0d to %0d, %0d answered",
+             parked.size(), far_count, first, last, answered_of(parked));
+
+    // The further loads may wait at the port until the far reads return, so the last of them is taken
+    // from the port's own record, as earlier ones may have been answered by then.
+    while (!mesh.idle()) @(posedge mclk);
+    if (extra_count > 0) begin
+      $display("refusal_parked_reads: %0d further loads on their own lines, the last accepted at cycle %0d, %0d answered",
+               further.size(), mesh.last_accept_cycle, answered_of(further));
+      last = mesh.last_accept_cycle;
+    end
+
+    // the refusals, the first accepted 40 cycles after the last load
+    while (cycle < last + 39) @(posedge mclk);
+    parked_refusal(load_full(word_in(resident, 2), 0, 0), ST_RETRY, "retry");
+    parked_refusal(make(OP_LOAD, word_in(resident, 6)), ST_TRAP, "trap");
+    if (sched.reads_of_line[resident] != 1)
+      fail($sformatf("bench: resident line %h read %0d times, it left the block", resident,
+                     sched.reads_of_line[resident]));
+
+    await_threads(parked, 2000, "parked loads");
+    parked_done = response_cycle;
+    await_threads(further, 2000, "further loads");
+    foreach (far_lines[k]) begin
+      longint command;
+      command = model.last_read_command[far_lines[k]];
+      $display("refusal_parked_reads: far line %h read at cycle %0d, beat at cycle %0d", far_lines[k], command,
+               far_beat_cycle[far_lines[k]]);
+      if (far_beat_cycle[far_lines[k]] != command + FAR_READ_CYCLES)
+        fail($sformatf("bench: the beat of far line %h came %0d cycles after its command, not %0d", far_lines[k],
+                       far_beat_cycle[far_lines[k]] - command, FAR_READ_CYCLES));
+    end
+    $display("refusal_parked_reads: %0d parked loads answered, the last at cycle %0d", answered_of(parked), parked_done);
+    if (extra_count > 0)
+      $display("refusal_parked_reads: %0d further loads answered, the last at cycle %0d", answered_of(further), response_cycle);
+    settle();
+    check_registers();
+  endtask
+
   // Every entry that the mesh can reach is made evicting in turn, with its write command held at the port,
   // and a load of the line is accepted at each offset from first_offset to last_offset cycles ahead of
   // the cycle in which the write command may be taken. A load of another line follows the write
@@ -4304,6 +4420,25 @@ module ems_tb
 
   initial begin
     wait (test_started);
+    if (test_name == "refusal_parked_reads") begin
+      int extra_count = 0;
+      void'($value$plusargs("extra=%d", extra_count));
+      refusal_parked_reads(extra_count);
+      finish_run();
+    end
+  end
+
+  // the same with six further loads, which fill the replay queue at 16 entries
+  initial begin
+    wait (test_started);
+    if (test_name == "refusal_replay_full") begin
+      refusal_parked_reads(6);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "append_poison") begin
       append_poison();
       finish_run();
@@ -4428,7 +4563,8 @@ module ems_tb
                            "scrub_order", "bad_pool_line", "poison_order", "walker_forward_hold",
                            "woken_credit_wait", "scrub_cancel_gap", "scrub_beats", "evict_refusal",
                            "append_poison", "evict_every_entry", "walker_hold_credit",
-                           "walker_hold_entries", "walker_hold_room", "pool_fill"})) begin
+                           "walker_hold_entries", "walker_hold_room", "pool_fill", "refusal_parked_reads",
+                           "refusal_replay_full"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
