@@ -886,13 +886,85 @@ slot, and the promised streams, which hold a token only from T0 to T2.
      - stated
      - none
    * - 4
-     - The 8-cycle refusal bound did not list a wait for tokens. With 44
-       plain loads parked on six lines whose reads take 200 cycles, a refused
-       load-when-full on a resident cached word waits at T0 for a token and
-       is answered more than 200 cycles after acceptance.
-     - minor
-     - The interface lists the wait for tokens held by operations that wait
-       for reads or walks among the bound's exceptions, as it lists the wait
-       for a claimable entry
-     - stated
+     - The 8-cycle refusal bound did not list a wait for tokens. With
+       ``TRACKER_ENTRIES`` plain loads parked on lines whose reads take 200
+       cycles, a refused load-when-full on a resident cached word waits at T0
+       for a token and is answered 176 cycles after acceptance, at 44 and at
+       16 entries.
+     - serious
+     - A mesh operation that finds the tokens out issues without them, and
+       goes to a replay queue ahead of T0 only if its outcome would keep
+       one (Review of the replay queue)
+     - fixed for this case, a956f8c
+     - ``+test=refusal_parked_reads`` (6 cycles at 44 and 16 entries)
+
+Review of the replay queue
+--------------------------
+
+The plan was reviewed again once mesh operations could issue without the
+walker's tokens and wait for them in a replay queue ahead of T0. The review
+worked cases through the plan, the interface and the tag pipe's RTL: per-line
+order with a replayed operation and first issues in T1 to T3 at once, circles
+of waits among T0, claims, retry-queue room, credits, tokens and the walker,
+overflow of every queue, tokens given back twice or never, and ``SCRUB``
+sequences, the sweep, evictions and poison drains. These held: per-line
+order, the replay queue's bound, the token counts, the retry queue's room
+argument (a replayed operation checks the room again), credits, and the
+absence of a circle, since the replay queue holds no entry, place or token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 12 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+     - shown by
+   * - 1
+     - The refusal bound is still missed when six operations wait in the
+       replay queue, since new mesh operations then wait at T0, and when an
+       earlier operation on the refused request's line waits there. With 40
+       wakes queued behind a long walk and six store-when-empty operations
+       in the replay queue, a refusal on another cached line waits for the
+       walk; with ``TRACKER_ENTRIES`` loads parked on reads and six more
+       loads of uncached lines, it waits for the reads.
+     - serious
+     - none in this RTL. A queue with a place for every accepted operation
+       (a list in the retry queue's storage, released in order and apart
+       from the line lists) would remove the first case, and needs a
+       protocol model of its own. The second follows from per-line order.
+       Both are listed with their figures
+     - missed, listed
+     - ``+test=refusal_replay_full`` at 16 entries (176 cycles,
+       ``make sim-pending``)
+   * - 2
+     - With one replayed operation in the pipe at a time and first issues
+       locked by every held place, a continuous stream on one word stays in
+       the replay queue after a single token shortage, at one operation per
+       three cycles, even once the tokens are back.
+     - serious
+     - Replayed operations issue in order, one a cycle, and a first issue
+       follows only the operations still waiting in the queue (or in T3 on
+       the way there); one that issues after a replayed operation follows it
+       through the pipe
+     - fixed, a956f8c
+     - none; no run holds a stream on one word through a token shortage
+   * - 3
+     - Neither Murphi model has tokens or the replay queue, and no bench run
+       checks per-line order with operations issued without tokens on one
+       word.
+     - serious
+     - none yet. The models' omission is listed among the known weaknesses
+     - open
      - none
+   * - 4
+     - The documents left pool full out of the outcomes decided without
+       tokens, and did not say that the queue's operations also wait for a
+       claimable entry and for no ``SCRUB`` cancels.
+     - minor
+     - The plan and the interface now say both
+     - fixed
+     - none
+

@@ -132,19 +132,23 @@ high until the transfer.
 every ``mrst_n`` (256 cycles), and while the retry queue or the response queue
 lacks room for another operation. It also falls for a few cycles when
 accepted requests wait at the tag pipe's input, which gives its issue slot to
-re-decisions, tag-cache allocations and the chain walker first, and holds mesh
+re-decisions, tag-cache allocations, the chain walker and the replay queue
+first, and holds mesh
 operations back while no tracker entry may be claimed for them, a ``SCRUB``'s
-cancels are under way, or the chain walker's tokens are out. At most
-``TRACKER_ENTRIES`` (44) event tokens are out to plain mesh operations. Each
-holds one from its issue until it is decided on known tags, which for a line
-whose read is out comes after the read beat, and for a forward or a waiting
-load until the forwarded operation is decided or the waiter's record is
-written. At most 40 wake tokens are out when a mesh store-when-empty issues.
-A store-when-empty holds one until it is decided, and one that wakes keeps it
-until its chain's walk starts, and walks run one chain at a time. The cancels
-of ``SCRUB`` operations whose reads are out hold wake tokens as well. A
-store-when-empty that finds the wake tokens out waits at the tag pipe's input
-and holds every later request with it.
+cancels are under way, or the replay queue ahead of the tag pipe has no
+place left for them.
+At most ``TRACKER_ENTRIES`` (44) event tokens and 40 wake tokens of the
+chain walker are out to mesh operations. A plain operation holds an event
+token, and a store-when-empty a wake token as well, from its issue until it
+is decided on known tags, which for a line whose read is out comes after the
+read beat, and for a forward or a waiting load until the forwarded operation
+is decided or the waiter's record is written. A store-when-empty that wakes
+keeps its wake token until its chain's walk starts. An operation that finds
+the tokens out issues without them. It is decided as usual when it keeps no
+token (a refusal, a tag read, an answer with poison, hop limit or pool
+full, or an action that brings no event), and otherwise waits in the replay queue (six
+places) until its tokens are free, and every later request on its line waits
+there behind it.
 After ``mrst_n`` rises, ``mreq_ready`` rises within 270 ``mclk`` cycles when
 the mesh response port is free.
 
@@ -518,8 +522,8 @@ cycle in which it was accepted, unless other work contends for the tag pipe or
 the response port meanwhile (re-decisions, tag-cache allocations and chain
 walker operations take the tag pipe's issue slot first), an earlier
 operation on its line waits for the line's read, which may poison the line,
-or the chain walker's tokens are all held by operations that wait for reads
-or for walks.
+or an earlier operation on its line waits in the replay queue, or the replay
+queue holds the six operations that it has room for.
 
 Scheduler ports
 ---------------

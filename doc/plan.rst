@@ -95,10 +95,11 @@ Pipeline
 
 The issue arbiter sends one operation per cycle into T0, preferring
 re-decisions from the retry queue, then a tag-cache allocation that needs a
-slot of its own (Tag cache and sweep), then the chain walker, then the mesh. A
+slot of its own (Tag cache and sweep), then the chain walker, then the replay
+queue, then the mesh. A
 mesh operation issues only when a tracker entry can be claimed for it after the
 claims of operations already in T1 to T3 and the chain walker's reserve of one
-entry, and only while the chain walker has the tokens that it needs (Chain
+entry, and a new one only while the replay queue has a place for it (Chain
 walker). The claim budget is
 registered from the free entries and the claims in T0 to T2 of the cycle
 before, which are those in T1 to T3 when the mesh operation issues.
@@ -431,7 +432,9 @@ operations.
 
 Forwards and appends wait in an event queue of ``TRACKER_ENTRIES`` + 4 (48)
 and wakes in a wake queue of 72, so forwards and appends never wait behind a
-chain walk. The walker walks one chain at a time. A record read of the walk
+chain walk. Each queue keeps its head item in a register, loaded from the
+second item on a pop, so that neither queue's select reaches the walker's
+output register or the chain word in the cycle of a pop. The walker walks one chain at a time. A record read of the walk
 waits while that record's append is still in the event queue: the pool keeps
 an unwritten bit for each of its 256 records, set when T2 takes the record
 and cleared when its record write leaves the walker or the append is drained.
@@ -467,14 +470,36 @@ registered from the count after the cycle's takes and returns, and a mesh
 take at T0 and a walker take into its output register may fall in one cycle,
 hence the two spare. Mesh operations never reach the walker's share. A tag-cache miss holds
 its event token until it is decided after its fill, so at most
-``TRACKER_ENTRIES`` mesh operations wait for fills without known tags, which
-is also the number of lines that the tracker can have outstanding. A wake
+``TRACKER_ENTRIES`` mesh operations wait for fills with tokens. A wake
 keeps its token until its walk starts, so wake tokens come back at the rate of
-walks, and while 40 are out a mesh store-when-empty waits at T0 and every
-later mesh operation with it. Eight ``SCRUB`` operations of lines whose reads
+walks. Eight ``SCRUB`` operations of lines whose reads
 are out keep at least 64 wake tokens in their parked cancels (more after a
-restart of a sequence), and mesh store-when-empty then waits until those
-reads return and the cancels' walks start.
+restart of a sequence).
+
+A mesh operation that finds the tokens it needs out issues without them, so
+that a refusal is never held back for a token. T2 decides it as usual when
+its outcome keeps no token: a refusal, a tag read, an answer with poison,
+hop limit or pool full, or an action that brings no event. When it would
+keep one (it would park, forward, append or wake), T2 makes no claim,
+change, park or response for it, and T3 puts it into the replay queue, a
+six-place queue ahead of T0. A first issue on a line that has an operation
+waiting in the replay queue, or in T3 on its way there, goes to the queue
+as well, and T2 gives back the tokens that it holds, so operations on one
+line are still decided in acceptance order. A first issue that issues after
+a replayed operation follows it through the pipe. The queue's operations
+issue again in order, one a cycle, with their tokens, ahead of new mesh
+operations, and like them only when a tracker entry can be claimed and no
+``SCRUB``'s cancels are under way. Each also waits for the room in the
+retry queue that the ingress checks for a new request, since it may park,
+and keeps its place until it reaches T2. A new mesh operation issues only
+while the replay queue has a place for it and for each first issue in T1 to
+T3. The replay queue holds no tracker entry, retry-queue place or token,
+only each operation's response credit.
+The run ``refusal_parked_reads`` answers a refusal on a cached line within
+8 cycles while ``TRACKER_ENTRIES`` loads hold every mesh event token and
+wait 200 cycles for their reads. A refusal still waits for tokens behind an
+earlier operation on its line that waits for them, and at T0 once six
+operations wait in the replay queue.
 
 Nothing past these points waits for the walker, and so the walker cannot
 deadlock. The retry queue releases every item once its line allows it, and T2
@@ -490,6 +515,9 @@ same resources, a response credit for each woken load, which mesh operations
 leave free (Responses and credits), an event token, which they also leave
 free, and the record writes ahead of its reads, which never wait for a walk.
 Every walk ends, the wake queue drains, and the tokens come back. The
+replay queue's operations hold nothing that a token holder needs and give
+T0 to re-decisions, allocations and the walker, so each waits only for
+tokens, and its turn comes once they are back. The
 sequences that stopped earlier forms of the walker, with the tracker's
 entries or the retry queue's places kept by operations held for a walk, are
 bench runs: ``walker_hold_credit`` (up to 127 loads waiting on one word),

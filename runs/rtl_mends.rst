@@ -132,6 +132,17 @@ the two listed misses fail as at 44 entries.
        cycle 8,277 (127 waiters; 122 of 122 and cycle 8,213 at 118), the same
        at 16 entries
      - pass at 44 and 16 entries (17800b1)
+   * - a refused request on a cached line waits at T0 for an event token
+       while ``TRACKER_ENTRIES`` plain loads parked on other lines' reads
+       hold every token that mesh operations may take
+     - ``refusal_parked_reads`` (44 loads on five lines, or 16 on two,
+       whose reads take 200 cycles, then a retry and a trap on a cached
+       line 40 cycles later)
+     - on 4c73d5c: the retry answered 176 cycles after acceptance at 44 and
+       at 16 entries (the trap, sent after it, 7 cycles)
+     - 6 cycles for both at 44 and 16 entries; mesh operations that find
+       the tokens out issue without them and wait in a replay queue only
+       when their outcome would keep one (a956f8c)
 
 The last three rows' runs were built at 16 entries with ``make sim-16``
 (``TRACKER_ENTRIES`` set on the bench, which passes it to the block). Seven
