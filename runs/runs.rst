@@ -553,3 +553,12 @@ Runs
      - 
      - 
      - 35,040 (74%) after global placement; 35,240 (74%) after repair
+   * - run of record, twelfth attempt (RTL of a956f8c, empty build)
+     - a956f8c, flow f319baf
+     - global placement; the repair stage started and was stopped unfinished
+     - -425.5 after global placement
+     - -2,026.4
+     - not run
+     - not run (placement's weighted congestion 1.28)
+     - not run
+     - 35,591 (75%)

@@ -13,21 +13,27 @@ ASAP7 on a seven-metal stack (M1 to M7) at 800 MHz.
 The routed block of the run of record's fifth attempt (RTL de58c86, flow
 8d6c459), drawn from its GDS by `make picture`: M7 straps and signal wires in
 magenta, M6 in lilac, M5 in orange, M4 in green. `doc/img/placed.png` shows
-the eleventh attempt's database after the repair stage (RTL 4c73d5c), cells
+the twelfth attempt's database after global placement (RTL a956f8c), cells
 coloured by unit (the chain walker in crimson) and macros in grey, drawn by
 `flow/scripts/dump_instances.tcl` and `flow/scripts/picture.py`.
 
-**RTL:** commit 4c73d5c (44 tracker entries), which is 17800b1 with the
-chain walk's record address formed from a registered index (the tenth
-attempt's worst path); `make sim` passes 35 of 35 runs on it, and sign-off's
-function checks (lock, design, bench, coverage and mutants, `-j 4`) pass on
-the files of a86c357, which hold it. Since de58c86, the RTL of
-every routed result below, it mends eleven faults, each with a directed run
-that fails on the RTL before its mend (runs/rtl_mends.rst):
+**RTL:** commit a956f8c (44 tracker entries). It is 4c73d5c with the chain
+walker's event and wake queues keeping their head item in a register, so
+that neither select reaches the chain word or the walker's output register
+in the cycle of a pop, and with a replay queue ahead of the tag pipe, so
+that a refusal never waits for the walker's tokens: a mesh operation that
+finds them out issues without them and waits in the six-place replay queue
+only when its outcome would keep one. Since de58c86, the RTL of every
+routed result below, it mends twelve faults, each with a directed run that
+fails on the RTL before its mend (runs/rtl_mends.rst):
 
-- Every operation that may bring a chain walker event takes a token where it
-  issues, while it holds nothing else, so the walker's event and wake queues
-  cannot overflow and nothing past those points is held back for the walker.
+- Every operation that may bring a chain walker event holds a token from
+  where it issues while it holds nothing else, so the walker's event and
+  wake queues cannot overflow and nothing past those points is held back
+  for the walker. A mesh operation that finds the tokens out is still
+  decided when it needs none, so a refused request on a cached line is
+  answered in 6 cycles while `TRACKER_ENTRIES` loads waiting 200 cycles for
+  their reads hold every mesh token (176 cycles on 4c73d5c).
 - A woken load's reissue and its response credit no longer wait in a circle
   with the walker's queues.
 - Walker operations need room in the retry queue.
@@ -53,35 +59,32 @@ that fails on the RTL before its mend (runs/rtl_mends.rst):
   about 17,700 cells and 2,900 um2 (151,750 cells and 31,106 um2 after
   synthesis, against 134,047 and 28,190 for f3f6533).
 
-On d09b6c9 `make sim` passes 35 of 35 runs (the 12 of the bench of record
-and 23 of the extra benches) and `make sim-16` 28 of 28, and sign-off's
-function checks (lock, design, bench, coverage and mutants) pass.
+The head registers and the replay queue add 3,042 cells and 544 um2
+(152,585 cells and 31,530 um2 after synthesis of a956f8c). On a956f8c the
+bench passes as the targets table gives, and `signoff run
+signoff/ems.toml --only lock,design,bench,coverage,mutants` (`-j 3`, on
+6f2ff20) passed lock, design, bench (16 of 16 items) and coverage; its
+mutant check had not ended when this was written and was stopped.
 
-**Layout:** `make signoff` from a clean checkout of f31395d (RTL 4c73d5c)
-exited with status 2 in the tree stage: the legalization after the tree
-was built failed with a site of padding on each side of every cell
-(`DPL-0036`), since the token queues put the standard cells at 91% of the
-free area. From a86c357 every legalization of the flow falls back to none
-when the padded one fails (flow/scripts/legalize.tcl), global route may end
-with overflow, and the port skew stage's reroute reports what it leaves,
-so that sign-off's own checks count what cannot be met. The eleventh
-attempt (runs/run_of_record_11.rst, from an empty `build/`) reached the
-tree stage: 65.5% at the floorplan, 74% after placement (weighted
-congestion 1.30), and the repair stage, whose padded legalization failed
-on 316 cells, ends at -19.7 ps (TNS -2.3 ns) after legalization without
-padding, where the tenth attempt (17800b1) ended at -277.9 ps on the wake
-queue's head select. In a trial, the tree stage's legalization after the
-tree failed at the legalizer's default search both with padding (1,714
-cells) and without it (72), so from 81a665b it searches 100 um across and
-50 um up or down. On that, the tree stage of record legalized after the
-tree without padding (the padded attempt failed on 323 cells; max
-displacement 32.8 um) and went on to its repairs, from -1,595.2 ps (TNS
--825 ns) at SS on the built tree, a figure not yet traced; it had not
-ended when this was written. On the trial's tree database the worst path
-is the wake queue's 72-entry head select into the chain word register
-(-1,435.5 ps), which 4c73d5c leaves in one cycle. No route, ECO, GDS or sign-off stage
-has run on the token RTL, so `make signoff` has not been seen to end on
-the current commit.
+**Layout:** no layout holds the current RTL yet. The twelfth attempt
+(runs/run_of_record_12.rst) lays out a956f8c's RTL with the flow of
+f319baf from an empty `build/` (`make cts THREADS=12`): 152,585 cells and
+31,530 um2 after synthesis, 66.7% at the floorplan, and 75% after global
+placement (-425.5 ps, TNS -2,026 ns at SS on the placement estimate, cells
+at 93% of the free area, weighted congestion 1.28). Its repair stage was
+running when this was written and was stopped unfinished.
+The flow's legalizations fall back to no padding when the padded one
+fails (flow/scripts/legalize.tcl), which is what a clean-checkout `make
+signoff` of f31395d lacked when it stopped in the tree stage with
+`DPL-0036`; on the eleventh attempt (RTL 4c73d5c,
+runs/run_of_record_11.rst) both legalizations after the repair and tree
+stages passed that way. That attempt's worst paths after the tree was
+built ran through the chain walker's queue head selects, which the RTL now
+ends at a register. No route, ECO, GDS or sign-off stage has run on the
+RTL of the tokens, so `make signoff` has not been seen to reach its
+verdict on the current commit, and the standard cells' density after
+global placement (91% of the free area on the eleventh attempt) leaves its
+route in doubt.
 
 For f3f6533, the RTL before the tokens, the eighth attempt
 (runs/run_of_record_8.rst) reached the tree stage at -95.2 ps at SS (TNS
@@ -219,10 +222,10 @@ The release bars (`--release`) were not run, since items are open.
 | `same_word_ops_per_kcycle` | >= 990 | 1000 | same |
 | `read_lines_per_kcycle` | >= 990 | 994 at 44 entries with fills held behind D0 reads (776 at 32 entries before; runs/line_rates.rst) | same |
 | `channel_lines_per_kcycle` | >= 990 | 1000 | same |
-| `refusal_latency_max_cycles` | <= 8 | 6 | same |
-| bench runs | 12 of 12 pass | RTL 4c73d5c: 12 of 12, and 23 of 23 in the extra benches (`make sim`, 35 of 35; sign-off bench 16 of 16 items); RTL 17800b1: 28 of 28 at 16 entries (`make sim-16`); the one listed miss fails (`make sim-pending`). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | `make sim` on 4c73d5c and d09b6c9, signoff bench on the files of a86c357 (RTL 4c73d5c); signoff gatesim, run of record, fourth attempt, flow 40f288a |
-| coverage | 90% of lines and branches | 99.4% of lines and 99.0% of branches with the extra benches (`coverage/uncovered.txt`: 9 lines and 7 branches); 99.1% and 98.6% by the bench of record alone | signoff coverage on the files of a86c357, RTL 4c73d5c (`--only lock,design,bench,coverage,mutants`, `-j 4`), same run as mutants; the same figures on d09b6c9 |
-| mutants | 26 of 30 over all, 14 of 20 in control | with the extra benches, 29 of 30 drawn over all caught (2 more proved equivalent) and 20 of 20 in control; by the bench of record alone, which is what binds at a release, 28 of 30 (93.3%) over all and 17 of 20 (85.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 101 (the walker's `cancelling` term) only by `test=scrub_cancel_gap`, 106 (entry 17's evicting bit) only by `test=evict_every_entry` and 108 (a node of the waiter pool's next-record finder) only by `test=pool_fill`. The one survivor, 5, is the reset value of the response queue's `three_free` flag, which is read only while the walker's credit take is set, so never in the first cycle after reset; it cannot be seen (an argument, which sign-off did not prove) | same run; all five checks pass |
+| `refusal_latency_max_cycles` | <= 8 | 6 on the workload. With `TRACKER_ENTRIES` loads parked on 200-cycle reads (`refusal_parked_reads`): 6 at 44 and 16 entries (176 on 4c73d5c). With six more in the replay queue at 16 entries (`refusal_replay_full`): 176, missed, listed | workload as above; the two directed runs on a956f8c with the bench of 485bbb3 |
+| bench runs | 12 of 12 pass | RTL a956f8c with the bench of 485bbb3: 37 of 37 at 44 entries (`make sim`'s 35 and the two refusal runs) and 29 of 29 of `make sim-16`'s set; the listed misses fail (`poisoned_waiters` at 44 entries, `refusal_replay_full` at 16). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | the bench's runs built with Verilator as `make sim` and `make sim-16` build them, outside make; signoff gatesim, run of record, fourth attempt, flow 40f288a |
+| coverage | 90% of lines and branches | RTL a956f8c: passes, with 7 points left uncovered by all benches (`coverage/uncovered.txt`) and 98.2% of lines and 97.1% of branches by the bench of record alone. RTL 4c73d5c: 99.4% of lines and 99.0% of branches with the extra benches, 99.1% and 98.6% alone | signoff coverage on 6f2ff20 (`--only lock,design,bench,coverage,mutants`, `-j 3`); on the files of a86c357 for 4c73d5c |
+| mutants | 26 of 30 over all, 14 of 20 in control | not judged on a956f8c (its run was stopped before the mutant check ended). On 4c73d5c with the extra benches, 29 of 30 drawn over all caught (2 more proved equivalent) and 20 of 20 in control; by the bench of record alone, which is what binds at a release, 28 of 30 (93.3%) over all and 17 of 20 (85.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 101 (the walker's `cancelling` term) only by `test=scrub_cancel_gap`, 106 (entry 17's evicting bit) only by `test=evict_every_entry` and 108 (a node of the waiter pool's next-record finder) only by `test=pool_fill`. The one survivor, 5, is the reset value of the response queue's `three_free` flag, which is read only while the walker's credit take is set, so never in the first cycle after reset; it cannot be seen (an argument, which sign-off did not prove) | same run; all five checks pass |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 24 of 24 counterexamples (17 min 41 s in all); the models do not follow the ten RTL mends (see Known weaknesses). The credit count search: at most 51 of 51 credits, 52 without the cross count, as it must | `make model` (4 threads) on 0eb444c |
 | routing | no violation | fifth attempt: 0 after the port skew stage's routes (router), 1.77 m of wire, signoff routing passes. Fourth attempt: 0 after the ECO's whole-block route, signoff routing passes | run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
@@ -265,7 +268,7 @@ model checks need rumur (Debian package `rumur`).
 | `make gds` | everything after repair: clock trees, routing, ECO, port skew stage, fill, GDS; `ECO_SLEW=skip` leaves out the ECO's second round (the run of record's fourth attempt) |
 | `make port-skew` | the stage after the ECO that finish reads: clock gates whose port registers sit beyond 40 ps of the mean register clock arrival at SS move up or down the tree, slews over the limit get a buffer each, hold misses hold buffers, and only the changed nets are routed again, in two rounds (the second on the first one's extraction), into `port_skew.odb` |
 | `make eco-fix` | a trial stage after the ECO: the last hold, slew and clock pin misses repaired on the routed database and only the changed nets routed again, into `eco_fix.odb`, which finish does not read |
-| `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin; on the current RTL it has been run from an empty `build/` only as far as the tree stage (runs/run_of_record_11.rst) |
+| `make signoff` | the level to GDS, `signoff run signoff/ems.toml`, then every own check and its damaged-input twin; on the current RTL (a956f8c) its stages have been run from an empty `build/` only as far as global placement (runs/run_of_record_12.rst) |
 | `make picture` | the routed block's picture in `doc/img/routed.png` |
 | `make repair` | scan stitching, timing repair and detailed placement after global placement |
 | `make fourstate` | four-state Icarus simulation of the synthesized netlist from reset |
@@ -285,10 +288,11 @@ model checks need rumur (Debian package `rumur`).
 
 ## Known weaknesses
 
-- The current RTL (4c73d5c) has no routed layout (runs/run_of_record_11.rst).
-  Its standard cells stand at 91% of the free area after global placement
-  (weighted congestion 1.30), each padded legalization of the eleventh
-  attempt (repair stage and tree stage) failed, and the
+- The current RTL (a956f8c) has no routed layout (runs/run_of_record_12.rst).
+  On the eleventh attempt (RTL 4c73d5c, runs/run_of_record_11.rst) the
+  standard cells stood at 91% of the free area after global placement
+  (weighted congestion 1.30), each padded legalization (repair stage and
+  tree stage) failed, and the
   chain walker's queues are placed over the south band that the floorplan
   gives the fill and writeback paths, which is not mended. Whether it
   routes is not known; global route may now end with overflow, and the
@@ -319,17 +323,13 @@ model checks need rumur (Debian package `rumur`).
 - The ninth attempt reuses a placement made at 11 threads. The thread count
   is not among a stage's inputs, and global placement repeats exactly only
   at the count it ran at (runs/run_of_record_9.rst).
-- Mesh operations now wait at T0 while the chain walker's tokens are out
-  (Chain walker in the plan). A tag-cache miss holds its event token until it
-  is decided after its read beat, so at most 44 mesh operations wait for
-  fills without known tags, and a store-when-empty that finds 40 wake tokens
-  out (wakes keep theirs until their walk starts, and the cancels of
-  `SCRUB` operations whose reads are out hold them too) waits with every
-  later request behind it. The earlier hold flag held every mesh operation
-  once three events were queued, but let parked operations without known
-  tags pile up to the retry queue's room. No run measures a stream of
-  tag-cache misses, and the 8-cycle refusal bound now lists the wait for
-  tokens among its exceptions.
+- A refusal still waits for the walker's tokens in two cases: behind an
+  earlier operation on its line that waits for them in the replay queue,
+  which per-line order asks for, and at T0 once six operations wait there
+  (`tb:refusal_replay_full` in `signoff/pending`, 176 cycles at 16
+  entries). No run holds a stream on one word through a token shortage, and
+  no bench run checks per-line order with operations issued without tokens
+  on one word (design review, Review of the replay queue).
 - With the tokens, the three hold cases' runs no longer reach the state they
   were written for: in `walker_hold_entries` only 2 of 52 requests are
   accepted while the reads are held (35 of 44 entries in use), and in
@@ -365,7 +365,7 @@ model checks need rumur (Debian package `rumur`).
   into one task that each block calls passed `make sim`, but sign-off's
   bench build (Verilator with `--output-split-cfuncs 1000`) did not compile
   it, so the blocks stay.
-- The Murphi models do not follow the walker's tokens, the retry
+- The Murphi models do not follow the walker's tokens, the replay queue, the retry
   queue's room for walker operations, the fill wait, the answers on an
   evicting entry or the credit that a parked woken load gives back. They still pass and give their 24 counterexamples (`make
   model` on f48f4d1), which says nothing of those rules.
