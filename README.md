@@ -63,8 +63,9 @@ The head registers and the replay queue add 3,042 cells and 544 um2
 (152,585 cells and 31,530 um2 after synthesis of a956f8c). On a956f8c the
 bench passes as the targets table gives, and `signoff run
 signoff/ems.toml --only lock,design,bench,coverage,mutants` (`-j 3`, on
-6f2ff20) passed lock, design, bench (16 of 16 items) and coverage; its
-mutant check had not ended when this was written and was stopped.
+6f2ff20) passes all five: bench 16 of 16 items, with the workload's rates
+unchanged (995, 1000, 994 and 1000 per 1,000 cycles, refusal at most 6
+cycles), coverage, and mutants.
 
 **Layout:** no layout holds the current RTL yet. The twelfth attempt
 (runs/run_of_record_12.rst) lays out a956f8c's RTL with the flow of
@@ -225,7 +226,7 @@ The release bars (`--release`) were not run, since items are open.
 | `refusal_latency_max_cycles` | <= 8 | 6 on the workload. With `TRACKER_ENTRIES` loads parked on 200-cycle reads (`refusal_parked_reads`): 6 at 44 and 16 entries (176 on 4c73d5c). With six more in the replay queue at 16 entries (`refusal_replay_full`): 176, missed, listed | workload as above; the two directed runs on a956f8c with the bench of 485bbb3 |
 | bench runs | 12 of 12 pass | RTL a956f8c with the bench of 485bbb3: 37 of 37 at 44 entries (`make sim`'s 35 and the two refusal runs) and 29 of 29 of `make sim-16`'s set; the listed misses fail (`poisoned_waiters` at 44 entries, `refusal_replay_full` at 16). RTL de58c86: gatesim 24 of 24 on the synthesized and final netlists | the bench's runs built with Verilator as `make sim` and `make sim-16` build them, outside make; signoff gatesim, run of record, fourth attempt, flow 40f288a |
 | coverage | 90% of lines and branches | RTL a956f8c: passes, with 7 points left uncovered by all benches (`coverage/uncovered.txt`) and 98.2% of lines and 97.1% of branches by the bench of record alone. RTL 4c73d5c: 99.4% of lines and 99.0% of branches with the extra benches, 99.1% and 98.6% alone | signoff coverage on 6f2ff20 (`--only lock,design,bench,coverage,mutants`, `-j 3`); on the files of a86c357 for 4c73d5c |
-| mutants | 26 of 30 over all, 14 of 20 in control | not judged on a956f8c (its run was stopped before the mutant check ended). On 4c73d5c with the extra benches, 29 of 30 drawn over all caught (2 more proved equivalent) and 20 of 20 in control; by the bench of record alone, which is what binds at a release, 28 of 30 (93.3%) over all and 17 of 20 (85.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 101 (the walker's `cancelling` term) only by `test=scrub_cancel_gap`, 106 (entry 17's evicting bit) only by `test=evict_every_entry` and 108 (a node of the waiter pool's next-record finder) only by `test=pool_fill`. The one survivor, 5, is the reset value of the response queue's `three_free` flag, which is read only while the walker's credit take is set, so never in the first cycle after reset; it cannot be seen (an argument, which sign-off did not prove) | same run; all five checks pass |
+| mutants | 26 of 30 over all, 14 of 20 in control | RTL a956f8c: the same figures as on 4c73d5c (29 of 30 over all caught or hung, 2 proved equivalent, 20 of 20 in control; 93.3% and 85.0% by the bench of record alone; survivor 5 as below), signoff mutants on 6f2ff20, `-j 3`. On 4c73d5c with the extra benches, 29 of 30 drawn over all caught (2 more proved equivalent) and 20 of 20 in control; by the bench of record alone, which is what binds at a release, 28 of 30 (93.3%) over all and 17 of 20 (85.0%) in control: 21 (`d1_writes` stuck at 1) is caught only by `test=line_reads`, 101 (the walker's `cancelling` term) only by `test=scrub_cancel_gap`, 106 (entry 17's evicting bit) only by `test=evict_every_entry` and 108 (a node of the waiter pool's next-record finder) only by `test=pool_fill`. The one survivor, 5, is the reset value of the response queue's `three_free` flag, which is read only while the walker's credit take is set, so never in the first cycle after reset; it cannot be seen (an argument, which sign-off did not prove) | same run; all five checks pass |
 | four-state simulation | no unknown control output after reset | passes on the final netlist, and fails on its damaged copy as it must | `make fourstate` in make signoff's own checks, run of record, fourth attempt, flow 40f288a |
 | Murphi models | pass, with each fix seen to fail when off | 4 of 4 pass, 24 of 24 counterexamples (17 min 41 s in all); the models do not follow the ten RTL mends (see Known weaknesses). The credit count search: at most 51 of 51 credits, 52 without the cross count, as it must | `make model` (4 threads) on 0eb444c |
 | routing | no violation | fifth attempt: 0 after the port skew stage's routes (router), 1.77 m of wire, signoff routing passes. Fourth attempt: 0 after the ECO's whole-block route, signoff routing passes | run of record, fourth attempt, flow 40f288a; runs/run_of_record_5.rst, fifth attempt, flow 8d6c459, partial sign-off runs |
