@@ -85,7 +85,12 @@ middle of the south half, and the fill path pressed into a strip along the
 south edge.
 
 The repair stage (scan stitching, then repair) started at 19:46 and was
-stopped unfinished; it took 2 hours 39 minutes on the eleventh attempt.
+stopped unfinished at 20:28, in the first row of its first setup call
+(the eleventh attempt's stage took 2 hours 39 minutes):
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -438.518 |  -522568.2 |  -774167.8 |   4617 | u_tracker\/slot_owned\[4\]_reg/D
 
 What was not run: the repair stage and everything after it, so no route,
 ECO, GDS or sign-off of this RTL exists yet.

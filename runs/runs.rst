@@ -556,8 +556,8 @@ Runs
    * - run of record, twelfth attempt (RTL of a956f8c, empty build)
      - a956f8c, flow f319baf
      - global placement; the repair stage started and was stopped unfinished
-     - -425.5 after global placement
-     - -2,026.4
+     - -425.5 after global placement; -438.5 at the start of the repair stage's first setup call when stopped
+     - -2,026.4 after global placement
      - not run
      - not run (placement's weighted congestion 1.28)
      - not run
